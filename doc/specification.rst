@@ -1,0 +1,320 @@
+=========================
+tdc_evb specification
+=========================
+
+tdc_evb is the digital back end of a 64-channel drift-chamber and time-of-flight readout chip. It pairs the leading and
+trailing edges that the TDC front ends measure into hits, keeps the hits for the trigger latency, and sends the hits of
+each triggered window as one event on a 32-bit stream to the serializer. There is one instance on each chip.
+
+IHP SG13G2 is the first source. This document specifies the block as it is built for both kits. The sky130 build
+(sky130_fd_sc_hd with the kit's 1RW+1R SRAM macros) is closed at 80 MHz and signed off. The IHP build stops at synthesis
+and serves as the reference netlist. The two builds share all RTL except the memory and clock-gate wrappers.
+
+Clocks and modes
+================
+
+=============  ==========  ======================================================================
+Clock          Period      Use
+=============  ==========  ======================================================================
+``clk_core``   12.5 ns     All logic except the clk_reg side of the register port
+``clk_reg``    100 ns      Register port, asynchronous to ``clk_core``
+=============  ==========  ======================================================================
+
+The core clock is the experiment's 40 MHz machine clock doubled. In the ``shift`` mode both clocks run at 20 MHz (50 ns)
+and stay separate. The ``func`` mode has ``test_mode`` and ``scan_en`` low.
+
+Ports
+=====
+
+=========================  =====  =====  =========  ======  ===============================================
+Port                       Dir    Width  Clock      Edge    Use
+=========================  =====  =====  =========  ======  ===============================================
+``hitN_valid`` (N = 0..3)  in     1      clk_core   south   Edge word offered
+``hitN_ready``             out    1      clk_core   south   Derandomizer can take a word
+``hitN_data``              in     25     clk_core   south   Edge word of channels 16N to 16N+15
+``trg_valid``              in     1      clk_core   north   Command strobe, one command a cycle at most
+``trg_cmd``                in     2      clk_core   north   Command code
+``reg_req``                in     1      clk_reg    north   Request, held until ``reg_ack`` is high
+``reg_write``              in     1      clk_reg    north   1 for a write
+``reg_addr``               in     8      clk_reg    north   Register address
+``reg_wdata``              in     32     clk_reg    north   Write data
+``reg_ack``                out    1      clk_reg    north   Acknowledge
+``reg_rdata``              out    32     clk_reg    north   Read data, valid while ``reg_ack`` is high
+``out_valid``              out    1      clk_core   west    Output word offered
+``out_data``               out    32     clk_core   west    Output word
+``out_ready``              in     1      clk_core   west    Serializer takes the word
+``clk_core``               in     1                 west    Core clock, at the middle channel's height
+``rst_core_n``             in     1                 west    Core reset, active low, asynchronous assertion
+``clk_reg``                in     1                 north   Register clock
+``rst_reg_n``              in     1                 north   Register-port reset, active low
+``test_mode``              in     1                 west    Reset synchronizer bypass for test
+``scan_en``                in     1                 west    Scan shift enable, also the clock gates' test enable
+``scan_in``                in     8                 west    Scan chain inputs
+``scan_out``               out    8                 west    Scan chain outputs, tied low in the RTL
+=========================  =====  =====  =========  ======  ===============================================
+
+The hit ports lie on the south edge in channel order with port 0 at the west end. Every valid/ready port transfers a word
+in each cycle in which both signals are high at the rising edge of ``clk_core``.
+
+Time base and words
+===================
+
+A timestamp counts units of 781.25 ps (a 40 MHz coarse count with 5 fine bits) in 20 bits, so it rolls over every
+819.2 us. The block keeps its own time ``now``, which is 0 while the core is in reset and advances by 16 in every core
+cycle after it. In the first cycle in which ``hitN_ready`` is high after a core reset, ``now`` is 16.
+
+Every test of order compares a signed 20-bit difference. "A is older than B" means that (A - B) mod 2^20, read as a
+signed number, is negative. The comparisons stay valid within 409.6 us, and the block discards any hit and any trigger
+older than 2^18 units (204.8 us) so that no comparison leaves that range.
+
+Edge word
+---------
+
+========  =======================================================
+Bits      Field
+========  =======================================================
+[24:21]   Channel within the port's group of 16
+[20]      Edge, 1 for a leading edge and 0 for a trailing edge
+[19:0]    Timestamp
+========  =======================================================
+
+Within one channel edges arrive in time order. Across channels the order is free, and a front end may deliver an edge
+late by a bounded time, which GUARD must cover.
+
+Output words
+------------
+
+The top bits of an output word give its kind.
+
+=========  ============================================================================================
+Word       Bits
+=========  ============================================================================================
+Header     [31:30] = 2'b10, [29:28] = 0, [27:16] event ID, [15:0] trigger time bits [19:4]
+Hit        [31] = 0, [30:25] channel (16 x port + channel in group), [24:12] time relative to the
+           window start, [11:0] width
+Trailer    [31:30] = 2'b11, [29:24] flags, [23:12] event ID, [11:0] number of hit words in the event
+=========  ============================================================================================
+
+The header carries only bits [19:4] of the trigger time because ``now`` advances by 16 a cycle. Its low four bits are
+those of TIME_RESET_VALUE at the last time reset.
+
+=============  ===========  ====================================================================================
+Trailer flag   Name         Set when
+=============  ===========  ====================================================================================
+bit 24         LOST         A trigger was dropped at a full trigger FIFO since the previous accepted trigger
+bit 25         TIME_RESET   A time reset discarded this event's window, or cut the event while it was being sent
+bit 26         AGED         The trigger waited 2^18 units or more, so its window was discarded or cut
+bits 29:27     (zero)
+=============  ===========  ====================================================================================
+
+Commands
+--------
+
+``trg_cmd`` is sampled with ``trg_valid`` at a rising edge and registered at the port. A command sampled at the end of
+cycle c takes effect at the end of cycle c+1.
+
+=====  ==================  ========================================================================================
+Code   Command             Effect
+=====  ==================  ========================================================================================
+0      Trigger             Takes ``now`` of cycle c+1 as its time t and the next event ID, when CONTROL.TRIGGER_ENABLE is 1
+1      Time reset          ``now`` is TIME_RESET_VALUE in cycle c+2, and the block empties as described below
+2      Event-count reset   The next trigger takes event ID 0
+3      Reserved            Ignored and counted in CMD_RESERVED
+=====  ==================  ========================================================================================
+
+Event IDs are 12 bits and wrap. A trigger dropped at a full trigger FIFO still uses up its event ID.
+
+Normal operation
+================
+
+Each hit port feeds its own lane: a derandomizer, a pairing engine and a hit buffer. The four lanes meet at the trigger
+matcher, whose four lane scanners find each trigger's hits in the hit buffers. The packer then streams the event from the
+hit buffers to the output.
+
+Derandomizer
+------------
+
+Each port has a FIFO of DERAND_DEPTH entries of 25 bits (16 to 48, set to 32) in clock-gated flip-flops. ``hitN_ready``
+is registered. It is high in a cycle exactly when the FIFO had two or more free entries after the previous clock edge,
+and it is low while the core is in reset. A word offered while ``hitN_ready`` is low is not taken.
+
+Pairing engine
+--------------
+
+The engine takes one edge a cycle from its derandomizer. Each of its 16 channels holds up to 16 pending leading edges in
+a ring in the lane's 256x32 SRAM (address {channel, slot}). The ring's pointers, its count and copies of the timestamps
+of its two oldest entries (head and next) are held in flip-flops.
+
+For each edge, in arrival order within its channel:
+
+- A leading edge is added to the ring. If the ring already holds 16 edges, the new edge is dropped and counted.
+- A trailing edge at time T is paired with the oldest pending leading edge L. The width is (T - L) mod 2^20. While the
+  oldest edge gives a width above MAX_WIDTH, that edge is dropped as expired and counted, and the next one is tried. A
+  trailing edge that finds no pending leading edge is dropped and counted.
+- A sweep visits every channel in turn and drops the oldest pending edge L when (now - L) mod 2^20 exceeds
+  MAX_WIDTH + GUARD, and counts it.
+
+A paired hit is the leading time L and the 12-bit width. The engine holds its input only when both copies are expired
+or a needed copy is still being fetched from the SRAM, which takes two lost trailing edges on one channel. In traffic
+without lost edges it never holds, and a trailing edge accepted at a port in cycle c, when the derandomizer was empty,
+reaches the hit buffer by the end of cycle c+7.
+
+The engine never reads an SRAM address through port 1 in the cycle in which port 0 writes that address, because the
+kits differ there. Such a read is never issued, and an assertion in the RTL checks it.
+
+Hit buffer
+----------
+
+Each lane's 512x32 SRAM holds a ring of 32 hits for each channel (address {channel, slot}). An entry is {L[19:0],
+width[11:0]}. The engine side owns the write pointers, and the matcher side owns the read pointers. A hit that finds its
+ring full is dropped and counted in HIT_DROPS. Within a ring the hits are in order of their leading times.
+
+Trigger matcher
+---------------
+
+An accepted trigger at time t has the window [ws, we) with ws = t - LATENCY and we = ws + WIDTH, taken from the
+registers in cycle c+1. A hit belongs to the window when L is not older than ws and is older than we. LATENCY may be
+smaller than WIDTH, so a window may reach past t.
+
+Triggers enter an 8-entry trigger FIFO. A trigger that finds it full is dropped and counted in TRIGGERS_LOST, and the
+next accepted trigger carries the LOST flag. The trigger at the FIFO's head leaves it to be scanned once
+(now - we), signed, is at least MAX_WIDTH + GUARD, with the register values of that cycle. By then every hit of the
+window has been paired and written, because a hit is written after its trailing edge, which comes at most MAX_WIDTH
+after L. GUARD must cover the front ends' lateness plus (7 + DERAND_DEPTH) cycles, that is
+(7 + DERAND_DEPTH) x 16 units.
+
+The four lane scanners work in parallel on one trigger and skip empty channels. For each channel a scanner reads the
+ring from its read pointer. It frees hits older than the floor F (below), passes over hits that are not older than F but
+older than ws, counts the hits in the window and records the slot of the first, and stops at the first hit that is not
+older than we or at the write pointer. The floor F is the window start of the oldest trigger that is not yet fully
+sent, whether queued, being scanned or being sent.
+
+In every cycle in which a scanner has no trigger to scan, it visits the channels in turn and frees the oldest hit of a
+channel when that hit is older than F, or, with no trigger pending, older than (now - LATENCY - MAX_WIDTH - GUARD). A hit
+that is 2^18 units or more older than ``now`` is always freed. A hit that a queued trigger still needs is therefore
+never freed, however long the serializer holds ``out_ready`` low.
+
+Packer
+------
+
+The results of a scan (first slot and count for each channel) are kept in two sets. The lanes fill one set for trigger
+k+1 while the packer sends event k from the other, so scanning overlaps output. The packer starts an event when every
+lane has finished its scan. It sends the header, the hits of lane 0 to lane 3, each lane's channels in increasing order
+and each channel's hits in ring order, and the trailer, back to back. It reads the hits from the hit buffers' read port,
+which it takes ahead of the scanners, and issues the reads ahead of the header so that no cycle is lost. An event of N
+hits therefore takes N + 2 cycles from its header to its trailer while ``out_ready`` stays high. Every hit in the window
+is sent, up to the 32 that a channel's ring holds.
+
+The relative time of a hit word is (L - ws) mod 2^20, which is below WIDTH and fits 13 bits. ``out_data`` stays stable
+while ``out_valid`` is high and ``out_ready`` is low.
+
+Time reset
+----------
+
+A time reset aligns ``now`` with the front ends' counters. At the end of cycle c+1:
+
+- ``now`` is loaded with TIME_RESET_VALUE.
+- Every pairing ring and every hit ring is emptied, and the edges and hits inside the engines are discarded.
+- Every trigger in the FIFO or being scanned is marked TIME_RESET. It skips the start test and the scan, and is sent at
+  its turn, in order, as a header and a trailer with no hits.
+- An event being sent is cut. Its trailer follows the hit words already sent or already in the output register, carries
+  TIME_RESET, and counts the hit words sent.
+
+For GUARD units after a time reset to the value V, while (now - V) is below GUARD, an edge that the engine takes whose
+timestamp is older than V or newer than ``now`` is dropped and counted. This discards the edges that were stamped before
+the reset and were still in a derandomizer or late at a front end.
+
+Aged triggers
+-------------
+
+A trigger whose window start is 2^18 units or more older than ``now`` is marked AGED. A queued trigger marked so is sent
+as a header and a trailer with no hits. An event being sent when its trigger ages is cut as for a time reset, with AGED
+in its trailer.
+
+Register block
+==============
+
+The register port is synchronous to ``clk_reg`` with a four-phase handshake. You raise ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable, hold them until ``reg_ack`` is high, then lower ``reg_req``. The block lowers
+``reg_ack`` after it sees ``reg_req`` low, and you may start the next access once ``reg_ack`` is low. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is high.
+
+Every register-port input is registered on ``clk_reg`` at the port. The request flop is reset by the synchronized
+``rst_reg_n``. The write, address and data flops have no reset, are loaded only when a new request is taken, and hold
+their values through a register-port reset, so that an access executes intact or not at all. The registered request
+crosses to ``clk_core`` through a two-flop synchronizer. On its rising edge the core samples the write flag, address and
+data, which are stable, executes the access in that cycle, and raises its acknowledge, which crosses back through a
+two-flop synchronizer into ``clk_reg`` and drives ``reg_ack`` from a flop. The core lowers its acknowledge when it sees
+the request low.
+
+The registers live in the core domain. None has a side effect on read, so an access repeated after a core reset is
+harmless. A write takes effect in the cycle after the access executes. A counter read returns its value in the cycle in
+which the access executes. Addresses not listed read 0 and ignore writes, and every access is acknowledged.
+
+=======  =================  ======  ============  =====================================================================
+Address  Register           Access  Reset         Content
+=======  =================  ======  ============  =====================================================================
+0x00     ID                 RO      0x7DC0_0001   Identification
+0x01     CONTROL            RW      0x0000_0001   [0] TRIGGER_ENABLE. With 0, trigger commands are ignored and not counted
+0x02     MAX_WIDTH          RW      1024          [11:0] Longest paired width in units. A write above 4095 stores 4095
+0x03     LATENCY            RW      4096          [16:0] Trigger latency in units. A write above 131071 stores 131071
+0x04     WIDTH              RW      2048          [12:0] Window width in units. A write above 8191 stores 8191
+0x05     GUARD              RW      2048          [15:0] Guard time in units. A write above 65535 stores 65535
+0x06     TIME_RESET_VALUE   RW      0             [19:0] Value loaded by a time reset. Bits [31:20] are ignored
+0x07     NOW                RO      0             [19:0] ``now``
+0x08+N   EDGE_DROPS_N       RO      0             Edges dropped by lane N's pairing engine (N = 0..3)
+0x0C+N   HIT_DROPS_N        RO      0             Hits dropped at a full hit ring of lane N (N = 0..3)
+0x10     TRIGGERS           RO      0             Trigger commands accepted or dropped
+0x11     TRIGGERS_LOST      RO      0             Triggers dropped at a full trigger FIFO
+0x12     EVENTS             RO      0             Trailers sent
+0x13     CMD_RESERVED       RO      0             Reserved commands received
+=======  =================  ======  ============  =====================================================================
+
+Counters are 32 bits, wrap, and are cleared only by a core reset. Unused bits read 0. Keep
+LATENCY + MAX_WIDTH + GUARD below 2^18, which the field limits guarantee.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. ``rst_core_n`` is
+also synchronized into ``clk_reg``. With ``test_mode`` high the synchronizers are bypassed and the reset pins act
+directly.
+
+A core reset alone clears every core register, counter and FIFO, empties the rings, returns the configuration registers
+to their reset values, sets ``now`` to 0, and holds ``hitN_ready`` and ``out_valid`` low. Inside ``clk_reg`` it clears the
+acknowledge synchronizer and ``reg_ack``, so no acknowledge leaves the block while the core is in reset. A register
+access that is pending during a core reset waits, and is executed once the core is out of reset.
+
+A register-port reset alone clears the request flop, the acknowledge synchronizer and ``reg_ack``, and holds
+``reg_ack`` low. The core sees the request fall and lowers its acknowledge without executing anything more. An access
+whose request had not reached the core may be executed or not, but never in part.
+
+Both resets must be held low for at least 4 ``clk_reg`` periods (400 ns), which covers every synchronizer and both
+halves of the handshake. Both resets together act as each alone. An access may start in the first ``clk_reg`` cycle
+after ``rst_reg_n`` rises. A port is never ready while the logic behind it is in reset.
+
+Test
+====
+
+Scan is full. Every flip-flop becomes a scan flip-flop, stitched by location after placement into eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``. The ``clk_reg`` flip-flops form a chain of their own, and no chain ends on a
+synchronizer's first stage. Clock gates sit on the derandomizer entries, the scan result sets and the configuration
+registers, each with its test enable on ``scan_en``.
+
+Memories and wrappers
+=====================
+
+The wrappers give one write port 0 and one read port 1, both registered at the rising edge. Read data is registered in
+the wrapper at the next rising edge, so a read requested in cycle c returns data in cycle c+2. Port 0's read data is
+not used.
+
+===============================  ================================  ===================================
+Function                         IHP SG13G2                        sky130
+===============================  ================================  ===================================
+Pairing ring, 256x32             RM_IHPSG13_2P_256x32_c2_bm_bist   sky130_sram_1kbyte_1rw1r_32x256_8
+Hit buffer, 512x32               RM_IHPSG13_2P_512x32_c2_bm_bist   sky130_sram_2kbyte_1rw1r_32x512_8
+Clock gate with test enable      sg13g2_slgcp_1                    sky130_fd_sc_hd__sdlclkp_2
+===============================  ================================  ===================================
+
+The sky130 macros give read data after the falling edge and have typical views only, so they are timed with a 10%
+derate at every corner. The IHP macros' DLY pins are tied high and their BIST ports are held inactive.
