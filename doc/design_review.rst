@@ -1,0 +1,155 @@
+===============
+Design review
+===============
+
+The plan was reviewed by reading it against the requirements and working concrete cases through it, once (R1 to
+R14) and again after those fixes (S1 to S5), and the change of architecture that followed was read the same way (A1).
+Each ``+test=`` name in the last column is a run of the project's top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A trigger started once (now - window end) reached GUARD, but a hit is written only after its trailing edge, up
+       to MAX_WIDTH after its leading time. A hit 16 units before the window end with a width of 400 was written after
+       its channel had been scanned and was missing from the event.
+     - serious
+     - A trigger starts once the signed (now - window end) is at least MAX_WIDTH + GUARD.
+     - ``+test=window``
+   * - R2
+     - With LATENCY below WIDTH the unsigned (now - window end) wrapped to nearly 2^20, so the trigger started before
+       its hits existed. After a time reset or a long ``out_ready`` hold, stale hits compared as past the window end
+       and blocked their channel for up to 409.6 us.
+     - serious
+     - Every order test is a signed 20-bit difference, a hit 2^18 units old is always freed, and a time reset empties
+       the rings and marks the queued triggers.
+     - ``+test=window``, ``+test=time_reset``, ``+test=backpressure``
+   * - R3
+     - The header needed 34 bits (tag, 12-bit event ID, 20-bit time). A second header word made an event take N + 3
+       cycles.
+     - serious
+     - The header carries trigger time bits [19:4], since ``now`` advances by 16 a cycle.
+     - Word checks in all runs, ``+test=workload`` (event_overhead_cycles)
+   * - R4
+     - With one set of event banks, lane 3 could refill its bank only after the packer had read it, so each event was
+       followed by a whole scan (19 cycles or more with 16 busy channels). Back-to-back triggers of 8 hits kept the
+       output busy about 34% of the time.
+     - serious
+     - Two sets of scan results alternate, so the scan of trigger k+1 overlaps the output of event k.
+     - ``+test=backpressure`` (back-to-back queued triggers)
+   * - R5
+     - At full rate the derandomizer never drains, so each engine stall stays in it. A trailing edge that met an
+       expired head held the engine two cycles for the SRAM read, and fifteen such cases lowered ``hitN_ready`` and
+       put all later hits past the 7-cycle hit path.
+     - serious
+     - The head and next timestamps are kept in flip-flops, an expired head is passed over in the same cycle while
+       port 1 prefetches, and the engine holds only after two lost trailing edges on one channel. GUARD covers the
+       lateness plus (7 + DERAND_DEPTH) cycles.
+     - RTL assertion on the 7-cycle hit path, ``+test=edges``, ``+test=workload`` (hit_stall_cycles)
+   * - R6
+     - The path from the 16:1 head-copy mux through the 20-bit subtract, the width compare and the hold logic came to
+       12.0 ns with OCV, against 11.45 ns available at ss (about -0.55 ns).
+     - serious
+     - The channel's state is selected a stage earlier, from the derandomizer's output register, with a bypass from
+       the previous write-back.
+     - Placed timing at ss
+   * - R7
+     - A core reset during a register access let the acknowledge already in the ``clk_reg`` synchronizer reach
+       ``reg_ack`` while the core was in reset. The core then repeated the access, and each later access was
+       acknowledged by the previous one's pulse.
+     - serious
+     - The core reset is synchronized into ``clk_reg`` and clears the acknowledge path. Both resets last at least
+       400 ns, and no register has a side effect on read, so a repeated access is harmless.
+     - ``+test=reset_core``
+   * - R8
+     - The register inputs may settle 40 ns after the ``clk_reg`` edge, but the core sampled address and data 26 to
+       38 ns after the request. A request in the first cycle after ``rst_reg_n`` rose reached the core while the
+       ``clk_reg`` side was still in reset.
+     - serious
+     - Every register-port input is registered on ``clk_reg`` at the port, and only the registered request is
+       synchronized. The request flop is held in reset by the synchronized ``rst_reg_n``.
+     - Bounded crossing in the SDC, ``+test=reset_reg``
+   * - R9
+     - The hit-buffer row was flush with both core edges, although the 512x32 macro has pins on its west, east and
+       south faces, which then faced the boundary. The ``clk_core`` pin sat beside hit buffer 0, not at the middle
+       channel.
+     - serious
+     - The outer hit buffers are inset at least 20 um, the channels between them are at least 50 um wide, and
+       ``clk_core`` is placed at the height of the middle channel.
+     - Floorplan check script
+   * - R10
+     - The locked cell limit of 72,000 lets a synthesis of up to 108,000 cells pass, three times the planned 36,000.
+     - serious
+     - None. The limit stays as locked, as a ceiling against a runaway synthesis. The size is held by the project's
+       own cell count and the DERAND_DEPTH setting.
+     - Cell count of the first synthesis
+   * - R11
+     - A sweep drop and a push on one channel in one cycle made port 1 read the word that port 0 was writing. IHP
+       returns the old word and the sky130 result is undefined, which breaks the word-for-word comparison of the two
+       netlists.
+     - minor
+     - Such a read is never requested. A bypass supplies the word.
+     - RTL assertion on a same-address read
+   * - R12
+     - A dropped trigger flagged the next trailer sent, which belongs to the oldest queued event, up to eight events
+       before the gap.
+     - minor
+     - The LOST flag goes with the next trigger accepted into the FIFO.
+     - ``+test=overflow``
+   * - R13
+     - The 12-bit width and 13-bit relative time fields could not hold larger MAX_WIDTH and WIDTH values.
+     - minor
+     - MAX_WIDTH saturates at 4095 and WIDTH at 8191.
+     - ``+test=registers``
+   * - R14
+     - An event_overhead_cycles goal of 2 equals N + 2 only when header and trailer are both counted. The sign-off
+       utilization counts the whole core, keep-out included.
+     - minor
+     - Both definitions are fixed. The project's own script measures utilization over the core less the keep-out.
+     - ``+test=workload``, floorplan check script
+   * - S1
+     - Background freeing deleted the hits of queued triggers. With LATENCY 2000, WIDTH 1000, MAX_WIDTH 1000,
+       GUARD 800 and ``out_ready`` low for 200 cycles, the window was freed before it was scanned. With WIDTH above
+       LATENCY the start of the window was freed even without a hold.
+     - serious
+     - A hit is freed only when it is older than the floor F, the window start of the oldest trigger not yet fully sent.
+     - ``+test=window``
+   * - S2
+     - Edges stamped before a time reset still sat in the derandomizers or came late from the front ends. Under the
+       new time base such a hit lay in the future and stopped all scans of its channel for up to 400 us.
+     - serious
+     - For GUARD units after a time reset, the engines drop edges stamped outside [reset value, ``now``].
+     - ``+test=time_reset``
+   * - S3
+     - Event banks of 16 words lost most hits, and whole channels, in a legal window. WIDTH 8191 at full rate gives
+       about 16 hits a channel and 256 a lane.
+     - serious
+     - The scan keeps the first slot and count of each channel, and the packer streams the hits from the hit
+       buffers, so every hit in a window is sent.
+     - ``+test=window``
+   * - S4
+     - A trigger queued at a time reset still waited for its signed start test against the old window end, and
+       blocked all later triggers for up to 400 us.
+     - serious
+     - A trigger marked by a time reset or aged skips the start test and is sent at once, in order, as a header and a
+       flagged trailer.
+     - ``+test=time_reset``
+   * - S5
+     - A register-port reset during a write cleared the address and data flops at different times while the
+       synchronized request was still high, so the core could write another register.
+     - serious
+     - The write, address and data flops have no reset and are loaded only with a new request.
+     - ``+test=reset_reg``, ``+test=reset_both``
+   * - A1
+     - The packer now reads the hits through the hit buffers' read port, which the scanners share. If a scanner held
+       the port, an event would pause between words and take more than N + 2 cycles.
+     - serious
+     - The packer takes the port ahead of the scanners and starts its reads before the header, so no cycle is lost.
+       The scanners use the cycles left, which can lengthen the gap between events but not an event.
+     - ``+test=workload`` (event_overhead_cycles)
