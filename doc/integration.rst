@@ -66,8 +66,8 @@ Register access
 
 An access is a four-phase handshake on ``clk_reg``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, hold them until ``reg_ack`` is high, lower ``reg_req``, and wait for ``reg_ack`` to fall before the next
-access. An access takes about 8 ``clk_reg`` cycles. The cycle sequence is given in "tdc_evb interface", section "Register
-port", and the register map in the specification.
+access. An access takes about 8 ``clk_reg`` cycles. The cycle sequence is given in "tdc_evb interface", section
+"Register port", and the register map in the specification.
 
 A typical start-up sequence is the following:
 
