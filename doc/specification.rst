@@ -167,7 +167,8 @@ Hit buffer
 
 Each lane's 512x32 SRAM holds a ring of 32 hits for each channel (address {channel, slot}). An entry is {L[19:0],
 width[11:0]}. The engine side owns the write pointers, and the matcher side owns the read pointers. A hit that finds its
-ring full is dropped and counted in HIT_DROPS. Within a ring the hits are in order of their leading times.
+ring full is dropped and counted in HIT_DROPS. Within a ring the hits are in order of their leading times. The matcher never reads a slot at or past a ring's write
+pointer, so no read meets a write on one address in the hit buffers either.
 
 Trigger matcher
 ---------------
@@ -272,6 +273,11 @@ Address  Register           Access  Reset         Content
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. Unused bits read 0. Keep
 LATENCY + MAX_WIDTH + GUARD below 2^18, which the field limits guarantee.
+
+Queued triggers keep the window taken at their acceptance, but the start test, the floor F and the expiry tests use the
+current values. Change LATENCY, WIDTH, MAX_WIDTH and GUARD only while CONTROL.TRIGGER_ENABLE is 0 and no event is
+pending, because a trigger accepted soon after LATENCY is raised, or a queued trigger after MAX_WIDTH or GUARD is lowered,
+can miss hits. Triggers ignored while TRIGGER_ENABLE is 0 use no event ID.
 
 Resets
 ======
