@@ -1,0 +1,854 @@
+// tdc_evb reference model
+
+// The model works at transaction level on core cycle numbers. The bench feeds it the accepted edge words, the
+// sampled commands, the register writes and the words it sees leave the block, and asks it for the expected events
+// and counter values. Where the specification leaves the timing free, the model keeps a range instead of a value:
+//  - an edge is taken by the engine some cycles after its acceptance, at most PROCESS_LAG cycles later;
+//  - a pending leading edge past MAX_WIDTH + GUARD is swept within SWEEP_LAG cycles;
+//  - a hit older than the floor is freed within FREE_LAG cycles.
+// A hit whose ring may or may not have had room is optional in its event, and a trigger that may or may not have
+// found the trigger FIFO full is resolved from the event IDs that leave the block. A counter read is checked against
+// the counts that had certainly happened when the access started and could have happened when it was acknowledged.
+// The cuts of an event by a time reset or by aging are checked by rule in the bench, from the cycles returned here.
+// A case that these ranges cannot decide, such as a leading edge that could be swept before its trailing edge, is a
+// fault of the traffic and is reported in errors.
+
+package tdc_evb_model_pkg;
+
+  typedef enum int {HIT_PENDING, HIT_STORED, HIT_OPTIONAL, HIT_DROPPED} hit_state_e;
+  typedef enum int {FATE_ACCEPTED, FATE_DROPPED, FATE_UNSURE} fate_e;
+
+  localparam longint NEVER = 64'sd1 <<< 60;
+  localparam longint EPOCH_SPAN = 64'sd1 <<< 32;
+  localparam longint AGE_LIMIT = 64'sd262144;
+  localparam int DERAND_DEPTH = 32;
+  localparam int PROCESS_LAG = 64;
+  localparam int SWEEP_LAG = 320;
+  localparam int FREE_LAG = 256;
+  localparam int THRESHOLD_LAG = 4;
+  localparam int RESOLVE_LAG = PROCESS_LAG + THRESHOLD_LAG + 2;
+
+  // Counter indices
+  localparam int CNT_EDGE_DROPS = 0;
+  localparam int CNT_HIT_DROPS = 4;
+  localparam int CNT_TRIGGERS = 8;
+  localparam int CNT_TRIGGERS_LOST = 9;
+  localparam int CNT_EVENTS = 10;
+  localparam int CNT_CMD_RESERVED = 11;
+
+  // Register addresses
+  localparam int REG_ID = 8'h00;
+  localparam int REG_CONTROL = 8'h01;
+  localparam int REG_MAX_WIDTH = 8'h02;
+  localparam int REG_LATENCY = 8'h03;
+  localparam int REG_WIDTH = 8'h04;
+  localparam int REG_GUARD = 8'h05;
+  localparam int REG_TIME_RESET_VALUE = 8'h06;
+  localparam int REG_NOW = 8'h07;
+  localparam int REG_EDGE_DROPS = 8'h08;
+  localparam int REG_HIT_DROPS = 8'h0C;
+  localparam int REG_TRIGGERS = 8'h10;
+  localparam int REG_TRIGGERS_LOST = 8'h11;
+  localparam int REG_EVENTS = 8'h12;
+  localparam int REG_CMD_RESERVED = 8'h13;
+  localparam int ID_VALUE = 32'h7DC0_0001;
+
+  // An epoch is a stretch of the time base between resets. A core reset opens an invalid one.
+  typedef struct {
+    longint start_cycle;
+    int start_value;
+    bit valid;
+    bit from_time_reset;
+  } epoch_t;
+
+  typedef struct {
+    longint cycle;
+    int control;
+    int max_width;
+    int latency;
+    int width;
+    int guard;
+    int time_reset_value;
+  } config_t;
+
+  typedef struct {
+    longint lo;
+    longint hi;
+    bit certain;
+  } increment_t;
+
+  typedef struct {
+    longint leading;
+    int leading20;
+    longint eligible;
+    bit doomed;
+    int increment;
+  } lead_t;
+
+  typedef struct {
+    longint leading;
+    int leading20;
+    int width;
+    int epoch;
+    longint insert_lo;
+    longint insert_hi;
+    hit_state_e state;
+  } hit_t;
+
+  typedef struct {
+    int id;
+    longint command_cycle;
+    int time20;
+    longint time_abs;
+    longint window_start;
+    longint window_end;
+    int latency;
+    int width;
+    int epoch;
+    fate_e fate;
+    int lost_increment;
+    longint header_cycle;
+    longint trailer_cycle;
+    longint reset_cycle;
+  } trigger_t;
+
+  typedef struct {
+    bit [31:0] word;
+    bit optional;
+  } expected_hit_t;
+
+  function automatic int signed20(int value);
+    int v;
+    v = value & 32'hFFFFF;
+    if (v >= 32'h80000)
+      v = v - 32'h100000;
+    return v;
+  endfunction
+
+  function automatic longint ceil16(longint value);
+    if (value <= 0)
+      return 0;
+    return (value + 15) / 16;
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint min2(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  class tdc_evb_model;
+
+    epoch_t epochs[$];
+    config_t configs[$];
+    increment_t increments[12][$];
+    lead_t pending[64][$];
+    hit_t hits[64][$];
+    int first_live[64];
+    int first_unresolved[64];
+    longint recent_accepts[4][$];
+    trigger_t triggers[$];
+    int first_open;
+    int next_id;
+    bit in_reset;
+    longint current_cycle;
+    longint pending_reset_cycle;
+    string errors[$];
+
+    // Threshold history, indexed by cycle
+    longint possible_run[$];
+    longint certain_raw[$];
+    longint certain_run[$];
+    int threshold_epoch[$];
+    longint window_queue[$];
+
+    int optional_hits;
+    int unsure_triggers;
+
+    function new();
+      config_t c;
+      c.cycle = 0;
+      set_reset_config(c);
+      configs.push_back(c);
+      in_reset = 1;
+      current_cycle = -1;
+      pending_reset_cycle = NEVER;
+      next_id = 0;
+      first_open = 0;
+    endfunction
+
+    function void set_reset_config(ref config_t c);
+      c.control = 1;
+      c.max_width = 1024;
+      c.latency = 4096;
+      c.width = 2048;
+      c.guard = 2048;
+      c.time_reset_value = 0;
+    endfunction
+
+    function void error(string message);
+      errors.push_back($sformatf("model, cycle %0d: %s", current_cycle, message));
+    endfunction
+
+    // Time base
+
+    function int epoch_index_at(longint cycle);
+      for (int e = epochs.size() - 1; e >= 0; e--)
+        if (epochs[e].start_cycle <= cycle)
+          return e;
+      return -1;
+    endfunction
+
+    function int epoch_number_at(longint cycle);
+      int e;
+      e = epoch_index_at(cycle);
+      return (e < 0 || !epochs[e].valid) ? -1 : e;
+    endfunction
+
+    function longint abs_at(longint cycle);
+      int e;
+      e = epoch_number_at(cycle);
+      if (e < 0)
+        return -NEVER;
+      return e * EPOCH_SPAN + epochs[e].start_value + 16 * (cycle - epochs[e].start_cycle);
+    endfunction
+
+    function int now_at(longint cycle);
+      int e;
+      e = epoch_number_at(cycle);
+      if (e < 0)
+        return 0;
+      return int'((epochs[e].start_value + 16 * (cycle - epochs[e].start_cycle)) & 32'hFFFFF);
+    endfunction
+
+    function longint unwrap(int stamp, longint cycle);
+      return abs_at(cycle) + signed20(stamp - now_at(cycle));
+    endfunction
+
+    function config_t config_at(longint cycle);
+      for (int i = configs.size() - 1; i >= 0; i--)
+        if (configs[i].cycle <= cycle)
+          return configs[i];
+      return configs[0];
+    endfunction
+
+    // Core reset, asserted in cycle `cycle`
+    function void core_reset(longint cycle);
+      config_t c;
+      epoch_t e;
+      while (epochs.size() > 0 && epochs[epochs.size() - 1].start_cycle > cycle)
+        void'(epochs.pop_back());
+      e.start_cycle = cycle;
+      e.start_value = 0;
+      e.valid = 0;
+      e.from_time_reset = 0;
+      epochs.push_back(e);
+      c.cycle = cycle;
+      set_reset_config(c);
+      configs.push_back(c);
+      in_reset = 1;
+      for (int ch = 0; ch < 64; ch++) begin
+        pending[ch].delete();
+        first_live[ch] = hits[ch].size();
+        for (int i = first_unresolved[ch]; i < hits[ch].size(); i++)
+          hits[ch][i].state = HIT_OPTIONAL;
+        first_unresolved[ch] = hits[ch].size();
+      end
+      for (int j = first_open; j < triggers.size(); j++)
+        if (triggers[j].fate == FATE_UNSURE)
+          triggers[j].fate = FATE_DROPPED;
+      first_open = triggers.size();
+      for (int k = 0; k < 12; k++)
+        increments[k].delete();
+      next_id = 0;
+      pending_reset_cycle = NEVER;
+    endfunction
+
+    // First cycle with hitN_ready high after a core reset, in which now is 16
+    function void core_start(longint cycle);
+      epoch_t e;
+      e.start_cycle = cycle;
+      e.start_value = 16;
+      e.valid = 1;
+      e.from_time_reset = 0;
+      epochs.push_back(e);
+      in_reset = 0;
+    endfunction
+
+    // Registers
+
+    function void write_register(int address, int data, longint cycle);
+      config_t c;
+      bit [31:0] value;
+      value = data;
+      c = configs[configs.size() - 1];
+      c.cycle = cycle;
+      case (address)
+        REG_CONTROL: c.control = value & 1;
+        REG_MAX_WIDTH: c.max_width = (value > 4095) ? 4095 : value;
+        REG_LATENCY: c.latency = (value > 131071) ? 131071 : value;
+        REG_WIDTH: c.width = (value > 8191) ? 8191 : value;
+        REG_GUARD: c.guard = (value > 65535) ? 65535 : value;
+        REG_TIME_RESET_VALUE: c.time_reset_value = value & 32'hFFFFF;
+        default: return;
+      endcase
+      configs.push_back(c);
+    endfunction
+
+    function bit [31:0] config_value(int address, longint cycle);
+      config_t c;
+      c = config_at(cycle);
+      case (address)
+        REG_CONTROL: return c.control;
+        REG_MAX_WIDTH: return c.max_width;
+        REG_LATENCY: return c.latency;
+        REG_WIDTH: return c.width;
+        REG_GUARD: return c.guard;
+        REG_TIME_RESET_VALUE: return c.time_reset_value;
+        default: return 0;
+      endcase
+    endfunction
+
+    function int add_increment(int counter, longint lo, longint hi, bit certain);
+      increment_t inc;
+      inc.lo = lo;
+      inc.hi = hi;
+      inc.certain = certain;
+      increments[counter].push_back(inc);
+      return increments[counter].size() - 1;
+    endfunction
+
+    function void counter_range(int counter, longint start, longint finish, output longint lo, output longint hi);
+      lo = 0;
+      hi = 0;
+      foreach (increments[counter][i]) begin
+        if (increments[counter][i].certain && increments[counter][i].hi <= start)
+          lo++;
+        if (increments[counter][i].lo <= finish)
+          hi++;
+      end
+    endfunction
+
+    // Checks a read that executed somewhere in cycles [start, finish]
+    function bit check_read(int address, bit [31:0] value, longint start, longint finish, output string expected);
+      longint lo;
+      longint hi;
+      int counter;
+      counter = -1;
+      if (address == REG_ID) begin
+        expected = $sformatf("0x%08x", ID_VALUE);
+        return value == ID_VALUE;
+      end
+      if (address >= REG_CONTROL && address <= REG_TIME_RESET_VALUE) begin
+        expected = $sformatf("0x%08x", config_value(address, finish));
+        return value == config_value(address, finish);
+      end
+      if (address == REG_NOW) begin
+        expected = $sformatf("now of cycles %0d to %0d (0x%05x to 0x%05x)", start, finish, now_at(start),
+                             now_at(finish));
+        for (longint x = start; x <= finish; x++)
+          if (value == now_at(x))
+            return 1;
+        return 0;
+      end
+      if (address >= REG_EDGE_DROPS && address < REG_EDGE_DROPS + 4)
+        counter = CNT_EDGE_DROPS + address - REG_EDGE_DROPS;
+      else if (address >= REG_HIT_DROPS && address < REG_HIT_DROPS + 4)
+        counter = CNT_HIT_DROPS + address - REG_HIT_DROPS;
+      else if (address == REG_TRIGGERS)
+        counter = CNT_TRIGGERS;
+      else if (address == REG_TRIGGERS_LOST)
+        counter = CNT_TRIGGERS_LOST;
+      else if (address == REG_EVENTS)
+        counter = CNT_EVENTS;
+      else if (address == REG_CMD_RESERVED)
+        counter = CNT_CMD_RESERVED;
+      if (counter < 0) begin
+        expected = "0";
+        return value == 0;
+      end
+      counter_range(counter, start, finish, lo, hi);
+      expected = (lo == hi) ? $sformatf("%0d", lo) : $sformatf("%0d to %0d", lo, hi);
+      return value >= lo && value <= hi;
+    endfunction
+
+    // Commands, sampled at the end of cycle `cycle`
+
+    function void command(longint cycle, int code);
+      config_t c;
+      if (epoch_number_at(cycle) < 0 || epoch_number_at(cycle + 1) < 0)
+        return;
+      c = config_at(cycle + 1);
+      case (code)
+        0: if (c.control & 1) add_trigger(cycle, c);
+        1: begin
+          epoch_t e;
+          e.start_cycle = cycle + 2;
+          e.start_value = c.time_reset_value;
+          e.valid = 1;
+          e.from_time_reset = 1;
+          epochs.push_back(e);
+          pending_reset_cycle = cycle + 1;
+          for (int j = first_open; j < triggers.size(); j++)
+            if (triggers[j].command_cycle < cycle && triggers[j].reset_cycle == NEVER)
+              triggers[j].reset_cycle = cycle + 1;
+        end
+        2: next_id = 0;
+        3: void'(add_increment(CNT_CMD_RESERVED, cycle + 1, cycle + 2, 1));
+      endcase
+    endfunction
+
+    function longint start_cycle_of(int j);
+      config_t c;
+      longint need;
+      c = config_at(current_cycle);
+      need = c.max_width + c.guard - (triggers[j].time_abs - triggers[j].window_end);
+      return triggers[j].command_cycle + 1 + ceil16(need);
+    endfunction
+
+    function longint aged_cycle_of(int j);
+      return triggers[j].command_cycle + 1 + ceil16(AGE_LIMIT - (triggers[j].time_abs - triggers[j].window_start));
+    endfunction
+
+    function bit flagged_at(int j, longint cycle);
+      return triggers[j].epoch != epoch_number_at(cycle) || triggers[j].reset_cycle < cycle ||
+             aged_cycle_of(j) <= cycle;
+    endfunction
+
+    function void add_trigger(longint cycle, config_t c);
+      trigger_t t;
+      int low;
+      int high;
+      int outstanding;
+      int certain_outstanding;
+      int waiting;
+      bit waiting_seen;
+      longint x;
+      x = cycle + 1;
+      t.id = next_id;
+      next_id = (next_id + 1) % 4096;
+      t.command_cycle = cycle;
+      t.time20 = now_at(x);
+      t.time_abs = abs_at(x);
+      t.latency = c.latency;
+      t.width = c.width;
+      t.window_start = t.time_abs - c.latency;
+      t.window_end = t.window_start + c.width;
+      t.epoch = epoch_number_at(x);
+      t.header_cycle = NEVER;
+      t.trailer_cycle = NEVER;
+      t.reset_cycle = NEVER;
+      t.lost_increment = -1;
+      void'(add_increment(CNT_TRIGGERS, x, x + 1, 1));
+
+      // Bound the trigger FIFO's fill. A trigger that cannot have started is still queued, and at most three
+      // triggers are outside the FIFO before their headers leave.
+      outstanding = 0;
+      certain_outstanding = 0;
+      waiting = 0;
+      waiting_seen = 0;
+      for (int j = first_open; j < triggers.size(); j++) begin
+        if (triggers[j].fate == FATE_DROPPED)
+          continue;
+        if (triggers[j].header_cycle <= x - 1)
+          continue;
+        outstanding++;
+        if (triggers[j].fate == FATE_ACCEPTED)
+          certain_outstanding++;
+        if (!waiting_seen && !flagged_at(j, x + 1) && start_cycle_of(j) > x + 1)
+          waiting_seen = 1;
+        if (waiting_seen && triggers[j].fate == FATE_ACCEPTED)
+          waiting++;
+      end
+      high = outstanding;
+      low = (waiting > certain_outstanding - 3) ? waiting : certain_outstanding - 3;
+      if (high < 8) begin
+        t.fate = FATE_ACCEPTED;
+      end else if (low >= 8) begin
+        t.fate = FATE_DROPPED;
+        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, x + 1, 1);
+      end else begin
+        t.fate = FATE_UNSURE;
+        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, NEVER, 0);
+        unsure_triggers++;
+      end
+      triggers.push_back(t);
+    endfunction
+
+    // Resolution from the output stream
+    function void resolve_trigger(int j, bit accepted);
+      if (triggers[j].fate != FATE_UNSURE)
+        return;
+      if (accepted) begin
+        triggers[j].fate = FATE_ACCEPTED;
+        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].lo = NEVER;
+      end else begin
+        triggers[j].fate = FATE_DROPPED;
+        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].certain = 1;
+        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].hi = triggers[j].command_cycle + 2;
+      end
+    endfunction
+
+    function void header_seen(int j, longint cycle);
+      triggers[j].header_cycle = cycle;
+    endfunction
+
+    function void trailer_seen(int j, longint cycle);
+      triggers[j].trailer_cycle = cycle;
+      void'(add_increment(CNT_EVENTS, cycle, cycle + 2, 1));
+      while (first_open < triggers.size() &&
+             (triggers[first_open].fate == FATE_DROPPED || triggers[first_open].trailer_cycle < cycle - 8))
+        first_open++;
+    endfunction
+
+    // Edges
+
+    function void edge_accepted(int port, bit [24:0] word, longint cycle);
+      int ch;
+      int stamp;
+      longint stamp_abs;
+      epoch_t e;
+      config_t c;
+      int lane;
+      lane = port;
+      ch = 16 * port + word[24:21];
+      stamp = word[19:0];
+      c = config_at(cycle);
+      if (epoch_number_at(cycle) < 0) begin
+        error($sformatf("edge accepted on port %0d while the core is in reset", port));
+        return;
+      end
+      recent_accepts[lane].push_back(cycle);
+      while (recent_accepts[lane].size() > 0 && recent_accepts[lane][0] < cycle - PROCESS_LAG)
+        void'(recent_accepts[lane].pop_front());
+      e = epochs[epoch_number_at(cycle)];
+
+      // Apply the filter after a time reset
+      if (e.from_time_reset) begin
+        longint since_lo;
+        longint since_hi;
+        bit drop_early;
+        bit drop_late;
+        since_lo = abs_at(cycle + 1) - abs_at(e.start_cycle);
+        since_hi = abs_at(cycle + PROCESS_LAG) - abs_at(e.start_cycle);
+        drop_early = signed20(stamp - e.start_value) < 0 || signed20(stamp - now_at(cycle + 1)) > 0;
+        drop_late = signed20(stamp - e.start_value) < 0 || signed20(stamp - now_at(cycle + PROCESS_LAG)) > 0;
+        if (since_lo < c.guard && (drop_early || drop_late)) begin
+          if (since_hi < c.guard && drop_early && drop_late) begin
+            void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
+            return;
+          end
+          error($sformatf("edge 0x%07x on port %0d may or may not pass the filter after the time reset", word, port));
+          void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, NEVER, 0));
+          return;
+        end
+      end
+
+      stamp_abs = unwrap(stamp, cycle);
+      if (word[20])
+        leading_edge(lane, ch, stamp, stamp_abs, cycle, c);
+      else
+        trailing_edge(lane, ch, stamp, stamp_abs, cycle, c);
+    endfunction
+
+    function void leading_edge(int lane, int ch, int stamp, longint stamp_abs, longint cycle, config_t c);
+      int count_lo;
+      int count_hi;
+      lead_t entry;
+      count_hi = pending[ch].size();
+      count_lo = 0;
+      foreach (pending[ch][i])
+        if (pending[ch][i].eligible > cycle + PROCESS_LAG)
+          count_lo++;
+      if (count_hi < 16) begin
+        entry.leading = stamp_abs;
+        entry.leading20 = stamp;
+        entry.doomed = 0;
+        entry.increment = -1;
+        entry.eligible = cycle + ceil16(c.max_width + c.guard + 1 - (abs_at(cycle) - stamp_abs));
+        if (stamp_abs > abs_at(cycle))
+          entry.eligible = cycle;
+        pending[ch].push_back(entry);
+      end else if (count_lo >= 16) begin
+        void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
+      end else begin
+        error($sformatf("channel %0d: a full pairing ring may or may not have been swept", ch));
+      end
+    endfunction
+
+    function void trailing_edge(int lane, int ch, int stamp, longint stamp_abs, longint cycle, config_t c);
+      int width;
+      while (pending[ch].size() > 0) begin
+        width = (stamp - pending[ch][0].leading20) & 32'hFFFFF;
+        if (width > c.max_width) begin
+          if (!pending[ch][0].doomed) begin
+            if (pending[ch][0].eligible <= cycle + PROCESS_LAG)
+              void'(add_increment(CNT_EDGE_DROPS + lane, min2(pending[ch][0].eligible, cycle + 1),
+                                  cycle + PROCESS_LAG, 1));
+            else
+              void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
+          end
+          void'(pending[ch].pop_front());
+          continue;
+        end
+        if (pending[ch][0].doomed || pending[ch][0].eligible <= cycle + PROCESS_LAG)
+          error($sformatf("channel %0d: leading edge 0x%05x may be swept before its trailing edge 0x%05x", ch,
+                          pending[ch][0].leading20, stamp));
+        add_hit(ch, pending[ch][0].leading, pending[ch][0].leading20, width, cycle);
+        void'(pending[ch].pop_front());
+        return;
+      end
+      void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
+    endfunction
+
+    function void add_hit(int ch, longint leading, int leading20, int width, longint cycle);
+      hit_t h;
+      h.leading = leading;
+      h.leading20 = leading20;
+      h.width = width;
+      h.epoch = epoch_number_at(cycle);
+      h.insert_lo = cycle + 1;
+      h.insert_hi = cycle + PROCESS_LAG;
+      h.state = HIT_PENDING;
+      hits[ch].push_back(h);
+    endfunction
+
+    // Cycle advance, called once for every core cycle before that cycle's edges and commands
+
+    function void tick(longint cycle);
+      current_cycle = cycle;
+      if (cycle == pending_reset_cycle + 1)
+        apply_time_reset(cycle - 1);
+      if (!in_reset)
+        sweep(cycle);
+      record_thresholds(cycle);
+      for (int ch = 0; ch < 64; ch++)
+        resolve_hits(ch, cycle);
+    endfunction
+
+    function void apply_time_reset(longint last);
+      int straddling;
+      pending_reset_cycle = NEVER;
+
+      // Counts near the reset may or may not have happened
+      for (int k = 0; k < 8; k++)
+        foreach (increments[k][i])
+          if (increments[k][i].lo <= last + 1 && increments[k][i].hi > last) begin
+            increments[k][i].certain = 0;
+            increments[k][i].hi = NEVER;
+          end
+      for (int ch = 0; ch < 64; ch++)
+        pending[ch].delete();
+      for (int lane = 0; lane < 4; lane++) begin
+        straddling = 0;
+        foreach (recent_accepts[lane][i])
+          if (recent_accepts[lane][i] > last - PROCESS_LAG)
+            straddling++;
+        repeat (straddling)
+          void'(add_increment(CNT_EDGE_DROPS + lane, last + 1, NEVER, 0));
+      end
+    endfunction
+
+    function void sweep(longint cycle);
+      for (int ch = 0; ch < 64; ch++) begin
+        foreach (pending[ch][i]) begin
+          if (pending[ch][i].eligible > cycle)
+            break;
+          if (!pending[ch][i].doomed) begin
+            pending[ch][i].doomed = 1;
+            pending[ch][i].increment = add_increment(CNT_EDGE_DROPS + ch / 16, pending[ch][i].eligible,
+                                                     pending[ch][i].eligible + SWEEP_LAG, 1);
+          end
+        end
+        while (pending[ch].size() > 0 && pending[ch][0].doomed && pending[ch][0].eligible + SWEEP_LAG <= cycle)
+          void'(pending[ch].pop_front());
+      end
+    endfunction
+
+    // Floors for freeing hits. The possible floor is the newest floor that the block could use in a cycle, and the
+    // certain floor the oldest. Triggers that a time reset or aging has flagged need no hits, so they only hold
+    // the certain floor back.
+    function void record_thresholds(longint cycle);
+      longint y;
+      longint base;
+      longint age;
+      longint newest;
+      longint oldest;
+      longint possible;
+      longint certain;
+      bit any_possible;
+      bit any_certain;
+      bit same;
+      int epoch;
+      config_t c;
+      y = cycle - THRESHOLD_LAG;
+      if (y < 0)
+        return;
+      epoch = epoch_number_at(y);
+      same = threshold_epoch.size() > 0 && threshold_epoch[threshold_epoch.size() - 1] == epoch;
+      if (epoch < 0) begin
+        possible_run.push_back(-NEVER);
+        certain_raw.push_back(-NEVER);
+        certain_run.push_back(-NEVER);
+        threshold_epoch.push_back(epoch);
+        return;
+      end
+      c = config_at(y);
+      base = abs_at(y) - c.latency - c.max_width - c.guard;
+      age = abs_at(y) - AGE_LIMIT;
+      newest = -NEVER;
+      oldest = NEVER;
+      any_possible = 0;
+      any_certain = 0;
+      for (int j = first_open; j < triggers.size(); j++) begin
+        if (triggers[j].fate == FATE_DROPPED)
+          continue;
+        if (triggers[j].command_cycle + 1 > y + 1)
+          break;
+        if (triggers[j].trailer_cycle < y - 2)
+          continue;
+        if (flagged_at(j, y)) begin
+          oldest = min2(oldest, (triggers[j].epoch == epoch) ? triggers[j].window_start : -NEVER);
+          continue;
+        end
+        any_possible = 1;
+        newest = max2(newest, triggers[j].window_start);
+        oldest = min2(oldest, triggers[j].window_start);
+        if (triggers[j].fate == FATE_ACCEPTED && triggers[j].command_cycle + 2 <= y &&
+            triggers[j].trailer_cycle > y + 2) begin
+          any_certain = 1;
+          break;
+        end
+      end
+      possible = any_certain ? newest : max2(newest, base);
+      possible = max2(possible, age);
+      certain = any_certain ? oldest : min2(oldest, base);
+      certain = max2(certain, age);
+      if (same)
+        possible = max2(possible, possible_run[possible_run.size() - 1]);
+      possible_run.push_back(possible);
+      certain_raw.push_back(certain);
+      threshold_epoch.push_back(epoch);
+
+      // Minimum over the last FREE_LAG cycles, with cycles of another epoch counting as never freed
+      while (window_queue.size() > 0 && certain_raw[window_queue[window_queue.size() - 1]] >= certain)
+        void'(window_queue.pop_back());
+      window_queue.push_back(y);
+      while (window_queue[0] < y - FREE_LAG)
+        void'(window_queue.pop_front());
+      begin
+        longint low;
+        low = certain_raw[window_queue[0]];
+        if (y - FREE_LAG < 0 || threshold_epoch[y - FREE_LAG] != epoch)
+          low = -NEVER;
+        if (same)
+          low = max2(low, certain_run[certain_run.size() - 1]);
+        certain_run.push_back(low);
+      end
+    endfunction
+
+    function void resolve_hits(int ch, longint cycle);
+      int lo;
+      int hi;
+      longint epoch_end;
+      while (first_unresolved[ch] < hits[ch].size() &&
+             hits[ch][first_unresolved[ch]].insert_hi + THRESHOLD_LAG + 2 <= cycle) begin
+        int k;
+        hit_t h;
+        k = first_unresolved[ch];
+        h = hits[ch][k];
+        lo = 0;
+        hi = 0;
+        for (int i = first_live[ch]; i < k; i++) begin
+          if (hits[ch][i].epoch != h.epoch)
+            continue;
+          if (hits[ch][i].state != HIT_STORED && hits[ch][i].state != HIT_OPTIONAL)
+            continue;
+          if (hits[ch][i].leading >= certain_run[h.insert_lo])
+            hi++;
+          if (hits[ch][i].state == HIT_STORED && hits[ch][i].leading >= possible_run[h.insert_hi])
+            lo++;
+        end
+        epoch_end = (h.epoch + 1 < epochs.size()) ? epochs[h.epoch + 1].start_cycle - 1 : NEVER;
+        if (h.insert_hi > epoch_end) begin
+          hits[ch][k].state = HIT_OPTIONAL;
+          if (hi >= 32)
+            void'(add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0));
+        end else if (hi < 32) begin
+          hits[ch][k].state = HIT_STORED;
+        end else if (lo >= 32) begin
+          hits[ch][k].state = HIT_DROPPED;
+          void'(add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, h.insert_hi, 1));
+        end else begin
+          hits[ch][k].state = HIT_OPTIONAL;
+          optional_hits++;
+          void'(add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0));
+        end
+        first_unresolved[ch]++;
+      end
+
+      // Forget hits that no later insertion can count
+      if (cycle > 2 * RESOLVE_LAG) begin
+        longint floor;
+        floor = certain_run[cycle - 2 * RESOLVE_LAG];
+        while (first_live[ch] < first_unresolved[ch] &&
+               (hits[ch][first_live[ch]].leading < floor ||
+                hits[ch][first_live[ch]].epoch != threshold_epoch[cycle - 2 * RESOLVE_LAG]))
+          first_live[ch]++;
+      end
+    endfunction
+
+    // True when every hit of trigger j has been resolved
+    function bit event_ready(int j);
+      for (int ch = 0; ch < 64; ch++)
+        if (first_unresolved[ch] < hits[ch].size() &&
+            hits[ch][first_unresolved[ch]].leading < triggers[j].window_end &&
+            hits[ch][first_unresolved[ch]].epoch <= triggers[j].epoch)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit [31:0] header_word(int j);
+      return {2'b10, 2'b00, triggers[j].id[11:0], triggers[j].time20[19:4]};
+    endfunction
+
+    // Hit words of trigger j's window in output order, each marked optional or not
+    function void expected_hits(int j, ref expected_hit_t words[$]);
+      expected_hit_t item;
+      int lo;
+      int hi;
+      int mid;
+      int rel;
+      words.delete();
+      for (int ch = 0; ch < 64; ch++) begin
+        lo = 0;
+        hi = hits[ch].size();
+        while (lo < hi) begin
+          mid = (lo + hi) / 2;
+          if (hits[ch][mid].leading < triggers[j].window_start)
+            lo = mid + 1;
+          else
+            hi = mid;
+        end
+        for (int i = lo; i < hits[ch].size(); i++) begin
+          if (hits[ch][i].leading >= triggers[j].window_end)
+            break;
+          if (hits[ch][i].epoch != triggers[j].epoch)
+            continue;
+          if (hits[ch][i].state == HIT_DROPPED)
+            continue;
+          if (hits[ch][i].state == HIT_PENDING)
+            error($sformatf("event %0d asked for before its hits were resolved", triggers[j].id));
+          rel = int'((hits[ch][i].leading20 - triggers[j].window_start) & 32'hFFFFF);
+          item.word = {1'b0, 6'(ch), 13'(rel), 12'(hits[ch][i].width)};
+          item.optional = hits[ch][i].state != HIT_STORED;
+          words.push_back(item);
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage
