@@ -1,0 +1,35 @@
+# tdc_evb sign-off configuration
+
+include = "signoff/tdc_evb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/tdc_evb.v"
+def = "build/flow/tdc_evb_final.def"
+gds = "build/flow/tdc_evb_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tdc_evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdc_evb_shift.sdc"]
+
+# macros
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
