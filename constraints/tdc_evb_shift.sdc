@@ -1,0 +1,98 @@
+# tdc_evb scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks propagate once the tree is built
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# clk_core
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_reg
+create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test pins
+# Shift runs with test_mode high, so the reset pins bypass their synchronizers and reach the flops directly.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan input of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# The SRAMs have a typical view only, so they take 10% at every corner in place of the cells' 5%.
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Slew limit
+# The SRAM views limit their address and mask pins to 0.04 ns, which no cell meets. The flow reads copies
+# without that limit, where the SRAM library's default of 0.5 ns applies, and this bound holds the rest.
+set_max_transition 1.5 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Scan chains
+# Chains 0 to 6 hold the clk_core flops and chain 7 the clk_reg flops.
+set core_edge [at_mean_arrival clk_core]
+set reg_edge [at_mean_arrival clk_reg]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 10.0 $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max 10.0 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+set_input_delay {*}$reg_edge -max 10.0 [get_ports scan_in[7]]
+set_input_delay {*}$reg_edge -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$reg_edge -max 10.0 [get_ports scan_out[7]]
+set_output_delay {*}$reg_edge -min 0.0 [get_ports scan_out[7]]
+
+# Functional ports
+# No transfer happens on the functional ports while the chains shift, but their paths reach scan flops
+# and SRAM pins, so they keep the functional budgets against the shift clocks.
+set hit_inputs [get_ports {hit*_valid hit*_data[*]}]
+set_input_delay {*}$core_edge -max 5.6 $hit_inputs
+set_input_delay {*}$core_edge -min 0.0 $hit_inputs
+set_output_delay {*}$core_edge -max 5.6 [get_ports hit*_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports hit*_ready]
+set_input_delay {*}$core_edge -max 6.9 [get_ports {trg_valid trg_cmd[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {trg_valid trg_cmd[*]}]
+set_input_delay {*}$core_edge -max 5.0 [get_ports out_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports out_ready]
+set_output_delay {*}$core_edge -max 5.0 [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_edge -max 40.0 $reg_inputs
+set_input_delay {*}$reg_edge -min 0.0 $reg_inputs
+set_output_delay {*}$reg_edge -max 40.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_edge -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Crossings between clk_core and clk_reg
+# The clocks stay separate and asynchronous in shift. No chain crosses between them, and the functional
+# crossings keep the bound of the functional mode, one core period, without a timed phase relation.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Hold between asynchronous clocks has no meaning, since their edges take every phase.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Reset inputs
+# In shift the reset pins drive the flops' clears directly and are held inactive by the tester, so half
+# a shift period bounds the reset tree without a clock of its own.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# The tester changes the resets only while both clocks are stopped.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
