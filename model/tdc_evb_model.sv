@@ -5,7 +5,7 @@
 // and counter values. Where the specification leaves the timing free, the model keeps a range instead of a value:
 //  - an edge is taken by the engine some cycles after its acceptance, at most PROCESS_LAG cycles later;
 //  - a pending leading edge past MAX_WIDTH + GUARD is swept within SWEEP_LAG cycles;
-//  - a hit older than the floor is freed within FREE_LAG cycles.
+//  - a hit is certainly freed only by a scan that the bench has seen end, because background freeing has no bound.
 // A hit whose ring may or may not have had room is optional in its event, and a trigger that may or may not have
 // found the trigger FIFO full is resolved from the event IDs that leave the block. A counter read is checked against
 // the counts that had certainly happened when the access started and could have happened when it was acknowledged.
@@ -22,9 +22,8 @@ package tdc_evb_model_pkg;
   localparam longint EPOCH_SPAN = 64'sd1 <<< 32;
   localparam longint AGE_LIMIT = 64'sd262144;
   localparam int DERAND_DEPTH = 32;
-  localparam int PROCESS_LAG = 64;
+  localparam int PROCESS_LAG = DERAND_DEPTH + 8;
   localparam int SWEEP_LAG = 320;
-  localparam int FREE_LAG = 256;
   localparam int THRESHOLD_LAG = 4;
   localparam int RESOLVE_LAG = PROCESS_LAG + THRESHOLD_LAG + 2;
 
@@ -143,7 +142,7 @@ package tdc_evb_model_pkg;
 
     epoch_t epochs[$];
     config_t configs[$];
-    increment_t increments[12][$];
+    increment_t increments[16][$];
     lead_t pending[64][$];
     hit_t hits[64][$];
     int first_live[64];
@@ -159,13 +158,19 @@ package tdc_evb_model_pkg;
 
     // Threshold history, indexed by cycle
     longint possible_run[$];
-    longint certain_raw[$];
     longint certain_run[$];
     int threshold_epoch[$];
-    longint window_queue[$];
+    longint scan_cycles[$];
+    longint scan_floors[$];
 
+    // Statistics
     int optional_hits;
     int unsure_triggers;
+    int expired_edges;
+    int lone_trailing_edges;
+    int full_ring_edges;
+    int filtered_edges;
+    int swept_edges;
 
     function new();
       config_t c;
@@ -260,7 +265,7 @@ package tdc_evb_model_pkg;
         if (triggers[j].fate == FATE_UNSURE)
           triggers[j].fate = FATE_DROPPED;
       first_open = triggers.size();
-      for (int k = 0; k < 12; k++)
+      for (int k = 0; k < 16; k++)
         increments[k].delete();
       next_id = 0;
       pending_reset_cycle = NEVER;
@@ -491,8 +496,28 @@ package tdc_evb_model_pkg;
       end
     endfunction
 
+    // A scan frees every hit older than its floor on every channel that holds hits. The floor is the window start
+    // of the oldest trigger that can still have been unsent when the scan started.
     function void header_seen(int j, longint cycle);
+      longint floor;
+      longint start;
       triggers[j].header_cycle = cycle;
+      start = start_cycle_of(j);
+      if (flagged_at(j, cycle) || triggers[j].epoch != epoch_number_at(cycle))
+        return;
+      floor = triggers[j].window_start;
+      for (int i = first_open; i < j; i++) begin
+        if (triggers[i].fate == FATE_DROPPED)
+          continue;
+        if (triggers[i].trailer_cycle != NEVER && triggers[i].trailer_cycle < start - 2)
+          continue;
+        if (triggers[i].epoch != triggers[j].epoch)
+          floor = -NEVER;
+        else
+          floor = min2(floor, triggers[i].window_start);
+      end
+      scan_cycles.push_back(cycle);
+      scan_floors.push_back(floor);
     endfunction
 
     function void trailer_seen(int j, longint cycle);
@@ -537,6 +562,7 @@ package tdc_evb_model_pkg;
         drop_late = signed20(stamp - e.start_value) < 0 || signed20(stamp - now_at(cycle + PROCESS_LAG)) > 0;
         if (since_lo < c.guard && (drop_early || drop_late)) begin
           if (since_hi < c.guard && drop_early && drop_late) begin
+            filtered_edges++;
             void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
             return;
           end
@@ -572,6 +598,7 @@ package tdc_evb_model_pkg;
           entry.eligible = cycle;
         pending[ch].push_back(entry);
       end else if (count_lo >= 16) begin
+        full_ring_edges++;
         void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
       end else begin
         error($sformatf("channel %0d: a full pairing ring may or may not have been swept", ch));
@@ -583,6 +610,7 @@ package tdc_evb_model_pkg;
       while (pending[ch].size() > 0) begin
         width = (stamp - pending[ch][0].leading20) & 32'hFFFFF;
         if (width > c.max_width) begin
+          expired_edges++;
           if (!pending[ch][0].doomed) begin
             if (pending[ch][0].eligible <= cycle + PROCESS_LAG)
               void'(add_increment(CNT_EDGE_DROPS + lane, min2(pending[ch][0].eligible, cycle + 1),
@@ -600,6 +628,7 @@ package tdc_evb_model_pkg;
         void'(pending[ch].pop_front());
         return;
       end
+      lone_trailing_edges++;
       void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
     endfunction
 
@@ -657,6 +686,7 @@ package tdc_evb_model_pkg;
           if (pending[ch][i].eligible > cycle)
             break;
           if (!pending[ch][i].doomed) begin
+            swept_edges++;
             pending[ch][i].doomed = 1;
             pending[ch][i].increment = add_increment(CNT_EDGE_DROPS + ch / 16, pending[ch][i].eligible,
                                                      pending[ch][i].eligible + SWEEP_LAG, 1);
@@ -668,17 +698,15 @@ package tdc_evb_model_pkg;
     endfunction
 
     // Floors for freeing hits. The possible floor is the newest floor that the block could use in a cycle, and the
-    // certain floor the oldest. Triggers that a time reset or aging has flagged need no hits, so they only hold
-    // the certain floor back.
+    // certain floor the newest one that a finished scan has applied. Triggers that a time reset or aging has
+    // flagged need no hits, so they do not hold the possible floor back.
     function void record_thresholds(longint cycle);
       longint y;
       longint base;
       longint age;
       longint newest;
-      longint oldest;
       longint possible;
       longint certain;
-      bit any_possible;
       bit any_certain;
       bit same;
       int epoch;
@@ -690,7 +718,6 @@ package tdc_evb_model_pkg;
       same = threshold_epoch.size() > 0 && threshold_epoch[threshold_epoch.size() - 1] == epoch;
       if (epoch < 0) begin
         possible_run.push_back(-NEVER);
-        certain_raw.push_back(-NEVER);
         certain_run.push_back(-NEVER);
         threshold_epoch.push_back(epoch);
         return;
@@ -699,8 +726,6 @@ package tdc_evb_model_pkg;
       base = abs_at(y) - c.latency - c.max_width - c.guard;
       age = abs_at(y) - AGE_LIMIT;
       newest = -NEVER;
-      oldest = NEVER;
-      any_possible = 0;
       any_certain = 0;
       for (int j = first_open; j < triggers.size(); j++) begin
         if (triggers[j].fate == FATE_DROPPED)
@@ -709,13 +734,9 @@ package tdc_evb_model_pkg;
           break;
         if (triggers[j].trailer_cycle < y - 2)
           continue;
-        if (flagged_at(j, y)) begin
-          oldest = min2(oldest, (triggers[j].epoch == epoch) ? triggers[j].window_start : -NEVER);
+        if (flagged_at(j, y))
           continue;
-        end
-        any_possible = 1;
         newest = max2(newest, triggers[j].window_start);
-        oldest = min2(oldest, triggers[j].window_start);
         if (triggers[j].fate == FATE_ACCEPTED && triggers[j].command_cycle + 2 <= y &&
             triggers[j].trailer_cycle > y + 2) begin
           any_certain = 1;
@@ -724,29 +745,19 @@ package tdc_evb_model_pkg;
       end
       possible = any_certain ? newest : max2(newest, base);
       possible = max2(possible, age);
-      certain = any_certain ? oldest : min2(oldest, base);
-      certain = max2(certain, age);
       if (same)
         possible = max2(possible, possible_run[possible_run.size() - 1]);
       possible_run.push_back(possible);
-      certain_raw.push_back(certain);
-      threshold_epoch.push_back(epoch);
 
-      // Minimum over the last FREE_LAG cycles, with cycles of another epoch counting as never freed
-      while (window_queue.size() > 0 && certain_raw[window_queue[window_queue.size() - 1]] >= certain)
-        void'(window_queue.pop_back());
-      window_queue.push_back(y);
-      while (window_queue[0] < y - FREE_LAG)
-        void'(window_queue.pop_front());
-      begin
-        longint low;
-        low = certain_raw[window_queue[0]];
-        if (y - FREE_LAG < 0 || threshold_epoch[y - FREE_LAG] != epoch)
-          low = -NEVER;
-        if (same)
-          low = max2(low, certain_run[certain_run.size() - 1]);
-        certain_run.push_back(low);
+      certain = same ? certain_run[certain_run.size() - 1] : -NEVER;
+      while (scan_cycles.size() > 0 && scan_cycles[0] <= y) begin
+        if (epoch_number_at(scan_cycles[0]) == epoch)
+          certain = max2(certain, scan_floors[0]);
+        void'(scan_cycles.pop_front());
+        void'(scan_floors.pop_front());
       end
+      certain_run.push_back(certain);
+      threshold_epoch.push_back(epoch);
     endfunction
 
     function void resolve_hits(int ch, longint cycle);
@@ -839,11 +850,14 @@ package tdc_evb_model_pkg;
             continue;
           if (hits[ch][i].state == HIT_DROPPED)
             continue;
+          if (hits[ch][i].leading < certain_run[triggers[j].command_cycle + 1])
+            continue;
           if (hits[ch][i].state == HIT_PENDING)
             error($sformatf("event %0d asked for before its hits were resolved", triggers[j].id));
           rel = int'((hits[ch][i].leading20 - triggers[j].window_start) & 32'hFFFFF);
           item.word = {1'b0, 6'(ch), 13'(rel), 12'(hits[ch][i].width)};
-          item.optional = hits[ch][i].state != HIT_STORED;
+          item.optional = hits[ch][i].state != HIT_STORED ||
+                          hits[ch][i].leading < possible_run[triggers[j].command_cycle + 1];
           words.push_back(item);
         end
       end
