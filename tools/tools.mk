@@ -18,7 +18,9 @@ export OPENROAD_EXE := $(PNR_EXE)
 export PNR_TOOL := $(PNR)
 
 # Cells that synthesis may not use
-# The platform's probe and low-power cells, and enable flops, whose scan twins are slow.
+# The platform's probe and low-power cells, and enable flops, whose scan twins are slow. Full and half
+# adder cells are barred too: synthesis chained them into ripple carries of about 1 ns a bit at the slow
+# corner, and the placed design missed the clock by 4.4 ns on a 16-bit sum of two registers.
 SYNTH_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
 	sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
-	sky130_fd_sc_hd__dlclkp_*
+	sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__fa_* sky130_fd_sc_hd__ha_*
