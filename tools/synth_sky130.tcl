@@ -51,3 +51,12 @@ report_design_area > $output/area.txt
 report_checks -path_count 20 > $output/paths.txt
 report_memories > $output/memories.txt
 puts "synthesis: wrote $output/$top.v"
+
+# Report the size
+set channel [open $output/cells.txt]
+set usage [read $channel]
+close $channel
+if {![regexp {(\d+)\s+([\d.]+) cells} $usage -> count area]} {
+    error "synthesis: no cell count in $output/cells.txt"
+}
+puts [format "synthesis: %d cells, %.0f um2 with the SRAMs" $count $area]
