@@ -1,0 +1,122 @@
+# tdc_evb build
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := tdc_evb
+NUM_CORES ?= 4
+DERAND_DEPTH ?= 32
+
+# ---------------------------------------------------------------------------
+# Physical flow: synthesis through global placement
+# ---------------------------------------------------------------------------
+
+FLOW_DIR ?= build/flow
+# Sources in the order that the design description lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/tdc_evb_func.sdc
+SHIFT_SDC := constraints/tdc_evb_shift.sdc
+
+STAMPS := $(FLOW_DIR)/stamps
+SETUP_DIR := $(FLOW_DIR)/setup
+SYNTH_DIR := $(FLOW_DIR)/synth
+RESULTS := $(FLOW_DIR)/results/sky130hd/$(DESIGN)/base
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACED_DB := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
+
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SETUP_FILES := $(foreach name,$(SRAMS),$(SETUP_DIR)/$(name).lef $(SETUP_DIR)/$(name)_TT_1p8V_25C.lib)
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+	flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC)
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl $(FUNC_SDC)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_BUILD=$(CURDIR)/$(FLOW_DIR) \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	NUM_CORES=$(NUM_CORES)
+
+# Content stamps
+# A stage reruns when the hash of its input files and settings changes, whatever the files' dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE setup synth floorplan place timing ci-flow check-floorplan
+
+setup: $(SETUP_DIR)/source.txt
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACED_DEF)
+
+# Kit copies
+$(STAMPS)/setup.hash: FORCE
+	$(call stamp,flow/setup_sky130.tcl $(foreach name,$(SRAMS),$(SRAM_KIT)/lef/$(name).lef $(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib),)
+
+$(SETUP_DIR)/source.txt: $(STAMPS)/setup.hash
+	tclsh flow/setup_sky130.tcl $(SETUP_DIR)
+
+# Synthesis
+$(STAMPS)/synth.hash: $(SETUP_DIR)/source.txt FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(FUNC_SDC) $(SETUP_FILES),$(DERAND_DEPTH) $(SYNTH_EFFORT))
+
+$(NETLIST): $(STAMPS)/synth.hash
+	@echo "synth: $(words $(RTL_FILES)) source files, DERAND_DEPTH=$(DERAND_DEPTH)"
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(SYNTH_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="DERAND_DEPTH=$(DERAND_DEPTH)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_MACRO_LIBS="$(filter %.lib,$(SETUP_FILES))" SYNTH_MACRO_LEFS="$(filter %.lef,$(SETUP_FILES))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, macros, pins, taps, grid and scan swap
+$(STAMPS)/floorplan.hash: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_FILES) $(SETUP_FILES),)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	DATABASE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_DIR)/$(DESIGN)_floorplan.def $(PNR) -exit flow/write_def.tcl
+	cp $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/$(DESIGN)_floorplan.odb
+
+# Global placement and scan stitching
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stamp,$(STAMPS)/floorplan.hash $(PLACE_FILES),)
+
+$(PLACED_DB): $(STAMPS)/place.hash $(FLOORPLAN_DB)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PLACED_DEF): $(PLACED_DB)
+	DATABASE=$(PLACED_DB) DEF_FILE=$(PLACED_DEF) $(PNR) -exit flow/write_def.tcl
+	cp $(PLACED_DB) $(FLOW_DIR)/$(DESIGN)_placed.odb
+
+# Placed timing at both corners
+timing: $(PLACED_DEF)
+	@mkdir -p $(FLOW_DIR)/timing
+	DATABASE=$(FLOW_DIR)/$(DESIGN)_placed.odb SDC_FILE=$(FUNC_SDC) SETUP_DIR=$(SETUP_DIR) \
+	REPORT_DIR=$(FLOW_DIR)/timing $(PNR) -exit flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/timing/timing.log
+
+# Checks on the placed design
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
+
+# Names in the constraints that match nothing only warn, so the log is searched for them.
+ci-flow: $(PLACED_DEF)
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		log=$(FLOW_DIR)/check_$$(basename $$sdc .sdc).log; \
+		PLACED_DEF=$(PLACED_DEF) SDC_FILE=$$sdc SETUP_DIR=$(SETUP_DIR) $(PNR) -exit flow/check_flow.tcl 2>&1 | tee $$log || exit 1; \
+		if grep -E "STA-[0-9]+.*(not found|does nothing)" $$log; then echo "ci-flow: $$sdc names something that is not in the design"; exit 1; fi; \
+	done
+	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl

@@ -1,0 +1,395 @@
+# Floorplan and scan check
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set failures 0
+proc fail {text} {
+    global failures
+    puts "floorplan check: FAIL $text"
+    incr failures
+}
+proc note {text} {
+    puts "floorplan check: $text"
+}
+
+# Buffers and inverters of the library
+set repeater {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|bufinv|clkinvlp)_\d+$}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Read the placed design
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [glob $::env(SETUP_DIR)/*.lef] {
+    read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    upvar #0 dbu dbu
+    expr {double($value) / $dbu}
+}
+
+# Outline ratio
+set ratio [expr {double([$die dx]) / [$die dy]}]
+note [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+if {abs($ratio - 1.6) > 0.005} {
+    fail [format "outline ratio %.4f is not 1.6" $ratio]
+}
+
+# Keep-out blockages
+set keepout ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set keepout $box
+    }
+}
+if {$keepout eq ""} {
+    fail "no hard placement blockage at the northeast corner"
+    set keepout [odb::Rect]
+    $keepout init [$die xMax] [$die yMax] [$die xMax] [$die yMax]
+} else {
+    set side [um [$keepout dx]]
+    note [format "keep-out %.2f x %.2f um" $side [um [$keepout dy]]]
+    set quarter [expr {[um [$die dy]] / 4}]
+    if {$side < $quarter || $side > $quarter + 3.5 || abs([$keepout dx] - [$keepout dy]) > 10} {
+        fail [format "keep-out is no square of a quarter of the die height (%.2f um) to one row more" $quarter]
+    }
+}
+foreach layer {li1 met1 met2 met3} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
+            && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "no routing blockage on $layer over the keep-out"
+    }
+}
+
+# Cells and macros clear of the keep-out
+set intruders 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > [$keepout xMin] && [$box yMax] > [$keepout yMin]} {
+        incr intruders
+        if {$intruders <= 5} {
+            fail "[$inst getName] lies in the keep-out"
+        }
+    }
+}
+note "$intruders instances in the keep-out"
+
+# Utilization as the plan defines it
+# Cells and macros over the core less the part of the keep-out that lies in it.
+set overlap_x [expr {max(0, [$core xMax] - [$keepout xMin])}]
+set overlap_y [expr {max(0, [$core yMax] - [$keepout yMin])}]
+set free [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overlap_y]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
+note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, taps %.0f um2 left out)" \
+    $utilization $cell_area $macro_area $tap_area]
+if {$utilization < 40 || $utilization > 50} {
+    fail [format "utilization %.1f%% is far from the starting 45%%" $utilization]
+}
+
+# Find the SRAMs by lane
+foreach inst [$block getInsts] {
+    if {![regexp {lane\D*([0-3])} [$inst getName] -> lane]} {
+        continue
+    }
+    switch -- [[$inst getMaster] getName] {
+        sky130_sram_1kbyte_1rw1r_32x256_8 { set pairing($lane) $inst }
+        sky130_sram_2kbyte_1rw1r_32x512_8 { set hits($lane) $inst }
+    }
+}
+
+# Macro orientation and order
+foreach lane {0 1 2 3} {
+    if {![info exists pairing($lane)] || ![info exists hits($lane)]} {
+        fail "lane $lane lacks an SRAM"
+        continue
+    }
+    if {[$pairing($lane) getOrient] ne "MX"} {
+        fail "pairing SRAM of lane $lane is [$pairing($lane) getOrient], not MX"
+    }
+    if {[$hits($lane) getOrient] ne "R0"} {
+        fail "hit buffer of lane $lane is [$hits($lane) getOrient], not R0"
+    }
+    if {$lane > 0 && [[$hits($lane) getBBox] xMin] <= [[$hits([expr {$lane - 1}]) getBBox] xMax]} {
+        fail "hit buffers of lanes [expr {$lane - 1}] and $lane are out of order"
+    }
+    if {$lane > 0 && [[$pairing($lane) getBBox] xMin] <= [[$pairing([expr {$lane - 1}]) getBBox] xMax]} {
+        fail "pairing SRAMs of lanes [expr {$lane - 1}] and $lane are out of order"
+    }
+}
+
+# Hit-buffer insets and channels
+if {[info exists hits(0)] && [info exists hits(3)]} {
+    set west [um [expr {[[$hits(0) getBBox] xMin] - [$core xMin]}]]
+    set east [um [expr {[$core xMax] - [[$hits(3) getBBox] xMax]}]]
+    note [format "hit-buffer insets %.1f and %.1f um" $west $east]
+    if {$west < 20 || $east < 20} {
+        fail "an outer hit buffer is closer than 20 um to the core edge"
+    }
+    for {set lane 1} {$lane < 4} {incr lane} {
+        set channel [um [expr {[[$hits($lane) getBBox] xMin] - [[$hits([expr {$lane - 1}]) getBBox] xMax]}]]
+        note [format "hit-buffer channel %d-%d %.1f um" [expr {$lane - 1}] $lane $channel]
+        if {$channel < 50} {
+            fail "hit-buffer channel [expr {$lane - 1}]-$lane is narrower than 50 um"
+        }
+    }
+}
+
+# Pin edges
+proc pin_edge {bterm} {
+    upvar #0 die die
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if {[$box yMin] == [$die yMin]} { return south }
+        if {[$box yMax] == [$die yMax]} { return north }
+        if {[$box xMin] == [$die xMin]} { return west }
+        if {[$box xMax] == [$die xMax]} { return east }
+    }
+    return none
+}
+set wanted {
+    {hit*} south
+    {trg_* reg_* clk_reg rst_reg_n} north
+    {out_* clk_core rst_core_n test_mode scan_en scan_in* scan_out*} west
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set edge [pin_edge $bterm]
+    set expected none
+    foreach {patterns side} $wanted {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set expected $side
+            }
+        }
+    }
+    if {$edge ne $expected} {
+        fail "pin $name is on the $edge edge, not the $expected edge"
+    }
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box yMax] > [$keepout yMin]} {
+            fail "pin $name lies on the keep-out"
+        }
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > 4} {
+                fail "pin $name is above met4"
+            }
+        }
+    }
+}
+
+# Hit ports in channel order, each under its lane
+set previous_end -1
+foreach lane {0 1 2 3} {
+    set low inf
+    set high -inf
+    foreach bterm [$block getBTerms] {
+        if {[string match hit${lane}_* [$bterm getName]]} {
+            set box [$bterm getBBox]
+            set low [expr {min($low, [$box xMin])}]
+            set high [expr {max($high, [$box xMax])}]
+        }
+    }
+    if {$low <= $previous_end} {
+        fail "hit port $lane is not east of hit port [expr {$lane - 1}]"
+    }
+    set previous_end $high
+    if {[info exists pairing($lane)]} {
+        set box [$pairing($lane) getBBox]
+        if {$low < [$box xMin] || $high > [$box xMax]} {
+            fail "hit port $lane pins leave the span of lane $lane"
+        }
+    }
+    note [format "hit port %d from %.1f to %.1f um" $lane [um $low] [um $high]]
+}
+
+# Trace a net back to its clock port
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?dlclkp_} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp $::repeater $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan flops
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__se?df\w+_\d+$} $master]} {
+        lappend scan_flops $inst
+        set clock([$inst getName]) [clock_port [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {__e?df\w+_\d+$} $master]} {
+        fail "[$inst getName] is a flop without scan"
+    }
+}
+
+# Nets reached from a net through buffers and inverters
+# Port buffering and placement repair may put either on a chain's links.
+proc through_buffers {net} {
+    set nets [list $net]
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp $::repeater [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set next [[output_of $inst] getNet]
+                if {$next ne "NULL" && $next ni $nets} {
+                    lappend nets $next
+                    lappend waiting $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Trace each chain from scan_in[i] to scan_out[i]
+array set chained {}
+set chains 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        fail "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set members {}
+    while {1} {
+        set next ""
+        foreach reached [through_buffers $net] {
+            foreach iterm [$reached getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set next [$iterm getInst]
+                }
+            }
+        }
+        if {$next eq "" || [info exists chained([$next getName])]} {
+            break
+        }
+        set chained([$next getName]) $chain
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    set ends_at_port 0
+    foreach reached [through_buffers $net] {
+        foreach bterm [$reached getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                set ends_at_port 1
+            }
+        }
+    }
+    if {!$ends_at_port || [llength $members] == 0} {
+        fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\], [llength $members] flops traced"
+        continue
+    }
+    incr chains
+    set clocks [lsort -unique [lmap inst $members {set clock([$inst getName])}]]
+    note "chain $chain: [llength $members] flops on $clocks"
+    if {$chain == 7 && $clocks ne "clk_reg"} {
+        fail "chain 7 holds flops on $clocks, not clk_reg alone"
+    }
+    if {$chain != 7 && "clk_reg" in $clocks} {
+        fail "chain $chain holds clk_reg flops"
+    }
+
+    # A chain's last flop must not be a synchronizer's first stage
+    set last [lindex $members end]
+    set driver ""
+    foreach iterm [[[$last findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne ""} {
+        set name [$driver getName]
+        if {[regexp {__conb_} [[$driver getMaster] getName]] ||
+            ([info exists clock($name)] && $clock($name) ne $clock([$last getName]))} {
+            fail "chain $chain ends on [$last getName], a synchronizer's first stage"
+        }
+    }
+}
+note "$chains chains stitched"
+set loose [expr {[llength $scan_flops] - [array size chained]}]
+if {$loose} {
+    fail "$loose scan flops are on no chain"
+}
+set reg_flops [llength [lsearch -all [array get clock] clk_reg]]
+note "[llength $scan_flops] scan flops, $reg_flops on clk_reg"
+
+# Routing layers of the flow
+set channel [open $::env(FLOW_CONFIG)]
+set config [read $channel]
+close $channel
+if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer]} {
+    fail "the flow sets no MAX_ROUTING_LAYER"
+} elseif {$top_layer ne "met4"} {
+    fail "MAX_ROUTING_LAYER is $top_layer, not met4"
+} else {
+    note "signals routed on met1 to $top_layer"
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: pass"
