@@ -29,6 +29,8 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACED_DB := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
+LEGAL_DB := $(RESULTS)/3_5_place_dp.odb
+LEGAL_DEF := $(FLOW_DIR)/$(DESIGN)_legal.def
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -51,12 +53,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal timing ci-flow check-floorplan
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
+legal: $(LEGAL_DEF)
 
 # Kit copies
 $(STAMPS)/setup.hash: FORCE
@@ -102,11 +105,21 @@ $(PLACED_DEF): $(PLACED_DB)
 	DATABASE=$(PLACED_DB) DEF_FILE=$(PLACED_DEF) $(PNR) -exit flow/write_def.tcl
 	cp $(PLACED_DB) $(FLOW_DIR)/$(DESIGN)_placed.odb
 
-# Placed timing at both corners
-timing: $(PLACED_DEF)
-	@mkdir -p $(FLOW_DIR)/timing
-	DATABASE=$(FLOW_DIR)/$(DESIGN)_placed.odb SDC_FILE=$(FUNC_SDC) SETUP_DIR=$(SETUP_DIR) \
-	REPORT_DIR=$(FLOW_DIR)/timing $(PNR) -exit flow/report_timing.tcl 2>&1 | tee $(FLOW_DIR)/timing/timing.log
+# Repair and legal placement
+$(LEGAL_DB): $(PLACED_DB)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+
+$(LEGAL_DEF): $(LEGAL_DB)
+	DATABASE=$(LEGAL_DB) DEF_FILE=$(LEGAL_DEF) $(PNR) -exit flow/write_def.tcl
+	cp $(LEGAL_DB) $(FLOW_DIR)/$(DESIGN)_legal.odb
+
+# Timing at both corners, of the placed design or of TIMING_STAGE=legal
+TIMING_STAGE ?= placed
+timing: $(FLOW_DIR)/$(DESIGN)_$(TIMING_STAGE).def
+	@mkdir -p $(FLOW_DIR)/timing_$(TIMING_STAGE)
+	DATABASE=$(FLOW_DIR)/$(DESIGN)_$(TIMING_STAGE).odb SDC_FILE=$(FUNC_SDC) SETUP_DIR=$(SETUP_DIR) \
+	REPORT_DIR=$(FLOW_DIR)/timing_$(TIMING_STAGE) $(PNR) -exit flow/report_timing.tcl 2>&1 \
+	| tee $(FLOW_DIR)/timing_$(TIMING_STAGE)/timing.log
 
 # Checks on the placed design
 check-floorplan: $(PLACED_DEF)
