@@ -243,13 +243,10 @@ Hit path cases
        leading time, not by arrival.
    * - A full derandomizer
      - ``hitN_ready`` is low and no word is taken. Nothing is counted, and no word is lost inside the block.
-   * - A push and a sweep on one channel in one cycle
-     - Both take effect. The sweep drops the oldest pending edge and counts it, and the new leading edge is added at
-       the tail. If the ring held 16 edges at the start of the cycle, the new edge is dropped and counted as well. The
-       engine does not read the slot that it writes in the same cycle.
-   * - A trailing edge and a sweep on one channel in one cycle
-     - The trailing edge is paired under its own expiry rule. The sweep leaves that channel until its next visit, so
-       no edge is removed twice.
+   * - A push or a trailing edge, and a sweep, on one channel in one cycle
+     - The edge is handled under its own rules. The sweep never acts on a channel that the engine's select or decide
+       stage holds, and leaves that channel until its next visit, so no edge is removed twice and the engine never
+       reads the slot that it writes in the same cycle. The sweep also waits while a trailing edge is decided.
    * - A full pairing ring
      - The new leading edge is dropped and counted in EDGE_DROPS_N. The pending edges are kept.
    * - A full hit ring
