@@ -42,12 +42,17 @@ The data flow runs from south to north, and these rows are laid out from the sou
 =================  ===========  ==========================================================================
 Row                Height (um)  Content
 =================  ===========  ==========================================================================
-South strip        140          Hit pins, input registers, and the pairing SRAMs' read port (port 1)
+South strip        136.0        Hit pins, input registers, and the pairing SRAMs' read port (port 1)
 Pairing row        397.5        Four 256x32 SRAMs, mirrored about the x axis (MX), one above each hit port
-Middle channel     320.6        Derandomizers, engines and hit-buffer writers
+Middle channel     328.7        Derandomizers, engines and hit-buffer writers
 Hit-buffer row     416.5        Four 512x32 SRAMs, upright (R0)
-North region       598.4        Lane scanners, trigger FIFO, event sets, packer and register block
+North region       592.6        Lane scanners, trigger FIFO, event sets, packer and register block
 =================  ===========  ==========================================================================
+
+The rows start from a south strip of 140 um and a middle channel of 320 um. Each SRAM row then moves by up to
+five placement rows, so that its top edge lies 0.8 um above a multiple of 6.9 um. These SRAMs have routed with
+their top pins at that offset and overflowed at 2.5 um and 3.6 um above one, and both rows carry pins on their top
+edges.
 
 Each pairing SRAM is centred on the hit buffer of its lane. Mirroring puts its write port (clock, data, mask and
 address on the south face of the LEF) on the middle channel and its read port on the south strip. The hit buffers
@@ -65,11 +70,14 @@ Hit-buffer inset from each core edge           29.9
 Channels between hit buffers                   69.9
 Channels between pairing SRAMs                 273.2
 Pairing SRAMs to the east and west core edges  131.6
-Hit buffer 3 to the keep-out                   130.7
+Hit buffer 3 to the keep-out                   125.2
 =============================================  ===========
 
-Lane 3's scanner sits in the 130 um strip between hit buffer 3 and the keep-out, and its readout runs west under
+Lane 3's scanner sits in the 125 um strip between hit buffer 3 and the keep-out, and its readout runs west under
 the keep-out. Rows stop 5 um short of every SRAM. The SRAMs sit on the placement grid and are fixed.
+
+The placer leaves the hit-buffer channels almost empty (2% of their area holds cells) and fills the pairing
+channels to about 25%, against 30% in the middle channel, so no soft blockage over the channels is needed.
 
 Pins
 ====
@@ -129,21 +137,22 @@ register. The SRAM outputs also drive at most 27.6 fF, so the capture registers 
 Results
 =======
 
-These figures are from global placement with estimated wires and ideal clocks, at the slow corner
-(ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C), with scan flops, clock gates, OCV derates and
-uncertainty in. The SRAMs have typical views only, so every figure on an SRAM path is an estimate.
+These figures are at the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C), with
+estimated wires and ideal clocks, and with scan flops, clock gates, OCV derates and uncertainty in. The SRAMs have
+typical views only, so every figure on an SRAM path is an estimate.
 
-======================  =========
-Figure                  Value
-======================  =========
-Setup WNS at ss         +0.60 ns
-Setup TNS at ss         0.00 ns
-Hold WNS at ff          +0.11 ns
-Utilization             47.0%
-======================  =========
+======================  ================  ====================
+Figure                  Global placement  Detailed placement
+======================  ================  ====================
+Setup WNS at ss         +0.36 ns          +1.55 ns
+Setup TNS at ss         0.00 ns           0.00 ns
+Hold WNS at ff          +0.11 ns          +0.11 ns
+Utilization             47.1%             47.1%
+======================  ================  ====================
 
-The utilization after placement counts the port buffers and the cells that timing-driven placement resized. The
-clock tree, routing and the final repairs have not been run in this flow yet.
+The utilization after placement counts the port buffers and the cells that timing-driven placement resized.
+Detailed placement follows the flow's repair of slew, capacitance and fanout. The clock tree, routing and the
+final repairs are not part of these figures.
 
 Commands
 ========
@@ -154,7 +163,8 @@ Command                    Result
 ``make synth``             Netlist in ``build/flow/synth``
 ``make floorplan``         ``build/flow/tdc_evb_floorplan.odb`` and ``.def``
 ``make place``             ``build/flow/tdc_evb_placed.odb`` and ``.def``, chains stitched
-``make timing``            Placed timing at both corners in ``build/flow/timing``
+``make legal``             Repair and detailed placement, ``build/flow/tdc_evb_legal.odb`` and ``.def``
+``make timing``            Timing at both corners, ``TIMING_STAGE=legal`` for the legal placement
 ``make ci-flow``           Placement, then the checks of constraints, macros, supplies, floorplan and chains
 =========================  ==========================================================================
 

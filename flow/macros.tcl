@@ -54,6 +54,28 @@ set hits_master [$hits(0) getMaster]
 set pairing_y [expr {[$core yMin] + $south_strip}]
 set hits_y [expr {$pairing_y + [$pairing_master getHeight] + $middle_channel}]
 
+# Align the SRAM top edges
+# Both rows carry pins on their top edges. These SRAMs have routed with the top edge 0.8 um above a
+# multiple of 6.9 um and overflowed at 2.5 um and 3.6 um above one, so each row moves by up to five rows
+# to the row position nearest that offset.
+proc align_top {y height} {
+    upvar core core row_height row_height dbu dbu
+    set best $y
+    set best_error inf
+    for {set step -5} {$step <= 5} {incr step} {
+        set candidate [expr {$y + $step * $row_height}]
+        set offset [expr {fmod(($candidate + $height) / double($dbu), 6.9)}]
+        set error [expr {abs($offset - 0.8) + abs($step) * 0.01}]
+        if {$error < $best_error} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    return $best
+}
+set pairing_y [align_top [snap $pairing_y [$core yMin] $row_height] [$pairing_master getHeight]]
+set hits_y [align_top [snap $hits_y [$core yMin] $row_height] [$hits_master getHeight]]
+
 # Hit-buffer columns
 # Their side faces carry pins, so the outer macros keep 20 um from the core edges and the channels
 # between them 50 um. Of the width left over, each edge gets an eighth and each channel a quarter.
