@@ -9,7 +9,7 @@ behaviour are given in "tdc_evb interface", and the block's function in the spec
 Instantiation
 =============
 
-You instantiate the block by its module name. The hand-off views are of the block built with DERAND_DEPTH at 32.
+You instantiate the block by its module name. The hand-off views are of the block built with DERAND_DEPTH at 16.
 
 .. code-block:: systemverilog
 
@@ -73,7 +73,7 @@ A typical start-up sequence is the following:
 
 1. Release both resets and read ID (0x00), which returns 0x7DC0_0001.
 2. Write 0 to CONTROL to stop triggers while you change the window.
-3. Write MAX_WIDTH, LATENCY, WIDTH and GUARD. GUARD must cover the front ends' lateness plus 624 units.
+3. Write MAX_WIDTH, LATENCY, WIDTH and GUARD. GUARD must cover the front ends' lateness plus 368 units.
 4. Write TIME_RESET_VALUE and send a time reset command to align ``now`` with the front ends' counters.
 5. Write 1 to CONTROL to accept triggers.
 

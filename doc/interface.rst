@@ -75,8 +75,8 @@ not taken, so you offer it again. The edge word is given in the specification's 
 for ``hitN_ready`` in its section "Derandomizer".
 
 The edges of one channel must arrive in time order. Across channels the order is free, within a lateness that GUARD
-covers. GUARD must be at least the lateness plus (7 + DERAND_DEPTH) x 16 units. With DERAND_DEPTH at 32 that is the
-lateness plus 624 units, so the reset value of 2048 units allows a front end to be 1424 units (about 1.11 us) late.
+covers. GUARD must be at least the lateness plus (7 + DERAND_DEPTH) x 16 units. With DERAND_DEPTH at 16 that is the
+lateness plus 368 units, so the reset value of 2048 units allows a front end to be 1680 units (about 1.31 us) late.
 
 When all four ports offer a word each cycle and no trailing edge is lost, ``hitN_ready`` stays high. The workload
 run of the testbench counts the cycles in which it does not (``FIGURE hit_stall_cycles``, goal 0).

@@ -134,7 +134,7 @@ hit buffers to the output.
 Derandomizer
 ------------
 
-Each port has a FIFO of DERAND_DEPTH entries of 25 bits (16 to 48, set to 32) in clock-gated flip-flops. ``hitN_ready``
+Each port has a FIFO of DERAND_DEPTH entries of 25 bits (16 to 48, set to 16) in clock-gated flip-flops. ``hitN_ready``
 is registered. It is high in a cycle exactly when the FIFO had two or more free entries after the previous clock edge,
 and it is low while the core is in reset. A word offered while ``hitN_ready`` is low is not taken.
 
