@@ -9,7 +9,7 @@ SHELL := /bin/bash
 
 DESIGN := tdc_evb
 NUM_CORES ?= 4
-DERAND_DEPTH ?= 32
+DERAND_DEPTH ?= 16
 
 # ---------------------------------------------------------------------------
 # Physical flow: synthesis through global placement
@@ -133,3 +133,45 @@ ci-flow: $(PLACED_DEF)
 		if grep -E "STA-[0-9]+.*(not found|does nothing)" $$log; then echo "ci-flow: $$sdc names something that is not in the design"; exit 1; fi; \
 	done
 	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# IHP reference and equivalence
+# ---------------------------------------------------------------------------
+
+include $(TOOLS_DIR)/ihp.mk $(TOOLS_DIR)/equiv.mk
+
+# Placed netlist, with scan stitched, for the equivalence check
+PLACED_NETLIST := $(FLOW_DIR)/$(DESIGN)_placed.v
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	DATABASE=$(PLACED_DB) VERILOG_FILE=$@ $(PNR) -exit flow/write_netlist.tcl
+
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out
+
+# ---------------------------------------------------------------------------
+# Sign-off and integration checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-mutants ci-early signoff-function
+
+# Lock, design description and testbench runs on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+
+# Mutants of the RTL against the testbench
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci_mutants
+
+# Constraints and taps on the placed design
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
+
+# Every integration check, ending with a count of passed and failed steps
+CI_STEPS ?= ci-function ci-flow equiv-placed ci-early
+ci:
+	scripts/ci.sh $(CI_STEPS)

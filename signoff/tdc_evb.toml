@@ -33,3 +33,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets in the modes where a port carries no data
+# The locked limits give each interface a budget in one mode only. The constraints keep the same budget in the
+# other mode, so that every port has a delay in both, and these entries name it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "hit*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "trg_*"
+modes = ["shift"]
+input_ns = [0.0, 6.9]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+output_ns = [0.0, 40.0]
