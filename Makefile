@@ -31,6 +31,10 @@ PLACED_DB := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
 LEGAL_DB := $(RESULTS)/3_5_place_dp.odb
 LEGAL_DEF := $(FLOW_DIR)/$(DESIGN)_legal.def
+ROUTE_FILES := flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/grt_setup.tcl flow/grt_antennas.tcl $(FUNC_SDC)
+ROUTED_DB := $(RESULTS)/5_route.odb
+ROUTE_DB := $(FLOW_DIR)/$(DESIGN)_route.odb
+ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -53,13 +57,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place legal timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal route timing ci-flow check-floorplan
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
 legal: $(LEGAL_DEF)
+route: $(ROUTE_DEF)
 
 # Kit copies
 $(STAMPS)/setup.hash: FORCE
@@ -112,6 +117,19 @@ $(LEGAL_DB): $(PLACED_DB)
 $(LEGAL_DEF): $(LEGAL_DB)
 	DATABASE=$(LEGAL_DB) DEF_FILE=$(LEGAL_DEF) $(PNR) -exit flow/write_def.tcl
 	cp $(LEGAL_DB) $(FLOW_DIR)/$(DESIGN)_legal.odb
+
+# Clock trees, timing repair, routing and filler cells
+
+$(STAMPS)/route.hash: $(LEGAL_DB) FORCE
+	$(call stamp,$(LEGAL_DB) $(ROUTE_FILES),)
+
+$(ROUTED_DB): $(STAMPS)/route.hash
+	$(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTE_DEF): $(ROUTED_DB)
+	DATABASE=$(ROUTED_DB) DEF_FILE=$(ROUTE_DEF) $(PNR) -exit flow/write_def.tcl
+	cp $(ROUTED_DB) $(ROUTE_DB)
 
 # Timing at both corners, of the placed design or of TIMING_STAGE=legal
 TIMING_STAGE ?= placed
@@ -175,3 +193,9 @@ ci-early: $(PLACED_DEF)
 CI_STEPS ?= ci-function ci-flow equiv-placed ci-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
+
+# ---------------------------------------------------------------------------
+# The project's own sign-off scripts
+# ---------------------------------------------------------------------------
+
+-include scripts/checks.mk
