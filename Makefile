@@ -35,6 +35,9 @@ ROUTE_FILES := flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/grt_setup.tc
 ROUTED_DB := $(RESULTS)/5_route.odb
 ROUTE_DB := $(FLOW_DIR)/$(DESIGN)_route.odb
 ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
+ECO_DB := $(FLOW_DIR)/$(DESIGN)_eco.odb
+FINAL_DEF := $(FLOW_DIR)/$(DESIGN)_final.def
+FINAL_GDS := $(FLOW_DIR)/$(DESIGN)_final.gds
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -57,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place legal route timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal route eco final timing ci-flow check-floorplan
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
@@ -65,6 +68,8 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
 legal: $(LEGAL_DEF)
 route: $(ROUTE_DEF)
+eco: $(ECO_DB)
+final: $(FINAL_GDS)
 
 # Kit copies
 $(STAMPS)/setup.hash: FORCE
@@ -130,6 +135,27 @@ $(ROUTED_DB): $(STAMPS)/route.hash
 $(ROUTE_DEF): $(ROUTED_DB)
 	DATABASE=$(ROUTED_DB) DEF_FILE=$(ROUTE_DEF) $(PNR) -exit flow/write_def.tcl
 	cp $(ROUTED_DB) $(ROUTE_DB)
+
+# Timing ECO on the routed design
+$(STAMPS)/eco.hash: $(ROUTE_DEF) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(FUNC_SDC),)
+
+$(ECO_DB): $(STAMPS)/eco.hash
+	DATABASE=$(ROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(FUNC_SDC) SETUP_DIR=$(SETUP_DIR) REPORT_DIR=$(FLOW_DIR) \
+	$(PNR) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+
+# Final database, DEF, netlist and GDS
+# The flow streams the GDS from 6_final.def, and the pin shapes are then copied to the drawing datatype.
+$(STAMPS)/final.hash: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/final.tcl flow/gds_pins.py,)
+
+$(FINAL_GDS): $(STAMPS)/final.hash
+	DATABASE=$(ECO_DB) RESULTS_DIR=$(RESULTS) $(PNR) -exit flow/final.tcl
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.v $(FLOW_DIR)/$(DESIGN)_final.v
 
 # Timing at both corners, of the placed design or of TIMING_STAGE=legal
 TIMING_STAGE ?= placed

@@ -19,6 +19,7 @@ SETUP_DIR = $(FLOW_BUILD)/setup
 SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SETUP_DIR)/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SETUP_DIR)/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
 
 # Corners
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -53,3 +54,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Routing layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+
+# Clock trees
+# cts.tcl builds the trunk and the trees before the flow's own step, which then keeps them. The
+# timing repair runs in cts_repair.tcl once the constraints are read again with the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/tdc_evb_func.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_antennas.tcl
+
+# Finishing
+# Filler cells close the rows. Metal density fill is left out, since the sign-off rules read no fill.
+export USE_FILL = 0

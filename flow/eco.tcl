@@ -1,0 +1,55 @@
+# Timing ECO on the routed design
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Read both corners and the routed design
+define_corners slow fast
+foreach lib [concat $kit/sky130_fd_sc_hd__ss_100C_1v60.lib [glob $::env(SETUP_DIR)/*.lib]] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib [glob $::env(SETUP_DIR)/*.lib]] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use [list sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+    puts "eco: before, $corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+}
+
+# Repair with the cells free to move
+remove_fillers
+global_route -start_incremental
+repair_design
+# Repair only what fails, since a repair call that finds nothing to mend still resizes cells for area.
+if {[sta::worst_slack -max] < 0.05} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+if {[sta::worst_slack -min] < 0.05} {
+    repair_timing -hold -hold_margin 0.05
+}
+
+# Place the new cells and route what they touched
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+check_antennas
+
+# Save the database before extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
+
+# Time the result
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+    puts "eco: after, $corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+}
