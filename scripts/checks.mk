@@ -1,0 +1,154 @@
+# Own sign-off checks
+
+include $(TOOLS_DIR)/sim_checks.mk
+
+CHECKS_DIR ?= build/checks
+
+# Inputs, to be pointed at the final layout
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+COMPARE_NETLIST ?= $(CHECK_NETLIST)
+COMPARE_IHP_NETLIST ?= $(IHP_NETLIST)
+CLOCK_DB ?= $(ROUTE_DEF)
+LAYOUT_DEF ?= $(ROUTE_DEF)
+
+# Bench sources as the design description lists them
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_RUNS_FILE := tb/runs.txt
+
+OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench
+.PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs
+
+# Every check, with one verdict line each
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  target=$$check; \
+	  if [ $$check = ihp-bench ]; then target=ihp-bench-runs; fi; \
+	  log=$(CHECKS_DIR)/$$check.log; \
+	  start=$$SECONDS; \
+	  echo "own-checks: $$check ..."; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); tail -n 15 $$log | sed 's/^/    /'; fi; \
+	  echo "$$verdict $$check ($$((SECONDS - start)) s, $$log)"; \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) checks failed"; \
+	[ $$failed -eq 0 ]
+
+# Four-state netlist run from X through both resets
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+xcheck: $(CHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: $(CHECK_NETLIST) from X, both resets at their minimum length"
+	@$(call sim_sky130_netlist,$(XCHECK_DIR)/xcheck,xcheck_tb,scripts/xcheck_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS),); \
+	status=$$?; \
+	grep -h 'xcheck: \|^XCHECK' $(XCHECK_DIR)/xcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
+	  echo "xcheck: FAIL (exit $$status, $(XCHECK_DIR)/xcheck.log)"; exit 1; \
+	fi
+
+# Chains traced in the netlist, then shifted at 50 ns
+SCAN_DIR = $(CHECKS_DIR)/scan
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.txt
+	@echo "scan-shift: shifting every chain of $(SCAN_NETLIST)"
+	@$(call sim_sky130_netlist,$(SCAN_DIR)/shift,scan_shift_tb,scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS),$$(cat $(SCAN_DIR)/chains.txt)); \
+	status=$$?; \
+	grep -h 'scan shift: \|^SCAN SHIFT' $(SCAN_DIR)/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log; then \
+	  echo "scan-shift: FAIL (exit $$status, $(SCAN_DIR)/shift.log)"; exit 1; \
+	fi
+
+# Clock arrivals at both corners
+CLOCK_DIR = $(CHECKS_DIR)/clock
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in slow fast; do \
+	  CORNER=$$corner CLOCK_DB=$(CLOCK_DB) SETUP_DIR=$(SETUP_DIR) SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(CLOCK_DIR)/$$corner.txt $(PNR) -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_DIR)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -h '^clock report' $(CLOCK_DIR)/$$corner.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock report: written' $(CLOCK_DIR)/$$corner.log; then \
+	    echo "clock-report: FAIL at the $$corner corner (exit $$status, $(CLOCK_DIR)/$$corner.log)"; exit 1; \
+	  fi; \
+	done
+	@{ cat $(CLOCK_DIR)/slow.txt; tail -n +2 $(CLOCK_DIR)/fast.txt; } > $(CLOCK_DIR)/clock_report.txt
+	@echo "clock-report: $(CLOCK_DIR)/clock_report.txt"
+
+# Workload streams of the sky130 and IHP netlists, word for word
+COMPARE_DIR = $(CHECKS_DIR)/compare
+COMPARE_SOURCES = $(BENCH_FILES) scripts/stream_monitor.sv
+ihp-compare: $(COMPARE_NETLIST) $(COMPARE_IHP_NETLIST)
+	@mkdir -p $(COMPARE_DIR)
+	@echo "ihp-compare: workload on $(COMPARE_NETLIST)"
+	@$(call sim_sky130_netlist,$(COMPARE_DIR)/sky130,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_NETLIST) $(SRAM_MODELS),+test=workload); \
+	echo "ihp-compare: sky130 run ended with exit $$? and $$(grep -h '^BENCH' $(COMPARE_DIR)/sky130.log)"
+	@echo "ihp-compare: workload on $(COMPARE_IHP_NETLIST)"
+	@$(call sim_ihp_netlist,$(COMPARE_DIR)/ihp,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_IHP_NETLIST),+test=workload); \
+	echo "ihp-compare: IHP run ended with exit $$? and $$(grep -h '^BENCH' $(COMPARE_DIR)/ihp.log)"
+	@for kit in sky130 ihp; do \
+	  if ! grep -q '^BENCH ' $(COMPARE_DIR)/$$kit.log; then \
+	    echo "ihp-compare: FAIL the $$kit run did not finish ($(COMPARE_DIR)/$$kit.log)"; exit 1; \
+	  fi; \
+	  sed -n 's/^STREAM [0-9]* //p' $(COMPARE_DIR)/$$kit.log > $(COMPARE_DIR)/$$kit.stream; \
+	done
+	python3 scripts/compare_streams.py $(COMPARE_DIR)/ihp.stream $(COMPARE_DIR)/sky130.stream
+
+# Keep-out, layers and pins of the routed DEF
+LAYOUT_DIR = $(CHECKS_DIR)/layout
+layout-check: $(LAYOUT_DEF)
+	@mkdir -p $(LAYOUT_DIR)
+	ROUTED_DEF=$(LAYOUT_DEF) SETUP_DIR=$(SETUP_DIR) $(PNR) -threads $(NUM_CORES) -exit scripts/check_layout.tcl \
+	  2>&1 | tee $(LAYOUT_DIR)/layout.log | grep '^layout check'
+
+# IHP netlist bench over every listed run
+# Without the list the bench would run the workload alone, so a missing list fails.
+ihp-bench-runs:
+	@if [ ! -f $(BENCH_RUNS_FILE) ]; then echo "ihp-bench: FAIL no $(BENCH_RUNS_FILE) to run"; exit 1; fi
+	@$(MAKE) --no-print-directory ihp-bench
+
+# ---------------------------------------------------------------------------
+# Bad inputs, each of which its check must fail
+# ---------------------------------------------------------------------------
+
+CASES_DIR = $(CHECKS_DIR)/cases
+
+# Run a check on a bad input and pass when it fails
+# Arguments: check, description, make variables.
+define expect_failure
+	@echo "case $(1): $(2)"
+	@if $(MAKE) --no-print-directory $(1) CHECKS_DIR=$(CASES_DIR)/$(1) $(3) > $(CASES_DIR)/$(1).log 2>&1; then \
+	  echo "case $(1): the check PASSED a bad input ($(CASES_DIR)/$(1).log)"; exit 1; \
+	else \
+	  grep -h 'FAIL' $(CASES_DIR)/$(1).log | grep -v '^make' | head -n 4 | sed 's/^/    /'; \
+	  echo "case $(1): failed as it should"; \
+	fi
+endef
+
+check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
+	$(call expect_failure,xcheck,reset of a derandomizer count flop tied off,CHECK_NETLIST=$(CASES_DIR)/reset_tied_off.v)
+	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_data_cut.v SCD
+	$(call expect_failure,scan-shift,scan data of one flop tied low,SCAN_NETLIST=$(CASES_DIR)/scan_data_cut.v)
+	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_enable_cut.v SCE
+	$(call expect_failure,scan-shift,scan enable of one flop tied low,SCAN_NETLIST=$(CASES_DIR)/scan_enable_cut.v)
+	GOOD_DB=$(CLOCK_DB) BAD_DB=$(CASES_DIR)/clock_sink_cut$(suffix $(CLOCK_DB)) SETUP_DIR=$(SETUP_DIR) \
+	  $(PNR) -threads $(NUM_CORES) -exit tests/cases/clock_sink_cut.tcl
+	$(call expect_failure,clock-report,one flop cut off its clock,CLOCK_DB=$(CASES_DIR)/clock_sink_cut$(suffix $(CLOCK_DB)))
+	python3 tests/cases/met2_in_keepout.py $(LAYOUT_DEF) $(CASES_DIR)/met2_in_keepout.def
+	$(call expect_failure,layout-check,met2 wire in the keep-out,LAYOUT_DEF=$(CASES_DIR)/met2_in_keepout.def)
+	@test -s $(COMPARE_DIR)/sky130.stream || { echo "case ihp-compare: run ihp-compare first"; exit 1; }
+	python3 tests/cases/stream_edited.py $(COMPARE_DIR)/sky130.stream $(CASES_DIR)
+	@for stream in truncated edited; do \
+	  echo "case ihp-compare: $$stream stream"; \
+	  if python3 scripts/compare_streams.py $(COMPARE_DIR)/ihp.stream $(CASES_DIR)/$$stream.stream; then \
+	    echo "case ihp-compare: the comparison PASSED a $$stream stream"; exit 1; \
+	  fi; \
+	done
+	@echo "check-cases: every check failed on its bad input"

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# Scan chain trace
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--chains", type=int, default=8)
+parser.add_argument("--plusargs", help="file for the chain lengths as simulator plusargs")
+arguments = parser.parse_args()
+
+# Buffers and inverters that may sit on a chain's links
+REPEATER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv|clkinvlp)_\d+$")
+SCAN_FLOP = re.compile(r"__se?df\w+_\d+$")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
+
+
+def net_name(text):
+    return text.strip()
+
+
+# Read the netlist
+print(f"scan chains: reading {arguments.netlist}", flush=True)
+with open(arguments.netlist) as handle:
+    text = re.sub(r"//[^\n]*", "", handle.read())
+start = text.find("module ")
+body = text[text.find(";", start) + 1:text.rfind("endmodule")]
+
+loads = defaultdict(list)
+drivers = {}
+cells = {}
+aliases = defaultdict(list)
+for statement in body.split(";"):
+    match = ASSIGN.match(statement)
+    if match:
+        target, source = net_name(match.group(1)), net_name(match.group(2))
+        aliases[source].append(target)
+        continue
+    match = INSTANCE.match(statement)
+    if not match or match.group(1) in ("input", "output", "wire", "inout"):
+        continue
+    cell, name, connections = match.group(1), match.group(2).strip(), match.group(3)
+    pins = {pin: net_name(net) for pin, net in PIN.findall(connections)}
+    cells[name] = (cell, pins)
+    for pin, net in pins.items():
+        if not net:
+            continue
+        if pin in ("X", "Y", "Q", "Q_N", "GCLK"):
+            drivers[net] = (name, pin)
+        else:
+            loads[net].append((name, pin))
+flops = [name for name, (cell, pins) in cells.items() if SCAN_FLOP.search(cell)]
+print(f"scan chains: {len(cells)} instances, {len(flops)} scan flops", flush=True)
+
+
+# Nets reached from a net through repeaters, each with its inversion
+def reach(net):
+    reached = {net: 0}
+    waiting = [net]
+    while waiting:
+        current = waiting.pop()
+        following = [(target, 0) for target in aliases.get(current, [])]
+        for name, pin in loads.get(current, []):
+            cell, pins = cells[name]
+            if pin != "A":
+                continue
+            if REPEATER.search(cell) and pins.get("X"):
+                following.append((pins["X"], 0))
+            elif INVERTER.search(cell) and pins.get("Y"):
+                following.append((pins["Y"], 1))
+        for target, inverts in following:
+            if target not in reached:
+                reached[target] = reached[current] ^ inverts
+                waiting.append(target)
+    return reached
+
+
+# Follow each chain from scan_in to scan_out
+failures = 0
+chained = {}
+lengths = []
+for chain in range(arguments.chains):
+    net = f"scan_in[{chain}]"
+    port_out = f"scan_out[{chain}]"
+    members = []
+    inversion = 0
+    ended = False
+    while True:
+        reached = reach(net)
+        following = []
+        for target, inverts in reached.items():
+            for name, pin in loads.get(target, []):
+                if pin == "SCD" and name in cells and SCAN_FLOP.search(cells[name][0]):
+                    following.append((name, inverts))
+        if len(following) > 1:
+            print(f"scan chains: FAIL chain {chain} forks after {len(members)} flops into "
+                  + ", ".join(name for name, _ in following[:4]))
+            break
+        if not following:
+            if port_out in reached:
+                inversion ^= reached[port_out]
+                ended = True
+            break
+        name, inverts = following[0]
+        if name in chained:
+            print(f"scan chains: FAIL chain {chain} meets {name} of chain {chained[name]} again")
+            break
+        chained[name] = chain
+        members.append(name)
+        inversion ^= inverts
+        net = cells[name][1].get("Q", "")
+        if not net:
+            break
+    if not ended:
+        failures += 1
+        last = members[-1] if members else f"scan_in[{chain}]"
+        print(f"scan chains: FAIL chain {chain} stops after {len(members)} flops at {last}, "
+              f"short of {port_out}")
+        lengths.append((chain, len(members), inversion))
+        continue
+    lengths.append((chain, len(members), inversion))
+    print(f"scan chains: chain {chain} holds {len(members)} flops"
+          + (", inverted" if inversion else ""), flush=True)
+
+# Every scan flop on a chain
+loose = [name for name in flops if name not in chained]
+if loose:
+    failures += 1
+    print(f"scan chains: FAIL {len(loose)} scan flops are on no chain, such as {loose[0]}")
+
+# Lengths for the simulation
+if arguments.plusargs:
+    with open(arguments.plusargs, "w") as handle:
+        for chain, length, inversion in lengths:
+            handle.write(f"+chain_length_{chain}={length}\n+chain_invert_{chain}={inversion}\n")
+if failures:
+    print(f"scan chains: {failures} failures")
+    sys.exit(1)
+print(f"scan chains: {arguments.chains} chains, {len(chained)} flops, longest "
+      f"{max(length for _, length, _ in lengths)}")
