@@ -4,13 +4,17 @@ include $(TOOLS_DIR)/sim_checks.mk
 
 CHECKS_DIR ?= build/checks
 
-# Inputs, to be pointed at the final layout
-CHECK_NETLIST ?= $(PLACED_NETLIST)
+# Inputs, the final layout unless pointed elsewhere
+FINAL_NETLIST := $(FLOW_DIR)/$(DESIGN)_final.v
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 COMPARE_NETLIST ?= $(CHECK_NETLIST)
 COMPARE_IHP_NETLIST ?= $(IHP_NETLIST)
-CLOCK_DB ?= $(ROUTE_DEF)
-LAYOUT_DEF ?= $(ROUTE_DEF)
+CLOCK_DB ?= $(FINAL_DEF)
+LAYOUT_DEF ?= $(FINAL_DEF)
+
+# The final netlist and DEF are written with the final GDS
+$(FINAL_NETLIST) $(FINAL_DEF): $(FINAL_GDS) ;
 
 # Bench sources as the design description lists them
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
