@@ -15,6 +15,9 @@
 
 package tdc_evb_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef enum int {HIT_PENDING, HIT_STORED, HIT_OPTIONAL, HIT_DROPPED} hit_state_e;
   typedef enum int {FATE_ACCEPTED, FATE_DROPPED, FATE_UNSURE} fate_e;
 
@@ -182,6 +185,17 @@ package tdc_evb_model_pkg;
       pending_reset_cycle = NEVER;
       next_id = 0;
       first_open = 0;
+      for (int ch = 0; ch < 64; ch++) begin
+        first_live[ch] = 0;
+        first_unresolved[ch] = 0;
+      end
+      optional_hits = 0;
+      unsure_triggers = 0;
+      expired_edges = 0;
+      lone_trailing_edges = 0;
+      full_ring_edges = 0;
+      filtered_edges = 0;
+      swept_edges = 0;
     endfunction
 
     function void set_reset_config(ref config_t c);
@@ -300,6 +314,14 @@ package tdc_evb_model_pkg;
         default: return;
       endcase
       configs.push_back(c);
+
+      // The sweep compares with the current MAX_WIDTH and GUARD
+      if (address == REG_MAX_WIDTH || address == REG_GUARD)
+        for (int ch = 0; ch < 64; ch++)
+          for (int i = 0; i < pending[ch].size(); i++)
+            if (!pending[ch][i].doomed)
+              pending[ch][i].eligible = max2(cycle, cycle + ceil16(c.max_width + c.guard + 1 -
+                                                                   (abs_at(cycle) - pending[ch][i].leading)));
     endfunction
 
     function bit [31:0] config_value(int address, longint cycle);
@@ -328,7 +350,7 @@ package tdc_evb_model_pkg;
     function void counter_range(int counter, longint start, longint finish, output longint lo, output longint hi);
       lo = 0;
       hi = 0;
-      foreach (increments[counter][i]) begin
+      for (int i = 0; i < increments[counter].size(); i++) begin
         if (increments[counter][i].certain && increments[counter][i].hi <= start)
           lo++;
         if (increments[counter][i].lo <= finish)
@@ -585,7 +607,7 @@ package tdc_evb_model_pkg;
       lead_t entry;
       count_hi = pending[ch].size();
       count_lo = 0;
-      foreach (pending[ch][i])
+      for (int i = 0; i < pending[ch].size(); i++)
         if (pending[ch][i].eligible > cycle + PROCESS_LAG)
           count_lo++;
       if (count_hi < 16) begin
@@ -663,7 +685,7 @@ package tdc_evb_model_pkg;
 
       // Counts near the reset may or may not have happened
       for (int k = 0; k < 8; k++)
-        foreach (increments[k][i])
+        for (int i = 0; i < increments[k].size(); i++)
           if (increments[k][i].lo <= last + 1 && increments[k][i].hi > last) begin
             increments[k][i].certain = 0;
             increments[k][i].hi = NEVER;
@@ -672,7 +694,7 @@ package tdc_evb_model_pkg;
         pending[ch].delete();
       for (int lane = 0; lane < 4; lane++) begin
         straddling = 0;
-        foreach (recent_accepts[lane][i])
+        for (int i = 0; i < recent_accepts[lane].size(); i++)
           if (recent_accepts[lane][i] > last - PROCESS_LAG)
             straddling++;
         repeat (straddling)
@@ -682,7 +704,7 @@ package tdc_evb_model_pkg;
 
     function void sweep(longint cycle);
       for (int ch = 0; ch < 64; ch++) begin
-        foreach (pending[ch][i]) begin
+        for (int i = 0; i < pending[ch].size(); i++) begin
           if (pending[ch][i].eligible > cycle)
             break;
           if (!pending[ch][i].doomed) begin
