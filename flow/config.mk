@@ -67,6 +67,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# The router gets more rounds to clear the last overflowed edges at the SRAM corners.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_antennas.tcl
 

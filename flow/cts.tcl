@@ -77,6 +77,23 @@ puts [format "cts: clk_core trunk from (%.1f, %.1f) to (%.1f, %.1f) um, %d sinks
 # SRAM clock pins and their capture registers are balanced with the rest of the tree.
 clock_tree_synthesis -max_skew 0.4
 
+# Keep the trees through timing repair
+# With a skew bound the repair may resize clock cells as data cells. It once left a gated tree with an
+# inv_2 driving 25 inv_16 leaves and a slew of 6.4 ns, so every driver of a clock net is kept.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "cts: $kept clock cells kept"
+
 # Report the trees
 foreach clock {clk_core clk_reg} {
     report_clock_skew -clock $clock

@@ -2,6 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # Read both corners and the routed design
 define_corners slow fast
@@ -17,17 +18,27 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use [list sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-    puts "eco: before, $corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+# Extract the slow corner with the maximum rules and the fast one with the minimum rules
+proc extract_corners {stage} {
+    global rules
+    foreach {corner model} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
+        write_spef $::env(REPORT_DIR)/eco_${stage}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(REPORT_DIR)/eco_${stage}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        puts "eco: $stage, $corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
+    }
 }
+extract_corners before
 
 # Repair with the cells free to move
+# Only what fails is repaired, since a repair call that finds nothing to mend still resizes cells for area.
 remove_fillers
 global_route -start_incremental
 repair_design
-# Repair only what fails, since a repair call that finds nothing to mend still resizes cells for area.
 if {[sta::worst_slack -max] < 0.05} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
@@ -47,9 +58,4 @@ check_antennas
 
 # Save the database before extraction, which drops the router's patches
 write_db $::env(OUTPUT_DB)
-
-# Time the result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-    puts "eco: after, $corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
-}
+extract_corners after

@@ -97,6 +97,19 @@ foreach lane {0 1 2 3} {
     place_sram $pairing($lane) [expr {$centre - [$pairing_master getWidth] / 2}] $pairing_y MX
 }
 
+# Keep logic out of the hit-buffer channels
+# The channels and their mouths carry the trunk's north branches and the readout toward the packer, and
+# global routing overflowed there by a track when cells filled them. Soft blockages keep the placer out
+# and still let buffers in.
+set mouth [expr {20 * $dbu}]
+foreach lane {0 1 2} {
+    set west [[$hits($lane) getBBox] xMax]
+    set east [[$hits([expr {$lane + 1}]) getBBox] xMin]
+    set box [$hits($lane) getBBox]
+    set blockage [odb::dbBlockage_create $block $west [expr {[$box yMin] - $mouth}] $east [expr {[$box yMax] + $mouth}]]
+    $blockage setSoft
+}
+
 # Check the keep-out
 foreach blockage [$block getBlockages] {
     set keepout [$blockage getBBox]
