@@ -57,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=edges",
+      "+test=window",
+      "+test=time_reset",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=reset_both +seed=2",
+      "+test=time_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
