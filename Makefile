@@ -60,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place legal route eco final timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal route eco final handoff clock-slew clock-slew-case timing ci-flow check-floorplan
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
@@ -157,6 +157,59 @@ $(FINAL_GDS): $(STAMPS)/final.hash
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.v $(FLOW_DIR)/$(DESIGN)_final.v
 
+# Hand-off views
+# Each corner's Liberty and SPEF come from a session of their own. The Liberty is written from a copy of
+# the constraints without the driving cells, which would count into every arc.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		CORNER=$$corner DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_views.sdc \
+		SETUP_DIR=$(SETUP_DIR) OUTPUT_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl || exit 1; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/$(DESIGN)_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	rm $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).lef
+
+# Clock-tree slew of the final layout at each corner and mode
+CLOCK_SLEW_DEF ?= $(FINAL_DEF)
+CLOCK_SLEW_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+CLOCK_SLEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-slew: $(CLOCK_SLEW_DEF)
+	@mkdir -p $(CHECKS_DIR)/clock_slew
+	@failed=0; runs=0; \
+	for sdc in $(CLOCK_SLEW_SDCS); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    runs=$$((runs + 1)); \
+	    log=$(CHECKS_DIR)/clock_slew/$$(basename $$sdc .sdc)_$$corner.log; \
+	    CORNER=$$corner SDC_FILE=$$sdc DEF_FILE=$(CLOCK_SLEW_DEF) SETUP_DIR=$(SETUP_DIR) \
+	    REPORT_DIR=$(CHECKS_DIR)/clock_slew $(PNR) -threads $(NUM_CORES) -exit scripts/check_clock_slew.tcl > $$log 2>&1 \
+	      || { failed=$$((failed + 1)); grep -h 'ERROR\|^Error' $$log | head -n 2; }; \
+	    grep -h '^clock slew' $$log | tail -n 12; \
+	  done; \
+	done; \
+	echo "clock-slew: $$failed of $$runs corner and mode runs failed"; \
+	[ $$failed -eq 0 ]
+
+# The check must fail where the tree misses the limit, here a limit tightened to 0.1 ns
+clock-slew-case: $(CLOCK_SLEW_DEF)
+	@mkdir -p $(CHECKS_DIR)/cases
+	python3 tests/cases/clock_limit_tightened.py $(FUNC_SDC) $(CHECKS_DIR)/cases/clock_limit_tightened.sdc 0.1
+	@if $(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(CLOCK_SLEW_DEF) CLOCK_SLEW_CORNERS=ss_100C_1v60 \
+	  CLOCK_SLEW_SDCS=$(CHECKS_DIR)/cases/clock_limit_tightened.sdc CHECKS_DIR=$(CHECKS_DIR)/cases \
+	  > $(CHECKS_DIR)/cases/clock_slew.log 2>&1; then \
+	  echo "case clock-slew: the check PASSED a tightened limit"; exit 1; \
+	fi
+	@grep -h 'FAIL\|worst' $(CHECKS_DIR)/cases/clock_slew.log | head -n 4
+	@echo "case clock-slew: failed as it should"
+
 # Timing at both corners, of the placed design or of TIMING_STAGE=legal
 TIMING_STAGE ?= placed
 timing: $(FLOW_DIR)/$(DESIGN)_$(TIMING_STAGE).def
@@ -225,3 +278,6 @@ ci:
 # ---------------------------------------------------------------------------
 
 -include scripts/checks.mk
+
+# The clock-tree slew check joins the project's own checks
+OWN_CHECKS += clock-slew

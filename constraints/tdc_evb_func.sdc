@@ -37,10 +37,12 @@ set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Slew limit
-# The SRAM views limit their address and mask pins to 0.04 ns, which no cell meets. The flow reads copies
-# without that limit, where the SRAM library's default of 0.5 ns applies, and this bound holds the rest.
+# Slew limits
+# The SRAM views limit their address and mask pins to 0.04 ns, the edge of their tables, which no cell
+# meets. The flow reads copies without that limit, and this bound holds those pins with the rest.
 set_max_transition 1.5 [current_design]
+# The clock trees are built to this limit at the slow corner.
+set_max_transition -clock_path 0.25 [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
