@@ -34,9 +34,16 @@ proc extract_corners {stage} {
 }
 extract_corners before
 
-# Repair with the cells free to move
-# Only what fails is repaired, since a repair call that finds nothing to mend still resizes cells for area.
+# Note each cell's size before the repair
 remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair what fails
+# Only what fails is repaired, since a repair call that finds nothing to mend still resizes cells for area.
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack -max] < 0.05} {
@@ -46,9 +53,31 @@ if {[sta::worst_slack -min] < 0.05} {
     repair_timing -hold -hold_margin 0.05
 }
 
-# Place the new cells and route what they touched
+# Place the new and resized cells
+# The cells that the repair left as they were are locked, so only the changed ones move.
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    } else {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+    }
+}
+puts "eco: $moved new or resized cells free to move"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach item $locked {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+}
+
+# Route what the changes touched
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -27,6 +27,18 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+# SRAM pins whose views limit their slew to 0.04 ns, the edge of their tables, which no cell meets
+[[timing.macro_pin]]
+name = [
+    "g_lane*.u_lane.u_ring_ram.u_macro/addr0*",
+    "g_lane*.u_lane.u_ring_ram.u_macro/addr1*",
+    "g_lane*.u_lane.u_ring_ram.u_macro/wmask0*",
+    "g_lane*.u_lane.u_hit_ram.u_macro/addr0*",
+    "g_lane*.u_lane.u_hit_ram.u_macro/addr1*",
+    "g_lane*.u_lane.u_hit_ram.u_macro/wmask0*",
+]
+reason = "the SRAM views give address and mask pins a 0.04 ns slew limit that no standard cell meets; they are held to the constraints' 1.5 ns, and their timing is an estimate from typical views"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
