@@ -24,7 +24,7 @@ package tdc_evb_model_pkg;
   localparam longint NEVER = 64'sd1 <<< 60;
   localparam longint EPOCH_SPAN = 64'sd1 <<< 32;
   localparam longint AGE_LIMIT = 64'sd262144;
-  localparam int DERAND_DEPTH = 32;
+  localparam int DERAND_DEPTH = 16;
   localparam int PROCESS_LAG = DERAND_DEPTH + 8;
   localparam int SWEEP_LAG = 320;
   localparam int THRESHOLD_LAG = 4;
