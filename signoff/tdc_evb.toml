@@ -77,3 +77,28 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 40.0]
 output_ns = [0.0, 40.0]
+
+# clock-domain crossings
+# The register port's request goes to clk_core and the core's acknowledge back to clk_reg, each through a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.acknowledge"]
+reason = "four-phase request and acknowledge of the register port, one two-flop synchronizer in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.write_data", "u_reg_port.address", "u_reg_port.write"]
+reason = "loaded only with a new request and held until the acknowledge returns, so they are stable when the synchronized request enables the core's access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "captured in the core before the acknowledge rises and held until the request falls, so it is stable when the synchronized acknowledge loads reg_rdata"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each clock that the reset clears"
