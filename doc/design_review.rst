@@ -153,3 +153,16 @@ Each ``+test=`` name in the last column is a run of the project's top-level test
      - The packer takes the port ahead of the scanners and starts its reads before the header, so no cycle is lost.
        The scanners use the cycles left, which can lengthen the gap between events but not an event.
      - ``+test=workload`` (event_overhead_cycles)
+   * - A2
+     - Found by the testbench's probes, not by reading. With every port at full rate and a trigger every 100 to 250
+       cycles at WIDTH 1024, events left more slowly than triggers came. The oldest pending trigger held the floor F,
+       the hit rings filled, and HIT_DROPS reached about 0x200 in each lane.
+     - serious
+     - None yet. Each lane scanner walks four channels at once and reads every hit of a window once before the packer
+       reads it again, so a scan costs about the lane's hits plus one read for each busy channel. The specification
+       sets no trigger rate, and the workload run (a trigger every 200 to 350 cycles at WIDTH 512) drops no hit. Listed
+       as open.
+     - ``+test=workload`` (HIT_DROPS read at the end)
+
+Weaknesses that no run shows are listed here too. Raising LATENCY, or lowering MAX_WIDTH or GUARD, while triggers are
+queued can cost hits, so the specification allows those writes only with triggers disabled and no event pending.
