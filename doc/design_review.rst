@@ -160,9 +160,9 @@ Each ``+test=`` name in the last column is a run of the project's top-level test
      - serious
      - None yet. Each lane scanner walks four channels at once and reads every hit of a window once before the packer
        reads it again, so a scan costs about the lane's hits plus one read for each busy channel. The specification
-       sets no trigger rate, and the workload run (a trigger every 200 to 350 cycles at WIDTH 512) drops no hit. Listed
-       as open.
-     - ``+test=workload`` (HIT_DROPS read at the end)
+       sets no trigger rate, and in the workload run (a trigger every 200 to 350 cycles at WIDTH 512) every hit word is
+       compared with the model, so a dropped hit would fail it. Listed as open.
+     - ``+test=workload`` (every hit word compared)
 
 Weaknesses that no run shows are listed here too. Raising LATENCY, or lowering MAX_WIDTH or GUARD, while triggers are
 queued can cost hits, so the specification allows those writes only with triggers disabled and no event pending.
