@@ -60,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place legal route eco final handoff clock-slew clock-slew-case timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal route eco final handoff clock-slew clock-slew-case layout-image timing ci-flow check-floorplan
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
@@ -176,6 +176,13 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) flow/handoff.tcl $(FUNC_SDC) $(SHIFT_
 	rm $(HANDOFF_DIR)/$(DESIGN)_views.sdc
 
 handoff: $(HANDOFF_DIR)/$(DESIGN).lef
+
+# Layout picture for the documents
+# The router draws no picture, so the open OpenROAD reads the final DEF, and the image is cut to 64 colours.
+layout-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) SETUP_DIR=$(SETUP_DIR) IMAGE_FILE=$(FLOW_DIR)/layout.png \
+	openroad -exit flow/layout_image.tcl
+	convert $(FLOW_DIR)/layout.png -colors 64 doc/layout.png
 
 # Clock-tree slew of the final layout at each corner and mode
 CLOCK_SLEW_DEF ?= $(FINAL_DEF)

@@ -7,6 +7,39 @@ source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 puts "cts: before repair, setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
+# Keep a buffer at every port
+# The timing-driven placement can take a port's buffer away (hit2_valid lost its own), and sign-off wants
+# one at each port that switches. A missing buffer is put back, and every port buffer is kept.
+set block [ord::get_db_block]
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered} {
+        set name [$bterm getName]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+            -buffer_name port_buffer_[regsub -all {\W} $name _] -net_name port_net_[regsub -all {\W} $name _]
+        incr restored
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+puts "cts: $restored port buffers put back"
+
 # Repair setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
