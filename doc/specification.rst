@@ -184,14 +184,15 @@ window has been paired and written, because a hit is written after its trailing 
 after L. GUARD must cover the front ends' lateness plus (7 + DERAND_DEPTH) cycles, that is
 (7 + DERAND_DEPTH) x 16 units.
 
-The four lane scanners work in parallel on one trigger and skip empty channels. For each channel a scanner reads the
+The four lane scanners work in parallel on one trigger and skip empty channels. Each scanner walks four channels at
+once and takes turns on its read port, so the cycles in which a read waits for its data carry reads of other channels. For each channel a scanner reads the
 ring from its read pointer. It frees hits older than the floor F (below), passes over hits that are not older than F but
 older than ws, counts the hits in the window and records the slot of the first, and stops at the first hit that is not
 older than we or at the write pointer. The floor F is the window start of the oldest trigger that is not yet fully
 sent, whether queued, being scanned or being sent.
 
-In every cycle in which a scanner has no trigger to scan, it visits the channels in turn and frees the oldest hit of a
-channel when that hit is older than F, or, with no trigger pending, older than (now - LATENCY - MAX_WIDTH - GUARD). A hit
+While no trigger is being scanned or waiting for the packer, each scanner visits the channels in turn and frees the
+oldest hit of a channel when that hit is older than F, or, with no trigger pending, older than (now - LATENCY - MAX_WIDTH - GUARD). A hit
 that is 2^18 units or more older than ``now`` is always freed. A hit that a queued trigger still needs is therefore
 never freed, however long the serializer holds ``out_ready`` low.
 
