@@ -288,3 +288,18 @@ ci:
 
 # The clock-tree slew check joins the project's own checks
 OWN_CHECKS += clock-slew
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Rebuild through the ECO and the GDS, run the sign-off command, then the project's own scripts
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(IHP_NETLIST)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks clock-slew || status=1; \
+	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
