@@ -325,3 +325,10 @@ Clock gate with test enable      sg13g2_slgcp_1                    sky130_fd_sc_
 
 The sky130 macros give read data after the falling edge and have typical views only, so they are timed with a 10%
 derate at every corner. The IHP macros' DLY pins are tied high and their BIST ports are held inactive.
+
+Floorplan and clocking
+======================
+
+The outline, the keep-out, the rows of SRAMs, the pin edges, the power grid and the clock trees are derived in the
+floorplan guide, "tdc_evb floorplan and clocking", from the synthesized area. The sizes there follow the netlist, so
+that document, not this one, gives the figures.
