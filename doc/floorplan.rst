@@ -17,12 +17,12 @@ the height follows from the synthesized area.
 =====================================  =========================
 Quantity                               Value
 =====================================  =========================
-Standard cells after synthesis         531,236 um\ :sup:`2` (50,895 cells, DERAND_DEPTH 32)
+Standard cells after synthesis         500,724 um\ :sup:`2` (48,921 cells, DERAND_DEPTH 16)
 SRAMs (4 x 256x32, 4 x 512x32)         1,901,004 um\ :sup:`2`
-Free core needed at 45%                5.40 mm\ :sup:`2`
-Die                                    3012.16 x 1882.60 um
+Free core needed at 45%                5.34 mm\ :sup:`2`
+Die                                    2993.28 x 1870.80 um
 Core margin                            5 um on every side
-Keep-out                               473.14 um square (H/4 is 470.65 um)
+Keep-out                               469.50 um square (H/4 is 467.70 um)
 Utilization at the floorplan           45.0%
 =====================================  =========================
 
@@ -42,11 +42,11 @@ The data flow runs from south to north, and these rows are laid out from the sou
 =================  ===========  ==========================================================================
 Row                Height (um)  Content
 =================  ===========  ==========================================================================
-South strip        136.0        Hit pins, input registers, and the pairing SRAMs' read port (port 1)
+South strip        136.4        Hit pins, input registers, and the pairing SRAMs' read port (port 1)
 Pairing row        397.5        Four 256x32 SRAMs, mirrored about the x axis (MX), one above each hit port
 Middle channel     328.7        Derandomizers, engines and hit-buffer writers
 Hit-buffer row     416.5        Four 512x32 SRAMs, upright (R0)
-North region       592.6        Lane scanners, trigger FIFO, event sets, packer and register block
+North region       581.6        Lane scanners, trigger FIFO, event sets, packer and register block
 =================  ===========  ==========================================================================
 
 The rows start from a south strip of 140 um and a middle channel of 320 um. Each SRAM row then moves by up to
@@ -66,18 +66,20 @@ edge gets an eighth and each channel a quarter.
 =============================================  ===========
 Macro spacing                                  Value (um)
 =============================================  ===========
-Hit-buffer inset from each core edge           29.9
-Channels between hit buffers                   69.9
-Channels between pairing SRAMs                 273.2
-Pairing SRAMs to the east and west core edges  131.6
-Hit buffer 3 to the keep-out                   125.2
+Hit-buffer inset from each core edge           27.6
+Channels between hit buffers                   65.2
+Channels between pairing SRAMs                 268.6
+Pairing SRAMs to the east and west core edges  129.3
+Hit buffer 3 to the keep-out                   117.1
 =============================================  ===========
 
-Lane 3's scanner sits in the 125 um strip between hit buffer 3 and the keep-out, and its readout runs west under
+Lane 3's scanner sits in the 117 um strip between hit buffer 3 and the keep-out, and its readout runs west under
 the keep-out. Rows stop 5 um short of every SRAM. The SRAMs sit on the placement grid and are fixed.
 
-The placer leaves the hit-buffer channels almost empty (2% of their area holds cells) and fills the pairing
-channels to about 25%, against 30% in the middle channel, so no soft blockage over the channels is needed.
+Each channel between hit buffers has a soft placement blockage that reaches 20 um beyond the macros' north and
+south edges. The placer had left these channels almost empty, but the cells at their mouths cost global routing
+the last tracks there (see Routing and finishing). The pairing channels fill to about 25%, against 30% in the
+middle channel.
 
 Pins
 ====
@@ -116,43 +118,130 @@ west edge beside its ports. The ``clk_reg`` flops form chain 7. No chain ends on
 =======  ========  =========
 Chain    Clock     Flops
 =======  ========  =========
-0 to 5   clk_core  1,791 each
-6        clk_core  1,790
+0 to 6   clk_core  1,608 each
 7        clk_reg   81
 =======  ========  =========
 
 Clocking
 ========
 
-``clk_core`` enters on the west edge at the middle channel's height. Its tree is planned with a trunk running east
-along the middle channel and branches north and south through the macro channels, into the south strip and the
-north region. The SRAM clock pins are balanced with their capture registers. ``clk_reg`` enters on the north edge
-beside the register port and clocks only the register port's 81 flops.
+``clk_core`` enters on the west edge at the middle channel's height. A root buffer beside the pin drives the trunk
+east along the middle channel to a buffer at the centre of the die, between the second and third lanes. The tree
+builder branches from that buffer, north and south through the macro channels into the north region, the middle
+channel and the south strip, and it balances the gated branches, the SRAM clock pins and their capture registers
+with the rest. Skew is bounded at 0.4 ns, so the tree builder spends none of it on data slack. ``clk_reg`` enters
+on the north edge beside the register port and gets a tree of its own for the register port's 81 flops.
+
+Both modes limit the slew on clock paths to 0.25 ns, and the tree builder aims its leaves at 0.19 ns at the slow
+corner. Every driver of a clock net is marked do-not-touch once the tree is built, so the timing repairs and the
+ECO cannot resize clock cells. ``make clock-slew`` measures the slew at every pin of both trees on the final
+layout, at the three corners in both modes, and fails where one is over the limit.
+
+A trunk of four levels, with a branch buffer for each lane and region, was tried first. It left the gated
+registers up to 2.7 ns apart, or 5.4 ns of latency when the tree builder balanced it from the source, so the
+trunk keeps two buffers only.
+
+=========================================  ====================
+Tree figure (slow corner, estimated)       Value
+=========================================  ====================
+``clk_core`` sinks at the trunk            8,263
+``clk_core`` latency                       4.12 ns to 4.25 ns
+``clk_core`` skew                          0.13 ns
+``clk_reg`` latency                        1.02 ns to 1.03 ns
+Clock cells                                1,356
+=========================================  ====================
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup
 uncertainty of 0.375 ns and a flop's setup time of about 0.3 ns, about 5 ns remain for the wire to the capture
 register. The SRAM outputs also drive at most 27.6 fF, so the capture registers are placed at the macro pins.
 
+Timing repair after the tree
+----------------------------
+
+The constraints are read again once the tree is built, so the port delays count from the mean clock arrival at
+the registers. Any signal port whose buffer was lost in placement gets a buf_4 back, and every port buffer is
+kept. Setup is then repaired with a margin of 0.05 ns and hold with a margin of 0.1 ns, at the slow and fast
+corners together, and the new cells are legalized.
+
+Routing and finishing
+=====================
+
+Signals and clocks are routed on met1 to met4. Global routing keeps 20% of met1's tracks and 10% of met2's for
+the detailed router and takes 150 rounds to clear congestion. Soft placement blockages over the three channels
+between hit buffers, 20 um beyond the macros' edges, keep cells out of the channel mouths, where the tree's north
+branches and the readout pass and where global routing first overflowed by a track. The tie cells get one site of
+padding on each side before each legalization, because a conb_1 beside some cells breaks the npc spacing rule.
+
+Antennas are repaired after global routing with a margin of 30% below the allowed ratios, and again after detailed
+routing. The SRAM views carry a gate area of 0.06 um\ :sup:`2` on every input pin for this purpose. Filler cells
+close the rows. Metal density fill is left out, since the sign-off rules read no fill.
+
+``make eco`` extracts the routed layout at the slow corner with sky130A's maximum RC rules and at the fast corner
+with its minimum rules, repairs only what fails (slew and capacitance, then setup below 0.05 ns and hold below
+0.05 ns), places the new and resized cells with every other cell locked, and routes what changed. ``make final``
+writes the database, the DEF and the netlist from the ECO's database, streams the GDS, and copies every pin
+shape from datatype 16 to the drawing datatype 20.
+
+Hand-off views
+==============
+
+``make handoff`` writes ``build/handoff`` from the final database.
+
+==================================  ===============================================================
+File                                Content
+==================================  ===============================================================
+``tdc_evb.gds``                     Final layout, pins on datatype 20
+``tdc_evb.lef``                     Abstract, every layer in use blocked over the die
+``tdc_evb_<corner>.lib``            Timing model for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``tdc_evb_<corner>.spef``           Parasitics of the same corner
+``tdc_evb.v``                       Netlist without filler and tap cells
+``tdc_evb_func.sdc``, ``_shift``    Constraints of both modes
+==================================  ===============================================================
+
+Each corner's timing model and SPEF are written in a session that loads that corner alone, from a copy of the
+functional constraints without the driving cells, which would otherwise count into every arc. The SRAM paths in
+the models rest on typical SRAM views and are estimates.
+
 Results
 =======
 
-These figures are at the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C), with
-estimated wires and ideal clocks, and with scan flops, clock gates, OCV derates and uncertainty in. The SRAMs have
-typical views only, so every figure on an SRAM path is an estimate.
+These figures come from the sign-off run of the final layout, with extracted wires, propagated clocks, 5% OCV
+derates, uncertainty and scan in: setup at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff,
+1.95 V, -40 C). The SRAMs have typical views only, so every figure on an SRAM path is an estimate. Runs 007 to 011
+in ``runs/`` record how the clock tree, routing and sign-off got there.
 
-======================  ================  ====================
-Figure                  Global placement  Detailed placement
-======================  ================  ====================
-Setup WNS at ss         +0.36 ns          +1.55 ns
-Setup TNS at ss         0.00 ns           0.00 ns
-Hold WNS at ff          +0.11 ns          +0.11 ns
-Utilization             47.1%             47.1%
-======================  ================  ====================
+=========================================  ==================
+Figure                                     Final layout
+=========================================  ==================
+Setup WNS, functional mode, ss             +1.425 ns
+Setup WNS, shift mode, ss                  +4.353 ns
+Setup TNS, every mode and corner           0.000 ns
+Hold WNS, ff (both modes)                  +0.097 ns
+Hold WNS, ss                               +0.318 ns
+Clock latency (mean) and skew              4.26 ns, 0.38 ns
+Port-register skew                         0.099 ns
+Clock-pin slew at typical                  126 ps
+Worst clock-tree slew at ss                0.169 ns (limit 0.25 ns)
+Global-route overflow                      0 edges
+Router violations, DRC and LVS             0, pass, pass
+Utilization (cells, taps and SRAMs)        46.4% of the core
+Cell area                                  616,143 um\ :sup:`2`
+Power on the workload (typical)            125.0 mW
+=========================================  ==================
 
-The utilization after placement counts the port buffers and the cells that timing-driven placement resized.
-Detailed placement follows the flow's repair of slew, capacitance and fanout. The clock tree, routing and the
-final repairs are not part of these figures.
+The sign-off verdict of that run is SIGNOFF FAIL with 27 checks passed. Its two failures, the mutant score of the
+bench and the RTL check's pairing of two-dimensional register arrays, lie outside the layout (run 011).
+
+Layout
+======
+
+.. figure:: layout.png
+   :width: 100%
+
+   The final layout of run 011, built from commit fb7164a. The hit buffers are the upper row of SRAMs and the
+   pairing SRAMs the lower one. The keep-out is the empty square at the northeast corner. Written by
+   ``make layout-image``.
 
 Commands
 ========
@@ -164,9 +253,16 @@ Command                    Result
 ``make floorplan``         ``build/flow/tdc_evb_floorplan.odb`` and ``.def``
 ``make place``             ``build/flow/tdc_evb_placed.odb`` and ``.def``, chains stitched
 ``make legal``             Repair and detailed placement, ``build/flow/tdc_evb_legal.odb`` and ``.def``
+``make route``             Clock trees, repair, routing and fillers, ``build/flow/tdc_evb_route.odb`` and ``.def``
+``make eco``               Repair on extracted wires, ``build/flow/tdc_evb_eco.odb``
+``make final``             ``build/flow/tdc_evb_final.def``, ``.gds`` and ``.v``, which sign-off reads
+``make handoff``           Hand-off views in ``build/handoff``
+``make clock-slew``        Clock-tree slew of the final layout at three corners in both modes
+``make clock-slew-case``   The same check on a limit tightened to 0.1 ns, which it must fail
+``make layout-image``      ``doc/layout.png`` from the final DEF
 ``make timing``            Timing at both corners, ``TIMING_STAGE=legal`` for the legal placement
 ``make ci-flow``           Placement, then the checks of constraints, macros, supplies, floorplan and chains
 =========================  ==========================================================================
 
-Each stage reruns only when the content of its inputs changes. Runs use four threads unless you set
-``NUM_CORES``.
+Each stage reruns only when the content of its inputs changes, and the stage databases of the flow stay in
+``build/flow/results``. Runs use four threads unless you set ``NUM_CORES``.

@@ -6,3 +6,8 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 005_aligned_rows,global placement,0.360,0.000,0.110,placement 0.098,not run,639271,SRAM top edges 0.8 um above a multiple of 6.9 um
 005_aligned_rows,detailed placement,1.546,0.000,0.110,not run,not run,640036,repair and legal placement
 006_route_trial,detailed route,not run,not run,not run,route 24 edges,0,not run,stock clock tree and routing on the placement of run 005
+007_clock_trunk,clock tree,1.084,0.000,0.042,not run,not run,not taken,two-buffer trunk kept; a four-level trunk left gated registers 2.7 ns apart (estimated wires before repair)
+008_route_overflow,global route,not taken,not taken,not taken,route 218 edges,0,not taken,layer adjustments 0.45/0.35/0.2/0.1; 0.2/0.1/0/0 with 150 rounds and channel blockages left none
+009_clock_resize,sign-off slack and electrical,0.529,0.000,0.089,route 3 edges,0,not taken,repair resized gated clock trees (6.4 ns slew); clock cells now kept
+010_signoff_first,sign-off,1.834,0.000,0.095,route 0,0,601813,whole run; SRAM address and mask pins over their 0.04 ns limit
+011_signoff_final,sign-off,1.425,0.000,0.097,route 0,0,616143,whole run; 27 passed; mutants and rtl (array register names) fail
