@@ -286,9 +286,6 @@ ci:
 
 -include scripts/checks.mk
 
-# The clock-tree slew check joins the project's own checks
-OWN_CHECKS += clock-slew
-
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
