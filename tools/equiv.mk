@@ -31,7 +31,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_MACRO_LIBS)
 	cp -r $(EQUIV_STAGES) $(EQUIV_INPUTS)/stages
 
 	@echo "equiv: writing the reference"
-	$(SYNTH) ref --top $(DESIGN) -G DERAND_DEPTH=$(DERAND_DEPTH) --ignore-assertions \
+	$(SYNTH) ref --top $(DESIGN) -G DERAND_DEPTH=$(DERAND_DEPTH) --ignore-assertions --names flat \
 	  $(foreach lib,$(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_REMOVE_PORTS),--remove-port $(port)) \
 	  --findings $(EQUIV_INPUTS)/reference.findings -o $(EQUIV_INPUTS)/reference.v $(RTL_FILES) \

@@ -36,7 +36,7 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
-read_rtl -top $top -ignore_assertions {*}$parameters {*}$::env(SYNTH_FILES)
+read_rtl -top $top -ignore_assertions -arrays registers {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Map
