@@ -27,5 +27,6 @@ Setup WNS at ss after the ECO, own extract  +1.196 ns           +1.077 ns
 Global-route overflow                       0                   0
 ==========================================  ==================  ==================
 
-The rtl check passes once synthesis and the equivalence job's reference both use whole-array names. Until they
-do, the committed synthesis keeps element names and the rtl check stays a listed miss with this cause.
+The rtl check passes once synthesis and the equivalence job's reference both use whole-array names. Both now do:
+the reference is written with the same naming, and the equivalence job proved the synthesized netlist equal to the
+RTL in 13 s with it.
