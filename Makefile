@@ -263,20 +263,20 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-mutants ci-early signoff-function
 
-# Lock, design description and testbench runs on the RTL
+# Lock, design description, testbench runs on the RTL and their coverage
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # Mutants of the RTL against the testbench
 ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci_mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_mutants
 
 # Constraints and taps on the placed design
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
 
 # Every integration check, ending with a count of passed and failed steps
-CI_STEPS ?= ci-function ci-flow equiv-placed ci-early
+CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
