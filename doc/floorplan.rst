@@ -239,8 +239,9 @@ Layout
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of run 011, built from commit fb7164a. The hit buffers are the upper row of SRAMs and the
-   pairing SRAMs the lower one. The keep-out is the empty square at the northeast corner. Written by
+   The final layout of run 013, built from commit 5583ae9. The hit buffers are the upper row of SRAMs and the
+   pairing SRAMs the lower one. The keep-out is the empty square at the northeast corner. The bright line down
+   the middle is the met4 supply strap on the die's centre line, which runs through both SRAM rows. Written by
    ``make layout-image``.
 
 Commands
