@@ -12,3 +12,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 010_signoff_first,sign-off,1.834,0.000,0.095,route 0,0,601813,whole run; SRAM address and mask pins over their 0.04 ns limit
 011_signoff_final,sign-off,1.425,0.000,0.097,route 0,0,616143,whole run; 27 passed; mutants and rtl (array register names) fail
 012_array_names,sign-off rtl and equiv,1.077,0.000,0.099,route 0,0,not taken,trial with whole-array register names: rtl 6 of 6 but the project's equivalence job gave no answer
+013_signoff_frozen,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run of the frozen RTL; 29 passed; record failed on 13874 excepted endpoints against 13878 recorded
+014_signoff_record,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run with --record on the layout of run 013; SIGNOFF PASS
