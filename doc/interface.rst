@@ -132,9 +132,9 @@ L + 4 at the latest        ``reg_ack`` falls
 after that                 The block may sample the next request
 =========================  ==================================================================================
 
-An access therefore takes about 8 ``clk_reg`` cycles (0.8 us). While the core is out of reset, ``reg_ack`` changes at
-most 4 ``clk_reg`` cycles after the block samples the change of ``reg_req``, so a testbench may treat a longer wait
-as an error. You should still wait for ``reg_ack`` rather than count cycles.
+An access therefore takes about 8 ``clk_reg`` cycles (0.8 us). These counts follow from the depths of the
+synchronizers and the core's four cycles. The project's testbench checks the handshake's order and bounds each wait
+more loosely, at 64 ``clk_reg`` cycles, so wait for ``reg_ack`` rather than count cycles.
 
 Every access is acknowledged, including one to an address that the register map does not list, which reads 0 and
 ignores a write. A write to a read-only register is ignored. The registers, their reset values and the values that a
