@@ -14,7 +14,8 @@ instead of comparing them.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check passed, with the same figures as run 013. The verdict lines are in ``signoff_excerpt_verdict.txt``.
+Every check passed, with the same figures as run 013. Run 015 then compared them with the record, and its verdict
+lines are in ``signoff_excerpt_verdict.txt``.
 
 Mutants
 =======

@@ -14,3 +14,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 012_array_names,sign-off rtl and equiv,1.077,0.000,0.099,route 0,0,not taken,trial with whole-array register names: rtl 6 of 6 but the project's equivalence job gave no answer
 013_signoff_frozen,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run of the frozen RTL; 29 passed; record failed on 13874 excepted endpoints against 13878 recorded
 014_signoff_record,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run with --record on the layout of run 013; SIGNOFF PASS
+015_make_signoff,sign-off,1.371,0.000,0.094,route 0,0,616824,make signoff on the layout of run 013; SIGNOFF PASS with record; own scripts pass

@@ -12,14 +12,14 @@ level of about 48,900 cells and eight SRAMs.
 
 ![Layout of tdc_evb](doc/layout.png)
 
-The picture shows the final layout of sign-off runs 013 and 014 (commit 5583ae9). The four pairing SRAMs sit
+The picture shows the final layout of sign-off runs 013 to 015 (commit 5583ae9). The four pairing SRAMs sit
 above the hit ports on the south edge and the four hit buffers above the middle channel. The matcher, packer and
 register block fill the north region, and the keep-out square at the northeast corner is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 013 and 014 on the layout built from commit 5583ae9, and from the
-project's own scripts run after them (see `runs/`). The RTL has been frozen since commit 9971ade: an RTL change
+Figures come from the whole sign-off runs 013 to 015 on the layout built from commit 5583ae9, the last of them
+by `make signoff` with the project's own scripts after it (see `runs/`). The RTL has been frozen since commit 9971ade: an RTL change
 now needs a reason from a report, a review or a failing test, written in its commit.
 
 | Target | Specification | Measured |
@@ -38,8 +38,8 @@ now needs a reason from a report, a review or a failing test, written in its com
 | Cells | about 36,000 | 49,041 (missed, see below) |
 | IHP netlist passes the top-level testbench | all runs | 12 of 12 runs pass (`make ihp-bench`) |
 | sky130 routed stream equal to the IHP netlist's, workload | word for word | 2,884 words identical (`make ihp-compare`) |
-| Sign-off verdict, `signoff run signoff/tdc_evb.toml` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 014) |
-| The project's own scripts (`make own-checks`, `make clock-slew`) | pass | all pass (after run 013) |
+| Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (run 015) |
+| The project's own scripts (`make own-checks`, `make clock-slew`) | pass | all pass (run 015) |
 
 ## What is open
 
