@@ -60,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE setup synth floorplan place legal route eco final handoff clock-slew clock-slew-case layout-image timing ci-flow check-floorplan
+.PHONY: FORCE setup synth floorplan place legal route eco final handoff clock-slew clock-slew-case layout-image timing ci-flow check-floorplan check-floorplan-case
 
 setup: $(SETUP_DIR)/source.txt
 synth: $(NETLIST)
@@ -228,6 +228,27 @@ timing: $(FLOW_DIR)/$(DESIGN)_$(TIMING_STAGE).def
 # Checks on the placed design
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a netlist grown past the tolerance, a macro in the keep-out and a moved outline
+FLOORPLAN_CASES := $(CHECKS_DIR)/cases/floorplan
+check-floorplan-case: $(PLACED_DEF)
+	@mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/cells_added.py $(PLACED_DEF) $(FLOORPLAN_CASES)/cells_added.def 0.2
+	PLACED_DEF=$(PLACED_DEF) BAD_DEF=$(FLOORPLAN_CASES)/macro_in_keepout.def SETUP_DIR=$(SETUP_DIR) \
+	  $(PNR) -exit tests/cases/macro_in_keepout.tcl > $(FLOORPLAN_CASES)/macro_in_keepout.log 2>&1
+	sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 2990.00 1868.75/' flow/config.mk > $(FLOORPLAN_CASES)/outline_moved.mk
+	@for pair in cells_added.def:flow/config.mk macro_in_keepout.def:flow/config.mk \
+	  $(abspath $(PLACED_DEF)):$(FLOORPLAN_CASES)/outline_moved.mk; do \
+	  def=$${pair%%:*}; config=$${pair#*:}; \
+	  case $$def in /*) ;; *) def=$(FLOORPLAN_CASES)/$$def ;; esac; \
+	  log=$(FLOORPLAN_CASES)/$$(basename $$def .def)_$$(basename $$config .mk).log; \
+	  echo "case check-floorplan: $$(basename $$def) with $$(basename $$config)"; \
+	  if PLACED_DEF=$$def SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=$$config $(PNR) -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "case check-floorplan: the check PASSED a bad input ($$log)"; exit 1; \
+	  fi; \
+	  grep -h 'FAIL' $$log | head -n 3 | sed 's/^/    /'; \
+	done
+	@echo "case check-floorplan: failed on each bad input as it should"
 
 # Names in the constraints that match nothing only warn, so the log is searched for them.
 ci-flow: $(PLACED_DEF)

@@ -45,6 +45,17 @@ if {abs($ratio - 1.6) > 0.005} {
     fail [format "outline ratio %.4f is not 1.6" $ratio]
 }
 
+# Fixed outline of the flow settings
+set channel [open $::env(FLOW_CONFIG)]
+set config [read $channel]
+close $channel
+if {![regexp -line {^export DIE_AREA\s*=\s*0 0 (\S+) (\S+)\s*$} $config -> fixed_width fixed_height]} {
+    fail "the flow sets no fixed DIE_AREA"
+} elseif {abs([um [$die dx]] - $fixed_width) > 0.005 || abs([um [$die dy]] - $fixed_height) > 0.005} {
+    fail [format "die %.2f x %.2f um differs from the fixed outline %s x %s um" \
+        [um [$die dx]] [um [$die dy]] $fixed_width $fixed_height]
+}
+
 # Keep-out blockages
 set keepout ""
 foreach blockage [$block getBlockages] {
@@ -115,8 +126,10 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overl
 set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, taps %.0f um2 left out)" \
     $utilization $cell_area $macro_area $tap_area]
-if {$utilization < 40 || $utilization > 50} {
-    fail [format "utilization %.1f%% is far from the starting 45%%" $utilization]
+# The placed netlist must fit the fixed outline at 45% within 3 points. Scan flops and port buffers add
+# about two points between the floorplan and placement.
+if {abs($utilization - 45.0) > 3.0} {
+    fail [format "utilization %.1f%% is more than 3 points from the starting 45%%" $utilization]
 }
 
 # Find the SRAMs by lane
@@ -377,9 +390,6 @@ set reg_flops [llength [lsearch -all [array get clock] clk_reg]]
 note "[llength $scan_flops] scan flops, $reg_flops on clk_reg"
 
 # Routing layers of the flow
-set channel [open $::env(FLOW_CONFIG)]
-set config [read $channel]
-close $channel
 if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer]} {
     fail "the flow sets no MAX_ROUTING_LAYER"
 } elseif {$top_layer ne "met4"} {

@@ -136,6 +136,7 @@ endef
 
 check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	@mkdir -p $(CASES_DIR)
+	$(MAKE) --no-print-directory check-floorplan-case CHECKS_DIR=$(CHECKS_DIR)
 	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
 	$(call expect_failure,xcheck,reset of a derandomizer count flop tied off,CHECK_NETLIST=$(CASES_DIR)/reset_tied_off.v)
 	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_data_cut.v SCD
