@@ -74,8 +74,12 @@ puts [format "cts: clk_core trunk from (%.1f, %.1f) to (%.1f, %.1f) um, %d sinks
 
 # Build both trees
 # The skew bound keeps the tree builder from spending skew on data slack. The gated branches, the
-# SRAM clock pins and their capture registers are balanced with the rest of the tree.
-clock_tree_synthesis -max_skew 0.4
+# SRAM clock pins and their capture registers are balanced with the rest of the tree. Only the kit's
+# clock buffers are offered, whose rise and fall delays match, and whose slew meets the clock-path limit
+# at the slow corner.
+clock_tree_synthesis -max_skew 0.4 \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Keep the trees through timing repair
 # With a skew bound the repair may resize clock cells as data cells. It once left a gated tree with an
