@@ -4,35 +4,37 @@ tdc_evb floorplan and clocking
 
 The block is a rectangle of 1.6 to 1 with its eight SRAMs in two rows. Hit data enters on the south edge, rises
 through the pairing SRAMs and the engines to the hit buffers, and leaves as events on the west edge from the north
-region. The northeast corner is kept free for the chip's delay-line trim fuses. The floorplan scripts in ``flow/``
-find every object by query and derive every size below from the synthesized netlist, so the figures follow the RTL.
+region. The northeast corner is kept free for the chip's delay-line trim fuses. The outline is fixed, and the
+floorplan scripts in ``flow/`` find every other object by query and place it from the data flow.
 
 Outline
 =======
 
 Utilization is the area of standard cells and SRAMs over the core less the keep-out. The starting utilization is
-45%. With the width at 1.6 times the height H and a keep-out of side H/4, the free core is about 1.54 H\ :sup:`2`, and
-the height follows from the synthesized area.
+45%. With the width at 1.6 times the height H and a keep-out of side H/4, the free core is about 1.54 H\ :sup:`2`.
+The outline was derived this way from the netlist at RTL freeze and then fixed, so the flow takes it as set in
+``flow/config.mk`` and only reports the utilization of the netlist that it places.
 
 =====================================  =========================
 Quantity                               Value
 =====================================  =========================
-Standard cells after synthesis         500,724 um\ :sup:`2` (48,921 cells, DERAND_DEPTH 16)
+Standard cells at RTL freeze           501,254 um\ :sup:`2` (49,041 cells, DERAND_DEPTH 16)
 SRAMs (4 x 256x32, 4 x 512x32)         1,901,004 um\ :sup:`2`
 Free core needed at 45%                5.34 mm\ :sup:`2`
-Die                                    2993.28 x 1870.80 um
-Core margin                            5 um on every side
-Keep-out                               469.50 um square (H/4 is 467.70 um)
+Die                                    2993.62 x 1871.01 um
+Core                                   2983.56 x 1860.48 um, from (5.06, 5.44) um
+Keep-out                               469.71 um square (H/4 is 467.75 um)
 Utilization at the floorplan           45.0%
 =====================================  =========================
 
-The keep-out's south edge sits 0.5 um above a row boundary, so the square is up to one row larger than H/4. The
-met1 rail on that boundary then stays clear of the routing blockage and feeds the row below it. The keep-out has
-a hard placement blockage and routing blockages on li1 and met1 to met3. Rows end at its west edge. The power
+The keep-out's south edge sits 0.5 um above a row boundary, so the square is one row larger than H/4 less 0.76 um.
+The met1 rail on that boundary then stays clear of the routing blockage and feeds the row below it. The keep-out
+has a hard placement blockage and routing blockages on li1 and met1 to met3. Rows end at its west edge. The power
 straps on met4 and met5 cross it, which the fuse area allows.
 
-A netlist under about 0.40 mm\ :sup:`2` of cells would give a die too narrow for the hit-buffer row. The floorplan
-script then widens the die to fit the row, and utilization falls under 45%.
+The floorplan check (``make check-floorplan``, run in CI on the placed design) fails when the die differs from the
+fixed outline, and when the placed netlist is more than 3 points from 45%. Scan flops and port buffers add about
+two points between the floorplan and placement.
 
 Rows of the floorplan
 =====================
@@ -132,10 +134,25 @@ channel and the south strip, and it balances the gated branches, the SRAM clock 
 with the rest. Skew is bounded at 0.4 ns, so the tree builder spends none of it on data slack. ``clk_reg`` enters
 on the north edge beside the register port and gets a tree of its own for the register port's 81 flops.
 
-Both modes limit the slew on clock paths to 0.25 ns, and the tree builder aims its leaves at 0.19 ns at the slow
-corner. Every driver of a clock net is marked do-not-touch once the tree is built, so the timing repairs and the
-ECO cannot resize clock cells. ``make clock-slew`` measures the slew at every pin of both trees on the final
-layout, at the three corners in both modes, and fails where one is over the limit.
+Both trees are built from the kit's clock buffers, whose rise and fall delays match.
+
+==========================  ===================================================================
+Cell                        Use
+==========================  ===================================================================
+``clkbuf_16``               Root and trunk buffers, and the tree builder's root
+``clkbuf_8``, ``clkbuf_4``  Branches and leaves
+``sdlclkp_1/2/4``           Clock gates, with the test enable on ``test_mode``
+==========================  ===================================================================
+
+``clkbuf_1`` and ``clkbuf_2`` are not offered, because the leaves run at about 0.2 ns of slew at the slow corner
+against the 0.25 ns limit. No clock inverters are used, so every branch keeps its polarity. The trees were first
+built from data buffers (``buf_1`` to ``buf_16``). The clock buffers gave about 0.5 ns more insertion delay at the
+slow corner and less skew at both corners (run 020).
+
+Both modes limit the slew on clock paths to 0.25 ns. Every driver of a clock net is marked do-not-touch once the
+tree is built, so the timing repairs and the ECO cannot resize clock cells. ``make clock-slew`` measures the slew
+at every pin of both trees on the final layout, at the three corners in both modes, and fails where one is over
+the limit.
 
 A trunk of four levels, with a branch buffer for each lane and region, was tried first. It left the gated
 registers up to 2.7 ns apart, or 5.4 ns of latency when the tree builder balanced it from the source, so the
