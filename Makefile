@@ -158,24 +158,42 @@ $(FINAL_GDS): $(STAMPS)/final.hash
 	cp $(RESULTS)/6_final.v $(FLOW_DIR)/$(DESIGN)_final.v
 
 # Hand-off views
-# Each corner's Liberty and SPEF come from a session of their own. The Liberty is written from a copy of
-# the constraints without the driving cells, which would count into every arc.
-HANDOFF_DIR := build/handoff
+# Each corner's Liberty and SPEF come from a session of their own. The views are written from a copy of the
+# functional constraints whose driving cell leaves the clock ports, since a clock port's driver can count into
+# every arc of the model on top of the chip's own clock driver. The data inputs keep theirs, since the Liberty's
+# tables take the input slew and those drivers leave it unchanged, so the views' constraints time the ports as the
+# block's own do.
+HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+HANDOFF_FILES := flow/handoff.tcl flow/handoff_lef.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ihp/tdc_evb_ihp.sdc \
+	$(wildcard rtl/sky130/*.sv rtl/ihp/*.sv)
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+# The IHP netlist's rule is read further down, so the folder names it by its phony target.
+$(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
+	@mkdir -p $(HANDOFF_DIR)/rtl/sky130 $(HANDOFF_DIR)/rtl/ihp $(HANDOFF_DIR)/constraints/ihp
+	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(FUNC_SDC) > $(HANDOFF_SDC)
+	@grep -q '^set_driving_cell.*-no_clocks' $(HANDOFF_SDC) || \
+	  { echo "handoff: no driving cell on all inputs in $(FUNC_SDC) to take off the clock ports"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-		CORNER=$$corner DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_views.sdc \
-		SETUP_DIR=$(SETUP_DIR) OUTPUT_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl || exit 1; \
+	  CORNER=$$corner DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(HANDOFF_SDC) \
+	  SETUP_DIR=$(SETUP_DIR) OUTPUT_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl || exit 1; \
 	done
+	DATABASE=$(RESULTS)/6_final.odb LEF_FILE=$(HANDOFF_DIR)/$(DESIGN).lef $(PNR) -exit flow/handoff_lef.tcl
+	cp $(RESULTS)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/$(DESIGN).def
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/$(DESIGN)_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	rm $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+	cp $(IHP_NETLIST) $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/constraints/
+	cp constraints/ihp/*.sdc $(HANDOFF_DIR)/constraints/ihp/
+	cp rtl/sky130/*.sv $(HANDOFF_DIR)/rtl/sky130/
+	cp rtl/ihp/*.sv $(HANDOFF_DIR)/rtl/ihp/
+	@cd $(HANDOFF_DIR) && find . -type f ! -name manifest.txt -printf '%P %s\n' | sort \
+	  | awk 'BEGIN { printf "%-44s %14s\n", "View", "Bytes" } { printf "%-44s %14d\n", $$1, $$2 }' > manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).lef
+handoff: $(HANDOFF_DIR)/manifest.txt
 
 # Layout picture for the documents
 # The router draws no picture, so the open OpenROAD reads the final DEF, and the image is cut to 64 colours.

@@ -24,10 +24,3 @@ read_spef $output/tdc_evb_$corner.spef
 # Write the timing model
 write_timing_model -library_name tdc_evb_$corner $output/tdc_evb_$corner.lib
 puts "handoff: wrote tdc_evb_$corner.spef and .lib"
-
-# Write the abstract once
-# Each layer in use is blocked over the whole die, which keeps the abstract small.
-if {$corner eq "tt_025C_1v80"} {
-    write_abstract_lef -bloat_occupied_layers $output/tdc_evb.lef
-    puts "handoff: wrote tdc_evb.lef"
-}
