@@ -97,7 +97,8 @@ proc merged {rects} {
 }
 foreach layer {met4 met5} {
     set keepout_obs($layer) [merged $drawn($layer)]
-    puts "handoff: [llength $drawn($layer)] $layer shapes over the keep-out, [llength $keepout_obs($layer)] rectangles merged"
+    puts "handoff: [llength $drawn($layer)] $layer shapes over the keep-out,\
+        [llength $keepout_obs($layer)] rectangles merged"
 }
 
 # Write the abstract
