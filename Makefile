@@ -169,6 +169,8 @@ HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN)_views.sdc
 HANDOFF_FILES := flow/handoff.tcl flow/handoff_lef.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ihp/tdc_evb_ihp.sdc \
 	$(wildcard rtl/sky130/*.sv rtl/ihp/*.sv)
 
+.PHONY: check-views check-views-case
+
 # The IHP netlist's rule is read further down, so the folder names it by its phony target.
 $(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
 	@mkdir -p $(HANDOFF_DIR)/rtl/sky130 $(HANDOFF_DIR)/rtl/ihp $(HANDOFF_DIR)/constraints/ihp
@@ -194,6 +196,29 @@ $(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
 	@cat $(HANDOFF_DIR)/manifest.txt
 
 handoff: $(HANDOFF_DIR)/manifest.txt
+
+# View check
+# The abstract against the routed DEF, each Liberty's pins against the netlist, and the port slack of the
+# Liberty in a wrapper against the routed block's at ss and ff.
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+check-views: $(HANDOFF_DIR)/manifest.txt
+	python3 scripts/check_views.py --views $(HANDOFF_DIR) --setup $(SETUP_DIR) --pnr $(PNR) \
+	  --threads $(NUM_CORES) --out $(VIEWS_CHECK_DIR)
+
+# The check must fail on views with two pins swapped in the abstract, and on the hit inputs' setup raised at ss
+check-views-case: $(HANDOFF_DIR)/manifest.txt
+	@mkdir -p $(CHECKS_DIR)/cases
+	@for defect in pins_swapped setup_raised; do \
+	  bad=$(CHECKS_DIR)/cases/views_$$defect; \
+	  python3 tests/cases/views_edited.py $(HANDOFF_DIR) $$bad $$defect || exit 1; \
+	  echo "case check-views: $$defect"; \
+	  if python3 scripts/check_views.py --views $$bad --setup $(SETUP_DIR) --pnr $(PNR) \
+	    --threads $(NUM_CORES) --out $$bad/check > $$bad.log 2>&1; then \
+	    echo "case check-views: the check PASSED views with $$defect ($$bad.log)"; exit 1; \
+	  fi; \
+	  grep -h 'FAIL' $$bad.log | head -n 4 | sed 's/^/    /'; \
+	done
+	@echo "case check-views: failed on each bad input as it should"
 
 # Layout picture for the documents
 # The router draws no picture, so the open OpenROAD reads the final DEF, and the image is cut to 64 colours.
