@@ -2,146 +2,407 @@
 tdc_evb integration
 =====================
 
-tdc_evb is delivered as a hard block in sky130 (sky130_fd_sc_hd cells with eight SRAM macros), placed once on the
-chip. Its signals use met1 to met4, and its power grid uses met4 and met5. The ports, their timing budgets and their
-behaviour are given in "tdc_evb interface", and the block's function in the specification.
+tdc_evb is the digital back end of the readout chip, delivered as a hard block in sky130 and placed once on the
+chip. It is built from sky130_fd_sc_hd cells and eight SRAM macros, with full scan. Its signals use met1 to met4,
+and its power grid uses met4 and met5. You instantiate it by its module name, ``tdc_evb``, and every view is of the
+block built with DERAND_DEPTH at 16. The block's function is given in "tdc_evb specification" and the behaviour at
+its ports in "tdc_evb interface". This guide gives what you need to place, clock, power and test it on the chip.
 
-Instantiation
-=============
-
-You instantiate the block by its module name. The hand-off views are of the block built with DERAND_DEPTH at 16.
-
-.. code-block:: systemverilog
-
-   tdc_evb u_tdc_evb (
-       .clk_core   (clk_core),
-       .rst_core_n (rst_core_n),
-       .clk_reg    (clk_reg),
-       .rst_reg_n  (rst_reg_n),
-       .hit0_valid (hit_valid[0]),
-       .hit0_ready (hit_ready[0]),
-       .hit0_data  (hit_data[0]),
-       .hit1_valid (hit_valid[1]),
-       .hit1_ready (hit_ready[1]),
-       .hit1_data  (hit_data[1]),
-       .hit2_valid (hit_valid[2]),
-       .hit2_ready (hit_ready[2]),
-       .hit2_data  (hit_data[2]),
-       .hit3_valid (hit_valid[3]),
-       .hit3_ready (hit_ready[3]),
-       .hit3_data  (hit_data[3]),
-       .trg_valid  (trg_valid),
-       .trg_cmd    (trg_cmd),
-       .reg_req    (reg_req),
-       .reg_write  (reg_write),
-       .reg_addr   (reg_addr),
-       .reg_wdata  (reg_wdata),
-       .reg_ack    (reg_ack),
-       .reg_rdata  (reg_rdata),
-       .out_valid  (out_valid),
-       .out_data   (out_data),
-       .out_ready  (out_ready),
-       .test_mode  (test_mode),
-       .scan_en    (scan_en),
-       .scan_in    (scan_in),
-       .scan_out   (scan_out)
-   );
-
-Clocks and resets
-=================
-
-``clk_core`` is the experiment's 40 MHz machine clock doubled to 80 MHz. ``clk_reg`` is 10 MHz and needs no phase
-relation to ``clk_core``. The block builds its own clock trees from the two pins.
-
-``rst_core_n`` and ``rst_reg_n`` are active low, and each takes effect as soon as it is asserted. Each is released
-inside the block through a two-flop synchronizer on its clock, and the core reset is also synchronized into
-``clk_reg``, so you need no synchronizer of your own. Hold each reset low for at least 400 ns (4 ``clk_reg``
-periods) with both clocks running. You may assert and release the two resets in any order.
-
-A core reset returns the configuration registers to their reset values, so you must configure the block again after
-it. The block is ready for hit words and commands from the first cycle in which ``hitN_ready`` is high.
-
-Register access
-===============
-
-An access is a four-phase handshake on ``clk_reg``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and
-``reg_wdata``, hold them until ``reg_ack`` is high, lower ``reg_req``, and wait for ``reg_ack`` to fall before the next
-access. An access takes about 8 ``clk_reg`` cycles. The cycle sequence is given in "tdc_evb interface", section
-"Register port", and the register map in the specification.
-
-A typical start-up sequence is the following:
-
-1. Release both resets and read ID (0x00), which returns 0x7DC0_0001.
-2. Write 0 to CONTROL to stop triggers while you change the window.
-3. Write MAX_WIDTH, LATENCY, WIDTH and GUARD. GUARD must cover the front ends' lateness plus 368 units.
-4. Write TIME_RESET_VALUE and send a time reset command to align ``now`` with the front ends' counters.
-5. Write 1 to CONTROL to accept triggers.
-
-Test mode and scan
-==================
-
-Tie ``test_mode`` and ``scan_en`` low in the functional mode. For scan test, ``test_mode`` high bypasses the reset
-synchronizers, so that the reset pins act on the flip-flops directly. ``scan_en`` high selects the scan path of all
-flip-flops and enables all clock gates.
-
-Scan is full, with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core``
-flip-flops and chain 7 the ``clk_reg`` flip-flops. The chains are stitched by location after placement, so their
-order and lengths are those of the hand-off netlist. Shift runs at 20 MHz on both clocks, which stay separate, with
-10 ns budgets on the scan ports. In the RTL ``scan_out`` is tied low, so scan test runs on the netlist only.
-
-Floorplan and pins
-==================
-
-The block is a rectangle with a width-to-height ratio of 1.6:1, about 2.94 mm by 1.84 mm. The LEF gives the exact
-size.
-
-A square at the northeast corner, with a side of a quarter of the block's height (about 460 um), is reserved for the
-chip's delay-line trim fuses. The block puts no cells or macros in it and no routing on li1 or met1 to met3. Its met4
-routing and met5 power straps may cross the square.
-
-======  ==========================================================================================================
-Edge    Pins
-======  ==========================================================================================================
-South   ``hit0_*`` to ``hit3_*`` in channel order, port 0 at the west end
-North   ``trg_*``, ``reg_*``, ``clk_reg``, ``rst_reg_n``, west of the keep-out
-West    ``out_*``, ``clk_core`` and ``rst_core_n`` at the height of the middle channel, ``test_mode``,
-        ``scan_en``, ``scan_in``, ``scan_out``
-East    None
-======  ==========================================================================================================
-
-Power
-=====
-
-The block has met1 rails, met4 straps over its logic and met5 straps over the whole core, which also feed the SRAM
-macros. You connect the chip's grid to the met5 straps. The block's static IR drop is held within 3% per rail (54 mV
-of 1.8 V), counted from the met5 straps, with 4 mW for each SRAM macro and the activity of the testbench's workload
-run for the logic. The drop of your grid up to the straps adds to this, so the chip's IR-drop limit must be split
-between the two levels.
+Each figure below names the run that it comes from.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the routed block and writes them to ``build/handoff/``.
+``make handoff`` builds the views below from the final routed layout and writes them to ``build/handoff``, with a
+manifest that lists every file and its size.
 
-===========  ============================================================================  ====================
-View         Content                                                                       Use
-===========  ============================================================================  ====================
-GDS          Routed layout, with the standard cells and SRAM macros merged in              Chip assembly, DRC
-LEF          Outline, pins, obstructions and the keep-out                                  Floorplan, routing
-Liberty      Timing model of the block                                                     Chip timing
-Netlist      Gate-level Verilog of the routed block, with the scan chains stitched         LVS, simulation
-SPEF         Parasitics extracted from the routed block                                    Chip timing
-SDC          Constraints of the functional and shift modes                                 Chip timing
-===========  ============================================================================  ====================
+=============================  ==================================================================================
+View                           Content
+=============================  ==================================================================================
+Routed database and DEF        The final layout, for chip assembly in the router and for the chip's own checks
+GDS                            The routed layout with the standard cells and SRAM macros merged in
+LEF                            Outline, pins, supply straps and obstructions, with the keep-out open below met4
+Liberty                        Timing model of the block at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+SPEF                           Parasitics extracted from the routed block, one file per corner
+Netlist                        Gate-level Verilog of the routed block, with the scan chains stitched
+SDC                            Constraints of the functional and shift modes
+IHP reference netlist          The block synthesized in IHP SG13G2, with no layout behind it
+Wrappers                       The memory and clock-gate wrappers of each kit
+IHP constraints                The functional constraints of the IHP reference
+=============================  ==================================================================================
 
-The sky130 SRAM macros have typical views only, so their timing carries a 10% derate at every corner, and timing
-figures that rest on them are estimates.
+Each Liberty view and SPEF is written in a session that loads its corner alone. The Liberty views are written with
+propagated clocks, so their arcs include the block's clock trees.
 
-IHP reference netlist
-=====================
+=============================  ==================================================================================
+View                           File in ``build/handoff``
+=============================  ==================================================================================
+Routed database and DEF        ``tdc_evb.odb``, ``tdc_evb.def``
+GDS                            ``tdc_evb.gds``
+LEF                            ``tdc_evb.lef``
+Liberty                        ``tdc_evb_<corner>.lib``, for example ``tdc_evb_tt_025C_1v80.lib``
+SPEF                           ``tdc_evb_<corner>.spef``
+Netlist                        ``tdc_evb.v``
+SDC                            ``constraints/tdc_evb_func.sdc``, ``constraints/tdc_evb_shift.sdc``
+IHP reference netlist          ``tdc_evb_ihp.v``
+Wrappers                       ``rtl/sky130/*.sv``, ``rtl/ihp/*.sv``
+IHP constraints                ``constraints/ihp/tdc_evb_ihp.sdc``
+List of files                  ``manifest.txt``
+=============================  ==================================================================================
 
-IHP SG13G2 is the first source. Its build of the block stops at synthesis, and the netlist serves as the reference.
-It runs the top-level testbench, and on the sustained workload the sky130 routed netlist's output stream is compared
-with it word for word. It has no layout behind it and no part in the sky130 build. The two builds differ only in the
-memory and clock-gate wrappers, and the table that maps each IHP memory and clock-gate cell to its sky130 counterpart
-is given in the specification's section "Memories and wrappers".
+Outline and pins
+================
+
+The block is a rectangle of 1.6 to 1. A square at the northeast corner is kept out for the chip's delay-line trim
+fuses (see Keep-out).
+
+=================================  =====================================================
+Outline (layout of run 020)        Value
+=================================  =====================================================
+Die                                2993.62 x 1871.01 um
+Core                               From (5.06, 5.44) to (2988.62, 1865.92) um
+Keep-out                           From (2523.91, 1401.30) to (2993.62, 1871.01) um
+=================================  =====================================================
+
+The pins lie on three edges, and the east edge has none. Pins on the south and north edges are on met2, and pins on
+the west edge on met3. The table gives each group in order along its edge, with the positions of its first and
+last pin in the layout of run 020, counted from the die's southwest corner. The pins of one group are about 6 um
+apart, and buses run from bit 0 upward. The LEF is the reference for every pin's shape and position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 20 22
+
+   * - Edge
+     - Pins, in order
+     - Axis
+     - First to last (um)
+   * - South
+     - ``hit0_valid``, ``hit0_data[0:24]``, ``hit0_ready``
+     - x, west to east
+     - 296.01 to 452.41
+   * - South
+     - ``hit1_valid``, ``hit1_data[0:24]``, ``hit1_ready``
+     - x, west to east
+     - 1044.43 to 1200.83
+   * - South
+     - ``hit2_valid``, ``hit2_data[0:24]``, ``hit2_ready``
+     - x, west to east
+     - 1792.85 to 1949.25
+   * - South
+     - ``hit3_valid``, ``hit3_data[0:24]``, ``hit3_ready``
+     - x, west to east
+     - 2541.27 to 2697.67
+   * - North
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[0:7]``, ``reg_wdata[0:31]``,
+       ``reg_ack``, ``reg_rdata[0:31]``
+     - x, west to east
+     - 868.71 to 1325.03
+   * - North
+     - ``trg_valid``, ``trg_cmd[0:1]``
+     - x, west to east
+     - 1490.63 to 1502.59
+   * - West
+     - ``scan_in[0]``, ``scan_out[0]``
+     - y, south to north
+     - 135.66 to 141.10
+   * - West
+     - ``scan_in[1]``, ``scan_out[1]``
+     - y, south to north
+     - 400.86 to 406.98
+   * - West
+     - ``test_mode``, ``scan_en``
+     - y, south to north
+     - 638.18 to 648.38
+   * - West
+     - ``scan_in[2]``, ``scan_out[2]``
+     - y, south to north
+     - 666.74 to 672.86
+   * - West
+     - ``rst_core_n``, ``clk_core``
+     - y, south to north
+     - 698.02 to 708.22
+   * - West
+     - ``scan_in[3]``, ``scan_out[3]``
+     - y, south to north
+     - 932.62 to 938.74
+   * - West
+     - ``scan_in[4]``, ``scan_out[4]``
+     - y, south to north
+     - 1198.50 to 1204.62
+   * - West
+     - ``scan_in[5]``, ``scan_out[5]``
+     - y, south to north
+     - 1464.38 to 1470.50
+   * - West
+     - ``out_valid``, ``out_data[0:31]``, ``out_ready``
+     - y, south to north
+     - 1478.66 to 1676.54
+   * - West
+     - ``scan_in[6]``, ``scan_out[6]``
+     - y, south to north
+     - 1730.26 to 1735.70
+   * - West
+     - ``scan_in[7]``, ``scan_out[7]``
+     - y, south to north
+     - 1828.18 to 1834.30
+
+Each hit port sits under its lane's pairing SRAM, port 0 at the west end. ``clk_core`` and ``rst_core_n`` enter
+at the height of the middle channel, where the core clock's trunk starts, and each scan chain's pins sit at the
+height of its band of flops. The supplies are not edge pins (see Power grid).
+
+Clocks
+======
+
+``clk_core`` runs at 12.5 ns (80 MHz) and ``clk_reg`` at 100 ns (10 MHz), with no phase relation between them.
+The block builds its own clock tree from each clock pin, so you deliver each clock to its pin only.
+
+Every port budget below counts from the mean arrival of the clock at the block's registers, not from the pin. To
+clock the block's registers together with those of the chip that exchange data with them, give your clock-tree
+builder the block's clock pins with the mean insertion delay of the table as their latency. ``clk_core`` is the
+one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
+
+The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
+on the layout of run 020 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
+ff. The ss and ff figures are those of run 020's clock report. The tt figures come from the same report taken at
+tt on that layout.
+
+==============  ======  ============  ============  ============  ============
+Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
+==============  ======  ============  ============  ============  ============
+``clk_core``    ss      4.395         4.625         4.755         0.359
+``clk_core``    tt      2.430         2.548         2.609         0.179
+``clk_core``    ff      1.617         1.692         1.729         0.112
+``clk_reg``     ss      0.971         0.977         0.980         0.010
+``clk_reg``     tt      0.547         0.551         0.553         0.007
+``clk_reg``     ff      0.371         0.374         0.376         0.005
+==============  ======  ============  ============  ============  ============
+
+``clk_core`` reaches 11,271 sinks, of which 16 are SRAM clock pins, and ``clk_reg`` reaches 81 registers (layout
+of run 020).
+
+Port budgets
+============
+
+An input budget is the latest time after the clock edge at which the input settles. An output budget is the time
+that your receiving logic needs before the next edge, so the block delivers the output within the period less the
+budget. The table gives the budgets in ns. The earliest input change and the output hold are 0 ns after the edge
+on every port. The budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each input and 20 fF on each output. The
+setup uncertainty is 0.375 ns and the hold uncertainty 0.05 ns on both clocks in both modes.
+
+In the functional mode ``test_mode`` and ``scan_en`` are low. In the shift mode both are high and both clocks run at
+50 ns (20 MHz) as two separate clocks. The functional ports carry no data while the chains shift, but they keep
+their functional budgets against the shift clocks, so the chip's paths to them stay timed.
+
+========================================================  =========  ========  ========  ========  =========
+Ports                                                     Clock      Func in   Func out  Shift in  Shift out
+========================================================  =========  ========  ========  ========  =========
+``hitN_valid``, ``hitN_data``                             clk_core   5.6                 5.6
+``hitN_ready``                                            clk_core             5.6                 5.6
+``trg_valid``, ``trg_cmd``                                clk_core   6.9                 6.9
+``out_ready``                                             clk_core   5.0                 5.0
+``out_valid``, ``out_data``                               clk_core             5.0                 5.0
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``   clk_reg    40                  40
+``reg_ack``, ``reg_rdata``                                clk_reg              40                  40
+``scan_in[6:0]``, ``scan_out[6:0]``                       clk_core   5.0       5.0       10        10
+``scan_in[7]``, ``scan_out[7]``                           clk_reg    5.0       5.0       10        10
+========================================================  =========  ========  ========  ========  =========
+
+The reset pins have no clock. Each is bounded to the reset synchronizers' clear pins by 12.5 ns in the functional
+mode and 25 ns in the shift mode, and carries no hold check. The constraints hold ``test_mode`` and ``scan_en``
+constant in each mode and time no path from them, so change them only while both clocks are stopped.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and take effect as soon as they are asserted. Each is released
+inside the block through a two-flop synchronizer on its own clock, and the core reset is also synchronized into
+``clk_reg``, so you need no synchronizer of your own.
+
+==================================  ==========================================================================
+Rule                                Value
+==================================  ==========================================================================
+Length of each reset                At least 400 ns (4 ``clk_reg`` periods), with both clocks running
+Order                               Free. Both resets together act as each alone.
+First register access               In the first ``clk_reg`` cycle after ``rst_reg_n`` rises
+First hit word or command           In the first cycle in which ``hitN_ready`` is high
+==================================  ==========================================================================
+
+A core reset returns the configuration registers to their reset values, so you must write them again after it.
+A register access that is pending during a core reset waits and is executed once the core is out of reset. What
+each reset clears is given in the specification's section "Resets".
+
+Scan
+====
+
+Scan is full. Every flip-flop is a scan flip-flop, stitched by location after placement into eight chains from
+``scan_in[i]`` to ``scan_out[i]``. No chain inverts its data. The chains are built in the layout flow, so
+``scan_out`` is tied low in the RTL and scan test runs on the netlist.
+
+============  ==========  ===================================
+Chain         Clock       Flip-flops (netlist of run 020)
+============  ==========  ===================================
+0 to 5        clk_core    1,608 each
+6             clk_core    1,607
+7             clk_reg     81
+============  ==========  ===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - Functional
+     - 0
+     - 0
+     - The reset synchronizers drive the flops, and the clock gates follow their enables
+   * - Shift
+     - 1
+     - 1
+     - Every flop takes its scan input, and every clock gate is open
+   * - Capture
+     - 1
+     - 0
+     - The flops take functional data, and the reset pins act on the flops directly
+
+Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,608 cycles
+(80.4 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
+stopped. In run 015 the shift simulation passed through every chain of that run's netlist at 50 ns, with both
+clocks in phase.
+
+Keep-out
+========
+
+The square at the northeast corner (see Outline and pins) is reserved for the chip's delay-line trim fuses. The
+block puts no cells or macros in it and no wiring below met4. Its rows end at the square's west edge.
+
+==============  ================================================================  ==============================
+Layer           The block's shapes in the square (layout of run 020)              What you may place there
+==============  ================================================================  ==============================
+li1 to met3     None                                                              The fuses and their wiring
+met4            17 VDD and 17 VSS straps, 1.6 um wide, north to south             Wiring between the straps
+met5            17 VDD and 17 VSS straps, 1.6 um wide, west to east               Wiring between the straps
+==============  ================================================================  ==============================
+
+The block may also route signals on met4 over the square, although run 020 has none there. The LEF leaves
+the square open on li1 to met3 and obstructs on met4 and met5 exactly the shapes that the block draws there, so
+take the free tracks from the LEF of the release rather than from this table.
+
+Power grid
+==========
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. Its grid has met1 rails along the rows, met4 straps
+over the logic and met5 straps over the whole core, which also feed the SRAM macros through the macros' met4 supply
+pins. The
+met5 straps are the block's supply pins, and you connect the chip's grid to them.
+
+=====================================  ===================================================================
+Supply pins (layout of run 020)        Value
+=====================================  ===================================================================
+Layer                                  met5, the kit's top metal
+Straps per rail                        68, 1.6 um wide, at a pitch of 27.2 um
+Position                               Centres of ``VSS`` at y = 19.04 um and ``VDD`` at 32.64 um, then every 27.2 um
+Length                                 From x = 5.06 um to x = 2988.62 um, the width of the core
+=====================================  ===================================================================
+
+sky130 has no metal above met5, so you reach the straps at their ends on the west and east edges of the block.
+
+The specification holds the block's static IR drop within 3% per rail (54 mV of 1.8 V), counted from the met5
+straps to the cells, and this 3% is the block's share of the chip's budget. The drop of your grid from the supply
+pads to the straps adds to the block's drop at every cell, so your grid may take the chip's own limit per rail
+less the block's 3%.
+
+=====================================  ==========================  =============
+Figure                                 Value                       Source
+=====================================  ==========================  =============
+Block's limit per rail                 3% (54 mV)                  Specification
+SRAM power assumed per macro           4 mW                        Specification
+Static drop on ``VDD``                 0.041% (0.739 mV)           Run 015
+Static drop on ``VSS``                 0.031% (0.557 mV)           Run 015
+Power on the workload (tt)             124.7 mW                    Run 015
+=====================================  ==========================  =============
+
+The drop was taken at tt with the activity of the testbench's workload run, and with every met5 strap of each
+rail held at its supply over its whole length (68 feed shapes per rail). The figure therefore leaves out the drop
+along the straps themselves, which depends on where your grid feeds them, and it reads low. The chip's feed points
+were not known when the block was signed off, so the figure is an estimate. The measured drop is far below the
+block's share. If your budget needs more room, the share can be lowered once the drop has been taken again with
+your feed points.
+
+Metal fill
+==========
+
+The block carries no metal density fill. The block's sign-off rules read no density, so fill was left out of the
+block, and you add it at chip level on the merged GDS, where the fill tool sees the block together with the
+chip's shapes around it and in the fuse area.
+
+Estimates from typical SRAM views
+=================================
+
+The sky130 SRAM macros have typical views only. Every figure that rests on them is an estimate.
+
+=========================================  =====================================================================
+Figure                                     How it rests on the SRAM views
+=========================================  =====================================================================
+Timing of every path through an SRAM       Typical view at every corner, which the constraints derate by 10%
+                                           in place of the cells' 5%
+Liberty arcs through an SRAM               The same typical views at every corner
+Power                                      The SRAM views' typical power plus 4 mW per macro
+Static IR drop                             Taken at that power
+=========================================  =====================================================================
+
+Trigger load and overload
+=========================
+
+When triggers come faster than events leave the block, triggers wait in the trigger FIFO and the hits of their
+windows wait in the hit buffers. The events stay well formed under any load. Each event is a header, its hit words
+and a trailer whose count equals the hit words sent, and the loss is counted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 20 26
+
+   * - Where the load overflows
+     - What is lost
+     - Counted in
+     - Trailer
+   * - Hit ring full (32 hits a channel)
+     - The new hit
+     - ``HIT_DROPS_N``
+     - No flag
+   * - Trigger FIFO full (8 triggers)
+     - The new trigger and its event ID
+     - ``TRIGGERS_LOST``
+     - LOST on the next accepted trigger's trailer
+   * - Window start 2^18 units (204.8 us) older than ``now``
+     - The window, or the rest of its event
+     - Not counted
+     - AGED
+
+A dropped hit leaves no mark in the trailer of the event that it belonged to, so read ``HIT_DROPS_N`` to find
+whether any event lacks hits. The rated trigger load, the highest trigger rate at which no hit is
+dropped with every hit port at full rate, is given for each window width in the specification's section "Rated
+trigger load". Keep the chip's trigger rate within it.
+
+IHP reference
+=============
+
+IHP SG13G2 is the first source. Its build of the block stops at synthesis, and its netlist serves as the reference
+for the sky130 block. The two builds differ only in the memory and clock-gate wrappers. The table that maps each
+IHP memory and clock-gate cell to its sky130 counterpart is in the specification's section "Memories and
+wrappers". The IHP constraints time the functional mode only, with ``sg13g2_buf_2`` driving the inputs, and leave
+the scan ports untimed, because the reference netlist has no scan chains.
+
+=====================================================================  ======================  ======
+Result                                                                 Value                   Run
+=====================================================================  ======================  ======
+IHP netlist on the top-level testbench                                 12 of 12 runs pass      015
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words identical   015
+=====================================================================  ======================  ======
+
+The IHP build has no layout, so the kit's TopMetal2 spacing rule (5 um between TopMetal2 lines that are wider than
+5 um and run side by side for over 50 um, power straps and rings included) has nothing to apply to. It must be met
+when the block is laid out in that kit.
