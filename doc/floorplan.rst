@@ -141,7 +141,7 @@ Cell                        Use
 ==========================  ===================================================================
 ``clkbuf_16``               Root and trunk buffers, and the tree builder's root
 ``clkbuf_8``, ``clkbuf_4``  Branches and leaves
-``sdlclkp_1/2/4``           Clock gates, with the test enable on ``test_mode``
+``sdlclkp_1/2/4``           Clock gates, with the test enable on ``scan_en``
 ==========================  ===================================================================
 
 ``clkbuf_1`` and ``clkbuf_2`` are not offered, because the leaves run at about 0.2 ns of slew at the slow corner
