@@ -106,6 +106,6 @@ View                                 Size (kB)    Content
 The credit matters to the chip. On outputs the Liberty gives the chip up to 275 ps less setup and hold slack
 than the block's timing shows, and that is the figure the chip must meet. The Liberty's writer leaves out
 exceptions with ``-through`` or ``-to``, here the clock crossings' maximum delays. The wrapper read the same
-constraints, so the check does not show what a chip SDC without those exceptions would see. The tt Liberty and
-SPEF are checked for pins only and not timed, the shift mode has no Liberty, and the LEF was not tried in a
-chip-level routing run.
+constraints, so the check does not show what a chip SDC without those exceptions would see. The tt Liberty is
+checked for pins only and not timed, the SPEF files are checked only through the block's timing at ss and ff,
+the shift mode has no Liberty, and the LEF was not tried in a chip-level routing run.
