@@ -22,7 +22,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
-OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench
+OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views
 .PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs
 
 # Every check, with one verdict line each
@@ -137,6 +137,7 @@ endef
 check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	@mkdir -p $(CASES_DIR)
 	$(MAKE) --no-print-directory check-floorplan-case CHECKS_DIR=$(CHECKS_DIR)
+	$(MAKE) --no-print-directory check-views-case CHECKS_DIR=$(CHECKS_DIR)
 	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
 	$(call expect_failure,xcheck,reset of a derandomizer count flop tied off,CHECK_NETLIST=$(CASES_DIR)/reset_tied_off.v)
 	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_data_cut.v SCD
