@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+# Constant and duplicate flops
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+# Units by instance name, first match wins
+UNITS = [
+    ("derandomizers", r"g_lane\[\d+\]\.u_lane\.u_derand\."),
+    ("engine copies", r"g_lane\[\d+\]\.u_lane\.u_engine\.(head_time|next_time|head_valid|next_valid)\["),
+    ("engines", r"g_lane\[\d+\]\.u_lane\.u_engine\."),
+    ("hit writers", r"g_lane\[\d+\]\.u_lane\.u_writer\."),
+    ("ring and hit RAMs", r"g_lane\[\d+\]\.u_lane\.u_(ring|hit)_ram\."),
+    ("scanners", r"u_matcher\.g_lane\[\d+\]\.u_scanner\."),
+    ("packer", r"u_matcher\.u_packer\."),
+    ("trigger FIFO", r"u_matcher\.u_trigger_fifo\."),
+    ("time base", r"u_matcher\.u_timebase\."),
+    ("matcher", r"u_matcher\."),
+    ("register file", r"u_reg_file\.(?!u_request_sync\.)"),
+    ("register port", r"u_reg_port\.(?!u_ack_sync\.)"),
+    ("reset and sync", r"(u_core_reset|u_reg_reset|u_core_in_reg_reset|"
+                        r"u_reg_file\.u_request_sync|u_reg_port\.u_ack_sync)\."),
+]
+UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
+FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl)\w*")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def nets_of(connection):
+    """Nets of a pin, a concatenation giving several."""
+    connection = connection.strip()
+    if connection.startswith("{"):
+        return [net.strip() for net in connection.strip("{}").split(",") if net.strip()]
+    return [connection] if connection else []
+
+
+def read_cells(paths):
+    """Output pins and area of each cell in the Liberty files."""
+    pins = collections.defaultdict(set)
+    areas = {}
+    area = re.compile(r'^\s*area\s*:\s*"?([\d.]+)')
+    cell = re.compile(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)')
+    pin = re.compile(r'^\s*(?:pin|bus)\s*\(\s*"?(\w+)')
+    direction = re.compile(r'^\s*direction\s*:\s*"?(\w+)"?')
+    for path in paths:
+        current = last = None
+        for line in open(path):
+            match = cell.match(line)
+            if match:
+                current, last = match.group(1), None
+                continue
+            match = area.match(line)
+            if match and current and last is None:
+                areas[current] = float(match.group(1))
+                continue
+            match = pin.match(line)
+            if match:
+                last = match.group(1)
+                continue
+            match = direction.match(line)
+            if match and current and last and match.group(1) == "output":
+                pins[current].add(last)
+    if not pins:
+        sys.exit(f"count_flops: no output pins in {', '.join(paths)}")
+    return pins, areas
+
+
+def unit_of(name):
+    for unit, pattern in UNIT_PATTERNS:
+        if pattern.match(name):
+            return unit
+    return None
+
+
+def register_of(name):
+    """RTL register bit of a flop instance: the name before the cell suffix."""
+    return name.lstrip("\\").split("$")[0]
+
+
+def group_of(bit):
+    return re.sub(r"\[\d+\]$", "", bit)
+
+
+def read_netlist(path):
+    text = open(path).read()
+    module = re.search(r"^module\s.*?^endmodule", text, re.S | re.M)
+    if module is None:
+        sys.exit(f"count_flops: no module in {path}")
+    body = module.group(0)
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        if match.group(1):
+            high, low = int(match.group(2)), int(match.group(3))
+            outputs.update(f"{match.group(4)}[{i}]" for i in range(min(high, low), max(high, low) + 1))
+        else:
+            outputs.add(match.group(4))
+    cells = []
+    for match in INSTANCE.finditer(body):
+        kind, name, pins = match.group(1), match.group(2), match.group(3)
+        if kind in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = {pin: nets_of(net) for pin, net in PIN.findall(pins)}
+        cells.append((kind, name.lstrip("\\"), connections))
+    if not cells:
+        sys.exit(f"count_flops: no cell instances in {path}")
+    return cells, outputs
+
+
+def size_by_unit(cells, outputs, outputs_of, areas):
+    """Cells and flops per unit; unnamed logic goes to the units whose named cells it feeds, in equal shares."""
+    missing = sorted({kind for kind, name, pins in cells if kind not in outputs_of or kind not in areas})
+    if missing:
+        sys.exit(f"count_flops: no Liberty cell for {', '.join(missing[:5])}")
+    driver = {}
+    for index, (kind, name, pins) in enumerate(cells):
+        for pin, nets in pins.items():
+            if pin in outputs_of[kind]:
+                for net in nets:
+                    driver[net] = index
+    named = {}
+    unknown = []
+    for index, (kind, name, pins) in enumerate(cells):
+        if name.startswith("_") and not FLOP.match(kind):
+            continue
+        unit = unit_of(name)
+        if unit is None:
+            unknown.append(name)
+            unit = "other named"
+        named[index] = unit
+    reached = collections.defaultdict(set)
+    for unit in sorted(set(named.values())) + ["ports"]:
+        if unit == "ports":
+            stack = [driver[net] for net in outputs if net in driver]
+        else:
+            stack = []
+            for index, owner in named.items():
+                if owner != unit:
+                    continue
+                kind, name, pins = cells[index]
+                stack.extend(driver[net] for pin, nets in pins.items() if pin not in outputs_of[kind]
+                             for net in nets if net in driver)
+        while stack:
+            index = stack.pop()
+            if index in named or unit in reached[index]:
+                continue
+            reached[index].add(unit)
+            kind, name, pins = cells[index]
+            stack.extend(driver[net] for pin, nets in pins.items() if pin not in outputs_of[kind]
+                             for net in nets if net in driver)
+    table = collections.defaultdict(lambda: {"cells": 0.0, "flops": 0, "area": 0.0})
+    for index, (kind, name, pins) in enumerate(cells):
+        if index in named:
+            row = table[named[index]]
+            row["cells"] += 1
+            row["flops"] += 1 if FLOP.match(kind) else 0
+            row["area"] += areas.get(kind, 0.0)
+        elif reached[index]:
+            share = 1.0 / len(reached[index])
+            for unit in reached[index]:
+                table[unit]["cells"] += share
+                table[unit]["area"] += share * areas.get(kind, 0.0)
+        else:
+            table["unread logic"]["cells"] += 1
+            table["unread logic"]["area"] += areas.get(kind, 0.0)
+    return table, unknown
+
+
+def yosys_pass(netlist, top, liberty, macros, work):
+    """Remove constant and duplicate flops with Yosys and tell which went and why."""
+    os.makedirs(work, exist_ok=True)
+    script = os.path.join(work, "count_flops.ys")
+    log = os.path.join(work, "count_flops.log")
+    before = os.path.join(work, "flops_before.txt")
+    middle = os.path.join(work, "flops_not_constant.txt")
+    after = os.path.join(work, "flops_after.txt")
+    lines = [f"read_liberty -lib {path}" for path in macros]
+    lines += [
+        f"read_liberty -ignore_miss_func {liberty}",
+        f"read_verilog {netlist}",
+        f"hierarchy -top {top}",
+        "flatten",
+        "delete t:$scopeinfo",
+        "opt_clean",
+        f"tee -q -o {before} select -list t:$_DFF_* t:$_DFFE_* t:$_SDFF* t:$_DLATCH*",
+    ]
+    # Remove constant flops before merging, since equal constants would otherwise count as duplicates
+    lines += ["opt_expr", "debug opt_dff -sat -nodffe -nosdff"] * 3
+    lines += [
+        f"tee -q -o {middle} select -list t:$_DFF_* t:$_DFFE_* t:$_SDFF* t:$_DLATCH*",
+        "debug opt -sat -nodffe -nosdff",
+        f"tee -q -o {after} select -list t:$_DFF_* t:$_DFFE_* t:$_SDFF* t:$_DLATCH*",
+    ]
+    open(script, "w").write("\n".join(lines) + "\n")
+    print(f"count_flops: running Yosys on {netlist}, log in {log}", flush=True)
+    environment = dict(os.environ, TMPDIR="/tmp")
+    result = subprocess.run(["yosys", "-q", "-l", log, script], env=environment,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0:
+        sys.exit(f"count_flops: Yosys failed ({result.returncode}): {result.stderr.strip()[-400:]}")
+
+    def flops(path):
+        names = {}
+        for line in open(path):
+            line = line.strip()
+            if not line:
+                continue
+            cell = line.split("/", 1)[1]
+            names[cell] = register_of(cell.replace("$flatten\\", "", 1))
+        return names
+
+    first, kept, last = flops(before), flops(middle), flops(after)
+    if not first:
+        sys.exit("count_flops: Yosys found no flops in the netlist")
+    twin = {}
+    constant = set()
+    merged = re.compile(r"Cell `(.*?)' is identical to cell `(.*?)'")
+    fixed = re.compile(r"(Setting constant .* on|Handling D = Q on|Handling const CLK on|"
+                       r"Removing never-active .* on|Handling never-active EN on) (\S+)")
+    for line in open(log):
+        match = merged.search(line)
+        if match and match.group(1) in first:
+            twin[match.group(1)] = match.group(2)
+            continue
+        match = fixed.search(line)
+        if match and match.group(2) in first:
+            constant.add(match.group(2))
+    gone = collections.defaultdict(list)
+    for cell in sorted(set(first) - set(last)):
+        if cell not in kept:
+            gone["constant"].append((first[cell], None))
+        elif cell in twin:
+            partner = twin[cell]
+            while partner in twin:
+                partner = twin[partner]
+            gone["duplicate"].append((first[cell], first.get(partner, partner)))
+        elif cell in constant:
+            gone["constant"].append((first[cell], None))
+        else:
+            gone["unread"].append((first[cell], None))
+    return len(first), gone
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count constant and duplicate flops of a flat netlist, by unit")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="tdc_evb")
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
+    parser.add_argument("--macro", action="append", default=[], help="a macro's Liberty, read as a box")
+    parser.add_argument("--work", required=True, help="folder for the Yosys script and log")
+    parser.add_argument("--report", help="write the report here too")
+    parser.add_argument("--check", action="store_true", help="fail if any flop is constant, a duplicate or unread")
+    options = parser.parse_args()
+
+    out = []
+
+    def say(line=""):
+        print(line, flush=True)
+        out.append(line)
+
+    # Size by unit
+    print(f"count_flops: reading {options.netlist}", flush=True)
+    cells, outputs = read_netlist(options.netlist)
+    outputs_of, areas = read_cells([options.liberty] + options.macro)
+    table, unknown = size_by_unit(cells, outputs, outputs_of, areas)
+    total_flops = sum(1 for kind, name, pins in cells if FLOP.match(kind))
+    say(f"netlist {options.netlist}: {len(cells)} cells, {total_flops} flops")
+    say("")
+    say(f"{'unit':<20} {'cells':>9} {'flops':>7} {'area um2':>11}")
+    for unit, _ in UNITS + [("ports", None), ("other named", None), ("unread logic", None)]:
+        if unit in table:
+            row = table[unit]
+            say(f"{unit:<20} {row['cells']:>9.0f} {row['flops']:>7} {row['area']:>11.0f}")
+    say(f"{'total':<20} {sum(row['cells'] for row in table.values()):>9.0f} "
+        f"{sum(row['flops'] for row in table.values()):>7} {sum(row['area'] for row in table.values()):>11.0f}")
+    if unknown:
+        say(f"named cells in no unit: {len(unknown)}, such as {unknown[0]}")
+
+    # Constant and duplicate flops
+    count, gone = yosys_pass(options.netlist, options.top, options.liberty, options.macro, options.work)
+    say("")
+    say(f"flops read by Yosys: {count}")
+    if count != total_flops:
+        sys.exit(f"count_flops: Yosys read {count} flops where the netlist has {total_flops}")
+    for kind in ("constant", "duplicate", "unread"):
+        say(f"{kind} flops: {len(gone[kind])}")
+    for kind in ("constant", "duplicate", "unread"):
+        groups = collections.Counter()
+        partners = collections.defaultdict(set)
+        for bit, partner in gone[kind]:
+            groups[group_of(bit)] += 1
+            if partner:
+                partners[group_of(bit)].add(group_of(partner))
+        for group, number in sorted(groups.items()):
+            unit = unit_of(group + "[0]") or unit_of(group + ".") or "other"
+            twin = f" equal to {', '.join(sorted(partners[group]))}" if partners[group] else ""
+            say(f"  {kind:<9} {number:>4}  {unit:<16} {group}{twin}")
+
+    if options.report:
+        open(options.report, "w").write("\n".join(out) + "\n")
+        print(f"count_flops: wrote {options.report}", flush=True)
+    found = sum(len(items) for items in gone.values())
+    if options.check and found:
+        sys.exit(f"count_flops: FAIL, {found} flops are constant, duplicates or unread")
+    print(f"count_flops: {'PASS' if options.check else 'done'}, {found} flops constant, duplicates or unread")
+
+
+if __name__ == "__main__":
+    main()
