@@ -5,7 +5,7 @@ tdc_evb,bench_hit_stall_cycles,0
 tdc_evb,cell_area_um2,616824
 tdc_evb,core_area_um2,5.55085e+06
 tdc_evb,die_area_um2,5.60109e+06
-tdc_evb,excepted_endpoints,13874
+tdc_evb,excepted_endpoints,13596
 tdc_evb,exceptions,16
 tdc_evb,hold_slack_ns,0.093793
 tdc_evb,max_delays_ns,37.5
