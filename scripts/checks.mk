@@ -22,8 +22,8 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
-OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views
-.PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs
+OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops
+.PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops
 
 # Every check, with one verdict line each
 own-checks:
@@ -84,6 +84,16 @@ clock-report: $(CLOCK_DB)
 	@{ cat $(CLOCK_DIR)/slow.txt; tail -n +2 $(CLOCK_DIR)/fast.txt; } > $(CLOCK_DIR)/clock_report.txt
 	@echo "clock-report: $(CLOCK_DIR)/clock_report.txt"
 
+# Constant, duplicate and unread flops of the synthesized netlist, with its size by unit
+COUNT_NETLIST ?= $(NETLIST)
+COUNT_DIR = $(CHECKS_DIR)/count_flops
+KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+count-flops: $(COUNT_NETLIST)
+	@mkdir -p $(COUNT_DIR)
+	python3 scripts/count_flops.py $(COUNT_NETLIST) --liberty $(KIT_SLOW_LIB) \
+	  $(foreach lib,$(filter %.lib,$(SETUP_FILES)),--macro $(lib)) \
+	  --work $(COUNT_DIR) --report $(COUNT_DIR)/report.txt --check
+
 # Workload streams of the sky130 and IHP netlists, word for word
 COMPARE_DIR = $(CHECKS_DIR)/compare
 COMPARE_SOURCES = $(BENCH_FILES) scripts/stream_monitor.sv
@@ -138,6 +148,8 @@ check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	@mkdir -p $(CASES_DIR)
 	$(MAKE) --no-print-directory check-floorplan-case CHECKS_DIR=$(CHECKS_DIR)
 	$(MAKE) --no-print-directory check-views-case CHECKS_DIR=$(CHECKS_DIR)
+	python3 tests/cases/flop_copied.py $(NETLIST) $(CASES_DIR)/flop_copied.v
+	$(call expect_failure,count-flops,one flop copied and one tied to a constant,COUNT_NETLIST=$(CASES_DIR)/flop_copied.v)
 	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
 	$(call expect_failure,xcheck,reset of a derandomizer count flop tied off,CHECK_NETLIST=$(CASES_DIR)/reset_tied_off.v)
 	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_data_cut.v SCD
