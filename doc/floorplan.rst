@@ -203,84 +203,5 @@ shape from datatype 16 to the drawing datatype 20.
 Hand-off views
 ==============
 
-``make handoff`` writes ``build/handoff`` from the final database.
-
-==================================  ===============================================================
-File                                Content
-==================================  ===============================================================
-``tdc_evb.gds``                     Final layout, pins on datatype 20
-``tdc_evb.lef``                     Abstract, every layer in use blocked over the die
-``tdc_evb_<corner>.lib``            Timing model for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-``tdc_evb_<corner>.spef``           Parasitics of the same corner
-``tdc_evb.v``                       Netlist without filler and tap cells
-``tdc_evb_func.sdc``, ``_shift``    Constraints of both modes
-==================================  ===============================================================
-
-Each corner's timing model and SPEF are written in a session that loads that corner alone, from a copy of the
-functional constraints without the driving cells, which would otherwise count into every arc. The SRAM paths in
-the models rest on typical SRAM views and are estimates.
-
-Results
-=======
-
-These figures come from the sign-off run of the final layout, with extracted wires, propagated clocks, 5% OCV
-derates, uncertainty and scan in: setup at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff,
-1.95 V, -40 C). The SRAMs have typical views only, so every figure on an SRAM path is an estimate. Runs 007 to 011
-in ``runs/`` record how the clock tree, routing and sign-off got there.
-
-=========================================  ==================
-Figure                                     Final layout
-=========================================  ==================
-Setup WNS, functional mode, ss             +1.425 ns
-Setup WNS, shift mode, ss                  +4.353 ns
-Setup TNS, every mode and corner           0.000 ns
-Hold WNS, ff (both modes)                  +0.097 ns
-Hold WNS, ss                               +0.318 ns
-Clock latency (mean) and skew              4.26 ns, 0.38 ns
-Port-register skew                         0.099 ns
-Clock-pin slew at typical                  126 ps
-Worst clock-tree slew at ss                0.169 ns (limit 0.25 ns)
-Global-route overflow                      0 edges
-Router violations, DRC and LVS             0, pass, pass
-Utilization (cells, taps and SRAMs)        46.4% of the core
-Cell area                                  616,143 um\ :sup:`2`
-Power on the workload (typical)            125.0 mW
-=========================================  ==================
-
-The sign-off verdict of that run is SIGNOFF FAIL with 27 checks passed. Its two failures, the mutant score of the
-bench and the RTL check's pairing of two-dimensional register arrays, lie outside the layout (run 011).
-
-Layout
-======
-
-.. figure:: layout.png
-   :width: 100%
-
-   The final layout of run 013, built from commit 5583ae9. The hit buffers are the upper row of SRAMs and the
-   pairing SRAMs the lower one. The keep-out is the empty square at the northeast corner. The bright line down
-   the middle is the met4 supply strap on the die's centre line, which runs through both SRAM rows. Written by
-   ``make layout-image``.
-
-Commands
-========
-
-=========================  ==========================================================================
-Command                    Result
-=========================  ==========================================================================
-``make synth``             Netlist in ``build/flow/synth``
-``make floorplan``         ``build/flow/tdc_evb_floorplan.odb`` and ``.def``
-``make place``             ``build/flow/tdc_evb_placed.odb`` and ``.def``, chains stitched
-``make legal``             Repair and detailed placement, ``build/flow/tdc_evb_legal.odb`` and ``.def``
-``make route``             Clock trees, repair, routing and fillers, ``build/flow/tdc_evb_route.odb`` and ``.def``
-``make eco``               Repair on extracted wires, ``build/flow/tdc_evb_eco.odb``
-``make final``             ``build/flow/tdc_evb_final.def``, ``.gds`` and ``.v``, which sign-off reads
-``make handoff``           Hand-off views in ``build/handoff``
-``make clock-slew``        Clock-tree slew of the final layout at three corners in both modes
-``make clock-slew-case``   The same check on a limit tightened to 0.1 ns, which it must fail
-``make layout-image``      ``doc/layout.png`` from the final DEF
-``make timing``            Timing at both corners, ``TIMING_STAGE=legal`` for the legal placement
-``make ci-flow``           Placement, then the checks of constraints, macros, supplies, floorplan and chains
-=========================  ==========================================================================
-
-Each stage reruns only when the content of its inputs changes, and the stage databases of the flow stay in
-``build/flow/results``. Runs use four threads unless you set ``NUM_CORES``.
+``make handoff`` writes the views of the final layout to ``build/handoff``. They are listed, with what each holds,
+in "tdc_evb integration", section "Hand-off views".
