@@ -18,3 +18,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 020_clock_buffers,clock tree,1.330,0.000,0.095,route 0,0,not taken,clock buffers (clkbuf_4/8/16) in place of data buffers; skew 0.359 ns ss; flow's own timing after the ECO
 019_handoff,hand-off views,1.330,0.000,0.095,not taken,not run,not taken,views of commit 3b994bf; 28 port slacks of the Liberty within 6 ps of the block less its reconvergence credit (up to 275 ps); LEF keep-out open below met4
 018_size,synthesis,not run,not run,not run,not run,not run,496967,56 constant and 84 duplicate flops removed at the RTL; 48698 cells and 11196 flops at synthesis; area is the standard cells at synthesis
+021_clean_rebuild,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of fdcbbd3: 29 passed; record failed on excepted endpoints 13596 against 13874; own scripts pass
