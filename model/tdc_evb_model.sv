@@ -83,6 +83,8 @@ package tdc_evb_model_pkg;
     longint leading;
     int leading20;
     longint eligible;
+    longint accepted;
+    bit future;
     bit doomed;
     int increment;
   } lead_t;
@@ -95,6 +97,7 @@ package tdc_evb_model_pkg;
     longint insert_lo;
     longint insert_hi;
     hit_state_e state;
+    int increment;
   } hit_t;
 
   typedef struct {
@@ -117,6 +120,9 @@ package tdc_evb_model_pkg;
   typedef struct {
     bit [31:0] word;
     bit optional;
+    bit observable;
+    int channel;
+    int index;
   } expected_hit_t;
 
   function automatic int signed20(int value);
@@ -168,6 +174,7 @@ package tdc_evb_model_pkg;
 
     // Statistics
     int optional_hits;
+    int observed_hits;
     int unsure_triggers;
     int expired_edges;
     int lone_trailing_edges;
@@ -190,6 +197,7 @@ package tdc_evb_model_pkg;
         first_unresolved[ch] = 0;
       end
       optional_hits = 0;
+      observed_hits = 0;
       unsure_triggers = 0;
       expired_edges = 0;
       lone_trailing_edges = 0;
@@ -615,9 +623,13 @@ package tdc_evb_model_pkg;
         entry.leading20 = stamp;
         entry.doomed = 0;
         entry.increment = -1;
+        entry.accepted = cycle;
+        entry.future = stamp_abs > abs_at(cycle);
         entry.eligible = cycle + ceil16(c.max_width + c.guard + 1 - (abs_at(cycle) - stamp_abs));
-        if (stamp_abs > abs_at(cycle))
-          entry.eligible = cycle;
+
+        // The sweep's unsigned age test reads an edge stamped after now as expired
+        if (entry.future)
+          entry.eligible = cycle + 2;
         pending[ch].push_back(entry);
       end else if (count_lo >= 16) begin
         full_ring_edges++;
@@ -643,7 +655,9 @@ package tdc_evb_model_pkg;
           void'(pending[ch].pop_front());
           continue;
         end
-        if (pending[ch][0].doomed || pending[ch][0].eligible <= cycle + PROCESS_LAG)
+        // A trailing edge taken right behind its leading edge pairs it before any sweep
+        if ((pending[ch][0].doomed || pending[ch][0].eligible <= cycle + PROCESS_LAG) &&
+            !(pending[ch][0].future && pending[ch][0].accepted == cycle - 1))
           error($sformatf("channel %0d: leading edge 0x%05x may be swept before its trailing edge 0x%05x", ch,
                           pending[ch][0].leading20, stamp));
         add_hit(ch, pending[ch][0].leading, pending[ch][0].leading20, width, cycle);
@@ -663,6 +677,7 @@ package tdc_evb_model_pkg;
       h.insert_lo = cycle + 1;
       h.insert_hi = cycle + PROCESS_LAG;
       h.state = HIT_PENDING;
+      h.increment = -1;
       hits[ch].push_back(h);
     endfunction
 
@@ -808,7 +823,7 @@ package tdc_evb_model_pkg;
         if (h.insert_hi > epoch_end) begin
           hits[ch][k].state = HIT_OPTIONAL;
           if (hi >= 32)
-            void'(add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0));
+            hits[ch][k].increment = add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0);
         end else if (hi < 32) begin
           hits[ch][k].state = HIT_STORED;
         end else if (lo >= 32) begin
@@ -817,7 +832,7 @@ package tdc_evb_model_pkg;
         end else begin
           hits[ch][k].state = HIT_OPTIONAL;
           optional_hits++;
-          void'(add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0));
+          hits[ch][k].increment = add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0);
         end
         first_unresolved[ch]++;
       end
@@ -830,6 +845,23 @@ package tdc_evb_model_pkg;
                (hits[ch][first_live[ch]].leading < floor ||
                 hits[ch][first_live[ch]].epoch != threshold_epoch[cycle - 2 * RESOLVE_LAG]))
           first_live[ch]++;
+      end
+    endfunction
+
+    // Settle a hit whose ring may have been full from a complete event that had to hold it if stored
+    function void observe_hit(int ch, int i, bit present);
+      int counter;
+      if (hits[ch][i].state != HIT_OPTIONAL || hits[ch][i].increment < 0)
+        return;
+      counter = CNT_HIT_DROPS + ch / 16;
+      observed_hits++;
+      if (present) begin
+        hits[ch][i].state = HIT_STORED;
+        increments[counter][hits[ch][i].increment].lo = NEVER;
+      end else begin
+        hits[ch][i].state = HIT_DROPPED;
+        increments[counter][hits[ch][i].increment].certain = 1;
+        increments[counter][hits[ch][i].increment].hi = hits[ch][i].insert_hi;
       end
     endfunction
 
@@ -880,6 +912,12 @@ package tdc_evb_model_pkg;
           item.word = {1'b0, 6'(ch), 13'(rel), 12'(hits[ch][i].width)};
           item.optional = hits[ch][i].state != HIT_STORED ||
                           hits[ch][i].leading < possible_run[triggers[j].command_cycle + 1];
+
+          // Only the ring's room is in doubt for a hit that no floor could have freed before the scan
+          item.observable = hits[ch][i].state == HIT_OPTIONAL && hits[ch][i].increment >= 0 &&
+                            hits[ch][i].leading >= possible_run[triggers[j].command_cycle + 1];
+          item.channel = ch;
+          item.index = i;
           words.push_back(item);
         end
       end
