@@ -158,11 +158,12 @@ Each ``+test=`` name in the last column is a run of the project's top-level test
        cycles at WIDTH 1024, events left more slowly than triggers came. The oldest pending trigger held the floor F,
        the hit rings filled, and HIT_DROPS reached about 0x200 in each lane.
      - serious
-     - None yet. Each lane scanner walks four channels at once and reads every hit of a window once before the packer
-       reads it again, so a scan costs about the lane's hits plus one read for each busy channel. The specification
-       sets no trigger rate, and in the workload run (a trigger every 200 to 350 cycles at WIDTH 512) every hit word is
-       compared with the model, so a dropped hit would fail it. Listed as open.
-     - ``+test=workload`` (every hit word compared)
+     - None in the RTL. Once a trigger waits behind the event being sent, no background pass frees hits and the floor
+       stays at that event's window, so each scan frees the older hits and passes over those up to its own window. A
+       scan then takes about 100 cycles a lane whatever the queue depth, and the next header comes about 176 cycles
+       after the last, slower than the triggers. The specification rates the block at one trigger every 200 cycles at
+       WIDTH 512 and every 460 cycles at WIDTH 1024 with every port at full rate, and specifies the drops above that.
+     - ``+test=overflow`` (ends with ``+test=overload``, FIGURE overload_hit_drops), ``+test=workload``
 
 Weaknesses that no run shows are listed here too. Raising LATENCY, or lowering MAX_WIDTH or GUARD, while triggers are
 queued can cost hits, so the specification allows those writes only with triggers disabled and no event pending.

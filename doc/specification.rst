@@ -159,6 +159,23 @@ or a needed copy is still being fetched from the SRAM, which takes two lost trai
 without lost edges it never holds, and a trailing edge accepted at a port in cycle c, when the derandomizer was empty,
 reaches the hit buffer by the end of cycle c+7.
 
+Missing copies are read through port 1, one a cycle, for the lowest channel that misses a copy and has no read in
+flight. A copy can be used four cycles after its read is chosen, and a channel's next copy is read once its head copy
+has arrived. While the engine holds, it takes no edge and the sweep waits, so no channel loses a copy during a hold.
+A hold therefore lasts at most 2 + 4r + m cycles. Here r is the number of copies of its own channel that the trailing
+edge waits for in turn, at most the larger of 1 and d - 1 when it drops d expired edges, and m is the number of reads
+chosen ahead of those for lower channels of the lane, at most two for each.
+The longest hold, a trailing edge behind a ring of 16 expired edges while the 15 other channels miss both copies, is
+2 + 4 x 15 + 30 = 92 cycles. At full rate ``hitN_ready`` is low for no longer than a hold, and for exactly as long
+once the derandomizer has filled.
+
+An edge stamped later than ``now``, by less than 2^18 units, is taken like any other. Since the sweep's age is unsigned,
+a leading edge stamped later than ``now`` reads as expired there, and the sweep drops and counts it at its first visit
+once it is the oldest pending edge of its channel. A trailing edge taken on the same port in the next cycle is
+decided before that visit and pairs with it. The hit keeps its leading time. The scanners neither free it nor treat it
+as aged while it is newer than ``now``, so it waits in its ring and is sent in every window that holds it, like any
+other hit.
+
 The engine never reads an SRAM address through port 1 in the cycle in which port 0 writes that address, because the
 kits differ there. Such a read is never issued, and an assertion in the RTL checks it.
 
@@ -191,6 +208,13 @@ older than ws, counts the hits in the window and records the slot of the first, 
 older than we or at the write pointer. The floor F is the window start of the oldest trigger that is not yet fully
 sent, whether queued, being scanned or being sent.
 
+With ``out_ready`` high, the header of a trigger leaves at most 20 + H cycles after its start condition, or after the
+trailer of the event before it if that comes later. H is the largest number of hits that one lane's rings hold from
+their read pointers when the scan starts. A scanner reads one hit a cycle, and its four contexts cover the three cycles
+in which a read waits for its decision, so a lane of channels that hold one hit each is read at that rate too. The 20
+cycles cover the start test, a background pass that yields to the scan, the end of the scan and the packer's first
+reads. The project's testbench measures 17 or 18 cycles over H for H from 16 to 48, and 6 cycles for empty rings.
+
 While no trigger is being scanned or waiting for the packer, each scanner visits the channels in turn and frees the
 oldest hit of a channel when that hit is older than F, or, with no trigger pending, older than (now - LATENCY - MAX_WIDTH - GUARD). A hit
 that is 2^18 units or more older than ``now`` is always freed. A hit that a queued trigger still needs is therefore
@@ -209,6 +233,37 @@ is sent, up to the 32 that a channel's ring holds.
 
 The relative time of a hit word is (L - ws) mod 2^20, which is below WIDTH and fits 13 bits. ``out_data`` stays stable
 while ``out_valid`` is high and ``out_ready`` is low.
+
+Trigger load
+------------
+
+The specification sets no trigger rate, but the block has a rated load. With a word offered on every hit port in every
+cycle, MAX_WIDTH 1024, LATENCY 512 and GUARD 1100, it drops no hit up to the rates below. The measured rates are the
+highest at which 200,000 cycles of triggers at a fixed spacing dropped no hit, and the rated ones keep about 10% below
+them. A rated load holds for any spacing that never falls below it, and runs with spacings drawn between the rated
+one and twice it dropped no hit either.
+
+=======  ==============================  ========================================
+WIDTH    Highest measured rate           Rated load
+=======  ==============================  ========================================
+512      one trigger every 180 cycles    one trigger every 200 cycles (2.5 us)
+1024     one trigger every 420 cycles    one trigger every 460 cycles (5.75 us)
+=======  ==============================  ========================================
+
+Above the rated load the block still works as specified, but drops hits at full hit rings. Each dropped hit is
+counted in HIT_DROPS_N, and each event holds every hit of its window that the rings kept. The trailer has no flag for
+a dropped hit, so read the counters to find them.
+
+The limit is the cost of a scan once triggers queue. While no trigger waits, the background passes free the hits
+below the floor, and a scan reads little more than its window. At WIDTH 1024 with a trigger every 420 cycles a scan
+takes 68 reads and 76 cycles a lane. Once a trigger waits behind the event being sent, no background pass runs and
+the floor stays at that event's window start. The scan then frees the older hits itself and passes over the hits
+between that window and its own, while the packer takes the read port for the event's hits. With a trigger every 100
+to 250 cycles at WIDTH 1024 a scan takes 87 reads (39 freed, 21 passed over) and about 100 cycles a lane. The next
+header then comes about 176 cycles after the last, with the output idle for about 75 of them, whether 1 or 8 triggers
+are queued. The scan does not grow with the queue, but at that cost the queue no longer drains at a mean spacing of 175
+cycles. The floor then falls behind ``now`` by the spacing of the queued triggers, and the 32 hits of a channel's ring,
+about 1,000 cycles of that channel's hits at full rate, overflow once about six triggers are queued.
 
 Time reset
 ----------
