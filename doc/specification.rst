@@ -164,10 +164,9 @@ flight. A copy can be used four cycles after its read is chosen, and a channel's
 has arrived. While the engine holds, it takes no edge and the sweep waits, so no channel loses a copy during a hold.
 A hold therefore lasts at most 2 + 4r + m cycles. Here r is the number of copies of its own channel that the trailing
 edge waits for in turn, at most the larger of 1 and d - 1 when it drops d expired edges, and m is the number of reads
-chosen ahead of those for lower channels of the lane, at most two for each.
-The longest hold, a trailing edge behind a ring of 16 expired edges while the 15 other channels miss both copies, is
-2 + 4 x 15 + 30 = 92 cycles. At full rate ``hitN_ready`` is low for no longer than a hold, and for exactly as long
-once the derandomizer has filled.
+chosen ahead of those for lower channels of the lane, at most two for each. The longest hold, a trailing edge behind
+a ring of 16 expired edges while the 15 other channels miss both copies, is 2 + 4 x 15 + 30 = 92 cycles. At full rate
+``hitN_ready`` is low for no longer than a hold, and for as long once the derandomizer has filled.
 
 An edge stamped later than ``now``, by less than 2^18 units, is taken like any other. Since the sweep's age is unsigned,
 a leading edge stamped later than ``now`` reads as expired there, and the sweep drops and counts it at its first visit
@@ -213,7 +212,8 @@ trailer of the event before it if that comes later. H is the largest number of h
 their read pointers when the scan starts. A scanner reads one hit a cycle, and its four contexts cover the three cycles
 in which a read waits for its decision, so a lane of channels that hold one hit each is read at that rate too. The 20
 cycles cover the start test, a background pass that yields to the scan, the end of the scan and the packer's first
-reads. The project's testbench measures 17 or 18 cycles over H for H from 16 to 48, and 6 cycles for empty rings.
+reads. Measured, the header comes 17 or 18 cycles over H for H from 16 to 48, and 6 cycles after the start condition
+for empty rings, so the bound leaves two cycles.
 
 While no trigger is being scanned or waiting for the packer, each scanner visits the channels in turn and frees the
 oldest hit of a channel when that hit is older than F, or, with no trigger pending, older than (now - LATENCY - MAX_WIDTH - GUARD). A hit
@@ -256,13 +256,13 @@ a dropped hit, so read the counters to find them.
 
 The limit is the cost of a scan once triggers queue. While no trigger waits, the background passes free the hits
 below the floor, and a scan reads little more than its window. At WIDTH 1024 with a trigger every 420 cycles a scan
-takes 68 reads and 76 cycles a lane. Once a trigger waits behind the event being sent, no background pass runs and
+takes about 66 reads and 74 cycles a lane. Once a trigger waits behind the event being sent, no background pass runs and
 the floor stays at that event's window start. The scan then frees the older hits itself and passes over the hits
 between that window and its own, while the packer takes the read port for the event's hits. With a trigger every 100
-to 250 cycles at WIDTH 1024 a scan takes 87 reads (39 freed, 21 passed over) and about 100 cycles a lane. The next
-header then comes about 176 cycles after the last, with the output idle for about 75 of them, whether 1 or 8 triggers
-are queued. The scan does not grow with the queue, but at that cost the queue no longer drains at a mean spacing of 175
-cycles. The floor then falls behind ``now`` by the spacing of the queued triggers, and the 32 hits of a channel's ring,
+to 250 cycles at WIDTH 1024 a scan takes 70 to 150 reads a lane, 30 to 70 of them freed and 15 to 40 passed over, in
+80 to 190 cycles. The next header then comes about 176 cycles after the last, with the output idle for about 75 of
+them, whether 1 or 8 triggers are queued. The scan does not grow with the queue, but at that cost the queue no longer
+drains at a mean spacing of 175 cycles. The floor then falls behind ``now`` by the spacing of the queued triggers, and the 32 hits of a channel's ring,
 about 1,000 cycles of that channel's hits at full rate, overflow once about six triggers are queued.
 
 Time reset
