@@ -381,9 +381,39 @@ Clock gate with test enable      sg13g2_slgcp_1                    sky130_fd_sc_
 The sky130 macros give read data after the falling edge and have typical views only, so they are timed with a 10%
 derate at every corner. The IHP macros' DLY pins are tied high and their BIST ports are held inactive.
 
+Size
+====
+
+At DERAND_DEPTH 16 the sky130 build synthesizes to 48,690 cells and eight SRAMs, of which 11,196 are flip-flops.
+The standard cells take 0.50 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The first estimate of about 36,000 cells
+left out three parts that the function needs: the engines' head and next copies of each channel's two oldest
+timestamps, the scanners' per-channel results, and the derandomizers, which hold their entries in flip-flops. The
+planned size is therefore about 49,000 cells. No flip-flop of the netlist is constant or a copy of another
+(``make count-flops``). Scan adds no cells at synthesis, because every flip-flop is replaced by its scan twin after
+the floorplan.
+
+==============================================  =========  ===========
+Unit                                            Cells      Flip-flops
+==============================================  =========  ===========
+Derandomizers (4)                               3,279      1,760
+Pairing engines (4), head and next copies       9,391      2,688
+Pairing engines (4), other                      12,281     1,436
+Hit writers (4)                                 2,475      556
+SRAM ports (8 SRAMs)                            766        216
+Scanners (4)                                    6,538      1,160
+Packer                                          8,654      1,862
+Trigger FIFO, time base and matcher             3,244      921
+Register file and port                          2,043      587
+Resets, synchronizers and scan outputs          20         10
+Total                                           48,690     11,196
+==============================================  =========  ===========
+
+A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally
+where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next copies is counted under the engines' other logic.
+
 Floorplan and clocking
 ======================
 
-The outline, the keep-out, the rows of SRAMs, the pin edges, the power grid and the clock trees are derived in the
-floorplan guide, "tdc_evb floorplan and clocking", from the synthesized area. The sizes there follow the netlist, so
-that document, not this one, gives the figures.
+The outline, the keep-out, the rows of SRAMs, the pin edges, the power grid and the clock trees are given in the
+floorplan guide, "tdc_evb floorplan and clocking". The outline was derived there from the netlist at RTL freeze and
+is now fixed.
