@@ -71,7 +71,7 @@ scan-shift: $(SCAN_NETLIST)
 CLOCK_DIR = $(CHECKS_DIR)/clock
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  CORNER=$$corner CLOCK_DB=$(CLOCK_DB) SETUP_DIR=$(SETUP_DIR) SDC_FILE=$(FUNC_SDC) \
 	  REPORT_FILE=$(CLOCK_DIR)/$$corner.txt $(PNR) -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_DIR)/$$corner.log 2>&1; \
@@ -81,7 +81,7 @@ clock-report: $(CLOCK_DB)
 	    echo "clock-report: FAIL at the $$corner corner (exit $$status, $(CLOCK_DIR)/$$corner.log)"; exit 1; \
 	  fi; \
 	done
-	@{ cat $(CLOCK_DIR)/slow.txt; tail -n +2 $(CLOCK_DIR)/fast.txt; } > $(CLOCK_DIR)/clock_report.txt
+	@{ cat $(CLOCK_DIR)/slow.txt; tail -n +2 $(CLOCK_DIR)/typical.txt; tail -n +2 $(CLOCK_DIR)/fast.txt; } > $(CLOCK_DIR)/clock_report.txt
 	@echo "clock-report: $(CLOCK_DIR)/clock_report.txt"
 
 # Constant, duplicate and unread flops of the synthesized netlist, with its size by unit

@@ -30,6 +30,7 @@ puts "clock report: $database at the $corner corner"
 
 # Read the corner's libraries
 set libraries(slow) $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+set libraries(typical) $kit/sky130_fd_sc_hd__tt_025C_1v80.lib
 set libraries(fast) $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach lib [concat $libraries($corner) [glob $::env(SETUP_DIR)/*.lib]] {
     read_liberty $lib
@@ -62,6 +63,7 @@ foreach net [$block getNets] {
 }
 # The extraction reaches the timer only through a SPEF file.
 set rules(slow) max
+set rules(typical) nom
 set rules(fast) min
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules($corner).calibre
@@ -114,7 +116,7 @@ proc summary {items} {
         $slew [lindex $low 2] [lindex $high 2]]
 }
 set report [open $::env(REPORT_FILE) w]
-puts $report [format "%-6s %-9s %-9s %6s %9s %9s %9s %9s %9s" corner clock sinks count min_ns max_ns mean_ns skew_ns \
+puts $report [format "%-7s %-9s %-9s %6s %9s %9s %9s %9s %9s" corner clock sinks count min_ns max_ns mean_ns skew_ns \
     slew_ns]
 foreach clock {clk_core clk_reg} {
     set all {}
@@ -134,7 +136,7 @@ foreach clock {clk_core clk_reg} {
             continue
         }
         lassign [summary $items] count low high mean skew slew earliest latest
-        set line [format "%-6s %-9s %-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $corner $clock $kind $count $low $high \
+        set line [format "%-7s %-9s %-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $corner $clock $kind $count $low $high \
             $mean $skew $slew]
         puts $report $line
         puts "clock report: $line"
