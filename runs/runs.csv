@@ -15,9 +15,9 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 013_signoff_frozen,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run of the frozen RTL; 29 passed; record failed on 13874 excepted endpoints against 13878 recorded
 014_signoff_record,sign-off,1.371,0.000,0.094,route 0,0,616824,whole run with --record on the layout of run 013; SIGNOFF PASS
 015_make_signoff,sign-off,1.371,0.000,0.094,route 0,0,616824,make signoff on the layout of run 013; SIGNOFF PASS with record; own scripts pass
-020_clock_buffers,clock tree,1.330,0.000,0.095,route 0,0,not taken,clock buffers (clkbuf_4/8/16) in place of data buffers; skew 0.359 ns ss; flow's own timing after the ECO
-019_handoff,hand-off views,1.330,0.000,0.095,not taken,not run,not taken,views of commit 3b994bf; 28 port slacks of the Liberty within 6 ps of the block less its reconvergence credit (up to 275 ps); LEF keep-out open below met4
-018_size,synthesis,not run,not run,not run,not run,not run,496967,56 constant and 84 duplicate flops removed at the RTL; 48698 cells and 11196 flops at synthesis; area is the standard cells at synthesis
-021_clean_rebuild,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of fdcbbd3: 29 passed; record failed on excepted endpoints 13596 against 13874; own scripts pass
 016_mutant_tests,RTL simulation,not run,not run,not run,not run,not run,not run,tests for mutant survivors 19 21 97 and 108 on commit 9bf3ad2; mutants 28 of 30 and 19 of 20 caught (were 26 and 18); scan bound 20 + H; hold bound 92 and 19 in its test
 017_overload,RTL simulation,not run,not run,not run,not run,not run,not run,overload run in the overflow run: 4362 hits dropped and counted; rated load at full port rate one trigger every 200 cycles at WIDTH 512 and every 460 at WIDTH 1024
+018_size,synthesis,not run,not run,not run,not run,not run,496967,56 constant and 84 duplicate flops removed at the RTL; 48698 cells and 11196 flops at synthesis; area is the standard cells at synthesis
+019_handoff,hand-off views,1.330,0.000,0.095,not taken,not run,not taken,views of commit 3b994bf; 28 port slacks of the Liberty within 6 ps of the block less its reconvergence credit (up to 275 ps); LEF keep-out open below met4
+020_clock_buffers,clock tree,1.330,0.000,0.095,route 0,0,not taken,clock buffers (clkbuf_4/8/16) in place of data buffers; skew 0.359 ns ss; flow's own timing after the ECO
+021_clean_rebuild,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of fdcbbd3: 29 passed; record failed on excepted endpoints 13596 against 13874; own scripts pass
