@@ -24,24 +24,24 @@ layout, with sky130A's maximum RC rules at ss and minimum rules at ff, and from 
    eco: after, slow setup 1.330 ns, hold 0.427 ns
    eco: after, fast setup 4.357 ns, hold 0.095 ns
 
-==========================================  ===================  ===================
-Figure                                      Run 013 (data bufs)  Run 020 (clock bufs)
-==========================================  ===================  ===================
-Buffers on clock nets                       1,014                1,044
-Clock gates                                 78                   78
-``clk_core`` insertion, ss (min/mean/max)   3.85 / 4.14 / 4.25   4.40 / 4.63 / 4.76
-``clk_core`` skew, ss (all sinks)           0.398 ns             0.359 ns
-``clk_core`` clock-pin slew, ss             0.212 ns             0.214 ns
-``clk_core`` insertion, ff (min/mean/max)   1.40 / 1.51 / 1.55   1.62 / 1.69 / 1.73
-``clk_core`` skew, ff (all sinks)           0.153 ns             0.112 ns
-``clk_core`` clock-pin slew, ff             0.102 ns             0.098 ns
-``clk_reg`` insertion, ss (mean)            0.873 ns             0.977 ns
-``clk_reg`` skew, ss / ff                   0.009 / 0.005 ns     0.010 / 0.005 ns
-``clk_reg`` clock-pin slew, ss / ff         0.124 / 0.064 ns     0.103 / 0.049 ns
-``clk_reg`` insertion, ff (mean)            0.336 ns             0.374 ns
-Setup WNS at ss after the ECO (flow)        +1.371 ns (sign-off) +1.330 ns
-Hold WNS at ff after the ECO (flow)         +0.094 ns (sign-off) +0.095 ns
-==========================================  ===================  ===================
+==========================================  ====================  ====================
+Figure                                      Run 013 (data bufs)   Run 020 (clock bufs)
+==========================================  ====================  ====================
+Buffers on clock nets                       1,014                 1,044
+Clock gates                                 78                    78
+``clk_core`` insertion, ss (min/mean/max)   3.85 / 4.14 / 4.25    4.40 / 4.63 / 4.76
+``clk_core`` skew, ss (all sinks)           0.398 ns              0.359 ns
+``clk_core`` clock-pin slew, ss             0.212 ns              0.214 ns
+``clk_core`` insertion, ff (min/mean/max)   1.40 / 1.51 / 1.55    1.62 / 1.69 / 1.73
+``clk_core`` skew, ff (all sinks)           0.153 ns              0.112 ns
+``clk_core`` clock-pin slew, ff             0.102 ns              0.098 ns
+``clk_reg`` insertion, ss (mean)            0.873 ns              0.977 ns
+``clk_reg`` skew, ss / ff                   0.009 / 0.005 ns      0.010 / 0.005 ns
+``clk_reg`` clock-pin slew, ss / ff         0.124 / 0.064 ns      0.103 / 0.049 ns
+``clk_reg`` insertion, ff (mean)            0.336 ns              0.374 ns
+Setup WNS at ss after the ECO (flow)        +1.371 ns (sign-off)  +1.330 ns
+Hold WNS at ff after the ECO (flow)         +0.094 ns (sign-off)  +0.095 ns
+==========================================  ====================  ====================
 
 The clock buffers are slower than data buffers of the same drive, so insertion delay grew by about 0.5 ns at
 ss and 0.18 ns at ff. The port budgets count from the mean arrival at the registers, so the longer insertion

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 021: clean rebuild at the fixed outline
-==========================================
+===========================================
 
 ``make signoff`` ran on a fresh clone of commit fdcbbd3 with an empty build folder and an empty home folder, at
 four threads for the flow and six for the sign-off command. It rebuilt every stage from the kit set-up to the GDS

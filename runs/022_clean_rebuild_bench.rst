@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run 022: clean rebuild with the final testbench
-=============================================
+===============================================
 
 ``make signoff`` ran on a fresh clone of commit 9bf3ad2 with an empty build folder, at four threads for the flow
 and six for the sign-off command, each stage started by hand so that its time was taken. The commit has the
@@ -40,12 +40,12 @@ another clean clone, so the flow repeats exactly at four threads. The testbench 
 and mutant 92 (``state == IDLE`` stuck at 1 in lane 1's scanner), whose proof ran out of time here although run
 014's draw proved it equivalent.
 
-==========================================  ==============  ==============
-Figure                                      Run 021         Run 022
-==========================================  ==============  ==============
-Setup WNS, functional / shift, ss           +1.557 / +3.989 +1.557 / +3.989
-Hold WNS, ff                                +0.068 ns       +0.068 ns
-Mutants caught (all / control)              26/30, 17/20    28/30, 19/20
-Hits dropped in the overload run            not run         4,362
-Bench cycles (workload)                     14,168          14,168
-==========================================  ==============  ==============
+==========================================  ================  ================
+Figure                                      Run 021           Run 022
+==========================================  ================  ================
+Setup WNS, functional / shift, ss           +1.557 / +3.989   +1.557 / +3.989
+Hold WNS, ff                                +0.068 ns         +0.068 ns
+Mutants caught (all / control)              26/30, 17/20      28/30, 19/20
+Hits dropped in the overload run            not run           4,362
+Bench cycles (workload)                     14,168            14,168
+==========================================  ================  ================
