@@ -15,17 +15,17 @@ Utilization is the area of standard cells and SRAMs over the core less the keep-
 The outline was derived this way from the netlist at RTL freeze and then fixed, so the flow takes it as set in
 ``flow/config.mk`` and only reports the utilization of the netlist that it places.
 
-=====================================  =========================
+=====================================  ===================================================
 Quantity                               Value
-=====================================  =========================
+=====================================  ===================================================
 Standard cells at RTL freeze           501,254 um\ :sup:`2` (49,041 cells, DERAND_DEPTH 16)
 SRAMs (4 x 256x32, 4 x 512x32)         1,901,004 um\ :sup:`2`
 Free core needed at 45%                5.34 mm\ :sup:`2`
 Die                                    2993.62 x 1871.01 um
 Core                                   2983.56 x 1860.48 um, from (5.06, 5.44) um
 Keep-out                               469.71 um square (H/4 is 467.75 um)
-Utilization at the floorplan           45.0%
-=====================================  =========================
+Utilization at the floorplan           45.0% (44.9% for the release netlist)
+=====================================  ===================================================
 
 The keep-out's south edge sits 0.5 um above a row boundary, so the square is one row larger than H/4 less 0.76 um.
 The met1 rail on that boundary then stays clear of the routing blockage and feeds the row below it. The keep-out
@@ -69,7 +69,7 @@ edge gets an eighth and each channel a quarter.
 Macro spacing                                  Value (um)
 =============================================  ===========
 Hit-buffer inset from each core edge           27.6
-Channels between hit buffers                   65.2
+Channels between hit buffers                   65.3
 Channels between pairing SRAMs                 268.6
 Pairing SRAMs to the east and west core edges  129.3
 Hit buffer 3 to the keep-out                   117.1
@@ -120,7 +120,8 @@ west edge beside its ports. The ``clk_reg`` flops form chain 7. No chain ends on
 =======  ========  =========
 Chain    Clock     Flops
 =======  ========  =========
-0 to 6   clk_core  1,608 each
+0 to 5   clk_core  1,588 each
+6        clk_core  1,587
 7        clk_reg   81
 =======  ========  =========
 
@@ -158,15 +159,19 @@ A trunk of four levels, with a branch buffer for each lane and region, was tried
 registers up to 2.7 ns apart, or 5.4 ns of latency when the tree builder balanced it from the source, so the
 trunk keeps two buffers only.
 
-=========================================  ====================
-Tree figure (slow corner, estimated)       Value
-=========================================  ====================
-``clk_core`` sinks at the trunk            8,263
-``clk_core`` latency                       4.12 ns to 4.25 ns
-``clk_core`` skew                          0.13 ns
-``clk_reg`` latency                        1.02 ns to 1.03 ns
-Clock cells                                1,356
-=========================================  ====================
+=========================================  ============================
+Tree figure (run 023, slow corner)         Value
+=========================================  ============================
+``clk_core`` sinks at the trunk            8,122
+``clk_core`` insertion (min / mean / max)  4.36 / 4.56 / 4.65 ns
+``clk_core`` skew                          0.28 ns
+``clk_reg`` insertion (min / mean / max)   0.95 / 0.95 / 0.96 ns
+Clock buffers                              1,041 (``clkbuf_16``, 8 and 4)
+Clock gates                                78
+Worst slew on a tree pin, any corner       0.148 ns
+=========================================  ============================
+
+The insertion delay at tt and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

@@ -57,7 +57,7 @@ The block is a rectangle of 1.6 to 1. A square at the northeast corner is kept o
 fuses (see Keep-out).
 
 =================================  =====================================================
-Outline (layout of run 020)        Value
+Outline (layout of run 023)        Value
 =================================  =====================================================
 Die                                2993.62 x 1871.01 um
 Core                               From (5.06, 5.44) to (2988.62, 1865.92) um
@@ -66,7 +66,7 @@ Keep-out                           From (2523.91, 1401.30) to (2993.62, 1871.01)
 
 The pins lie on three edges, and the east edge has none. Pins on the south and north edges are on met2, and pins on
 the west edge on met3. The table gives each group in order along its edge, with the positions of its first and
-last pin in the layout of run 020, counted from the die's southwest corner. The pins of one group are about 6 um
+last pin in the layout of run 023, counted from the die's southwest corner. The pins of one group are about 6 um
 apart, and buses run from bit 0 upward. The LEF is the reference for every pin's shape and position.
 
 .. list-table::
@@ -163,23 +163,22 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of run 020 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
-ff. The ss and ff figures are those of run 020's clock report. The tt figures come from the same report taken at
-tt on that layout.
+on the layout of run 023 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
+ff, as the project's clock report (``make clock-report``) gives them.
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      4.395         4.625         4.755         0.359
-``clk_core``    tt      2.430         2.548         2.609         0.179
-``clk_core``    ff      1.617         1.692         1.729         0.112
-``clk_reg``     ss      0.971         0.977         0.980         0.010
-``clk_reg``     tt      0.547         0.551         0.553         0.007
-``clk_reg``     ff      0.371         0.374         0.376         0.005
+``clk_core``    ss      4.362         4.558         4.645         0.284
+``clk_core``    tt      2.419         2.517         2.565         0.146
+``clk_core``    ff      1.605         1.677         1.710         0.105
+``clk_reg``     ss      0.948         0.952         0.958         0.011
+``clk_reg``     tt      0.532         0.536         0.540         0.008
+``clk_reg``     ff      0.358         0.361         0.365         0.007
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,271 sinks, of which 16 are SRAM clock pins, and ``clk_reg`` reaches 81 registers (layout
-of run 020).
+``clk_core`` reaches 11,131 sinks, of which 16 are SRAM clock pins, and ``clk_reg`` reaches 81 registers (layout
+of run 023).
 
 Port budgets
 ============
@@ -207,6 +206,11 @@ Ports                                                     Clock      Func in   F
 ``scan_in[6:0]``, ``scan_out[6:0]``                       clk_core   5.0       5.0       10        10
 ``scan_in[7]``, ``scan_out[7]``                           clk_reg    5.0       5.0       10        10
 ========================================================  =========  ========  ========  ========  =========
+
+The Liberty views carry the same budgets as arcs. On outputs they give you up to 0.34 ns less setup and hold slack
+than the block's own sign-off shows (runs 019 and 023). The block's analysis takes a clock reconvergence credit where the
+launching register and the reference register share part of the tree, and your analysis, whose capturing clock
+leaves your tree at the block's pin, cannot take it.
 
 The reset pins have no clock. Each is bounded to the reset synchronizers' clear pins by 12.5 ns in the functional
 mode and 25 ns in the shift mode, and carries no hold check. The constraints hold ``test_mode`` and ``scan_en``
@@ -240,10 +244,10 @@ Scan is full. Every flip-flop is a scan flip-flop, stitched by location after pl
 ``scan_out`` is tied low in the RTL and scan test runs on the netlist.
 
 ============  ==========  ===================================
-Chain         Clock       Flip-flops (netlist of run 020)
+Chain         Clock       Flip-flops (netlist of run 023)
 ============  ==========  ===================================
-0 to 5        clk_core    1,608 each
-6             clk_core    1,607
+0 to 5        clk_core    1,588 each
+6             clk_core    1,587
 7             clk_reg     81
 ============  ==========  ===================================
 
@@ -268,9 +272,9 @@ Chain         Clock       Flip-flops (netlist of run 020)
      - 0
      - The flops take functional data, and the reset pins act on the flops directly
 
-Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,608 cycles
-(80.4 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
-stopped. In run 015 the shift simulation passed through every chain of that run's netlist at 50 ns, with both
+Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,588 cycles
+(79.4 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
+stopped. In run 023 the shift simulation passed through every chain of that run's netlist at 50 ns, with both
 clocks in phase.
 
 Keep-out
@@ -280,14 +284,14 @@ The square at the northeast corner (see Outline and pins) is reserved for the ch
 block puts no cells or macros in it and no wiring below met4. Its rows end at the square's west edge.
 
 ==============  ================================================================  ==============================
-Layer           The block's shapes in the square (layout of run 020)              What you may place there
+Layer           The block's shapes in the square (layout of run 023)              What you may place there
 ==============  ================================================================  ==============================
 li1 to met3     None                                                              The fuses and their wiring
 met4            17 VDD and 17 VSS straps, 1.6 um wide, north to south             Wiring between the straps
 met5            17 VDD and 17 VSS straps, 1.6 um wide, west to east               Wiring between the straps
 ==============  ================================================================  ==============================
 
-The block may also route signals on met4 over the square, although run 020 has none there. The LEF leaves
+The block may also route signals on met4 over the square, although run 023 has none there. The LEF leaves
 the square open on li1 to met3 and obstructs on met4 and met5 exactly the shapes that the block draws there, so
 take the free tracks from the LEF of the release rather than from this table.
 
@@ -300,7 +304,7 @@ pins. The
 met5 straps are the block's supply pins, and you connect the chip's grid to them.
 
 =====================================  ===================================================================
-Supply pins (layout of run 020)        Value
+Supply pins (layout of run 023)        Value
 =====================================  ===================================================================
 Layer                                  met5, the kit's top metal
 Straps per rail                        68, 1.6 um wide, at a pitch of 27.2 um
@@ -308,29 +312,27 @@ Position                               Centres of ``VSS`` at y = 19.04 um and ``
 Length                                 From x = 5.06 um to x = 2988.62 um, the width of the core
 =====================================  ===================================================================
 
-sky130 has no metal above met5, so you reach the straps at their ends on the west and east edges of the block.
+sky130 has no metal above met5, so your grid must join every met5 strap of both rails at both ends, on the west
+and east edges of the core. The block's static drop is taken from exactly those feed points, 136 on each rail.
 
-The specification holds the block's static IR drop within 3% per rail (54 mV of 1.8 V), counted from the met5
-straps to the cells, and this 3% is the block's share of the chip's budget. The drop of your grid from the supply
-pads to the straps adds to the block's drop at every cell, so your grid may take the chip's own limit per rail
-less the block's 3%.
+The specification holds the block's static IR drop within 3% per rail (54 mV of 1.8 V). In the chip the drop of
+your grid from the pads to the strap ends adds to the block's drop at every cell, so the chip's budget is shared.
+The block claims 1% per rail (18 mV) of it, which leaves room above its measured drop for the estimated SRAM
+power, and your grid may take the chip's own limit less 1%.
 
 =====================================  ==========================  =============
 Figure                                 Value                       Source
 =====================================  ==========================  =============
 Block's limit per rail                 3% (54 mV)                  Specification
+Block's share of the chip's budget     1% (18 mV)                  This guide
 SRAM power assumed per macro           4 mW                        Specification
-Static drop on ``VDD``                 0.041% (0.739 mV)           Run 015
-Static drop on ``VSS``                 0.031% (0.557 mV)           Run 015
-Power on the workload (tt)             124.7 mW                    Run 015
+Static drop, worst rail                0.38% (6.87 mV)             Run 023
+Power on the workload (tt)             123.9 mW                    Run 023
 =====================================  ==========================  =============
 
-The drop was taken at tt with the activity of the testbench's workload run, and with every met5 strap of each
-rail held at its supply over its whole length (68 feed shapes per rail). The figure therefore leaves out the drop
-along the straps themselves, which depends on where your grid feeds them, and it reads low. The chip's feed points
-were not known when the block was signed off, so the figure is an estimate. The measured drop is far below the
-block's share. If your budget needs more room, the share can be lowered once the drop has been taken again with
-your feed points.
+The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
+the 136 strap ends and nowhere else. If your grid feeds only one end of the straps, the drop along them grows about
+fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
 
 Metal fill
 ==========
@@ -384,8 +386,9 @@ and a trailer whose count equals the hit words sent, and the loss is counted as 
 
 A dropped hit leaves no mark in the trailer of the event that it belonged to, so read ``HIT_DROPS_N`` to find
 whether any event lacks hits. The rated trigger load, the highest trigger rate at which no hit is
-dropped with every hit port at full rate, is given for each window width in the specification's section "Rated
-trigger load". Keep the chip's trigger rate within it.
+dropped with every hit port at full rate, is given for each window width in the specification's section "Trigger
+load": one trigger every 200 cycles at WIDTH 512 and every 460 cycles at WIDTH 1024. Keep the chip's trigger rate
+within it.
 
 IHP reference
 =============
@@ -399,8 +402,8 @@ the scan ports untimed, because the reference netlist has no scan chains.
 =====================================================================  ======================  ======
 Result                                                                 Value                   Run
 =====================================================================  ======================  ======
-IHP netlist on the top-level testbench                                 12 of 12 runs pass      015
-sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words identical   015
+IHP netlist on the top-level testbench                                 12 of 12 runs pass      023
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words identical   023
 =====================================================================  ======================  ======
 
 The IHP build has no layout, so the kit's TopMetal2 spacing rule (5 um between TopMetal2 lines that are wider than
