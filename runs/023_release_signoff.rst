@@ -23,7 +23,7 @@ IHP reference       6
 
 ::
 
-   PASS  record       18 of 18 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
    own-checks: 0 of 8 checks failed
    clock-slew: 0 of 6 corner and mode runs failed
