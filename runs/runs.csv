@@ -23,3 +23,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 021_clean_rebuild,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of fdcbbd3: 29 passed; record failed on excepted endpoints 13596 against 13874; own scripts pass
 022_clean_rebuild_bench,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of 9bf3ad2: 29 passed; record failed on the new bench_overload_hit_drops; figures recorded again; DEF equal to run 021's
 023_release_signoff,sign-off,1.557,0.000,0.068,route 0,0,614837,make signoff on a clean clone of 87fe155: SIGNOFF PASS with the record; 8 own scripts and 6 clock-slew runs pass; DEF equal to runs 021 and 022
+024_release_bars,sign-off,1.557,0.000,0.068,route 0,0,614837,signoff run --release on the build of run 023: SIGNOFF PASS, 30 passed, nothing open
