@@ -1,0 +1,210 @@
+=========================
+tdc_evb release notes
+=========================
+
+Release 1.0
+===========
+
+Release 1.0 is the sky130 block of commit 87fe155, built and signed off by one ``make signoff`` on a clean checkout
+of that commit (run 023). The release commit adds only documents and run records to it. ``make signoff`` and
+``make handoff`` on a clean checkout rebuild the same layout and views.
+
+The block is built with DERAND_DEPTH 16 at the fixed outline of 2993.62 x 1871.01 um. It has 48,690 cells after
+synthesis and eight SRAMs, full scan in eight chains, and clock trees of the kit's clock buffers.
+
+Views
+=====
+
+``make handoff`` writes every view to ``build/handoff`` with a manifest. None of them is committed.
+
+=======================================  ================================================  ============
+View                                     File                                                     Bytes
+=======================================  ================================================  ============
+Routed database                          ``tdc_evb.odb``                                    243,212,477
+Routed DEF                               ``tdc_evb.def``                                    121,670,994
+GDS, SRAMs and cells merged              ``tdc_evb.gds``                                    144,615,280
+LEF, keep-out open below met4            ``tdc_evb.lef``                                        115,524
+Liberty, ss 1.60 V 100 C                 ``tdc_evb_ss_100C_1v60.lib``                           609,953
+Liberty, tt 1.80 V 25 C                  ``tdc_evb_tt_025C_1v80.lib``                           710,119
+Liberty, ff 1.95 V -40 C                 ``tdc_evb_ff_n40C_1v95.lib``                           715,025
+SPEF, ss                                 ``tdc_evb_ss_100C_1v60.spef``                      108,438,868
+SPEF, tt                                 ``tdc_evb_tt_025C_1v80.spef``                      106,180,469
+SPEF, ff                                 ``tdc_evb_ff_n40C_1v95.spef``                      102,652,449
+Netlist with scan chains                 ``tdc_evb.v``                                       10,024,947
+Constraints of both modes                ``constraints/tdc_evb_func.sdc``, ``_shift.sdc``        10,227
+Constraints the views were written from  ``tdc_evb_views.sdc``                                    5,198
+IHP reference netlist                    ``tdc_evb_ihp.v``                                    9,368,948
+IHP constraints                          ``constraints/ihp/tdc_evb_ihp.sdc``                      3,609
+Wrappers of both kits                    ``rtl/sky130/*.sv``, ``rtl/ihp/*.sv``                    5,642
+=======================================  ================================================  ============
+
+``make check-views`` holds the views against the routed block (run 023):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - LEF against the routed DEF
+     - Outline 2993.62 x 1871.01 um in both, pins in the same order on the north (80), south (108) and west (54)
+       edges, with the same layers and shapes
+   * - Liberty pins against the netlist's ports
+     - 242 pins with equal names and directions at each of the three corners
+   * - Port slack of the Liberty in a wrapper against the routed block, at ss and ff
+     - Within 6 ps of the block's own slack less its reconvergence credit, for every port group (28 figures)
+
+Sign-off
+========
+
+The sign-off command's verdict lines of run 023::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  placement    4 of 4 items passed, 320 s
+   PASS  antenna      1 of 1 items passed, 352 s
+   PASS  crossings    6 of 6 items passed, 582 s
+   PASS  bench        16 of 16 items passed, 1126 s
+   PASS  grid         7 of 7 items passed, 1177 s
+   PASS  rtl          6 of 6 items passed, 1190 s
+   PASS  parasitics   3 of 3 items passed, 1218 s
+   PASS  electrical   19 of 19 items passed, 1218 s
+   PASS  corners      12 of 12 items passed, 1219 s
+   PASS  slack        45 of 45 items passed, 1219 s
+   PASS  coverage     3 of 3 items passed, 1280 s
+   PASS  lvs          11 of 11 items passed, 1293 s
+   PASS  exceptions   3 of 3 items passed, 1447 s
+   PASS  clocks       16 of 16 items passed, 1447 s
+   PASS  constrained  19 of 19 items passed, 1447 s
+   PASS  sdc          21 of 21 items passed, 1447 s
+   PASS  power        4 of 4 items passed, 1451 s
+   PASS  routing      6 of 6 items passed, 1455 s
+   PASS  macros       11 of 11 items passed, 1464 s
+   PASS  gatesim      24 of 24 items passed, 1528 s
+   PASS  ir           2 of 2 items passed, 1546 s
+   PASS  drc          3 of 3 items passed, 1620 s
+   PASS  mutants      2 of 2 items passed, 1704 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS xcheck (1 s, build/checks/xcheck.log)
+   PASS scan-shift (4 s, build/checks/scan-shift.log)
+   PASS clock-report (17 s, build/checks/clock-report.log)
+   PASS ihp-compare (4 s, build/checks/ihp-compare.log)
+   PASS layout-check (2 s, build/checks/layout-check.log)
+   PASS ihp-bench (25 s, build/checks/ihp-bench.log)
+   PASS check-views (70 s, build/checks/check-views.log)
+   PASS count-flops (390 s, build/checks/count-flops.log)
+   own-checks: 0 of 8 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+   signoff: sign-off command and own scripts passed
+
+The same build, judged with the release bars (``signoff run signoff/tdc_evb.toml --release``, run 024)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  crossings    6 of 6 items passed, 363 s
+   PASS  antenna      1 of 1 items passed, 371 s
+   PASS  coverage     3 of 3 items passed, 600 s
+   PASS  placement    4 of 4 items passed, 602 s
+   PASS  grid         7 of 7 items passed, 604 s
+   PASS  power        4 of 4 items passed, 844 s
+   PASS  bench        16 of 16 items passed, 904 s
+   PASS  parasitics   3 of 3 items passed, 994 s
+   PASS  electrical   19 of 19 items passed, 994 s
+   PASS  corners      12 of 12 items passed, 994 s
+   PASS  slack        45 of 45 items passed, 995 s
+   PASS  rtl          6 of 6 items passed, 1071 s
+   PASS  macros       11 of 11 items passed, 1078 s
+   PASS  lvs          11 of 11 items passed, 1116 s
+   PASS  exceptions   3 of 3 items passed, 1144 s
+   PASS  constrained  19 of 19 items passed, 1145 s
+   PASS  clocks       16 of 16 items passed, 1145 s
+   PASS  sdc          21 of 21 items passed, 1145 s
+   PASS  routing      6 of 6 items passed, 1201 s
+   PASS  ir           2 of 2 items passed, 1204 s
+   PASS  gatesim      24 of 24 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 1838 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Own scripts
+===========
+
+====================================  ====================================================================  ========
+Script                                Result                                                                Run
+====================================  ====================================================================  ========
+Four-state reset check (xcheck)       No control output unknown after both resets                           023
+Scan shift (scan-shift)               Eight chains (1,588 x 6, 1,587 and 81 flops) shift at 50 ns           023
+Clock report (clock-report)           Insertion and skew by clock at ss, tt and ff                          023
+IHP stream (ihp-compare)              2,884 output words of the workload identical to the IHP netlist's     023
+Keep-out and layers (layout-check)    Keep-out free of cells and of wires below met4                        023
+IHP testbench (ihp-bench)             12 of 12 testbench runs pass on the IHP netlist                       023
+Hand-off views (check-views)          Abstract, Liberty pins and port slack as above                        023
+Flop count (count-flops)              0 flops constant, duplicate or unread                                 023
+Clock-tree slew (clock-slew)          Worst 0.148 ns against 0.25 ns in 6 corner and mode runs              023
+====================================  ====================================================================  ========
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Limitation
+     - Where it is given
+   * - Above one trigger every 200 cycles at WIDTH 512, or every 460 at WIDTH 1024, with every port at full rate,
+       the hit rings overflow and hits are dropped. The trailer has no flag for a dropped hit.
+     - Specification, section "Trigger load" (run 017). Dropped hits are counted in HIT_DROPS_N.
+   * - The Liberty views give the chip up to 0.34 ns less slack on output ports than the block's own timing.
+     - Runs 019 and 023. The block's own timing takes a clock reconvergence credit on these paths, which a
+       chip-level analysis cannot.
+   * - The constraints hold ``scan_en`` and ``test_mode`` constant in each mode, so no path times a change of
+       either.
+     - "tdc_evb integration", section "Scan". Change them with both clocks stopped.
+   * - Metal density fill is not applied.
+     - The sign-off rules read no density. Fill is left to the chip.
+   * - Three drawn mutants survive. They are equivalent by reading, and their proofs did not finish.
+     - Runs 014, 016 and 022. One of them was proved equivalent in run 014's draw.
+   * - The IHP build stops at synthesis.
+     - "tdc_evb integration", section "IHP reference". The kit's TopMetal2 spacing rule has no layout to apply to.
+
+Estimates
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 55 10
+
+   * - Figure
+     - Why it is an estimate
+     - Run
+   * - Setup and hold on SRAM pins
+     - Typical SRAM views only, with a 10% derate
+     - 023
+   * - Power, 123.9 mW on the workload
+     - SRAM power is the 4 mW per macro of the specification, and glitches are left out
+     - 023
+   * - Static IR drop, 0.38% on the worst rail
+     - The SRAM power above, and feed points assumed at both ends of every met5 strap
+     - 023
+   * - IHP slack, +0.045 ns at synthesis
+     - Not placed, wires estimated
+     - 023
