@@ -320,19 +320,24 @@ your grid from the pads to the strap ends adds to the block's drop at every cell
 The block claims 1% per rail (18 mV) of it, which leaves room above its measured drop for the estimated SRAM
 power, and your grid may take the chip's own limit less 1%.
 
-=====================================  ==========================  =============
+=====================================  ==========================  ===============
 Figure                                 Value                       Source
-=====================================  ==========================  =============
+=====================================  ==========================  ===============
 Block's limit per rail                 3% (54 mV)                  Specification
 Block's share of the chip's budget     1% (18 mV)                  This guide
-SRAM power assumed per macro           4 mW                        Specification
+SRAM view's power, each 256x32         3.08 mW                     Run 023
+SRAM view's power, each 512x32         4.47 to 4.48 mW             Run 023
+SRAM power added per macro             4 mW                        Sign-off limits
+SRAM power, all eight                  62.2 mW                     Run 023
 Static drop, worst rail                0.38% (6.87 mV)             Run 023
 Power on the workload (tt)             123.9 mW                    Run 023
-=====================================  ==========================  =============
+=====================================  ==========================  ===============
 
 The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
-the 136 strap ends and nowhere else. If your grid feeds only one end of the straps, the drop along them grows about
-fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
+the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
+pins. The eight macros thus carry 62.2 mW, about twice the 32 mW of 4 mW per macro alone, and the drop errs high.
+If your grid feeds only one end of the straps, the drop along them grows about fourfold. Take it again with your
+own feed points under ``[power]`` in the sign-off configuration.
 
 Metal fill
 ==========
@@ -352,7 +357,8 @@ Figure                                     How it rests on the SRAM views
 Timing of every path through an SRAM       Typical view at every corner, which the constraints derate by 10%
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
-Power                                      The SRAM views' typical power plus 4 mW per macro
+Power                                      The SRAM views' typical power on the workload (30.2 mW for the eight)
+                                           plus 4 mW per macro (32 mW), 62.2 mW of 123.9 mW in run 023
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 

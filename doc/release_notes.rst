@@ -200,7 +200,7 @@ Estimates
      - Typical SRAM views only, with a 10% derate
      - 023
    * - Power, 123.9 mW on the workload
-     - SRAM power is the 4 mW per macro of the specification, and glitches are left out
+     - SRAM power is the 4 mW per macro of the specification, and glitches are left out (corrected below)
      - 023
    * - Static IR drop, 0.38% on the worst rail
      - The SRAM power above, and feed points assumed at both ends of every met5 strap
@@ -208,3 +208,26 @@ Estimates
    * - IHP slack, +0.045 ns at synthesis
      - Not placed, wires estimated
      - 023
+
+Correction to the 1.0 notes
+===========================
+
+The estimate of power above misstates how run 023 counted the SRAMs. Sign-off adds the 4 mW per macro of the locked
+sign-off limits to the power that each SRAM's typical view gives on the workload, so the 4 mW is not the SRAM
+power but an addition to it. The limits set that figure for the IR analysis, and "tdc_evb specification" gives no
+SRAM power.
+
+=====================================  ============
+Power in run 023 (workload, tt)        mW
+=====================================  ============
+SRAM views, all eight                  30.2
+Added, 4 mW for each of eight SRAMs    32.0
+SRAMs in all (macro power)             62.2
+Standard cells                         61.7
+Total                                  123.9
+=====================================  ============
+
+The static drop of 0.38% was taken at this total, with each SRAM drawing its view's power plus 4 mW (7.08 mW for a
+256x32 and about 8.47 mW for a 512x32). With 4 mW per macro alone the total would be about 93.7 mW, so the power and
+the drop of release 1.0 lie above that reading. The drop was not taken again at the lower power. The figures of run
+023 stand as printed.

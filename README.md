@@ -30,7 +30,7 @@ Every figure comes from run 023, `make signoff` on a clean checkout of commit 87
 | Setup, ss 1.60 V 100 C, 5% OCV, 0.375 ns uncertainty | >= 0 ns | +1.557 ns (+3.742 at tt, +4.304 at ff) |
 | Hold, ss and ff, 0.05 ns uncertainty | >= 0 ns | +0.068 ns (ff), +0.274 ns (ss) |
 | Shift mode at 20 MHz, setup and hold | >= 0 ns | +3.989 ns setup at ss, +0.068 ns hold at ff |
-| Static IR drop per rail (4 mW per SRAM) | <= 3% | 0.38% (6.87 mV), fed at both ends of every met5 strap |
+| Static IR drop per rail, each SRAM at its view's power plus 4 mW | <= 3% | 0.38% (6.87 mV), fed at both ends of every met5 strap |
 | Outline width to height | 1.6 : 1 | 1.600 (die 2993.62 x 1871.01 um, the locked outline) |
 | Starting utilization (cells and SRAMs over core less keep-out) | 45% | 44.9% at the floorplan, 46.8% placed with scan (`make check-floorplan`) |
 | Keep-out at the northeast corner, side H/4 | no cells, no wires below met4 | 469.71 um square, clean (`make layout-check`) |
@@ -62,7 +62,7 @@ Every target above is met, and `signoff/pending` has no row. What rests on estim
 
 | Item | State | Reason |
 | --- | --- | --- |
-| SRAM timing and power | estimate | The SRAMs have typical views only. They are timed with a 10% derate at every corner, and their power is the 4 mW per macro that the specification gives. |
+| SRAM timing and power | estimate | The SRAMs have typical views only. They are timed with a 10% derate at every corner. Sign-off adds the 4 mW per macro of the locked sign-off limits to each view's power on the workload, so in run 023 the eight SRAMs take 62.2 mW (30.2 mW from the views and 32 mW added) of the 123.9 mW total, and the IR drop is taken with that power. Both figures therefore lie above those of 4 mW per macro alone. |
 | Static IR drop | estimate | Taken at the typical corner from feed points at both ends of every met5 strap, where the chip's grid must join the block. |
 | Trigger rate | specified | The block is rated at one trigger every 200 cycles at WIDTH 512 and every 460 at WIDTH 1024 with every port at full rate. Above that it drops hits, counts them in HIT_DROPS_N and sends well-formed events (review finding A2, run 017). The trailer has no flag for a dropped hit. |
 | Mutants | 28 of 30 and 19 of 20 caught | The three survivors are equivalent by reading. Their proofs did not finish in run 023, although one of them (a scanner's idle test stuck at 1) was proved equivalent in run 014's draw (runs 014, 016 and 022). |
