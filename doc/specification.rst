@@ -355,6 +355,41 @@ Both resets must be held low for at least 4 ``clk_reg`` periods (400 ns), which 
 halves of the handshake. Both resets together act as each alone. An access may start in the first ``clk_reg`` cycle
 after ``rst_reg_n`` rises. A port is never ready while the logic behind it is in reset.
 
+Reset of the acknowledge path
+-----------------------------
+
+The acknowledge synchronizer and ``reg_ack`` are cleared while either reset is asserted, through the AND of the
+synchronized ``rst_reg_n`` and the copy of ``rst_core_n`` synchronized into ``clk_reg``. Synthesis warns that this
+clear may see a pulse when its two inputs change on one ``clk_reg`` edge. No such pulse can clear these flops or
+release them wrongly, for the reasons below.
+
+Both inputs come from reset synchronizers clocked by ``clk_reg``. Each falls as soon as its pin falls, but rises only
+at a ``clk_reg`` edge, two edges after its pin rises. Either input therefore stays low for more than one ``clk_reg``
+period, so the clear never sees a short low pulse. Every clear of these flops is a real reset and acts as described
+above. When both inputs rise at the same edge, the clear rises once. The netlist builds the AND as one gate behind
+the two bypass multiplexers, so a change of one input alone cannot make it pulse either.
+
+The only pulse comes when one input rises at a ``clk_reg`` edge and the other pin falls a few nanoseconds later. The
+clear then rises briefly between two low states. This is a short release, never a short clear. It begins just after
+the edge and ends when the second reset asserts, well before the next edge 100 ns later, so no clock edge reaches the
+flops while it lasts. They load nothing and are still at 0 when the clear falls again. Even a clock edge inside the
+pulse could not set ``reg_ack`` or the second synchronizer stage, because each of them loads a flop that the same
+clear holds at 0. Only the first stage samples the core's acknowledge, and the clear resets it again before the next
+edge can pass it on.
+
+The release of the clear follows a ``clk_reg`` edge through the synchronizer's last flop and that gate, so it is
+timed for recovery and removal like any other ``clk_reg`` path. In the sign-off timing of release 1.0 both checks on
+these three flops have positive slack at every corner, the smallest being 0.09 ns of removal at the fast corner.
+
+After any of these cases the handshake continues from the reset that is still asserted. Each reset is held for at
+least 400 ns, and in that time the core lowers any acknowledge that it has raised, because it is either in reset or
+sees the request low. The acknowledge path is therefore released with the core's acknowledge low, or high only for an
+access that the core executed after its own reset.
+
+With ``test_mode`` high the reset pins reach the clear directly, so its release is no longer tied to a ``clk_reg``
+edge. A pin pulse that spans an edge then lets the first stage load the acknowledge until the clear returns. Scan
+patterns should therefore never release one reset pin while they assert the other.
+
 Test
 ====
 
