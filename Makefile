@@ -73,7 +73,8 @@ final: $(FINAL_GDS)
 
 # Kit copies
 $(STAMPS)/setup.hash: FORCE
-	$(call stamp,flow/setup_sky130.tcl $(foreach name,$(SRAMS),$(SRAM_KIT)/lef/$(name).lef $(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib),)
+	$(call stamp,flow/setup_sky130.tcl flow/sram_gate_areas.py $(foreach name,$(SRAMS),$(SRAM_KIT)/lef/$(name).lef \
+	  $(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_KIT)/spice/$(name).spice),)
 
 $(SETUP_DIR)/source.txt: $(STAMPS)/setup.hash
 	tclsh flow/setup_sky130.tcl $(SETUP_DIR)

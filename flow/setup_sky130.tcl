@@ -39,16 +39,16 @@ foreach macro $macros {
     write_file $output/${macro}_TT_1p8V_25C.lib $liberty
     puts "setup:   Liberty without $removed pin slew limits"
 
-    # Give every input pin a gate area
+    # Give every input pin the gate area that it reaches in the kit's netlist
     # The kit's LEF has no antenna values, so the router would not protect nets into the macro.
-    set lef [read_file $kit/lef/$macro.lef]
-    set added [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $lef "&\n\\1ANTENNAGATEAREA 0.06 ;" lef]
-    if {$added == 0} {
-        puts stderr "setup: no input pin found in $macro LEF"
+    set script [file join [file dirname [info script]] sram_gate_areas.py]
+    if {[catch {exec python3 $script --macro $macro --netlist $kit/spice/$macro.spice \
+                    --lef $kit/lef/$macro.lef --output $output/$macro.lef \
+                    --table $output/${macro}_gate_areas.txt >@ stdout 2>@ stderr}]} {
+        puts stderr "setup: no gate areas for $macro LEF"
         exit 1
     }
-    write_file $output/$macro.lef $lef
-    puts "setup:   LEF with gate area on $added input pins"
+    puts "setup:   LEF with traced gate areas, table in ${macro}_gate_areas.txt"
 }
 
 # Record what the copies came from
