@@ -144,10 +144,35 @@ define expect_failure
 	fi
 endef
 
+# The gate area script must fail on copies of the kit's netlist with a pin renamed, the macro's subcircuit
+# removed, every transistor removed or the last line cut, and on a missing netlist
+GATE_AREA_CASES = $(CASES_DIR)/gate_areas
+GATE_AREA_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+GATE_AREA_NETLIST := $(SRAM_KIT)/spice/$(GATE_AREA_MACRO).spice
+.PHONY: gate-areas-case
+gate-areas-case:
+	@mkdir -p $(GATE_AREA_CASES)
+	sed '/^\.SUBCKT $(GATE_AREA_MACRO) /s/ csb0 / csb0_renamed /' $(GATE_AREA_NETLIST) > $(GATE_AREA_CASES)/pin_renamed.spice
+	sed '/^\.SUBCKT $(GATE_AREA_MACRO) /,/^\.ENDS/d' $(GATE_AREA_NETLIST) > $(GATE_AREA_CASES)/macro_removed.spice
+	grep -v 'sky130_fd_pr__' $(GATE_AREA_NETLIST) > $(GATE_AREA_CASES)/transistors_removed.spice
+	head -n -1 $(GATE_AREA_NETLIST) > $(GATE_AREA_CASES)/last_line_cut.spice
+	@for defect in pin_renamed macro_removed transistors_removed last_line_cut missing; do \
+	  echo "case gate areas: $$defect"; \
+	  log=$(GATE_AREA_CASES)/$$defect.log; \
+	  if python3 flow/sram_gate_areas.py --macro $(GATE_AREA_MACRO) --netlist $(GATE_AREA_CASES)/$$defect.spice \
+	    --lef $(SRAM_KIT)/lef/$(GATE_AREA_MACRO).lef --output $(GATE_AREA_CASES)/$$defect.lef > $$log 2>&1; then \
+	    echo "case gate areas: the script PASSED a netlist with $$defect ($$log)"; exit 1; \
+	  fi; \
+	  grep -q '^gate areas: FAIL' $$log || { echo "case gate areas: the script stopped without its message ($$log)"; exit 1; }; \
+	  grep -h 'FAIL' $$log | head -n 2 | sed 's/^/    /'; \
+	done
+	@echo "case gate areas: failed on each bad input as it should"
+
 check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	@mkdir -p $(CASES_DIR)
 	$(MAKE) --no-print-directory check-floorplan-case CHECKS_DIR=$(CHECKS_DIR)
 	$(MAKE) --no-print-directory check-views-case CHECKS_DIR=$(CHECKS_DIR)
+	$(MAKE) --no-print-directory gate-areas-case CHECKS_DIR=$(CHECKS_DIR)
 	python3 tests/cases/flop_copied.py $(NETLIST) $(CASES_DIR)/flop_copied.v
 	$(call expect_failure,count-flops,one flop copied and one tied to a constant,COUNT_NETLIST=$(CASES_DIR)/flop_copied.v)
 	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
