@@ -196,8 +196,35 @@ branches and the readout pass and where global routing first overflowed by a tra
 padding on each side before each legalization, because a conb_1 beside some cells breaks the npc spacing rule.
 
 Antennas are repaired after global routing with a margin of 30% below the allowed ratios, and again after detailed
-routing. The SRAM views carry a gate area of 0.06 um\ :sup:`2` on every input pin for this purpose. Filler cells
-close the rows. Metal density fill is left out, since the sign-off rules read no fill.
+routing. Filler cells close the rows. Metal density fill is left out, since the sign-off rules read no fill.
+
+The SRAM views give every input pin the antenna gate area that it reaches in the kit's SPICE netlist of the
+macro. During ``make setup`` the script ``flow/sram_gate_areas.py`` follows each input pin's net down through the
+macro's subcircuits, through wires and ports only, and adds up W × L × m of every transistor gate on that net.
+The sum is written below the pin's direction in the run-time LEF copy, and a table of every pin is written
+beside it (``build/flow/setup/<macro>_gate_areas.txt``). Every data, address, write mask and select pin reaches
+only the D input of its input flop, one nfet of 1 um and one pfet of 3 um at 0.15 um. Each clock pin reaches
+the first inverter of the macro's clock driver, a pfet of 1.12 um and an nfet of 0.36 um. Both macros give the
+same figures.
+
+==========  ====================  ==========================
+Pin group   Pins                  Gate area (um\ :sup:`2`)
+==========  ====================  ==========================
+Data        ``din0``              0.600
+Address     ``addr0``, ``addr1``  0.600
+Write mask  ``wmask0``            0.600
+Control     ``csb0``, ``csb1``,   0.600
+            ``web0``
+Clock       ``clk0``, ``clk1``    0.222
+==========  ====================  ==========================
+
+A pin whose gates cannot be traced, because its net reaches no gate or reaches a cell that the netlist does not
+define, gets 0.06 um\ :sup:`2` and is listed by name in the setup log. With the installed kit no pin falls into
+this case. A smaller gate area gives a larger antenna ratio, so this value errs toward more protection. The
+setup stops with an error if the netlist cannot be read, if an input pin of the LEF is not a port of the macro's
+subcircuit, or if no pin reaches a gate. You can see these failures with ``make gate-areas-case``, which runs the
+script on copies of the kit's netlist with a pin renamed, the macro removed, the transistors removed or the
+last line cut, and on a missing netlist.
 
 ``make eco`` extracts the routed layout at the slow corner with sky130A's maximum RC rules and at the fast corner
 with its minimum rules, repairs only what fails (slew and capacitance, then setup below 0.05 ns and hold below

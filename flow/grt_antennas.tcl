@@ -1,7 +1,7 @@
 # Antenna repair on the global routes
 
 # Repair with a margin under the allowed ratios
-# The SRAM views carry only an assumed gate area, so their nets keep 30% in hand.
+# Detailed routing lengthens some nets past their global routes, so every net keeps 30% in hand.
 repair_antennas -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
