@@ -33,6 +33,11 @@ read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
 read_sdc $sdc
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules($corner).calibre
+# Pass the extraction to the timer
+# The timer sees extracted parasitics only through a SPEF file. Without it the slews held no wire.
+set spef $::env(REPORT_DIR)/clock_slew_${mode}_$corner.spef
+write_spef $spef
+read_spef $spef
 
 # Walk the clock network from the clock ports
 # The walk passes through buffers, inverters and clock gates, and ends at register, latch and SRAM
