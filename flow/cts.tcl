@@ -11,8 +11,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Tree figures at the slow corner
 # Loads at which each cell's output slew reaches 0.21 ns, and wire capacitance per micron from the extracted
-# release 1.0 layout. doc/floorplan.rst, section "Clocking", derives them. The trunk's wires may carry
-# 0.135 pF, a slew of 0.23 ns, since nothing else loads them.
+# release 1.0 layout. doc/floorplan.rst, section "Clocking", derives them. A trunk hop of 743 um at 0.23 ns
+# reached 0.252 ns at the far pin, so the trunk keeps the same aim as the rest.
 array set slew_load {
     sky130_fd_sc_hd__clkbuf_4 0.040
     sky130_fd_sc_hd__clkbuf_8 0.071
@@ -25,8 +25,7 @@ set buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set register_wire 0.20e-3
 set trunk_wire 0.155e-3
-set trunk_load 0.135
-set trunk_reach [expr {($trunk_load - 0.0075) / $trunk_wire}]
+set trunk_reach [expr {($slew_load(sky130_fd_sc_hd__clkbuf_16) - 0.0075) / $trunk_wire}]
 
 # Find the middle channel
 # It lies between the top of the pairing row and the foot of the hit-buffer row.
