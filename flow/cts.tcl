@@ -98,12 +98,15 @@ proc pin_item {iterm} {
 }
 
 # Split registers into leaves that one buffer at each leaf's centre can drive
-proc group_registers {items} {
+proc group_registers {items {limit 0}} {
+    if {$limit == 0} {
+        set limit $::slew_load(sky130_fd_sc_hd__clkbuf_16)
+    }
     set count [llength $items]
     set centre [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}] \
         [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]]
     set load [net_load $items $centre]
-    if {$load <= $::slew_load(sky130_fd_sc_hd__clkbuf_16) || $count == 1} {
+    if {$load <= $limit || $count == 1} {
         return [list [list $items $centre $load]]
     }
     set by_x [lsort -real -index 1 $items]
@@ -112,8 +115,8 @@ proc group_registers {items} {
     set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
     set sorted [expr {$width >= $height ? $by_x : $by_y}]
     set half [expr {$count / 2}]
-    return [concat [group_registers [lrange $sorted 0 [expr {$half - 1}]]] \
-        [group_registers [lrange $sorted $half end]]]
+    return [concat [group_registers [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [group_registers [lrange $sorted $half end] $limit]]
 }
 
 # Take the smallest cell of a list that drives a load at the slew aim
@@ -204,9 +207,11 @@ foreach iterm $sinks {
 puts "cts: $gate_buffers buffers behind clock gates, gates and their levels: [array get gate_cells]"
 
 # Build the trees below the trunk and the clk_reg pin
-# The slew aim of 0.22 ns at the registers sets the leaves' size. The skew bound keeps the tree builder from
-# spending skew on data slack.
+# The slew aim of 0.22 ns at the registers sets the leaves' size. A leaf of 27 registers over 190 um reached
+# 151 ps at tt, over sign-off's 150 ps at register pins, so leaves span at most 140 um. The skew bound keeps
+# the tree builder from spending skew on data slack.
 clock_tree_synthesis -clk_nets [list [$trunk_net getName] clk_reg] -max_skew 0.4 -max_slew 0.22 \
+    -sink_clustering_max_diameter 140 \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
