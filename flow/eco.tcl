@@ -44,8 +44,13 @@ foreach inst [$block getInsts] {
 
 # Repair what fails
 # Only what fails is repaired, since a repair call that finds nothing to mend still resizes cells for area.
+# Slew and capacitance keep 10% in hand, because sign-off derates nets by 5% on its own extraction. The scan
+# enable is freed for this repair: held at 0 by the functional constraints its nets carry no slew in the timer,
+# while sign-off judges them, and one scan_en branch read 1.593 ns there against the 1.5 ns limit.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 if {[sta::worst_slack -max] < 0.05} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
