@@ -128,50 +128,97 @@ Chain    Clock     Flops
 Clocking
 ========
 
-``clk_core`` enters on the west edge at the middle channel's height. A root buffer beside the pin drives the trunk
-east along the middle channel to a buffer at the centre of the die, between the second and third lanes. The tree
-builder branches from that buffer, north and south through the macro channels into the north region, the middle
-channel and the south strip, and it balances the gated branches, the SRAM clock pins and their capture registers
-with the rest. Skew is bounded at 0.4 ns, so the tree builder spends none of it on data slack. ``clk_reg`` enters
-on the north edge beside the register port and gets a tree of its own for the register port's 81 flops.
+``clk_core`` enters on the west edge at the middle channel's height, where the interface fixes it. A root buffer
+beside the pin drives the trunk east along the middle channel, through two repeaters, to a buffer at the centre of
+the hit-buffer row. The tree builder builds only below that trunk buffer. Before it runs, the flow script groups
+the registers behind each clock gate under leaf buffers where the gate cannot drive them, and sizes the gate. The
+tree builder then balances the gated branches, the SRAM clock pins and the free registers from the trunk, with
+skew bounded at 0.4 ns so that it spends none on data slack. ``clk_reg`` enters on the north edge beside the
+register port, and the tree builder gives its 81 flops a tree of their own.
 
-Both trees are built from the kit's clock buffers, whose rise and fall delays match.
+Only the kit's clock buffers (``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``) and clock gates (``sdlclkp_1/2/4``)
+are used. Their rise and fall delays match, and no inverter is used, so every branch keeps its polarity. Every
+driver of a clock net is marked do-not-touch once the trees are built, so the timing repairs and the ECO cannot
+resize clock cells. Both modes limit the slew on clock paths to 0.25 ns. ``make clock-slew`` measures it at every
+pin of both trees on the final layout, at the three corners in both modes, from the extracted wiring. Sign-off
+also holds the slew at register clock pins to 150 ps at the typical corner, which is about 0.245 ns at the slow
+corner and binds the leaves.
 
-==========================  ===================================================================
-Cell                        Use
-==========================  ===================================================================
-``clkbuf_16``               Root and trunk buffers, and the tree builder's root
-``clkbuf_8``, ``clkbuf_4``  Branches and leaves
-``sdlclkp_1/2/4``           Clock gates, with the test enable on ``scan_en``
-==========================  ===================================================================
+Tree derivation
+---------------
 
-``clkbuf_1`` and ``clkbuf_2`` are not offered, because the leaves run at about 0.2 ns of slew at the slow corner
-against the 0.25 ns limit. No clock inverters are used, so every branch keeps its polarity. The trees were first
-built from data buffers (``buf_1`` to ``buf_16``). The clock buffers gave about 0.5 ns more insertion delay at the
-slow corner and less skew at both corners (run 020).
+The tree is derived at the slow corner, where slew and delay are largest. Its sinks are the 11,131 clock pins of
+``clk_core``, counted on the placed release netlist by region.
 
-Both modes limit the slew on clock paths to 0.25 ns. Every driver of a clock net is marked do-not-touch once the
-tree is built, so the timing repairs and the ECO cannot resize clock cells. ``make clock-slew`` measures the slew
-at every pin of both trees on the final layout, at the three corners in both modes, and fails where one is over
-the limit.
+==================  ==============  ================  ===========  ==========
+Region              Free registers  Gated registers   Clock gates  SRAM pins
+==================  ==============  ================  ===========  ==========
+South strip         4               28                15           0
+Pairing row         236             772               17           8
+Middle channel      4,234           800               32           0
+Hit-buffer row      0               0                 0            8
+North region        3,554           1,487             14           0
+Total               8,028           3,087             78           16
+==================  ==============  ================  ===========  ==========
 
-A trunk of four levels, with a branch buffer for each lane and region, was tried first. It left the gated
-registers up to 2.7 ns apart, or 5.4 ns of latency when the tree builder balanced it from the source, so the
-trunk keeps two buffers only.
+Each cell may drive the load at which its output slew reaches 0.21 ns at the slow corner, which leaves the rest
+of the 0.25 ns limit to the wire's resistance. A register clock pin loads 1.66 fF (``sdfxtp``) to 2.34 fF
+(``sdfrtp``). The extraction of the release 1.0 layout gives 0.20 fF/um on register nets and 0.155 fF/um on the
+nets between buffers. The registers of the middle channel and the north region stand about 250 um\ :sup:`2`
+apart. A leaf of n registers in a square of side a then needs about 0.75 sqrt(n) a + a/2 of wire.
 
-=========================================  ============================
-Tree figure (run 023, slow corner)         Value
-=========================================  ============================
-``clk_core`` sinks at the trunk            8,122
-``clk_core`` insertion (min / mean / max)  4.36 / 4.56 / 4.65 ns
-``clk_core`` skew                          0.28 ns
-``clk_reg`` insertion (min / mean / max)   0.95 / 0.95 / 0.96 ns
-Clock buffers                              1,041 (``clkbuf_16``, 8 and 4)
-Clock gates                                78
-Worst slew on a tree pin, any corner       0.148 ns
-=========================================  ============================
+==============  ===============  ==============  =============================  ================
+Cell            Load at 0.21 ns  Delay at that   Registers a leaf (wire)        Leaf span
+                                 load
+==============  ===============  ==============  =============================  ================
+``clkbuf_4``    0.040 pF         0.42 ns         8 (118 um)                     90 um
+``clkbuf_8``    0.071 pF         0.41 ns         15 (210 um)                    120 um
+``clkbuf_16``   0.121 pF         0.41 ns         26 (350 um)                    160 um
+``sdlclkp_4``   0.036 pF         0.47 ns         a gate drives at most 11       
+==============  ===============  ==============  =============================  ================
 
-The insertion delay at tt and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
+Leaves of 26 registers give about 430 leaves. The tree builder is given the aim of 0.22 ns at the registers and a
+leaf span of at most 140 um: one of its leaves, 27 registers over 190 um, reached 151 ps at tt. Every gate has more registers than it can drive at the aim except
+one, so 187 buffers are put behind the gates, up to three levels deep. The tree builder halves the sinks at each
+level, so about 430 to 470 leaves need eight levels below the trunk, leaves included. A ``clkbuf_16`` reaches 730 um at
+its load, so the 1,487 um from the pin to the trunk take two repeaters. That makes twelve stages from the pin to a
+register. At the slow corner each costs 0.26 ns to 0.30 ns without load. The four trunk stages, each driving
+495 um of wire (0.085 pF), take about 1.5 ns, seven levels of light branches about 0.35 ns each and the leaves
+0.41 ns, so the mean insertion delay is predicted at 4.3 ns.
+
+The trunk stages were first given 0.135 pF, a slew of 0.23 ns, to need one repeater only. With extraction the far
+end of that 743 um hop reached 0.252 ns, also with twice the wire spacing, so the trunk keeps the 0.21 ns aim. Moving the trunk buffer to the middle
+of the registers' span (270 um to the west, since the east end holds SRAMs and the keep-out) changed nothing at
+the clock-tree stage, and the pin stays where the interface puts it.
+
+An insertion delay of 3.5 ns would need nine stages. The tree builder's halving levels and the fixed stage delay
+of the clock buffers prevent that. Trees built level by level by the flow script, with four to six branches a
+level, reached 3.4 to 4.0 ns at the clock-tree stage, but left 1.0 to 1.8 ns of skew, because they lack the tree
+builder's balancing (run 025).
+
+The clock trees' power on the workload is mostly the switching of their nets (10.6 of 16.6 mW). The 11,131 clock
+pins alone take up to 5 mW of it at tt, and the leaves' wire, about 0.75 sqrt(n) a for n registers over a square
+of side a, comes to some 13 um a register at the placed density, whatever the leaf size. Against release 1.0
+the trees save 0.9 mW of internal power and 0.6 mW of switching.
+
+Tree figures
+------------
+
+===========================================  ======================  ======================
+Figure (slow corner, final layout)           Release 1.0 (run 023)   Release 1.1 (run 029)
+===========================================  ======================  ======================
+Stages from the pin to a register            15                      12
+``clk_core`` insertion (min / mean / max)    4.36 / 4.56 / 4.65 ns   4.01 / 4.18 / 4.30 ns
+``clk_core`` skew                            0.28 ns                 0.29 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)        1,041 (242 / 741 / 58)  679 (469 / 128 / 82)
+Clock gates (``sdlclkp_1`` / 2 / 4)          78 (41 / 26 / 11)       78 (1 / 0 / 77)
+Worst slew on a tree pin, ss                 0.148 ns (no wire)      0.231 ns
+Worst register clock slew, tt                                        0.146 ns
+Clock tree power (workload, typical)         18.12 mW                16.61 mW
+===========================================  ======================  ======================
+
+Run 023's slew was measured without the wire, since its check passed no extraction to the timer. The insertion
+delay at tt and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

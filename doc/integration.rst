@@ -163,22 +163,24 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of run 023 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
-ff, as the project's clock report (``make clock-report``) gives them.
+on the layout of run 029 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
+ff, as the project's clock report (``make clock-report``) gives them. Release 1.0 (run 023) gave 4.558 ns of mean
+insertion at ss, 2.517 ns at tt and 1.677 ns at ff, so a chip tree balanced to release 1.0 must be shortened by
+about 0.38 ns at ss.
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      4.362         4.558         4.645         0.284
-``clk_core``    tt      2.419         2.517         2.565         0.146
-``clk_core``    ff      1.605         1.677         1.710         0.105
-``clk_reg``     ss      0.948         0.952         0.958         0.011
-``clk_reg``     tt      0.532         0.536         0.540         0.008
-``clk_reg``     ff      0.358         0.361         0.365         0.007
+``clk_core``    ss      4.010         4.182         4.296         0.286
+``clk_core``    tt      2.207         2.307         2.379         0.172
+``clk_core``    ff      1.470         1.536         1.583         0.113
+``clk_reg``     ss      0.929         0.934         0.942         0.013
+``clk_reg``     tt      0.526         0.529         0.533         0.008
+``clk_reg``     ff      0.358         0.360         0.363         0.005
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,131 sinks, of which 16 are SRAM clock pins, and ``clk_reg`` reaches 81 registers (layout
-of run 023).
+``clk_core`` reaches 11,131 sinks, of which 16 are SRAM clock pins, through 12 stages, and ``clk_reg`` reaches 81
+registers (layout of run 029).
 
 Port budgets
 ============
