@@ -23,4 +23,9 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 021_clean_rebuild,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of fdcbbd3: 29 passed; record failed on excepted endpoints 13596 against 13874; own scripts pass
 022_clean_rebuild_bench,sign-off,1.557,0.000,0.068,route 0,0,614837,clean clone of 9bf3ad2: 29 passed; record failed on the new bench_overload_hit_drops; figures recorded again; DEF equal to run 021's
 023_release_signoff,sign-off,1.557,0.000,0.068,route 0,0,614837,make signoff on a clean clone of 87fe155: SIGNOFF PASS with the record; 8 own scripts and 6 clock-slew runs pass; DEF equal to runs 021 and 022
-024_release_bars,sign-off,1.557,0.000,0.068,route 0,0,614837,signoff run --release on the build of run 023: SIGNOFF PASS, 30 passed, nothing open
+024_release_bars,sign-off,1.557,0.000,0.068,route 0,0,614837,signoff run --release on the build of run 023: SIGNOFF PASS; 30 passed; nothing open
+025_clock_tree_trials,clock tree,not taken,not taken,not taken,not taken,not run,not taken,trees at the clock-tree stage: builder settings and own levels; builder below a scripted trunk with levels behind the gates taken
+026_clock_tree_route,sign-off (part),2.123,0.000,0.092,route 0,0,not taken,candidates c1 to c3 routed; clock-slew check reads the extraction; c3 recorded
+027_clean_signoff_clocks,sign-off,2.002,0.000,0.092,route 0,0,612854,make signoff on a clean clone of f2a3c4c: clocks failed (151 ps at tt on one leaf); own scripts pass
+028_leaf_span,sign-off (part),2.126,0.000,0.086,route 0,0,613162,leaves of at most 140 um and two trunk repeaters; ECO repairs the scan enable's tree; figures recorded
+029_release_signoff,sign-off,2.126,0.000,0.086,route 0,0,613162,make signoff on a clean clone of 21764e2: SIGNOFF PASS with the record; 8 own scripts and 6 clock-slew runs pass
