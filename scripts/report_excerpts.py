@@ -87,6 +87,8 @@ def main():
         keep = re.compile(r"^(PASS|FAIL|N/A|ERROR)\s|^\s+note:|^SIGNOFF |^own-checks: \d|^clock-slew: \d|^signoff: ")
         try:
             lines = [line.rstrip() for line in open(args.log) if keep.match(line)]
+            # The lock check names the locked copy's path outside the repository: it is shown in brackets.
+            lines = [re.sub(r"\S*/lock\b", "[the locked copy]", line) for line in lines]
         except OSError as error:
             fail(f"cannot read {args.log}: {error}")
         if not any(line.startswith("SIGNOFF ") for line in lines):
