@@ -209,8 +209,8 @@ Ports                                                     Clock      Func in   F
 ``scan_in[7]``, ``scan_out[7]``                           clk_reg    5.0       5.0       10        10
 ========================================================  =========  ========  ========  ========  =========
 
-The Liberty views carry the same budgets as arcs. On outputs they give you up to 0.34 ns less setup and hold slack
-than the block's own sign-off shows (runs 019 and 023). The block's analysis takes a clock reconvergence credit where the
+The Liberty views carry the same budgets as arcs. On outputs they give you up to 0.27 ns less setup and hold slack
+than the block's own sign-off shows (run 029, 0.34 ns in release 1.0). The block's analysis takes a clock reconvergence credit where the
 launching register and the reference register share part of the tree, and your analysis, whose capturing clock
 leaves your tree at the block's pin, cannot take it.
 
@@ -327,12 +327,12 @@ Figure                                 Value                       Source
 =====================================  ==========================  ===============
 Block's limit per rail                 3% (54 mV)                  Specification
 Block's share of the chip's budget     1% (18 mV)                  This guide
-SRAM view's power, each 256x32         3.08 mW                     Run 023
-SRAM view's power, each 512x32         4.47 to 4.48 mW             Run 023
+SRAM view's power, each 256x32         3.08 mW                     Run 029
+SRAM view's power, each 512x32         4.46 to 4.47 mW             Run 029
 SRAM power added per macro             4 mW                        Sign-off limits
-SRAM power, all eight                  62.2 mW                     Run 023
-Static drop, worst rail                0.38% (6.87 mV)             Run 023
-Power on the workload (tt)             123.9 mW                    Run 023
+SRAM power, all eight                  62.2 mW                     Run 029
+Static drop, worst rail                0.38% (6.80 mV)             Run 029
+Power on the workload (tt)             122.5 mW                    Run 029
 =====================================  ==========================  ===============
 
 The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
@@ -360,7 +360,7 @@ Timing of every path through an SRAM       Typical view at every corner, which t
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
 Power                                      The SRAM views' typical power on the workload (30.2 mW for the eight)
-                                           plus 4 mW per macro (32 mW), 62.2 mW of 123.9 mW in run 023
+                                           plus 4 mW per macro (32 mW), 62.2 mW of 122.5 mW in run 029
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 
