@@ -2,6 +2,176 @@
 tdc_evb release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 is the sky130 block of commit 21764e2, built and signed off by one ``make signoff`` on a clean checkout
+of that commit (run 029) and judged with the release bars on that build (run 030). The RTL, the testbench and the
+locked limits are those of release 1.0 (commit bd708ff, runs 023 and 024). The release commit adds only documents,
+run records and the script that writes the records' report excerpts to 21764e2.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - Clock trees
+     - The flow script builds the ``clk_core`` trunk with two repeaters and the levels behind the clock gates. The
+       tree builder builds only below the trunk, with a slew aim of 0.22 ns and leaves of at most 140 um. 12 stages
+       from the pin to a register in place of 15, 679 clock buffers in place of 1,041 ("tdc_evb floorplan and
+       clocking", section "Clocking").
+   * - ECO
+     - Slew and capacitance are repaired with 10% in hand, with ``scan_en`` freed so that its tree is repaired too.
+   * - SRAM views
+     - Each SRAM input pin carries the antenna gate area that it reaches in the kit's SRAM netlist (0.600 um2 on data,
+       address, mask and select pins, 0.222 um2 on clocks), in place of an assumed 0.06 um2.
+   * - Clock-slew check
+     - Reads the extracted wiring through a SPEF file. Release 1.0's figure of 0.148 ns was read without the wire.
+   * - Documents
+     - The reset of the acknowledge path (specification, section "Resets"), how sign-off counts SRAM power, and the
+       clock tree derivation.
+
+Figures
+-------
+
+============================================  ======================  ======================
+Figure                                        Release 1.0 (run 023)   Release 1.1 (run 029)
+============================================  ======================  ======================
+Setup WNS, functional, ss / tt / ff           +1.557 / +3.742 /       +2.126 / +3.831 /
+                                              +4.304 ns               +4.355 ns
+Hold WNS, ff / ss                             +0.068 / +0.274 ns      +0.086 / +0.270 ns
+Setup WNS, shift, ss                          +3.989 ns               +4.128 ns
+``clk_core`` insertion, mean, ss / tt / ff    4.558 / 2.517 /         4.182 / 2.307 /
+                                              1.677 ns                1.536 ns
+``clk_core`` skew, ss                         0.284 ns                0.286 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)         1,041 (242 / 741 / 58)  679 (469 / 128 / 82)
+Clock tree power, workload                    18.12 mW                16.61 mW
+Total power, workload                         123.9 mW                122.5 mW
+Static IR drop, worst rail                    0.38%                   0.38%
+Placed cells                                  55,096                  54,779
+Antenna diodes                                101                     30
+Largest reconvergence credit on an output     339 ps                  265 ps
+Liberty views against the block, less credit  within 6 ps             within 8 ps
+============================================  ======================  ======================
+
+Sign-off
+--------
+
+The sign-off command's verdict lines of run 029::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no [the locked copy], so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 326 s
+   PASS  bench        16 of 16 items passed, 361 s
+   PASS  coverage     3 of 3 items passed, 806 s
+   PASS  crossings    6 of 6 items passed, 811 s
+   PASS  placement    4 of 4 items passed, 982 s
+   PASS  grid         7 of 7 items passed, 992 s
+   PASS  parasitics   3 of 3 items passed, 1092 s
+   PASS  electrical   19 of 19 items passed, 1092 s
+   PASS  corners      12 of 12 items passed, 1093 s
+   PASS  slack        45 of 45 items passed, 1094 s
+   PASS  antenna      1 of 1 items passed, 1130 s
+   PASS  power        4 of 4 items passed, 1204 s
+   PASS  macros       11 of 11 items passed, 1297 s
+   PASS  rtl          6 of 6 items passed, 1301 s
+   PASS  ir           2 of 2 items passed, 1337 s
+   PASS  routing      6 of 6 items passed, 1371 s
+   PASS  gatesim      24 of 24 items passed, 1447 s
+   PASS  exceptions   3 of 3 items passed, 1518 s
+   PASS  constrained  19 of 19 items passed, 1518 s
+   PASS  clocks       16 of 16 items passed, 1518 s
+   PASS  sdc          21 of 21 items passed, 1518 s
+   PASS  lvs          11 of 11 items passed, 1578 s
+   PASS  mutants      2 of 2 items passed, 1651 s
+   PASS  drc          3 of 3 items passed, 2508 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS xcheck (3 s, build/checks/xcheck.log)
+   PASS scan-shift (5 s, build/checks/scan-shift.log)
+   PASS clock-report (27 s, build/checks/clock-report.log)
+   PASS ihp-compare (7 s, build/checks/ihp-compare.log)
+   PASS layout-check (4 s, build/checks/layout-check.log)
+   PASS ihp-bench (37 s, build/checks/ihp-bench.log)
+   PASS check-views (99 s, build/checks/check-views.log)
+   PASS count-flops (618 s, build/checks/count-flops.log)
+   own-checks: 0 of 8 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+   signoff: sign-off command and own scripts passed
+
+The same build, judged with the release bars (``signoff run signoff/tdc_evb.toml --release``, run 030)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  crossings    6 of 6 items passed, 112 s
+   PASS  antenna      1 of 1 items passed, 254 s
+   PASS  grid         7 of 7 items passed, 352 s
+   PASS  equiv        6 of 6 items passed, 361 s
+   PASS  placement    4 of 4 items passed, 392 s
+   PASS  bench        16 of 16 items passed, 395 s
+   PASS  parasitics   3 of 3 items passed, 443 s
+   PASS  electrical   19 of 19 items passed, 444 s
+   PASS  corners      12 of 12 items passed, 444 s
+   PASS  slack        45 of 45 items passed, 448 s
+   PASS  macros       11 of 11 items passed, 482 s
+   PASS  coverage     3 of 3 items passed, 490 s
+   PASS  routing      6 of 6 items passed, 620 s
+   PASS  power        4 of 4 items passed, 790 s
+   PASS  rtl          6 of 6 items passed, 793 s
+   PASS  gatesim      24 of 24 items passed, 803 s
+   PASS  exceptions   3 of 3 items passed, 847 s
+   PASS  constrained  19 of 19 items passed, 847 s
+   PASS  clocks       16 of 16 items passed, 847 s
+   PASS  sdc          21 of 21 items passed, 848 s
+   PASS  mutants      2 of 2 items passed, 888 s
+   PASS  ir           2 of 2 items passed, 903 s
+   PASS  lvs          11 of 11 items passed, 1321 s
+   PASS  drc          3 of 3 items passed, 2164 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Open items
+----------
+
+Three rows stand in ``signoff/pending``, all of the project's own keys. No sign-off check fails under them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Row
+     - State
+   * - ``clock_insertion``
+     - 4.18 ns of mean insertion at ss against the target of 3.5 ns. Twelve stages of clock buffers, 0.26 ns to
+       0.30 ns each at ss without load, cannot reach it. The derivation predicted 4.3 ns.
+   * - ``clock_power``
+     - 16.61 mW against the target of 15.40 mW, 8.3% below release 1.0. The switching of the clock nets, 10.55 mW,
+       follows the registers' clock pins and the leaves' wire.
+   * - ``sram_power_ir``
+     - Sign-off adds the locked 4 mW to each SRAM's Liberty power, so the IR analysis carries about 7.1 mW and
+       8.5 mW per SRAM where the requirement gives 4 mW. The drop passes with the larger power.
+
+The limitations and estimates of release 1.0 below still hold. The Liberty views' deviation from the block's own
+slack on outputs is now up to 0.27 ns, where release 1.0 gave 0.34 ns.
+
 Release 1.0
 ===========
 

@@ -29,3 +29,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 027_clean_signoff_clocks,sign-off,2.002,0.000,0.092,route 0,0,612854,make signoff on a clean clone of f2a3c4c: clocks failed (151 ps at tt on one leaf); own scripts pass
 028_leaf_span,sign-off (part),2.126,0.000,0.086,route 0,0,613162,leaves of at most 140 um and two trunk repeaters; ECO repairs the scan enable's tree; figures recorded
 029_release_signoff,sign-off,2.126,0.000,0.086,route 0,0,613162,make signoff on a clean clone of 21764e2: SIGNOFF PASS with the record; 8 own scripts and 6 clock-slew runs pass
+030_release_bars,sign-off,2.126,0.000,0.086,route 0,0,613162,signoff run --release on the build of run 029: SIGNOFF PASS; 30 passed; lock passed
