@@ -5,7 +5,8 @@ Run 029: make signoff of release 1.1
 ``make signoff`` ran on a fresh clone of commit 21764e2 with an empty build folder and an empty home folder. Every
 stage from the kit set-up to the GDS was rebuilt, each started by hand so that its time was taken, with four
 threads for the flow and eight for the sign-off command. This is the run that signs the block off for release
-1.1. The final DEF is bit for bit that of the working build of run 028.
+1.1. The final DEF is bit for bit that of the working build of run 028, and the synthesized netlist and the legal
+placement are bit for bit those of run 023, so every change lies in the clock trees and what follows them.
 
 ==================  ===========  ===========
 Stage               Run 023 (s)  Run 029 (s)
