@@ -167,3 +167,66 @@ Each ``+test=`` name in the last column is a run of the project's top-level test
 
 Weaknesses that no run shows are listed here too. Raising LATENCY, or lowering MAX_WIDTH or GUARD, while triggers are
 queued can cost hits, so the specification allows those writes only with triggers disabled and no event pending.
+
+DROPPED flag
+============
+
+The plan for the DROPPED trailer flag of release 1.2 was read in the same way (E1 to E5). The acceptance test against
+the last drop time, the ageing of that record against the 2^20 wrap, LATENCY below WIDTH, a full trigger FIFO with
+LOST, a core reset and the path from the lanes to the trigger FIFO held in the cases worked. The ``+test=`` names in
+these rows are runs of the patched testbench, and each drop case named with them compares DROPPED with the rule for
+its forced drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The plan had the model predict DROPPED exactly. The model leaves the engines' lag (up to DERAND_DEPTH + 8
+       cycles) and the background freeing open, so whether a hit near a full ring is dropped is not decided. On the
+       overload run (WIDTH 1024, a trigger every 100 to 250 cycles) the first possible drop sets or clears the flag of
+       six queued events, and the model cannot tell which is right. A testbench that accepts either value lets a
+       mutant with the record's valid bit stuck at 1 survive, and the sustained workload drops no hit, so it never
+       sets bit 27.
+     - serious
+     - The testbench checks bounds. DROPPED is required where a hit that was certainly dropped lies in the window,
+       forbidden where no drop could arrive between ws and the trailer, and free otherwise. The exact value is held by
+       the word-for-word comparison of the IHP and sky130 netlists on an overload run and by a directed test with one
+       forced drop.
+     - The DROPPED bounds in every run, ``+test=overflow`` (its drop_window case, one forced drop, and the
+       overload run), ``+test=overload`` compared between the IHP and sky130 netlists (``make eco-compare``)
+   * - E2
+     - About 32 new flip-flops in the north region joined to the nearest ``clk_core`` leaf add about 0.15 pF to a
+       clkbuf_16 leaf sized for 0.121 pF at 0.21 ns. The worst clock pin at tt already has 146 ps of slew against
+       150 ps, so the leaf fails the slew limit. Its slower clock moves the hold of its registers at ff by 0.086 ns.
+     - serious
+     - The new flip-flops get a clock buffer of their own, fed from a branch that the clock report shows has headroom.
+     - ``make clock-slew`` at every corner and mode, hold at ff and skew from the clock report, on the ECO layout
+   * - E3
+     - The ECO's sign-off configuration as planned fails. A placement keep fails on the removed gates, a clock-tree
+       keep fails on the new sinks, and equivalence against the release's synthesis netlist fails at
+       ``out_data[27]`` and the new registers.
+     - serious
+     - The configuration keeps ports, pins, pin order, outline and placement, with exceptions that name exactly the
+       removed gates and the fillers taken. The clock tree is judged by the slew, skew and hold checks. The ECO's
+       synthesis netlist is the sky130 netlist of the patched sources.
+     - Sign-off of the ECO configuration, its frozen, equiv and rtl checks
+   * - E4
+     - A drop arriving in the cycle in which one trigger moved to the packer and the next left the FIFO was lost for
+       both, because both copies loaded their old flags. No hit of a window is missed, since such drops arrive a cycle
+       before the scan starts, but the flag broke its own rule.
+     - minor
+     - A trigger that moves between stages takes an arriving drop with it, as it takes a time reset.
+     - ``+test=backpressure`` (its drop_handoff case)
+   * - E5
+     - The rule named the cycle of the drop, while the logic used its arrival two register stages later, so the two
+       disagreed at LATENCY 0. A drop pulse in the time-reset cycle arrived after the record had been cleared and
+       flagged triggers for up to LATENCY/16 cycles after the rings had been emptied.
+     - minor
+     - The rule is stated at the arrival cycle, and a time reset clears both register stages.
+     - ``+test=window`` (its drop_accept case at LATENCY 0), ``+test=time_reset`` (its drop_time_reset case)

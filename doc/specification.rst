@@ -9,6 +9,7 @@ each triggered window as one event on a 32-bit stream to the serializer. There i
 IHP SG13G2 is the first source. This document specifies the block as it is built for both kits. The sky130 build
 (sky130_fd_sc_hd with the kit's 1RW+1R SRAM macros) is closed at 80 MHz and signed off. The IHP build stops at synthesis
 and serves as the reference netlist. The two builds share all RTL except the memory and clock-gate wrappers.
+Release 1.2 adds the DROPPED trailer flag (section "Dropped hits"), and its function is otherwise that of release 1.1.
 
 Clocks and modes
 ================
@@ -104,7 +105,8 @@ Trailer flag   Name         Set when
 bit 24         LOST         A trigger was dropped at a full trigger FIFO since the previous accepted trigger
 bit 25         TIME_RESET   A time reset discarded this event's window, or cut the event while it was being sent
 bit 26         AGED         The trigger waited 2^18 units or more, so its window was discarded or cut
-bits 29:27     (zero)
+bit 27         DROPPED      A hit ring dropped a hit that may be in the window (release 1.2, always 0 in 1.1)
+bits 29:28     (zero)
 =============  ===========  ====================================================================================
 
 Commands
@@ -251,8 +253,9 @@ WIDTH    Highest measured rate           Rated load
 =======  ==============================  ========================================
 
 Above the rated load the block still works as specified, but drops hits at full hit rings. Each dropped hit is
-counted in HIT_DROPS_N, and each event holds every hit of its window that the rings kept. The trailer has no flag for
-a dropped hit, so read the counters to find them.
+counted in HIT_DROPS_N, and each event holds every hit of its window that the rings kept. In release 1.1 the trailer
+has no flag for a dropped hit, so you read the counters to find them. In release 1.2 the DROPPED flag marks the events
+that may lack hits (section "Dropped hits").
 
 The limit is the cost of a scan once triggers queue. While no trigger waits, the background passes free the hits
 below the floor, and a scan reads little more than its window. At WIDTH 1024 with a trigger every 420 cycles a scan
@@ -287,6 +290,60 @@ Aged triggers
 A trigger whose window start is 2^18 units or more older than ``now`` is marked AGED. A queued trigger marked so is sent
 as a header and a trailer with no hits. An event being sent when its trigger ages is cut as for a time reset, with AGED
 in its trailer.
+
+Dropped hits
+------------
+
+In release 1.2 the trailer's bit 27, DROPPED, tells you that the event may lack hits that a full hit ring dropped.
+Release 1.1 leaves the bit at 0. The register map is the same in both releases.
+
+The flag follows each hit writer's drop pulse, the same pulse that HIT_DROPS_N counts. The OR of the four lanes' pulses
+passes two register stages, the first in the matcher and the second at the trigger FIFO. A drop is taken to arrive in
+the cycle in which the second stage holds it, two cycles after the hit writer's pulse, and every cycle named below is
+an arrival cycle. A time reset clears both stages. A drop that is in the hit writer's register or in the first stage
+in the cycle at whose end the time reset takes effect is therefore discarded.
+
+Let ws be an event's window start and p the cycle in which its trigger is accepted into the trigger FIFO. The event
+carries DROPPED exactly when a drop arrives in a cycle c that meets all of these conditions:
+
+- ``now`` in cycle c less ws, as a signed 20-bit difference, is not negative. Since ``now`` - ws is LATENCY + 16 in
+  cycle p, this holds for the 1 + LATENCY/16 cycles before p, with LATENCY/16 rounded down, and from p on for every
+  event that is not marked.
+- c is no later than the cycle in which the packer pushes the event's trailer.
+- If the event is marked TIME_RESET or AGED, c is no later than the cycle at whose end the mark is set.
+- If c is before p, no time reset takes effect at the end of any cycle from c to p - 1.
+
+The trigger FIFO keeps a record of the last drop, its time D (``now`` of the arrival cycle) and a valid bit. A time
+reset clears the valid bit. Otherwise an arriving drop sets it and loads D, and the bit is cleared once D is 2^18
+units or more older than ``now``. A trigger accepted in cycle p starts with DROPPED set when the record is valid and D
+is not older than ws, or when a drop arrives in cycle p. Such a drop always meets the first condition, because
+``now`` - ws is then at least 16.
+
+From then on, every arriving drop sets the flag of each trigger in the FIFO, of the trigger being scanned or waiting
+for the packer, and of the event in the packer, unless that trigger is marked. A trigger that moves from the FIFO to
+the scan, or from the scan to the packer, in the cycle of an arrival takes the drop with it, as it takes a time reset.
+Bit 27 of the trailer is the event's flag, which a drop arriving in the cycle in which the trailer is pushed also
+sets unless the event is marked.
+
+The ageing of the record never removes a drop that counts for a trigger being accepted, because ``now`` - ws is then
+LATENCY + 16, below 2^18. It only keeps D from aliasing across the 2^20 wrap. Without it, a drop 2^19 + 2^17 units old
+would read as newer than ws.
+
+DROPPED is independent of the other flags. A trigger dropped at a full trigger FIFO has no event, and the next accepted
+trigger, which carries LOST, can carry DROPPED too. An event cut by a time reset or by ageing carries DROPPED beside
+TIME_RESET or AGED when a drop met the rule up to the cut, and so can a marked trigger that is sent with no hits.
+
+Every event that is not marked TIME_RESET or AGED, and whose window holds the leading time L of a hit dropped since the
+last time reset, carries DROPPED, provided that the hit was not stamped later than ``now``. The hit is dropped at its
+write, which comes after its trailing edge and before the scan of any window that holds it starts. Its drop therefore
+arrives with ``now`` not older than L, and so not older than ws, and before the trailer. The flag is conservative. An
+event close in time to a burst of drops may carry DROPPED although its own window lost nothing. A hit stamped later than
+``now`` can be dropped before ``now`` reaches the start of a window that holds it, and that event may then lack the
+flag. A marked event has lost its window or the rest of it anyway, which its TIME_RESET or AGED flag tells you. Edges
+that the pairing engines drop, counted in EDGE_DROPS_N, never set DROPPED.
+
+The flag takes 33 flip-flops: the two stages, D and its valid bit, a flag in each of the eight FIFO entries, and the
+flags of the scan stage and the packer.
 
 Register block
 ==============
@@ -445,6 +502,9 @@ Total                                           48,690     11,196
 
 A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally
 where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next copies is counted under the engines' other logic.
+
+These figures are those of release 1.1. Release 1.2 adds the 33 flip-flops of the DROPPED flag, and the synthesis of
+its sources gives 48,913 cells, of which 11,229 are flip-flops.
 
 Floorplan and clocking
 ======================
