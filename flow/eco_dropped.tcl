@@ -1,0 +1,375 @@
+# Trailer flag change on the routed release database
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set output $::env(ECO_OUTPUT)
+file mkdir $output
+
+# Read both corners and the release database
+define_corners slow fast
+foreach lib [concat $kit/sky130_fd_sc_hd__ss_100C_1v60.lib [glob $::env(SETUP_DIR)/*.lib]] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib [glob $::env(SETUP_DIR)/*.lib]] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc save {step} {
+    global output
+    write_db $output/eco_$step.odb
+    puts "eco: saved eco_$step.odb"
+}
+
+# Note every start cell and its place
+# The filler cells are taken out for the change and put back by location afterwards.
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+}
+puts "eco: [dict size $start_cells] start cells without fillers"
+global_route -start_incremental
+
+# Apply the netlist change
+# The edit list names the cells of the changed cones, the new registers, their connections to the start
+# nets, the register inputs to rewire and the start gates left without loads.
+proc eco_net {target} {
+    global block db
+    if {[string match new:* $target]} {
+        set name eco_[string range $target 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $name]
+        }
+        return $net
+    }
+    if {[string match constant:* $target]} {
+        utl::error FLW 30 "constant $target must be expanded before connecting"
+    }
+    set net [$block findNet $target]
+    if {$net eq "NULL"} {
+        utl::error FLW 31 "no net $target in the start database"
+    }
+    return $net
+}
+
+set new_cells {}
+set new_registers {}
+set removed {}
+set rewired {}
+set tie_count 0
+set channel [open $::env(EDITS)]
+while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        cell {
+            lassign $fields - name master
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            lappend new_cells $inst
+        }
+        register {
+            # New flops take the scan twin, as the release's flops do
+            lassign $fields - name master
+            regsub {__(df\w+)$} $master {__s\1} twin
+            set master_object [$db findMaster $twin]
+            if {$master_object eq "NULL"} {
+                utl::error FLW 32 "no scan twin $twin for $name"
+            }
+            set inst [odb::dbInst_create $block $master_object $name]
+            lappend new_cells $inst
+            lappend new_registers $inst
+        }
+        connect - reconnect {
+            lassign $fields kind name pin target
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $pin]
+            if {$kind eq "reconnect"} {
+                $iterm disconnect
+                lappend rewired $name/$pin
+            }
+            if {[string match constant:* $target]} {
+                # A tie cell for each constant input, placed beside its load later
+                set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] eco_tie_[incr tie_count]]
+                lappend new_cells $tie
+                set net [odb::dbNet_create $block eco_tie_net_$tie_count]
+                [$tie findITerm [string range $target 9 end]] connect $net
+                $iterm connect $net
+            } else {
+                $iterm connect [eco_net $target]
+            }
+        }
+        remove {
+            lassign $fields - name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 33 "no start cell $name to remove"
+            }
+            lappend removed $name
+            odb::dbInst_destroy $inst
+        }
+        default {
+            utl::error FLW 34 "unknown edit: $line"
+        }
+    }
+}
+close $channel
+
+# Remove the nets that the removed gates leave without pins
+set empty 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+        odb::dbNet_destroy $net
+        incr empty
+    }
+}
+puts "eco: [llength $new_cells] cells added, [llength $new_registers] of them registers, [llength $removed] removed,\
+    [llength $rewired] register inputs rewired, $empty empty nets removed"
+set channel [open $output/removed.txt w]
+puts $channel [join [lsort $removed] \n]
+close $channel
+save 1_netlist
+
+# Clock and scan of the new registers
+# Each new flop joins the scan chain at the nearest clk_core scan flop, and takes its scan enable from
+# that flop's branch of the scan_en tree.
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set next [expr {[regexp {__s?dlclkp_} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net [[$driver findITerm $next] getNet]
+    }
+    return ""
+}
+
+# Place the new cells next to their fan-in and fan-out
+# Each starts at the mean place of the start cells on its nets (nets of many pins, such as resets and
+# the scan enable, do not count), and cells tied only to new cells take the mean of those.
+set new_names [lmap inst $new_cells {$inst getName}]
+proc neighbours {inst} {
+    set places {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst} {
+                lappend places $neighbour
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend places $bterm
+        }
+    }
+    return $places
+}
+
+array set estimate {}
+foreach inst $new_cells {
+    set estimate([$inst getName]) ""
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $new_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach neighbour [neighbours $inst] {
+            if {[string match *dbBTerm* $neighbour]} {
+                set box [$neighbour getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } elseif {[info exists estimate([$neighbour getName])]} {
+                if {$estimate([$neighbour getName]) eq ""} {
+                    continue
+                }
+                lassign $estimate([$neighbour getName]) x y
+            } else {
+                lassign [location $neighbour] x y
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count > 0} {
+            set estimate([$inst getName]) [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        }
+    }
+}
+# A cell whose nets reach no placed cell, such as one behind a gate of many loads, takes the mean of the others
+set known [lmap inst $new_cells {expr {$estimate([$inst getName]) ne "" ? $estimate([$inst getName]) : [continue]}}]
+if {[llength $known] == 0} {
+    utl::error FLW 35 "no new cell has a placed neighbour"
+}
+set mean_x [expr {int([tcl::mathop::+ {*}[lmap item $known {lindex $item 0}]] / [llength $known])}]
+set mean_y [expr {int([tcl::mathop::+ {*}[lmap item $known {lindex $item 1}]] / [llength $known])}]
+foreach inst $new_cells {
+    if {$estimate([$inst getName]) eq ""} {
+        set estimate([$inst getName]) [list $mean_x $mean_y]
+    }
+    lassign $estimate([$inst getName]) x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Join the scan chains
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {__sdf\w+_\d+$} [[$inst getMaster] getName]] && [$inst getName] ni $new_names
+        && [clock_source $inst] eq "clk_core"} {
+        lappend scan_flops $inst
+    }
+}
+set sum_x 0
+set sum_y 0
+foreach inst $new_registers {
+    lassign [location $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $new_registers]}]
+set centre_y [expr {$sum_y / [llength $new_registers]}]
+set best ""
+set best_distance 1e30
+foreach inst $scan_flops {
+    lassign [location $inst] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+    }
+}
+set scan_enable [[$best findITerm SCE] getNet]
+set previous [[$best findITerm SCD] getNet]
+[$best findITerm SCD] disconnect
+set order [lsort -integer -index 1 [lmap inst $new_registers {list $inst [lindex [location $inst] 0]}]]
+foreach item $order {
+    set inst [lindex $item 0]
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+}
+[$best findITerm SCD] connect $previous
+puts [format "eco: %d new flops joined the scan chain before %s, %.0f um from their centre" \
+    [llength $new_registers] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+# Give the new flops a clock buffer of their own
+# It hangs on the branch above the leaf nearest to the flops, as a leaf of its own, so that no existing
+# leaf takes their load. Of the branches of the three nearest leaves, the one with the fewest loads is taken.
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_core_trunk_net [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [location [$iterm getInst]] x y
+                lappend leaves [list [$iterm getInst] [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+            }
+        }
+    }
+}
+set branch ""
+foreach item [lrange [lsort -real -index 1 $leaves] 0 2] {
+    set net [[[lindex $item 0] findITerm A] getNet]
+    if {$branch eq "" || [llength [$net getITerms]] < [llength [$branch getITerms]]} {
+        set branch $net
+    }
+}
+set clock_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] eco_clock_buffer]
+set clock_net [odb::dbNet_create $block eco_clock_net]
+$clock_net setSigType CLOCK
+[$clock_buffer findITerm A] connect $branch
+[$clock_buffer findITerm X] connect $clock_net
+foreach inst $new_registers {
+    [$inst findITerm CLK] connect $clock_net
+}
+$clock_buffer setLocation $centre_x $centre_y
+$clock_buffer setPlacementStatus PLACED
+lappend new_cells $clock_buffer
+puts "eco: clock buffer on [$branch getName], [llength [$branch getITerms]] pins on that branch"
+set_dont_touch [get_cells eco_clock_buffer]
+save 2_clock_scan
+
+# Legalize the new cells with every start cell locked
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        lassign [dict get $start_cells $name] status place
+        if {[$inst getLocation] ne $place} {
+            utl::error FLW 36 "start cell $name moved"
+        }
+        $inst setPlacementStatus $status
+    }
+}
+check_placement -verbose
+set moved 0.0
+set farthest 0.0
+foreach inst $new_cells {
+    if {$inst eq $clock_buffer} {
+        continue
+    }
+    lassign [location $inst] x y
+    lassign $estimate([$inst getName]) ex ey
+    set distance [expr {(abs($x - $ex) + abs($y - $ey)) / double($dbu)}]
+    set moved [expr {$moved + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "eco: new cells legalized %.1f um from their estimates on average, %.1f um at most" \
+    [expr {$moved / ([llength $new_cells] - 1)}] $farthest]
+save 3_place
+
+# Route the changed nets
+global_route -end_incremental
+repair_antennas -ratio_margin 30
+detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+save 4_route
+
+# Repair the antenna faults that the rerouted nets bring
+for {set round 1} {$round <= 3} {incr round} {
+    set faults [check_antennas]
+    puts "eco: antenna check round $round: $faults nets with faults"
+    if {$faults == 0} {
+        break
+    }
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+save 5_antenna
+
+# Fill the rows again
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+save 6_fill
+write_db $::env(OUTPUT_DB)
