@@ -23,15 +23,19 @@ SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
 OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops
-.PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops
+.PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops \
+	views-check compare-cases
+
+# Checks run by a target of another name
+CHECK_TARGET_ihp-bench ?= ihp-bench-runs
 
 # Every check, with one verdict line each
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  target=$$check; \
-	  if [ $$check = ihp-bench ]; then target=ihp-bench-runs; fi; \
+	for entry in $(foreach check,$(OWN_CHECKS),$(check):$(or $(CHECK_TARGET_$(check)),$(check))); do \
+	  check=$${entry%%:*}; \
+	  target=$${entry#*:}; \
 	  log=$(CHECKS_DIR)/$$check.log; \
 	  start=$$SECONDS; \
 	  echo "own-checks: $$check ..."; \
@@ -94,24 +98,44 @@ count-flops: $(COUNT_NETLIST)
 	  $(foreach lib,$(filter %.lib,$(SETUP_FILES)),--macro $(lib)) \
 	  --work $(COUNT_DIR) --report $(COUNT_DIR)/report.txt --check
 
-# Workload streams of the sky130 and IHP netlists, word for word
+# Output streams of the sky130 and IHP netlists, word for word
+# Each run is named in COMPARE_RUNS and has its plusargs in COMPARE_PLUSARGS_<run>. The overload run must show
+# DROPPED in some trailer, or it would not exercise the trailer flag.
 COMPARE_DIR = $(CHECKS_DIR)/compare
 COMPARE_SOURCES = $(BENCH_FILES) scripts/stream_monitor.sv
+COMPARE_RUNS ?= workload
+COMPARE_PLUSARGS_workload := +test=workload
+COMPARE_PLUSARGS_overload := +test=overload +overload_width=1024 +overload_cycles=12000
+COMPARE_DROPPED_RUNS := overload
+
 ihp-compare: $(COMPARE_NETLIST) $(COMPARE_IHP_NETLIST)
-	@mkdir -p $(COMPARE_DIR)
-	@echo "ihp-compare: workload on $(COMPARE_NETLIST)"
-	@$(call sim_sky130_netlist,$(COMPARE_DIR)/sky130,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_NETLIST) $(SRAM_MODELS),+test=workload); \
-	echo "ihp-compare: sky130 run ended with exit $$? and $$(grep -h '^BENCH' $(COMPARE_DIR)/sky130.log)"
-	@echo "ihp-compare: workload on $(COMPARE_IHP_NETLIST)"
-	@$(call sim_ihp_netlist,$(COMPARE_DIR)/ihp,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_IHP_NETLIST),+test=workload); \
-	echo "ihp-compare: IHP run ended with exit $$? and $$(grep -h '^BENCH' $(COMPARE_DIR)/ihp.log)"
-	@for kit in sky130 ihp; do \
-	  if ! grep -q '^BENCH ' $(COMPARE_DIR)/$$kit.log; then \
-	    echo "ihp-compare: FAIL the $$kit run did not finish ($(COMPARE_DIR)/$$kit.log)"; exit 1; \
+	@failed=0; \
+	for entry in $(foreach run,$(COMPARE_RUNS),'$(run):$(COMPARE_PLUSARGS_$(run))'); do \
+	  run=$${entry%%:*}; \
+	  plusargs=$${entry#*:}; \
+	  folder=$(COMPARE_DIR)/$$run; \
+	  mkdir -p $$folder; \
+	  echo "ihp-compare: $$run ($$plusargs) on $(COMPARE_NETLIST)"; \
+	  $(call sim_sky130_netlist,$$folder/sky130,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_NETLIST) $(SRAM_MODELS),$$plusargs); \
+	  echo "ihp-compare: sky130 run ended with exit $$? and $$(grep -h '^BENCH' $$folder/sky130.log)"; \
+	  echo "ihp-compare: $$run ($$plusargs) on $(COMPARE_IHP_NETLIST)"; \
+	  $(call sim_ihp_netlist,$$folder/ihp,$(BENCH_TOP),$(COMPARE_SOURCES) $(COMPARE_IHP_NETLIST),$$plusargs); \
+	  echo "ihp-compare: IHP run ended with exit $$? and $$(grep -h '^BENCH' $$folder/ihp.log)"; \
+	  finished=1; \
+	  for kit in sky130 ihp; do \
+	    if ! grep -q '^BENCH ' $$folder/$$kit.log; then \
+	      echo "ihp-compare: FAIL the $$kit $$run run did not finish ($$folder/$$kit.log)"; finished=0; \
+	    fi; \
+	    sed -n 's/^STREAM [0-9]* //p' $$folder/$$kit.log > $$folder/$$kit.stream; \
+	  done; \
+	  options=; \
+	  case " $(COMPARE_DROPPED_RUNS) " in *" $$run "*) options=--require-dropped ;; esac; \
+	  if [ $$finished -eq 0 ] || ! python3 scripts/compare_streams.py $$options $$folder/ihp.stream $$folder/sky130.stream; then \
+	    failed=$$((failed + 1)); \
 	  fi; \
-	  sed -n 's/^STREAM [0-9]* //p' $(COMPARE_DIR)/$$kit.log > $(COMPARE_DIR)/$$kit.stream; \
-	done
-	python3 scripts/compare_streams.py $(COMPARE_DIR)/ihp.stream $(COMPARE_DIR)/sky130.stream
+	done; \
+	echo "ihp-compare: $$failed of $(words $(COMPARE_RUNS)) runs differ or failed"; \
+	[ $$failed -eq 0 ]
 
 # Keep-out, layers and pins of the routed DEF
 LAYOUT_DIR = $(CHECKS_DIR)/layout
@@ -186,12 +210,106 @@ check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	$(call expect_failure,clock-report,one flop cut off its clock,CLOCK_DB=$(CASES_DIR)/clock_sink_cut$(suffix $(CLOCK_DB)))
 	python3 tests/cases/met2_in_keepout.py $(LAYOUT_DEF) $(CASES_DIR)/met2_in_keepout.def
 	$(call expect_failure,layout-check,met2 wire in the keep-out,LAYOUT_DEF=$(CASES_DIR)/met2_in_keepout.def)
-	@test -s $(COMPARE_DIR)/sky130.stream || { echo "case ihp-compare: run ihp-compare first"; exit 1; }
-	python3 tests/cases/stream_edited.py $(COMPARE_DIR)/sky130.stream $(CASES_DIR)
-	@for stream in truncated edited; do \
-	  echo "case ihp-compare: $$stream stream"; \
-	  if python3 scripts/compare_streams.py $(COMPARE_DIR)/ihp.stream $(CASES_DIR)/$$stream.stream; then \
-	    echo "case ihp-compare: the comparison PASSED a $$stream stream"; exit 1; \
-	  fi; \
-	done
+	$(MAKE) --no-print-directory compare-cases CHECKS_DIR=$(CHECKS_DIR)
 	@echo "check-cases: every check failed on its bad input"
+
+# The comparison must fail on a truncated, an edited, an empty and a missing stream of each run, and for a run
+# that must show DROPPED, on a stream with the flag cleared in one trailer and on two streams without it
+compare-cases:
+	@for run in $(COMPARE_RUNS); do \
+	  folder=$(COMPARE_DIR)/$$run; \
+	  cases=$(CASES_DIR)/compare_$$run; \
+	  test -s $$folder/sky130.stream || { echo "case ihp-compare: run ihp-compare first ($$folder)"; exit 1; }; \
+	  mkdir -p $$cases; \
+	  python3 tests/cases/stream_edited.py $$folder/sky130.stream $$cases || exit 1; \
+	  : > $$cases/empty.stream; \
+	  rm -f $$cases/missing.stream; \
+	  pairs="$$folder/ihp.stream:$$cases/truncated.stream $$folder/ihp.stream:$$cases/edited.stream"; \
+	  pairs="$$pairs $$folder/ihp.stream:$$cases/empty.stream $$folder/ihp.stream:$$cases/missing.stream"; \
+	  options=; \
+	  case " $(COMPARE_DROPPED_RUNS) " in *" $$run "*) \
+	    options=--require-dropped; \
+	    python3 tests/cases/stream_dropped_cleared.py $$folder/sky130.stream $$cases || exit 1; \
+	    pairs="$$pairs $$folder/ihp.stream:$$cases/dropped_one_cleared.stream"; \
+	    pairs="$$pairs $$cases/dropped_all_cleared.stream:$$cases/dropped_all_cleared.stream" ;; \
+	  esac; \
+	  for pair in $$pairs; do \
+	    candidate=$${pair#*:}; \
+	    echo "case ihp-compare: $$run, $$(basename $$candidate)"; \
+	    if python3 scripts/compare_streams.py $$options $${pair%%:*} $$candidate > $$candidate.log 2>&1; then \
+	      echo "case ihp-compare: the comparison PASSED $$candidate ($$candidate.log)"; exit 1; \
+	    fi; \
+	    grep -h 'FAIL' $$candidate.log | sed 's/^/    /'; \
+	  done; \
+	done
+	@echo "case ihp-compare: failed on each bad stream as it should"
+
+# ---------------------------------------------------------------------------
+# Trailer flag change: IHP reference, own checks and integration step
+# ---------------------------------------------------------------------------
+
+# View check of a hand-off folder as it stands
+# The release's check-views depends on the rule that writes the views from the release layout, which would
+# overwrite a folder written by another flow, so such a folder is checked by this rule.
+views-check:
+	@test -d $(HANDOFF_DIR) || { echo "views-check: FAIL no folder $(HANDOFF_DIR)"; exit 1; }
+	python3 scripts/check_views.py --views $(HANDOFF_DIR) --setup $(SETUP_DIR) --pnr $(PNR) \
+	  --threads $(NUM_CORES) --out $(VIEWS_CHECK_DIR)
+
+# Patched testbench and IHP sources, in the release's order
+ECO_DESIGN := eco/design.json
+ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN)"))["bench"]["top"])')
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_SRAM_MODELS := $(addprefix $(ECO_SRC)/,$(SRAM_MODELS))
+ECO_IHP_RTL = $(sort $(filter-out $(ECO_SRC)/rtl/sky130/%,$(ECO_RTL_FILES))) \
+	$(patsubst $(ECO_SRC)/rtl/sky130/%,$(ECO_SRC)/rtl/ihp/%,$(sort $(filter $(ECO_SRC)/rtl/sky130/%,$(ECO_RTL_FILES))))
+ECO_IHP_DIR := $(ECO_DIR)/ihp
+ECO_RUNS_FILE := $(ECO_IHP_DIR)/runs_listed.txt
+
+# Variables that point the release's IHP rules at the patched copy
+ECO_IHP = IHP_DIR=$(ECO_IHP_DIR) IHP_RTL="$(ECO_IHP_RTL)" IHP_BENCH_FILES="$(ECO_BENCH_FILES)" \
+	IHP_RUNS_FILE=$(ECO_RUNS_FILE) BENCH_RUNS_FILE=$(ECO_RUNS_FILE)
+
+.PHONY: eco-ihp eco-ihp-bench eco-own-checks eco-compare eco-compare-cases ci-eco
+
+# IHP netlist of the patched copy
+eco-ihp: $(ECO_SRC)/applied.txt
+	$(MAKE) --no-print-directory ihp $(ECO_IHP)
+
+# Bench runs of the patched design description
+$(ECO_RUNS_FILE): $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $@
+	@test -s $@ || { echo "eco-ihp-bench: FAIL no bench runs in $(ECO_DESIGN)"; rm -f $@; exit 1; }
+
+eco-ihp-bench: eco-ihp $(ECO_RUNS_FILE)
+	$(MAKE) --no-print-directory ihp-bench-runs $(ECO_IHP)
+
+# Own checks on the change's layout
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_FINAL_NETLIST ?= $(ECO_DIR)/$(DESIGN)_eco_final.v
+ECO_FINAL_DEF ?= $(ECO_DIR)/$(DESIGN)_eco_final.def
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_CHECK_NETLIST ?= $(ECO_FINAL_NETLIST)
+ECO_COMPARE_RUNS := workload overload
+ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NETLIST=$(ECO_CHECK_NETLIST) LAYOUT_DEF=$(ECO_FINAL_DEF) \
+	CLOCK_DB=$(ECO_FINAL_DEF) COUNT_NETLIST=$(ECO_NETLIST) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	BENCH_TOP=$(ECO_BENCH_TOP) BENCH_FILES="$(ECO_BENCH_FILES)" SRAM_MODELS="$(ECO_SRAM_MODELS)" \
+	COMPARE_RUNS="$(ECO_COMPARE_RUNS)" CHECK_TARGET_check-views=views-check $(ECO_IHP)
+
+eco-own-checks: eco-ihp $(ECO_RUNS_FILE) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# Stream comparison alone, and its bad inputs
+# The synthesized netlist of the patched copy can stand in for the layout's here
+# (ECO_CHECK_NETLIST=build/eco/synth/tdc_evb.v), since it holds the same logic without scan chains.
+eco-compare: eco-ihp
+	$(MAKE) --no-print-directory ihp-compare $(ECO_CHECKS)
+
+eco-compare-cases:
+	$(MAKE) --no-print-directory compare-cases $(ECO_CHECKS)
+
+# Integration step: lock, design description and bench of the patched copy
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ci-eco: $(ECO_SRC)/applied.txt
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco
