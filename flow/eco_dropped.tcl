@@ -137,9 +137,7 @@ puts $channel [join [lsort $removed] \n]
 close $channel
 save 1_netlist
 
-# Clock and scan of the new registers
-# Each new flop joins the scan chain at the nearest clk_core scan flop, and takes its scan enable from
-# that flop's branch of the scan_en tree.
+# Place and clock source of a cell
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $x $y]
@@ -237,7 +235,47 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Legalize the new cells with every start cell locked
+proc legalize {movable} {
+    global block start_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $movable && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach item $locked {
+        lassign $item inst status
+        $inst setPlacementStatus $status
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [$inst getLocation] ne [lindex [dict get $start_cells $name] 1]} {
+            utl::error FLW 36 "start cell $name moved"
+        }
+    }
+}
+
+legalize $new_names
+set moved 0.0
+set farthest 0.0
+foreach inst $new_cells {
+    lassign [location $inst] x y
+    lassign $estimate([$inst getName]) ex ey
+    set distance [expr {(abs($x - $ex) + abs($y - $ey)) / double($dbu)}]
+    set moved [expr {$moved + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "eco: new cells legalized %.1f um from their estimates on average, %.1f um at most" \
+    [expr {$moved / [llength $new_cells]}] $farthest]
+save 2_place
+
 # Join the scan chains
+# The new flops join the chain at the clk_core scan flop nearest to their centre, in order of x, and take
+# their scan enable from that flop's branch of the scan_en tree.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {__sdf\w+_\d+$} [[$inst getMaster] getName]] && [$inst getName] ni $new_names
@@ -245,15 +283,8 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     }
 }
-set sum_x 0
-set sum_y 0
-foreach inst $new_registers {
-    lassign [location $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_registers]}]
-set centre_y [expr {$sum_y / [llength $new_registers]}]
+set centre_x [expr {[tcl::mathop::+ {*}[lmap inst $new_registers {lindex [location $inst] 0}]] / [llength $new_registers]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap inst $new_registers {lindex [location $inst] 1}]] / [llength $new_registers]}]
 set best ""
 set best_distance 1e30
 foreach inst $scan_flops {
@@ -278,76 +309,74 @@ foreach item $order {
 puts [format "eco: %d new flops joined the scan chain before %s, %.0f um from their centre" \
     [llength $new_registers] [$best getName] [expr {$best_distance / double($dbu)}]]
 
-# Give the new flops a clock buffer of their own
-# It hangs on the branch above the leaf nearest to the flops, as a leaf of its own, so that no existing
-# leaf takes their load. Of the branches of the three nearest leaves, the one with the fewest loads is taken.
+# Give the new flops clock buffers of their own
+# The flops are grouped as the tree's leaves are, at most 12 within 120 um, and each group gets a clkbuf_8 on the
+# branch above the nearest leaf, so that no existing leaf takes their load and their insertion is a leaf's.
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_clk_core_trunk_net [$net getName]]} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                lassign [location [$iterm getInst]] x y
-                lappend leaves [list [$iterm getInst] [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+                lappend leaves [$iterm getInst]
             }
         }
     }
 }
-set branch ""
-foreach item [lrange [lsort -real -index 1 $leaves] 0 2] {
-    set net [[[lindex $item 0] findITerm A] getNet]
-    if {$branch eq "" || [llength [$net getITerms]] < [llength [$branch getITerms]]} {
-        set branch $net
-    }
-}
-set clock_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] eco_clock_buffer]
-set clock_net [odb::dbNet_create $block eco_clock_net]
-$clock_net setSigType CLOCK
-[$clock_buffer findITerm A] connect $branch
-[$clock_buffer findITerm X] connect $clock_net
-foreach inst $new_registers {
-    [$inst findITerm CLK] connect $clock_net
-}
-$clock_buffer setLocation $centre_x $centre_y
-$clock_buffer setPlacementStatus PLACED
-lappend new_cells $clock_buffer
-puts "eco: clock buffer on [$branch getName], [llength [$branch getITerms]] pins on that branch"
-set_dont_touch [get_cells eco_clock_buffer]
-save 2_clock_scan
-
-# Legalize the new cells with every start cell locked
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        lassign [dict get $start_cells $name] status place
-        if {[$inst getLocation] ne $place} {
-            utl::error FLW 36 "start cell $name moved"
+set reach [expr {60 * $dbu}]
+set waiting [lsort -integer -index 1 [lmap inst $new_registers {list $inst {*}[location $inst]}]]
+set groups {}
+while {[llength $waiting] > 0} {
+    lassign [lindex $waiting 0] first x0 y0
+    set members {}
+    set rest {}
+    foreach item $waiting {
+        lassign $item inst x y
+        if {[llength $members] < 12 && abs($x - $x0) <= 2 * $reach && abs($y - $y0) <= 2 * $reach} {
+            lappend members $item
+        } else {
+            lappend rest $item
         }
-        $inst setPlacementStatus $status
     }
+    lappend groups $members
+    set waiting $rest
 }
+set clock_buffers {}
+set number 0
+foreach members $groups {
+    set group_x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / [llength $members]}]
+    set nearest ""
+    set nearest_distance 1e30
+    foreach leaf $leaves {
+        lassign [location $leaf] x y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set branch [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] eco_clock_buffer_$number]
+    set net [odb::dbNet_create $block eco_clock_net_$number]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    foreach item $members {
+        [[lindex $item 0] findITerm CLK] connect $net
+    }
+    $buffer setLocation $group_x $group_y
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    puts [format "eco: clock buffer %d for %d flops on %s beside leaf %s, %.0f um away" $number [llength $members] \
+        [$branch getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    incr number
+}
+set clock_names [lmap buffer $clock_buffers {$buffer getName}]
+legalize $clock_names
+set_dont_touch [get_cells $clock_names]
+lappend new_cells {*}$clock_buffers
 check_placement -verbose
-set moved 0.0
-set farthest 0.0
-foreach inst $new_cells {
-    if {$inst eq $clock_buffer} {
-        continue
-    }
-    lassign [location $inst] x y
-    lassign $estimate([$inst getName]) ex ey
-    set distance [expr {(abs($x - $ex) + abs($y - $ey)) / double($dbu)}]
-    set moved [expr {$moved + $distance}]
-    set farthest [expr {max($farthest, $distance)}]
-}
-puts [format "eco: new cells legalized %.1f um from their estimates on average, %.1f um at most" \
-    [expr {$moved / ([llength $new_cells] - 1)}] $farthest]
-save 3_place
+save 3_clock_scan
 
 # Route the changed nets
 global_route -end_incremental
