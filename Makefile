@@ -416,8 +416,11 @@ ECO_IHP_NETLIST := $(ECO_DIR)/ihp/$(DESIGN)_ihp.v
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF_DIR)/manifest.txt
 
+# The own checks of the change point HANDOFF_DIR here, and then the release's rule must not name this folder too.
+ifneq ($(abspath $(HANDOFF_DIR)),$(abspath $(ECO_HANDOFF_DIR)))
 $(ECO_HANDOFF_DIR)/manifest.txt: $(ECO_FINAL_GDS) $(HANDOFF_FILES) | eco-ihp
 	$(call write_views,$(ECO_HANDOFF_DIR),$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL_DEF),$(ECO_FINAL_GDS),$(ECO_FINAL_NETLIST),$(ECO_IHP_NETLIST))
+endif
 
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence

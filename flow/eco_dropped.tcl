@@ -22,6 +22,27 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Measure the clock tree's slew at ss on the release layout, as the clock slew check does
+# The timer sees extracted parasitics only through a SPEF file.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $output/release_slow.spef
+read_spef -corner slow $output/release_slow.spef
+set branch_slew [dict create]
+foreach net [$block getNets] {
+    if {![string match clknet_*_clk_core_trunk_net [$net getName]] || [string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {[llength $pin] == 1} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    dict set branch_slew [$net getName] $worst
+}
+puts "eco: slew of [dict size $branch_slew] clock branches read at ss"
+
 proc save {step} {
     global output
     write_db $output/eco_$step.odb
@@ -310,8 +331,14 @@ puts [format "eco: %d new flops joined the scan chain before %s, %.0f um from th
     [llength $new_registers] [$best getName] [expr {$best_distance / double($dbu)}]]
 
 # Give the new flops clock buffers of their own
-# The flops are grouped as the tree's leaves are, at most 12 within 120 um, and each group gets a clkbuf_8 on the
+# The flops are grouped as the tree's leaves are, at most 12 within 120 um, and each group gets a buffer on the
 # branch above the nearest leaf, so that no existing leaf takes their load and their insertion is a leaf's.
+# Only a branch whose slew at ss is within the tree's 0.22 ns aim is taken, each takes one new buffer at most,
+# and the buffer stands beside that leaf, so that the branch gains one short stub; a group more than 100 um
+# from its leaf gets a clkbuf_16 to drive the longer wire. A first layout with the buffers at the groups'
+# centres took two of them onto one branch with 224 um and 111 um of wire, and that branch reached 0.260 ns of
+# slew at ss against the 0.25 ns limit; one clkbuf_16 beside its leaf still gave 0.257 ns, since that branch
+# stood at 0.231 ns before the change.
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*_clk_core_trunk_net [$net getName]]} {
@@ -341,6 +368,7 @@ while {[llength $waiting] > 0} {
     set waiting $rest
 }
 set clock_buffers {}
+set branches_used {}
 set number 0
 foreach members $groups {
     set group_x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
@@ -348,6 +376,11 @@ foreach members $groups {
     set nearest ""
     set nearest_distance 1e30
     foreach leaf $leaves {
+        set branch [[$leaf findITerm A] getNet]
+        if {[$branch getName] in $branches_used || ![dict exists $branch_slew [$branch getName]]
+            || [dict get $branch_slew [$branch getName]] > 0.22} {
+            continue
+        }
         lassign [location $leaf] x y
         set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
         if {$distance < $nearest_distance} {
@@ -355,8 +388,13 @@ foreach members $groups {
             set nearest_distance $distance
         }
     }
+    if {$nearest eq ""} {
+        utl::error FLW 37 "no clock branch with slew in hand for [llength $members] new flops"
+    }
     set branch [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] eco_clock_buffer_$number]
+    lappend branches_used [$branch getName]
+    set size [expr {$nearest_distance > 100 * $dbu ? 16 : 8}]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_$size] eco_clock_buffer_$number]
     set net [odb::dbNet_create $block eco_clock_net_$number]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
@@ -364,11 +402,13 @@ foreach members $groups {
     foreach item $members {
         [[lindex $item 0] findITerm CLK] connect $net
     }
-    $buffer setLocation $group_x $group_y
+    lassign [location $nearest] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     lappend clock_buffers $buffer
-    puts [format "eco: clock buffer %d for %d flops on %s beside leaf %s, %.0f um away" $number [llength $members] \
-        [$branch getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    puts [format "eco: clkbuf_%d %d for %d flops on %s (%.3f ns at ss before) beside leaf %s, %.0f um from the flops" \
+        $size $number [llength $members] [$branch getName] [dict get $branch_slew [$branch getName]] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
     incr number
 }
 set clock_names [lmap buffer $clock_buffers {$buffer getName}]

@@ -44,7 +44,8 @@ read_spef $spef
 # clock pins. Each net is taken once.
 set block [ord::get_db_block]
 set through {__(clkbuf|clkinv|clkinvlp|buf|bufbuf|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|s?dlclkp|mux2i?)_\d+$}
-set sinks {__(s?df\w+|s?dl\w+|sky130_sram_\w+)$}
+# Antenna diodes that the router's repair puts on a clock net are loads like the sinks, and are measured too.
+set sinks {__(s?df\w+|s?dl\w+|diode_\d+|sky130_sram_\w+)$}
 set tree_pins {}
 set queue {}
 set failures 0
