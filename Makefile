@@ -38,6 +38,8 @@ ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
 ECO_DB := $(FLOW_DIR)/$(DESIGN)_eco.odb
 FINAL_DEF := $(FLOW_DIR)/$(DESIGN)_final.def
 FINAL_GDS := $(FLOW_DIR)/$(DESIGN)_final.gds
+ECO_DIR ?= build/eco
+ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_eco_final.def
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -227,10 +229,19 @@ check-views-case: $(HANDOFF_DIR)/manifest.txt
 
 # Layout picture for the documents
 # The router draws no picture, so the open OpenROAD reads the final DEF, and the image is cut to 64 colours.
-layout-image: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) SETUP_DIR=$(SETUP_DIR) IMAGE_FILE=$(FLOW_DIR)/layout.png \
+# The README shows the layout of the release in hand, the trailer flag change's.
+LAYOUT_IMAGE_DEF ?= $(ECO_FINAL_DEF)
+layout-image: $(LAYOUT_IMAGE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_IMAGE_DEF) SETUP_DIR=$(SETUP_DIR) IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	openroad -exit flow/layout_image.tcl
 	convert $(FLOW_DIR)/layout.png -colors 64 doc/layout.png
+
+# Picture of the cells that the trailer flag change added, for its run record
+.PHONY: eco-region-image
+eco-region-image: $(ECO_FINAL_DEF)
+	python3 flow/eco_region_image.py --def $(ECO_FINAL_DEF) --edits $(ECO_EDITS) --output $(ECO_DIR)/region.png \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SETUP_FILES))
+	convert $(ECO_DIR)/region.png -colors 16 doc/eco_region.png
 
 # Clock-tree slew of the final layout at each corner and mode
 CLOCK_SLEW_DEF ?= $(FINAL_DEF)
@@ -312,7 +323,6 @@ ci-flow: $(PLACED_DEF)
 # ---------------------------------------------------------------------------
 
 # The locked RTL, testbench and model stay as they are; the change is one patch applied to a copy.
-ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/dropped.patch
 ECO_STAMPS := $(ECO_DIR)/stamps
@@ -386,7 +396,6 @@ $(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.hash
 
 # Final database, DEF, netlist and GDS of the change, streamed as the release's are
 ECO_RESULTS := $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
-ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_eco_final.def
 ECO_FINAL_GDS := $(ECO_DIR)/$(DESIGN)_eco_final.gds
 ECO_FINAL_NETLIST := $(ECO_DIR)/$(DESIGN)_eco_final.v
 ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_DIR)
