@@ -418,11 +418,44 @@ lappend new_cells {*}$clock_buffers
 check_placement -verbose
 save 3_clock_scan
 
+# Repair the new nets and paths
+# Every start cell is held as it is, so the repair can only size the new cells and buffer nets. A layout without
+# this step left the new inverter of drop_arrive driving 435 fF and a path into drop_valid 13.7 ns short at ss,
+# since legalizing moved some new cells up to 188 um from their fan-in. Slew and capacitance keep 10% in hand
+# and the scan enable is freed, as in the release's timing ECO.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [$inst getName] ni $new_names && $inst ni $clock_buffers} {
+        lappend repaired [$inst getName]
+    }
+}
+legalize [concat $new_names $repaired]
+check_placement -verbose
+puts [format "eco: repair added %d cells; placement estimate: setup %.3f ns, hold %.3f ns" [llength $repaired] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+save 4_repair
+
 # Route the changed nets
 global_route -end_incremental
 repair_antennas -ratio_margin 30
 detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-save 4_route
+save 5_route
 
 # Repair the antenna faults that the rerouted nets bring
 for {set round 1} {$round <= 3} {incr round} {
@@ -434,11 +467,11 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
-save 5_antenna
+save 6_antenna
 
 # Fill the rows again
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement -verbose
-save 6_fill
+save 7_fill
 write_db $::env(OUTPUT_DB)
