@@ -313,11 +313,15 @@ carries DROPPED exactly when a drop arrives in a cycle c that meets all of these
 - If the event is marked TIME_RESET or AGED, c is no later than the cycle at whose end the mark is set.
 - If c is before p, no time reset takes effect at the end of any cycle from c to p - 1.
 
-The trigger FIFO keeps a record of the last drop, its time D (``now`` of the arrival cycle) and a valid bit. A time
-reset clears the valid bit. Otherwise an arriving drop sets it and loads D, and the bit is cleared once D is 2^18
-units or more older than ``now``. A trigger accepted in cycle p starts with DROPPED set when the record is valid and D
-is not older than ws, or when a drop arrives in cycle p. Such a drop always meets the first condition, because
-``now`` - ws is then at least 16.
+The trigger FIFO keeps a record of the last drop: a valid bit and the drop's age, the number of cycles since its
+arrival cycle, in a 15-bit count that stops at 2^14. Let D be ``now`` in the arrival cycle. Since ``now`` advances
+by 16 units a cycle and a time reset clears the record, ``now`` - D is 16 times the age while the record is valid.
+A time reset clears the valid bit. Otherwise an arriving drop sets it and starts the age at 1 in the next cycle, and
+the bit is cleared in the cycle in which the age reaches 2^14, when D is 2^18 units older than ``now``. A trigger
+accepted in cycle p starts with DROPPED set when the record is valid and D is not older than ws, which holds while
+the age less one is at most LATENCY/16 rounded down, or when a drop arrives in cycle p. Such a drop always meets the
+first condition, because ``now`` - ws is then at least 16. The test takes LATENCY as it stands in cycle p, which is
+the LATENCY of the trigger's window, since LATENCY may only be written with triggers disabled.
 
 From then on, every arriving drop sets the flag of each trigger in the FIFO, of the trigger being scanned or waiting
 for the packer, and of the event in the packer, unless that trigger is marked. A trigger that moves from the FIFO to
@@ -326,8 +330,8 @@ Bit 27 of the trailer is the event's flag, which a drop arriving in the cycle in
 sets unless the event is marked.
 
 The ageing of the record never removes a drop that counts for a trigger being accepted, because ``now`` - ws is then
-LATENCY + 16, below 2^18. It only keeps D from aliasing across the 2^20 wrap. Without it, a drop 2^19 + 2^17 units old
-would read as newer than ws.
+LATENCY + 16, below 2^18. It keeps an old drop from aliasing across the 2^20 wrap, where a drop 2^19 + 2^17 units old
+would read as newer than ws in a signed 20-bit test of the two times.
 
 DROPPED is independent of the other flags. A trigger dropped at a full trigger FIFO has no event, and the next accepted
 trigger, which carries LOST, can carry DROPPED too. An event cut by a time reset or by ageing carries DROPPED beside
@@ -342,8 +346,8 @@ event close in time to a burst of drops may carry DROPPED although its own windo
 flag. A marked event has lost its window or the rest of it anyway, which its TIME_RESET or AGED flag tells you. Edges
 that the pairing engines drop, counted in EDGE_DROPS_N, never set DROPPED.
 
-The flag takes 33 flip-flops: the two stages, D and its valid bit, a flag in each of the eight FIFO entries, and the
-flags of the scan stage and the packer.
+The flag takes 28 flip-flops: the two stages, the age and its valid bit, a flag in each of the eight FIFO entries,
+and the flags of the scan stage and the packer.
 
 Register block
 ==============

@@ -282,7 +282,13 @@
    // Queue the triggers
    logic        scan_valid;
    logic        head_leave;
-@@ -90,6 +105,8 @@
+@@ -85,11 +100,14 @@
+     .now             (now),
+     .time_reset      (time_reset),
+     .start_threshold (start_threshold),
++    .latency         (latency),
+     .push_valid      (trigger_seen),
+     .push_id         (trigger_id),
      .push_time       (trigger_time),
      .push_start      (trigger_start),
      .push_width      (trigger_width),
@@ -291,7 +297,7 @@
      .lost_seen       (trigger_lost),
      .take_ready      (!scan_valid || handoff),
      .head_leave      (head_leave),
-@@ -143,10 +160,14 @@
+@@ -143,10 +161,14 @@
      if (head_leave) begin
        scan_trigger            <= head;
        scan_trigger.time_reset <= head.time_reset || time_reset;
@@ -306,7 +312,7 @@
        if (scan_aged_now) begin
          scan_trigger.aged <= 1'b1;
        end
-@@ -205,6 +226,7 @@
+@@ -205,6 +227,7 @@
      .scan_en       (scan_en),
      .now           (now),
      .time_reset    (time_reset),
@@ -372,7 +378,13 @@
      logic [19:0] window_start;
 --- orig/rtl/tdc_trigger_fifo.sv
 +++ new/rtl/tdc_trigger_fifo.sv
-@@ -13,6 +13,8 @@
+@@ -8,11 +8,14 @@
+   input  logic [19:0] now,
+   input  logic        time_reset,
+   input  logic [16:0] start_threshold,
++  input  logic [16:0] latency,
+   input  logic        push_valid,
+   input  logic [11:0] push_id,
    input  logic [15:0] push_time,
    input  logic [19:0] push_start,
    input  logic [12:0] push_width,
@@ -381,7 +393,7 @@
    output logic        lost_seen,
    input  logic        take_ready,
    output logic        head_leave,
-@@ -27,6 +29,8 @@
+@@ -27,6 +30,8 @@
    logic [DEPTH-1:0] entry_time_reset;
    logic [DEPTH-1:0] entry_aged;
    logic [DEPTH-1:0] entry_lost;
@@ -390,7 +402,7 @@
    logic [11:0]      entry_id    [DEPTH];
    logic [15:0]      entry_time  [DEPTH];
    logic [19:0]      entry_start [DEPTH];
-@@ -39,6 +43,42 @@
+@@ -39,6 +44,51 @@
    logic       push;
    logic       lost_pending;
  
@@ -403,11 +415,24 @@
 +    end
 +  end
 +
-+  // Keep the time of the last drop
-+  // The record is cleared once it is 2^18 units old, so that its time never reads as new across the 2^20 wrap.
-+  logic [19:0] drop_time;
++  // Keep the age of the last drop
++  // now advances by 16 units a cycle and a time reset clears the record, so the last drop lies 16 units
++  // times this count of cycles behind now. The count stops at 2^14 cycles, 2^18 units, where the record is
++  // cleared, so it never reads as new across the 2^20 wrap. Counting in place of subtracting a stored time
++  // keeps the 20-bit carry chains off these paths.
++  logic [14:0] drop_age;
 +  logic        drop_valid;
 +  logic        push_dropped;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      drop_age <= '0;
++    end else if (drop_arrive) begin
++      drop_age <= 15'd1;
++    end else if (!drop_age[14]) begin
++      drop_age <= drop_age + 15'd1;
++    end
++  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -416,24 +441,20 @@
 +      drop_valid <= 1'b0;
 +    end else if (drop_arrive) begin
 +      drop_valid <= 1'b1;
-+    end else if (aged(now, drop_time)) begin
++    end else if (drop_age[14]) begin
 +      drop_valid <= 1'b0;
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    if (drop_arrive) begin
-+      drop_time <= now;
-+    end
-+  end
-+
-+  // A drop arriving in the accepting cycle always counts, since now is then LATENCY + 16 past the window start.
-+  assign push_dropped = (drop_valid && !older(drop_time, push_start)) || drop_arrive;
++  // Test the last drop against the window start of the staged trigger
++  // The window starts LATENCY + 16 units before now, so the drop is not older than it while its age in
++  // cycles, less one, is at most LATENCY / 16. A drop arriving in the accepting cycle always counts.
++  assign push_dropped = (drop_valid && drop_age - 15'd1 <= {2'b00, latency[16:4]}) || drop_arrive;
 +
    // Accept or drop the staged trigger
    assign full      = count == 4'(DEPTH);
    assign push      = push_valid && !full;
-@@ -75,6 +115,7 @@
+@@ -75,6 +125,7 @@
    assign head.lost         = entry_lost[head_index];
    assign head.time_reset   = entry_time_reset[head_index];
    assign head.aged         = entry_aged[head_index];
@@ -441,7 +462,7 @@
  
    assign head_marked = head.time_reset || head.aged;
    assign head_leave  = take_ready && entry_valid[head_index] && (head_marked || start_ready);
-@@ -156,13 +197,18 @@
+@@ -156,13 +207,18 @@
        entry_valid      <= '0;
        entry_time_reset <= '0;
        entry_aged       <= '0;
@@ -460,7 +481,7 @@
            if (head_leave && head_index == 3'(i)) begin
              entry_valid[i] <= 1'b0;
            end
-@@ -178,7 +224,6 @@
+@@ -178,7 +234,6 @@
    end
  
    // Find the oldest unmarked entry for the floor

@@ -62,10 +62,17 @@ global_route -start_incremental
 # Apply the netlist change
 # The edit list names the cells of the changed cones, the new registers, their connections to the start
 # nets, the register inputs to rewire and the start gates left without loads.
+# The database keeps the brackets of a name escaped, as the netlist reader stores them. A name without the
+# escapes is read back from the DEF as a bus bit, and the extraction then loses the pins of its nets.
+proc escaped {name} {
+    regsub -all {([][])} $name {\\\1} name
+    return $name
+}
+
 proc eco_net {target} {
     global block db
     if {[string match new:* $target]} {
-        set name eco_[string range $target 4 end]
+        set name [escaped eco_[string range $target 4 end]]
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block $name]
@@ -104,7 +111,7 @@ while {[gets $channel line] >= 0} {
             if {$master_object eq "NULL"} {
                 utl::error FLW 32 "no scan twin $twin for $name"
             }
-            set inst [odb::dbInst_create $block $master_object $name]
+            set inst [odb::dbInst_create $block $master_object [escaped $name]]
             lappend new_cells $inst
             lappend new_registers $inst
         }
@@ -457,6 +464,48 @@ repair_antennas -ratio_margin 30
 detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 save 5_route
 
+# Repair again on the routed wiring
+# The placement estimate left a path into drop_valid 1.55 ns short at ss and 29 pins over the slew limit once
+# routed, since the new cones span up to 1.3 mm. The routed wires are extracted at both corners, the start
+# cells are held again, and what the repair changes is routed once more.
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner model} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
+    write_spef $output/routed_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $output/routed_$corner.spef
+}
+puts [format "eco: routed, before the second repair: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Hold is repaired only where it fails: with a margin this round put 117 buffers on release paths that sign-off
+# passes at ff.
+repair_timing -hold -hold_margin 0.0
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+set second {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [$inst getName] ni $new_names && $inst ni $clock_buffers
+        && [$inst getName] ni $repaired} {
+        lappend second [$inst getName]
+    }
+}
+legalize [concat $new_names $repaired $second]
+check_placement -verbose
+puts [format "eco: second repair added %d cells; setup %.3f ns, hold %.3f ns on the routed wiring" [llength $second] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+global_route -end_incremental
+detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+save 6_reroute
+
 # Repair the antenna faults that the rerouted nets bring
 for {set round 1} {$round <= 3} {incr round} {
     set faults [check_antennas]
@@ -467,11 +516,11 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route -output_drc $output/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
-save 6_antenna
+save 7_antenna
 
 # Fill the rows again
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement -verbose
-save 7_fill
+save 8_fill
 write_db $::env(OUTPUT_DB)

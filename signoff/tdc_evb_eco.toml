@@ -20,9 +20,8 @@ gds = "build/eco/tdc_evb_eco_final.gds"
 [frozen]
 start = "build/flow/tdc_evb_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the nine gates fed only the old inputs of out_data[27] and of buffer_word bits 27, 59, 91 and 123, which now take bit 27 from the cones copied from the patched netlist"
+reason = "the eight gates fed only the old inputs of out_data[27] and of buffer_word bits 27, 59, 91 and 123, which now take bit 27 from the cones copied from the patched netlist"
 except = [
-    "_039966_",
     "_039967_",
     "_039969_",
     "_039970_",
@@ -48,7 +47,7 @@ max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 9
+max = 8
 
 [[goal]]
 figure = "setup_slack_ns"
