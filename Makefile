@@ -509,6 +509,10 @@ signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 
 eco-build: $(ECO_FINAL_GDS) eco-handoff eco-ihp eco-except
 
+# The change's first sign-off on a clean checkout writes its record (ECO_SIGNOFF_ARGS=--record), which is then
+# committed; every later run compares with it.
+ECO_SIGNOFF_ARGS ?=
+
 # The sign-off configuration's except list must be the one that the change's layout gives
 .PHONY: eco-except
 eco-except: $(ECO_FINAL_DEF)
@@ -525,7 +529,8 @@ eco-except: $(ECO_FINAL_DEF)
 signoff-eco: eco-build
 	@mkdir -p $(SIGNOFF_OUT); \
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)_eco > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
+	  > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & \
 	command=$$!; \
 	$(MAKE) --no-print-directory eco-own-checks eco-clock-slew || status=1; \
 	wait $$command || status=1; \

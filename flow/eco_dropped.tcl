@@ -341,8 +341,8 @@ puts [format "eco: %d new flops joined the scan chain before %s, %.0f um from th
 # The flops are grouped as the tree's leaves are, at most 12 within 120 um, and each group gets a buffer on the
 # branch above the nearest leaf, so that no existing leaf takes their load and their insertion is a leaf's.
 # Only a branch whose slew at ss is within the tree's 0.22 ns aim is taken, each takes one new buffer at most,
-# and the buffer stands beside that leaf, so that the branch gains one short stub; a group more than 100 um
-# from its leaf gets a clkbuf_16 to drive the longer wire. A first layout with the buffers at the groups'
+# and the buffer stands beside that leaf, so that the branch gains one short stub. The buffers are clkbuf_16, as
+# the tree's leaves are: clkbuf_8 left 12 flops at 0.270 ns at ss. A first layout with the buffers at the groups'
 # centres took two of them onto one branch with 224 um and 111 um of wire, and that branch reached 0.260 ns of
 # slew at ss against the 0.25 ns limit; one clkbuf_16 beside its leaf still gave 0.257 ns, since that branch
 # stood at 0.231 ns before the change.
@@ -400,7 +400,7 @@ foreach members $groups {
     }
     set branch [[$nearest findITerm A] getNet]
     lappend branches_used [$branch getName]
-    set size [expr {$nearest_distance > 100 * $dbu ? 16 : 8}]
+    set size 16
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_$size] eco_clock_buffer_$number]
     set net [odb::dbNet_create $block eco_clock_net_$number]
     $net setSigType CLOCK
