@@ -30,3 +30,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 028_leaf_span,sign-off (part),2.126,0.000,0.086,route 0,0,613162,leaves of at most 140 um and two trunk repeaters; ECO repairs the scan enable's tree; figures recorded
 029_release_signoff,sign-off,2.126,0.000,0.086,route 0,0,613162,make signoff on a clean clone of 21764e2: SIGNOFF PASS with the record; 8 own scripts and 6 clock-slew runs pass
 030_release_bars,sign-off,2.126,0.000,0.086,route 0,0,613162,signoff run --release on the build of run 029: SIGNOFF PASS; 30 passed; lock passed
+031_eco_cones,netlist patch,not run,not run,not run,not run,not run,not run,cones of the trailer flag change: structural matching and signatures failed; proof of 18239 register and SRAM inputs finds the 5 changed; 185 gates and 28 registers copied
+032_eco_layout,sign-off (part),1.919,0.000,0.091,route 0,0,615415,change on the release 1.1 database in nine tries: clock leaves of its own on branches with slew in hand; escaped names; drop record aged by a cycle count; 14 sign-off checks pass
