@@ -13,8 +13,11 @@ Each figure below names the run that it comes from.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the final routed layout and writes them to ``build/handoff``, with a
-manifest that lists every file and its size.
+``make handoff`` builds the views below from each final routed layout, with a manifest that lists every file and its
+size: release 1.2, the layout with the DROPPED trailer flag, in ``build/eco/handoff``, and release 1.1 in
+``build/handoff``. The two layouts share their outline, pins, pin order, supply straps and every cell of release 1.1
+but nine gates, so a chip floorplan built on release 1.1 takes release 1.2 unchanged. Release 1.2 is the one to
+integrate.
 
 =============================  ==================================================================================
 View                           Content
@@ -163,24 +166,25 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of run 029 extracted with the kit's maximum RC rules at ss, nominal rules at tt and minimum rules at
-ff, as the project's clock report (``make clock-report``) gives them. Release 1.0 (run 023) gave 4.558 ns of mean
-insertion at ss, 2.517 ns at tt and 1.677 ns at ff, so a chip tree balanced to release 1.0 must be shortened by
-about 0.38 ns at ss.
+on the layout of release 1.2 (run 033) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
+minimum rules at ff, as the project's clock report (``make clock-report``) gives them. Release 1.1 (run 029) differs
+by at most 3 ps in mean and 1 ps in maximum, so a chip tree balanced to release 1.1 takes release 1.2 as it is.
+Release 1.0 (run 023) gave 4.558 ns of mean insertion at ss, 2.517 ns at tt and 1.677 ns at ff.
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      4.010         4.182         4.296         0.286
-``clk_core``    tt      2.207         2.307         2.379         0.172
-``clk_core``    ff      1.470         1.536         1.583         0.113
+``clk_core``    ss      4.010         4.185         4.297         0.287
+``clk_core``    tt      2.208         2.308         2.380         0.172
+``clk_core``    ff      1.470         1.537         1.583         0.113
 ``clk_reg``     ss      0.929         0.934         0.942         0.013
 ``clk_reg``     tt      0.526         0.529         0.533         0.008
 ``clk_reg``     ff      0.358         0.360         0.363         0.005
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,131 sinks, of which 16 are SRAM clock pins, through 12 stages, and ``clk_reg`` reaches 81
-registers (layout of run 029).
+``clk_core`` reaches 11,159 sinks, of which 16 are SRAM clock pins, through 12 stages, and ``clk_reg`` reaches 81
+registers (release 1.2, run 033). The 28 flip-flops of the DROPPED flag hang on three clock buffers of their own,
+each on a branch above a leaf, and release 1.1's 11,131 sinks keep their leaves.
 
 Port budgets
 ============
@@ -335,7 +339,8 @@ Static drop, worst rail                0.38% (6.80 mV)             Run 029
 Power on the workload (tt)             122.5 mW                    Run 029
 =====================================  ==========================  ===============
 
-The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
+The figures are those of release 1.1. Release 1.2 gives the same static drop, 0.38% (6.80 mV), in run 033. The
+drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
 the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
 pins. The eight macros thus carry 62.2 mW, about twice the 32 mW of 4 mW per macro alone, and the drop errs high.
 If your grid feeds only one end of the straps, the drop along them grows about fourfold. Take it again with your
@@ -382,7 +387,7 @@ and a trailer whose count equals the hit words sent, and the loss is counted as 
    * - Hit ring full (32 hits a channel)
      - The new hit
      - ``HIT_DROPS_N``
-     - No flag
+     - DROPPED in release 1.2, no flag in release 1.1
    * - Trigger FIFO full (8 triggers)
      - The new trigger and its event ID
      - ``TRIGGERS_LOST``
@@ -392,8 +397,10 @@ and a trailer whose count equals the hit words sent, and the loss is counted as 
      - Not counted
      - AGED
 
-A dropped hit leaves no mark in the trailer of the event that it belonged to, so read ``HIT_DROPS_N`` to find
-whether any event lacks hits. The rated trigger load, the highest trigger rate at which no hit is
+In release 1.2 every event whose window may have lost a hit to a full ring carries DROPPED (trailer bit 27), and
+an event near a burst of drops may carry it without having lost a hit (specification, section "Dropped hits"). In
+release 1.1 a dropped hit leaves no mark in the trailer, so read ``HIT_DROPS_N`` to find whether any event lacks
+hits. The rated trigger load, the highest trigger rate at which no hit is
 dropped with every hit port at full rate, is given for each window width in the specification's section "Trigger
 load": one trigger every 200 cycles at WIDTH 512 and every 460 cycles at WIDTH 1024. Keep the chip's trigger rate
 within it.
