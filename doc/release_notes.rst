@@ -2,6 +2,128 @@
 tdc_evb release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 is the sky130 block of release 1.1 with the DROPPED trailer flag, made as a functional ECO on the routed
+database of release 1.1 (commit 2dd5a1d). Release 1.2 is signed off: one ``make signoff`` on a clean checkout of commit 503cd74 rebuilt release 1.1 and the change on its database, and both layouts gave SIGNOFF PASS with every one of the project's own scripts passing (run 033). The release bars (``signoff run --release``) were not run on release 1.2 (see Closed and open).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - Function
+     - Trailer bit 27 is DROPPED: set on every event whose window may have lost a hit at a full hit ring, with the
+       rule, its limits and its interaction with LOST, TIME_RESET and AGED in the specification's section "Dropped
+       hits". Bits 29:28 stay zero, and no register changes.
+   * - Sources
+     - One patch, ``eco/dropped.patch``, to a copy of the RTL, model and testbench. The locked RTL and testbench of
+       release 1.1 are unchanged. The flag takes 28 flip-flops: two drop stages, the last drop's age and valid bit,
+       a flag in each of the eight trigger FIFO entries, and the scan stage's and packer's flags.
+   * - Testbench
+     - DROPPED is checked by bounds on every event of every run (required, forbidden or free), and eight directed
+       drop cases run inside the twelve runs of release 1.1. The overload run prints the events that carried the
+       flag (61 of 67). In the patched model, an event may now go unmarked by a time reset when the ``out_ready``
+       history shows that its trailer could have been pushed before the reset (a case that the packer-stage drop
+       test holds), and the model no longer forgets a new time base's hits for about 60 cycles after a time reset,
+       which had miscounted a ring filled just after a reset.
+   * - Layout
+     - ``flow/eco_dropped.tcl`` on the release 1.1 database: 185 gates and 28 flip-flops from the patched netlist,
+       found by proof (``flow/eco_cones.py``), placed beside their fan-in and fan-out with every release cell
+       locked; eight release gates removed; three clkbuf_16 leaves of their own on branches with slew in hand; the
+       new flops in scan chain 4; repair, routing, antenna repair and fill. No release cell moved.
+   * - Views
+     - ``make handoff`` writes the views of release 1.2 to ``build/eco/handoff`` beside those of release 1.1.
+   * - Sign-off
+     - Its own configuration, ``signoff/tdc_evb_eco.toml``, with the same locked limits, the patched netlist as the
+       synthesis netlist, a frozen table against the release 1.1 layout and the change's targets as goals.
+
+Figures
+-------
+
+Both columns come from run 033, one ``make signoff`` on a clean checkout of commit 503cd74.
+
+============================================  ======================  ======================
+Figure                                        Release 1.1             Release 1.2
+============================================  ======================  ======================
+Setup WNS, functional, ss / tt / ff           +2.126 / +3.831 /       +1.919 / +3.834 /
+                                              +4.355 ns               +4.356 ns
+Hold WNS, ff / ss                             +0.086 / +0.270 ns      +0.091 / +0.278 ns
+Setup WNS, shift, ss                          +4.128 ns               +4.091 ns
+Clock insertion, ss, min / mean / max         4.010 / 4.182 / 4.296   4.010 / 4.185 / 4.297
+Clock skew at ss (clock report)               0.286 ns                0.287 ns
+Worst clock pin slew, ss / tt                 0.231 / 0.146 ns        0.231 / 0.146 ns
+Total power, workload                         122.5 mW                122.8 mW
+Static IR drop, worst rail                    0.38%                   0.38%
+Placed cells                                  54,779                  55,068
+Cells added / removed / moved                                         293 / 8 / 0
+Nets rerouted                                                         992
+DROPPED trailers, overload comparison                                 68 of 73, identical in
+                                                                      both netlists
+============================================  ======================  ======================
+
+Sign-off
+--------
+
+The verdict lines of the change's sign-off and own scripts in run 033::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no [the locked copy], so nothing was compared
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    6 of 6 items passed, 50 s
+   PASS  frozen       6 of 6 items passed, 216 s
+   PASS  equiv        6 of 6 items passed, 721 s
+   PASS  crossings    6 of 6 items passed, 743 s
+   PASS  antenna      1 of 1 items passed, 777 s
+   PASS  grid         7 of 7 items passed, 914 s
+   PASS  placement    4 of 4 items passed, 992 s
+   PASS  parasitics   3 of 3 items passed, 1664 s
+   PASS  electrical   19 of 19 items passed, 1664 s
+   PASS  corners      12 of 12 items passed, 1664 s
+   PASS  slack        45 of 45 items passed, 1665 s
+   PASS  lvs          11 of 11 items passed, 2086 s
+   PASS  routing      6 of 6 items passed, 2383 s
+   PASS  coverage     3 of 3 items passed, 2388 s
+   PASS  bench        16 of 16 items passed, 2389 s
+   PASS  macros       11 of 11 items passed, 2391 s
+   PASS  rtl          6 of 6 items passed, 2393 s
+   PASS  power        4 of 4 items passed, 2437 s
+   PASS  exceptions   3 of 3 items passed, 2442 s
+   PASS  constrained  19 of 19 items passed, 2442 s
+   PASS  clocks       16 of 16 items passed, 2442 s
+   PASS  sdc          21 of 21 items passed, 2442 s
+   PASS  gatesim      24 of 24 items passed, 2508 s
+   PASS  ir           2 of 2 items passed, 2563 s
+   PASS  mutants      2 of 2 items passed, 2686 s
+   PASS  drc          3 of 3 items passed, 3492 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdc_evb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   own-checks: 0 of 8 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+
+Open items
+----------
+
+Two rows stand in ``signoff/pending``, both of the project's own keys, carried over from release 1.1: the mean
+clock insertion of ``clk_core`` at ss (4.18 ns against 3.5 ns) and the power of the clock trees (8.3% below
+release 1.0 against 15%). The row on the SRAM power of the IR analysis was taken off: the locked 4 mW per SRAM is
+added to each macro's own power on purpose, so the analysis takes at least the specified power.
+
+The flag's guarantee holds for hits not stamped later than ``now``, and an event near a burst of drops may carry the
+flag although its own window lost nothing. The testbench checks the flag by bounds, since the model leaves the
+engines' lag and the background freeing open; the exact value rests on the directed cases and on the word-for-word
+comparison of the sky130 and IHP netlists on an overload run. The limitations and estimates of release 1.1 still
+hold.
+
 Release 1.1
 ===========
 

@@ -507,8 +507,8 @@ Total                                           48,690     11,196
 A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally
 where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next copies is counted under the engines' other logic.
 
-These figures are those of release 1.1. Release 1.2 adds the 33 flip-flops of the DROPPED flag, and the synthesis of
-its sources gives 48,913 cells, of which 11,229 are flip-flops.
+These figures are those of release 1.1. Release 1.2 adds the 28 flip-flops of the DROPPED flag, and the synthesis of
+its sources gives 48,870 cells, of which 11,224 are flip-flops.
 
 Floorplan and clocking
 ======================

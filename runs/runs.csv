@@ -32,3 +32,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 030_release_bars,sign-off,2.126,0.000,0.086,route 0,0,613162,signoff run --release on the build of run 029: SIGNOFF PASS; 30 passed; lock passed
 031_eco_cones,netlist patch,not run,not run,not run,not run,not run,not run,cones of the trailer flag change: structural matching and signatures failed; proof of 18239 register and SRAM inputs finds the 5 changed; 185 gates and 28 registers copied
 032_eco_layout,sign-off (part),1.919,0.000,0.091,route 0,0,615415,change on the release 1.1 database in nine tries: clock leaves of its own on branches with slew in hand; escaped names; drop record aged by a cycle count; 14 sign-off checks pass
+033_release_signoff,sign-off,1.919,0.000,0.091,route 0,0,615415,make signoff of 503cd74 on a clean clone: release 1.1 SIGNOFF PASS as run 029 and release 1.2 SIGNOFF PASS (record written); own scripts pass on both layouts
