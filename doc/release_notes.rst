@@ -6,7 +6,7 @@ Release 1.2
 ===========
 
 Release 1.2 is the sky130 block of release 1.1 with the DROPPED trailer flag, made as a functional ECO on the routed
-database of release 1.1 (commit 2dd5a1d). Release 1.2 is signed off: one ``make signoff`` on a clean checkout of commit 503cd74 rebuilt release 1.1 and the change on its database, and both layouts gave SIGNOFF PASS with every one of the project's own scripts passing (run 033). The release bars (``signoff run --release``) were not run on release 1.2 (see Closed and open).
+database of release 1.1 (commit 2dd5a1d). Release 1.2 is signed off: one ``make signoff`` on a clean checkout of commit 503cd74 rebuilt release 1.1 and the change on its database, and both layouts gave SIGNOFF PASS with every one of the project's own scripts passing (run 033). On commit edfb8e4, ``make signoff`` rebuilt both layouts with the same final DEFs and netlists as run 033, and both passed the release bars (``signoff run --release``), with the lock check and the record comparison passing (run 034).
 
 What changed
 ------------
@@ -109,6 +109,58 @@ The verdict lines of the change's sign-off and own scripts in run 033::
    SIGNOFF PASS tdc_evb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
    own-checks: 0 of 8 checks failed
    clock-slew: 0 of 6 corner and mode runs failed
+
+Release bars
+------------
+
+Run 034 built commit edfb8e4 with ``make signoff`` in a checkout where the locked copy can be read. The final DEFs
+and netlists of both layouts have the same checksums as in run 033 (the GDS files differ only in the date fields of
+their headers), both layouts gave SIGNOFF PASS again with the lock check and the record comparison passing, and every
+own script passed. On that build, ``signoff run signoff/tdc_evb.toml --release`` gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and ``signoff run signoff/tdc_evb_eco.toml --release`` gave::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 821 s
+   PASS  crossings    6 of 6 items passed, 859 s
+   PASS  frozen       6 of 6 items passed, 898 s
+   PASS  placement    4 of 4 items passed, 912 s
+   PASS  coverage     3 of 3 items passed, 1599 s
+   PASS  antenna      1 of 1 items passed, 1693 s
+   PASS  bench        16 of 16 items passed, 2528 s
+   PASS  parasitics   3 of 3 items passed, 2604 s
+   PASS  electrical   19 of 19 items passed, 2604 s
+   PASS  corners      12 of 12 items passed, 2605 s
+   PASS  slack        45 of 45 items passed, 2605 s
+   PASS  rtl          6 of 6 items passed, 2651 s
+   PASS  grid         7 of 7 items passed, 2738 s
+   PASS  power        4 of 4 items passed, 2773 s
+   PASS  routing      6 of 6 items passed, 2802 s
+   PASS  clocks       16 of 16 items passed, 2906 s
+   PASS  constrained  19 of 19 items passed, 2906 s
+   PASS  exceptions   3 of 3 items passed, 2906 s
+   PASS  sdc          21 of 21 items passed, 2906 s
+   PASS  macros       11 of 11 items passed, 2924 s
+   PASS  gatesim      24 of 24 items passed, 2926 s
+   PASS  ir           2 of 2 items passed, 2930 s
+   PASS  lvs          11 of 11 items passed, 3048 s
+   PASS  mutants      2 of 2 items passed, 3115 s
+   PASS  drc          3 of 3 items passed, 3835 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tdc_evb_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs took 101 minutes one after the other. Nothing failed, so the rows of ``signoff/pending`` excused nothing.
 
 Open items
 ----------

@@ -81,4 +81,4 @@ its step for the patched copy took 12 of them on the loaded machine.
 
 Not run: the release bars (``signoff run --release``) on either layout. The change's record was first written by
 this run, and the session's time ended before a release run of 40 minutes could follow. Release 1.1's bars passed in
-run 030 on the same database, before the locked copy gained the RTL and testbench.
+run 030 on the same database, before the locked copy gained the RTL and testbench. They ran in run 034.

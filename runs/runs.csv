@@ -33,3 +33,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 031_eco_cones,netlist patch,not run,not run,not run,not run,not run,not run,cones of the trailer flag change: structural matching and signatures failed; proof of 18239 register and SRAM inputs finds the 5 changed; 185 gates and 28 registers copied
 032_eco_layout,sign-off (part),1.919,0.000,0.091,route 0,0,615415,change on the release 1.1 database in nine tries: clock leaves of its own on branches with slew in hand; escaped names; drop record aged by a cycle count; 14 sign-off checks pass
 033_release_signoff,sign-off,1.919,0.000,0.091,route 0,0,615415,make signoff of 503cd74 on a clean clone: release 1.1 SIGNOFF PASS as run 029 and release 1.2 SIGNOFF PASS (record written); own scripts pass on both layouts
+034_release_bars,sign-off,1.919,0.000,0.091,route 0,0,615415,make signoff of edfb8e4 rebuilt both layouts as run 033; signoff run --release on both: SIGNOFF PASS 30 and 31 passed; lock and record passed

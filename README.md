@@ -18,7 +18,7 @@ gates, and the touched nets were routed again. Release 1.1 (commit 2dd5a1d, runs
 release. Its RTL and testbench stand unchanged in `rtl/` and `tb/`, `make` still rebuilds its database exactly,
 and the change is the patch `eco/dropped.patch`, which make applies to a copy.
 
-Release 1.2 is signed off: one `make signoff` on a clean checkout of commit 503cd74 rebuilt release 1.1 and the change on its database, and both layouts gave SIGNOFF PASS with every one of the project's own scripts passing (run 033). The release bars (`signoff run --release`) were not run on release 1.2 (see Closed and open).
+Release 1.2 is signed off: one `make signoff` on a clean checkout of commit 503cd74 rebuilt release 1.1 and the change on its database, and both layouts gave SIGNOFF PASS with every one of the project's own scripts passing (run 033). On commit edfb8e4, `make signoff` rebuilt both layouts with the same final DEFs and netlists as run 033, and both passed the release bars (`signoff run --release`), with the lock check and the record comparison passing (run 034). The figures below come from run 033 and equal run 034's.
 
 ![Layout of tdc_evb](doc/layout.png)
 
@@ -96,7 +96,7 @@ release 1.1 are missed, and `signoff/pending` holds them. What rests on estimate
 | Hand-off views | checked | The Liberty views give the chip up to 0.27 ns less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot. |
 | Clock insertion | missed | 4.18 ns of mean insertion at ss against the target of 3.5 ns. Twelve clock-buffer stages are the fewest that the tree builder's halving levels and the 1,487 um from the pin to the trunk allow (`signoff/pending`, row `clock_insertion`). |
 | Clock power | missed | 16.61 mW in release 1.1 (16.73 mW in release 1.2) against the target of 15.40 mW. Most of it is the switching of the clock pins and the leaves' wire (`signoff/pending`, row `clock_power`). |
-| Release bars | not run | The change's record was first written by run 033, and a release run of about 40 minutes did not fit before this release was written. Release 1.1's bars passed in run 030 on the same database, before the locked copy gained the RTL and testbench. | |
+| Release bars | passed | Run 034, on the build of `make signoff` from commit edfb8e4: `signoff run --release` gave SIGNOFF PASS on release 1.1 (30 passed) and on release 1.2 (31 passed), nothing left out or open, with the lock check passing against the locked copy and every figure within the bounds of the record. |
 | IHP reference | synthesis only | 57,235 cells in release 1.1 and 57,300 for release 1.2. It is not placed, and its timing is not a target of this port. |
 
 ## Using the repository
