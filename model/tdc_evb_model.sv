@@ -20,6 +20,7 @@ package tdc_evb_model_pkg;
 
   typedef enum int {HIT_PENDING, HIT_STORED, HIT_OPTIONAL, HIT_DROPPED} hit_state_e;
   typedef enum int {FATE_ACCEPTED, FATE_DROPPED, FATE_UNSURE} fate_e;
+  typedef enum int {DROPPED_FREE, DROPPED_REQUIRED, DROPPED_FORBIDDEN} dropped_bound_e;
 
   localparam longint NEVER = 64'sd1 <<< 60;
   localparam longint EPOCH_SPAN = 64'sd1 <<< 32;
@@ -29,6 +30,11 @@ package tdc_evb_model_pkg;
   localparam int SWEEP_LAG = 320;
   localparam int THRESHOLD_LAG = 4;
   localparam int RESOLVE_LAG = PROCESS_LAG + THRESHOLD_LAG + 2;
+
+  // A hit is written or dropped LANE_DELAY to PROCESS_LAG cycles after its trailing edge is accepted, and a drop
+  // reaches the trigger FIFO DROP_STAGES cycles later
+  localparam int LANE_DELAY = 5;
+  localparam int DROP_STAGES = 2;
 
   // Counter indices
   localparam int CNT_EDGE_DROPS = 0;
@@ -98,7 +104,16 @@ package tdc_evb_model_pkg;
     longint insert_hi;
     hit_state_e state;
     int increment;
+    bit future;
   } hit_t;
+
+  // Cycles in which the drop of a hit may reach the trigger FIFO
+  typedef struct {
+    int channel;
+    int index;
+    longint first;
+    longint last;
+  } drop_window_t;
 
   typedef struct {
     int id;
@@ -171,6 +186,9 @@ package tdc_evb_model_pkg;
     int threshold_epoch[$];
     longint scan_cycles[$];
     longint scan_floors[$];
+
+    // Hits that a full ring dropped or may have dropped, in the order of their resolution
+    drop_window_t drop_windows[$];
 
     // Statistics
     int optional_hits;
@@ -279,8 +297,10 @@ package tdc_evb_model_pkg;
       for (int ch = 0; ch < 64; ch++) begin
         pending[ch].delete();
         first_live[ch] = hits[ch].size();
-        for (int i = first_unresolved[ch]; i < hits[ch].size(); i++)
+        for (int i = first_unresolved[ch]; i < hits[ch].size(); i++) begin
           hits[ch][i].state = HIT_OPTIONAL;
+          add_drop_window(ch, i);
+        end
         first_unresolved[ch] = hits[ch].size();
       end
       for (int j = first_open; j < triggers.size(); j++)
@@ -439,6 +459,15 @@ package tdc_evb_model_pkg;
       config_t c;
       longint need;
       c = config_at(current_cycle);
+      need = c.max_width + c.guard - (triggers[j].time_abs - triggers[j].window_end);
+      return triggers[j].command_cycle + 1 + ceil16(need);
+    endfunction
+
+    // First cycle in which trigger j meets its start condition, with the settings it was taken with
+    function longint earliest_start(int j);
+      config_t c;
+      longint need;
+      c = config_at(triggers[j].command_cycle + 1);
       need = c.max_width + c.guard - (triggers[j].time_abs - triggers[j].window_end);
       return triggers[j].command_cycle + 1 + ceil16(need);
     endfunction
@@ -660,7 +689,7 @@ package tdc_evb_model_pkg;
             !(pending[ch][0].future && pending[ch][0].accepted == cycle - 1))
           error($sformatf("channel %0d: leading edge 0x%05x may be swept before its trailing edge 0x%05x", ch,
                           pending[ch][0].leading20, stamp));
-        add_hit(ch, pending[ch][0].leading, pending[ch][0].leading20, width, cycle);
+        add_hit(ch, pending[ch][0].leading, pending[ch][0].leading20, width, cycle, pending[ch][0].future);
         void'(pending[ch].pop_front());
         return;
       end
@@ -668,7 +697,7 @@ package tdc_evb_model_pkg;
       void'(add_increment(CNT_EDGE_DROPS + lane, cycle + 1, cycle + PROCESS_LAG, 1));
     endfunction
 
-    function void add_hit(int ch, longint leading, int leading20, int width, longint cycle);
+    function void add_hit(int ch, longint leading, int leading20, int width, longint cycle, bit future);
       hit_t h;
       h.leading = leading;
       h.leading20 = leading20;
@@ -678,6 +707,7 @@ package tdc_evb_model_pkg;
       h.insert_hi = cycle + PROCESS_LAG;
       h.state = HIT_PENDING;
       h.increment = -1;
+      h.future = future;
       hits[ch].push_back(h);
     endfunction
 
@@ -834,6 +864,8 @@ package tdc_evb_model_pkg;
           optional_hits++;
           hits[ch][k].increment = add_increment(CNT_HIT_DROPS + ch / 16, h.insert_lo, NEVER, 0);
         end
+        if (hi >= 32)
+          add_drop_window(ch, k);
         first_unresolved[ch]++;
       end
 
@@ -843,9 +875,18 @@ package tdc_evb_model_pkg;
         floor = certain_run[cycle - 2 * RESOLVE_LAG];
         while (first_live[ch] < first_unresolved[ch] &&
                (hits[ch][first_live[ch]].leading < floor ||
-                hits[ch][first_live[ch]].epoch != threshold_epoch[cycle - 2 * RESOLVE_LAG]))
+                hits[ch][first_live[ch]].epoch < threshold_epoch[cycle - 2 * RESOLVE_LAG]))
           first_live[ch]++;
       end
+    endfunction
+
+    function void add_drop_window(int ch, int i);
+      drop_window_t d;
+      d.channel = ch;
+      d.index = i;
+      d.first = hits[ch][i].insert_lo - 1 + LANE_DELAY + DROP_STAGES;
+      d.last = hits[ch][i].insert_hi + DROP_STAGES;
+      drop_windows.push_back(d);
     endfunction
 
     // Settle a hit whose ring may have been full from a complete event that had to hold it if stored
@@ -873,6 +914,107 @@ package tdc_evb_model_pkg;
             hits[ch][first_unresolved[ch]].epoch <= triggers[j].epoch)
           return 0;
       return 1;
+    endfunction
+
+    // Dropped hits
+
+    function longint epoch_last_cycle(int e);
+      return (e + 1 < epochs.size()) ? epochs[e + 1].start_cycle - 1 : NEVER;
+    endfunction
+
+    // First cycle of trigger j's time base whose now is not before its window start
+    function longint window_start_cycle(int j);
+      longint first;
+      first = epochs[triggers[j].epoch].start_cycle;
+      return first + ceil16(triggers[j].window_start - abs_at(first));
+    endfunction
+
+    // Bound the DROPPED flag of trigger j, whose trailer was pushed in cycles trailer_lo to trailer_hi
+    // A drop counts when it arrives in a cycle of the trigger's own time base, from the cycle whose now reaches ws up
+    // to the trailer, since a time reset clears the record and both stages and marks the queued triggers. The model
+    // leaves the engine's lag and the background freeing free, so it knows a drop only to an arrival range, and a
+    // hit near a full ring only as possibly dropped. The flag is therefore required where a hit of the window was
+    // certainly dropped (its drop arrives before the scan that would have read it), or where a certain drop's whole
+    // range lies from ws to trailer_lo, clear of a time reset. It is forbidden where no possible drop's range meets
+    // ws to trailer_hi. A marked event is never required, because drops after its mark do not count.
+    function dropped_bound_e dropped_bound(int j, longint trailer_lo, longint trailer_hi, bit marked,
+                                           output string why);
+      int e;
+      int low;
+      int high;
+      int mid;
+      longint from;
+      longint latest;
+      longint epoch_first;
+      longint epoch_last;
+      bit possible;
+      e = triggers[j].epoch;
+      epoch_first = epochs[e].start_cycle;
+      epoch_last = epoch_last_cycle(e);
+      from = window_start_cycle(j);
+      latest = min2(trailer_hi, epoch_last);
+      possible = 0;
+      why = "";
+
+      // Find the first range that can reach ws
+      low = 0;
+      high = drop_windows.size();
+      while (low < high) begin
+        mid = (low + high) / 2;
+        if (drop_windows[mid].last < from)
+          low = mid + 1;
+        else
+          high = mid;
+      end
+
+      for (int k = low; k < drop_windows.size() && drop_windows[k].first <= latest; k++) begin
+        drop_window_t d;
+        hit_t h;
+        d = drop_windows[k];
+        h = hits[d.channel][d.index];
+        if (d.last < from || (h.state != HIT_DROPPED && h.state != HIT_OPTIONAL))
+          continue;
+        if (!possible)
+          why = $sformatf("channel %0d may have dropped hit 0x%05x in cycles %0d to %0d", d.channel, h.leading20,
+                          d.first, d.last);
+        possible = 1;
+        if (h.state != HIT_DROPPED || marked)
+          continue;
+        if (h.epoch == e && !h.future && h.leading >= triggers[j].window_start &&
+            h.leading < triggers[j].window_end) begin
+          why = $sformatf("channel %0d dropped hit 0x%05x of the window", d.channel, h.leading20);
+          return DROPPED_REQUIRED;
+        end
+        if (d.first >= from && d.last <= trailer_lo && d.first - 3 >= epoch_first && d.last <= epoch_last) begin
+          why = $sformatf("channel %0d dropped hit 0x%05x in cycles %0d to %0d, after ws in cycle %0d", d.channel,
+                          h.leading20, d.first, d.last, from);
+          return DROPPED_REQUIRED;
+        end
+      end
+      if (!possible)
+        why = $sformatf("no hit may have been dropped in cycles %0d to %0d", from, latest);
+      return possible ? DROPPED_FREE : DROPPED_FORBIDDEN;
+    endfunction
+
+    // DROPPED by the rule for hits dropped so that they would arrive in the given cycles: 1 or 0, or -1 where the
+    // ranges of the trailer's push and of the event's mark leave it open
+    // A time reset up to three cycles before the arrival clears the drop on its way.
+    function int dropped_by_rule(int j, ref longint arrivals[$], input longint trailer_lo, input longint trailer_hi,
+                                 input longint mark_lo, input longint mark_hi);
+      int result;
+      longint from;
+      from = window_start_cycle(j);
+      result = 0;
+      foreach (arrivals[k]) begin
+        if (epoch_number_at(arrivals[k]) != triggers[j].epoch || arrivals[k] < from ||
+            epoch_number_at(arrivals[k] - 3) != triggers[j].epoch)
+          continue;
+        if (arrivals[k] <= trailer_lo && arrivals[k] <= mark_lo)
+          return 1;
+        if (arrivals[k] <= trailer_hi && arrivals[k] <= mark_hi)
+          result = -1;
+      end
+      return result;
     endfunction
 
     function bit [31:0] header_word(int j);
