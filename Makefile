@@ -38,8 +38,6 @@ ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
 ECO_DB := $(FLOW_DIR)/$(DESIGN)_eco.odb
 FINAL_DEF := $(FLOW_DIR)/$(DESIGN)_final.def
 FINAL_GDS := $(FLOW_DIR)/$(DESIGN)_final.gds
-ECO_DIR ?= build/eco
-ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_eco_final.def
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -202,7 +200,7 @@ endef
 $(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
 	$(call write_views,$(HANDOFF_DIR),$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),$(FLOW_DIR)/$(DESIGN)_final.v,$(IHP_NETLIST))
 
-handoff: $(HANDOFF_DIR)/manifest.txt eco-handoff
+handoff: $(HANDOFF_DIR)/manifest.txt
 
 # View check
 # The abstract against the routed DEF, each Liberty's pins against the netlist, and the port slack of the
@@ -229,19 +227,11 @@ check-views-case: $(HANDOFF_DIR)/manifest.txt
 
 # Layout picture for the documents
 # The router draws no picture, so the open OpenROAD reads the final DEF, and the image is cut to 64 colours.
-# The README shows the layout of the release in hand, the trailer flag change's.
-LAYOUT_IMAGE_DEF ?= $(ECO_FINAL_DEF)
+LAYOUT_IMAGE_DEF ?= $(FINAL_DEF)
 layout-image: $(LAYOUT_IMAGE_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_IMAGE_DEF) SETUP_DIR=$(SETUP_DIR) IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	openroad -exit flow/layout_image.tcl
 	convert $(FLOW_DIR)/layout.png -colors 64 doc/layout.png
-
-# Picture of the cells that the trailer flag change added, for its run record
-.PHONY: eco-region-image
-eco-region-image: $(ECO_FINAL_DEF)
-	python3 flow/eco_region_image.py --def $(ECO_FINAL_DEF) --edits $(ECO_EDITS) --output $(ECO_DIR)/region.png \
-	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SETUP_FILES))
-	convert $(ECO_DIR)/region.png -colors 16 doc/eco_region.png
 
 # Clock-tree slew of the final layout at each corner and mode
 CLOCK_SLEW_DEF ?= $(FINAL_DEF)
@@ -319,119 +309,6 @@ ci-flow: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------
-# Trailer flag for dropped hits: the patched copy of the sources
-# ---------------------------------------------------------------------------
-
-# The locked RTL, testbench and model stay as they are; the change is one patch applied to a copy.
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/dropped.patch
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_BASE_SOURCES := $(sort $(shell find rtl tb model -type f))
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied.txt
-
-$(ECO_STAMPS)/src.hash: FORCE
-	$(call stamp,$(ECO_PATCH) $(ECO_BASE_SOURCES),)
-
-$(ECO_SRC)/applied.txt: $(ECO_STAMPS)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
-	grep '^+++ ' $(ECO_PATCH) | sed 's|^+++ [^/]*/||' > $@
-	@echo "eco-src: $$(wc -l < $@) files patched in $(ECO_SRC)"
-
-# Synthesis of the patched copy with the release's script and settings
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/applied.txt $(SETUP_DIR)/source.txt FORCE
-	$(call stamp,$(ECO_RTL_FILES) eco/design.json $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(FUNC_SDC) $(SETUP_FILES),$(DERAND_DEPTH) $(SYNTH_EFFORT))
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.hash
-	@echo "eco-synth: $(words $(ECO_RTL_FILES)) patched source files, DERAND_DEPTH=$(DERAND_DEPTH)"
-	@mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(ECO_SYNTH_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
-	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="DERAND_DEPTH=$(DERAND_DEPTH)" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_MACRO_LIBS="$(filter %.lib,$(SETUP_FILES))" SYNTH_MACRO_LEFS="$(filter %.lef,$(SETUP_FILES))" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-
-# Functional patch: the changed cones of the patched netlist against the release's final netlist
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_EDITS := $(ECO_PATCH_DIR)/edits.txt
-ECO_START_DB := $(RESULTS)/6_final.odb
-ECO_START_NETLIST := $(FLOW_DIR)/$(DESIGN)_final.v
-
-.PHONY: eco-patch eco-layout eco-final
-eco-patch: $(ECO_EDITS)
-
-$(ECO_STAMPS)/patch.hash: $(ECO_NETLIST) $(FINAL_GDS) FORCE
-	$(call stamp,$(ECO_NETLIST) $(ECO_START_NETLIST) flow/eco_cones.py $(KIT_SLOW_LIB),)
-
-$(ECO_EDITS): $(ECO_STAMPS)/patch.hash
-	@mkdir -p $(ECO_PATCH_DIR)
-	python3 flow/eco_cones.py --start $(ECO_START_NETLIST) --new $(ECO_NETLIST) --liberty $(KIT_SLOW_LIB) \
-	  --edits $@ --report $(ECO_PATCH_DIR)/report.txt --work $(ECO_PATCH_DIR)/proof 2>&1 | tee $(ECO_PATCH_DIR)/patch.log
-
-# The change on the routed database: netlist, clock and scan, placement, routing, antennas and fill
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_LAYOUT_DB := $(ECO_DIR)/$(DESIGN)_eco.odb
-
-eco-layout: $(ECO_LAYOUT_DB)
-
-$(ECO_STAMPS)/layout.hash: $(ECO_EDITS) FORCE
-	$(call stamp,$(ECO_EDITS) $(ECO_START_DB) flow/eco_dropped.tcl $(FUNC_SDC),)
-
-$(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.hash
-	@mkdir -p $(ECO_LAYOUT_DIR)
-	START_DB=$(ECO_START_DB) EDITS=$(ECO_EDITS) OUTPUT_DB=$@ ECO_OUTPUT=$(ECO_LAYOUT_DIR) SDC_FILE=$(FUNC_SDC) \
-	SETUP_DIR=$(SETUP_DIR) $(PNR) -threads $(NUM_CORES) -exit flow/eco_dropped.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco.log
-
-# Final database, DEF, netlist and GDS of the change, streamed as the release's are
-ECO_RESULTS := $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
-ECO_FINAL_GDS := $(ECO_DIR)/$(DESIGN)_eco_final.gds
-ECO_FINAL_NETLIST := $(ECO_DIR)/$(DESIGN)_eco_final.v
-ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_DIR)
-
-eco-final: $(ECO_FINAL_GDS)
-
-$(ECO_STAMPS)/final.hash: $(ECO_LAYOUT_DB) FORCE
-	$(call stamp,$(ECO_LAYOUT_DB) flow/final.tcl flow/gds_pins.py,)
-
-$(ECO_FINAL_GDS): $(ECO_STAMPS)/final.hash
-	@mkdir -p $(ECO_RESULTS)
-	DATABASE=$(ECO_LAYOUT_DB) RESULTS_DIR=$(ECO_RESULTS) $(PNR) -exit flow/final.tcl
-	cp $(FUNC_SDC) $(ECO_RESULTS)/6_final.sdc
-	@mkdir -p $(ECO_DIR)/logs/sky130hd/$(DESIGN)/base
-	$(ECO_ORFS) do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(DESIGN)_eco_final.odb
-
-$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_GDS) ;
-
-# Hand-off views of the change, beside the release's
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_IHP_NETLIST := $(ECO_DIR)/ihp/$(DESIGN)_ihp.v
-
-.PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF_DIR)/manifest.txt
-
-# The own checks of the change point HANDOFF_DIR here, and then the release's rule must not name this folder too.
-ifneq ($(abspath $(HANDOFF_DIR)),$(abspath $(ECO_HANDOFF_DIR)))
-$(ECO_HANDOFF_DIR)/manifest.txt: $(ECO_FINAL_GDS) $(HANDOFF_FILES) | eco-ihp
-	$(call write_views,$(ECO_HANDOFF_DIR),$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL_DEF),$(ECO_FINAL_GDS),$(ECO_FINAL_NETLIST),$(ECO_IHP_NETLIST))
-endif
-
-# ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------
 
@@ -469,7 +346,7 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
 
 # Every integration check, ending with a count of passed and failed steps
-CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early ci-eco
+CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -484,58 +361,21 @@ ci:
 # ---------------------------------------------------------------------------
 
 # Rebuild through the ECO and the GDS, run the sign-off command, then the project's own scripts
+# The own scripts run beside the command, since neither reads what the other writes. The first sign-off on a
+# clean checkout writes the record (SIGNOFF_ARGS=--record), which is then committed; every later run
+# compares with it.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
-# The release's layout and the change's are each judged by the command and by the own scripts.
-# The own scripts run beside the command, and the change is built while the release's layout is judged, since
-# neither step reads what the other writes.
-.PHONY: signoff signoff-release signoff-eco eco-build eco-clock-slew
+.PHONY: signoff
 signoff: $(FINAL_GDS) $(IHP_NETLIST)
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-release eco-build || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED) on both layouts"; \
-	exit $$status
-
-signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT); \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) \
+	  > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & \
 	command=$$!; \
 	$(MAKE) --no-print-directory own-checks clock-slew || status=1; \
 	wait $$command || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN).log; \
+	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
-
-eco-build: $(ECO_FINAL_GDS) eco-handoff eco-ihp eco-except
-
-# The change's first sign-off on a clean checkout writes its record (ECO_SIGNOFF_ARGS=--record), which is then
-# committed; every later run compares with it.
-ECO_SIGNOFF_ARGS ?=
-
-# The sign-off configuration's except list must be the one that the change's layout gives
-.PHONY: eco-except
-eco-except: $(ECO_FINAL_DEF)
-	python3 flow/eco_except.py $(FINAL_DEF) $(ECO_FINAL_DEF) --removed $(ECO_LAYOUT_DIR)/removed.txt \
-	  --fillers $(ECO_LAYOUT_DIR)/fillers_taken.txt > $(ECO_LAYOUT_DIR)/except.txt
-	@sed -n '/^except = \[/,/^\]/p' $(ECO_LAYOUT_DIR)/except.txt > $(ECO_LAYOUT_DIR)/except_built.txt
-	@sed -n '/^except = \[/,/^\]/p' $(ECO_SIGNOFF_CONFIG) > $(ECO_LAYOUT_DIR)/except_listed.txt
-	@if ! cmp -s $(ECO_LAYOUT_DIR)/except_built.txt $(ECO_LAYOUT_DIR)/except_listed.txt; then \
-	  echo "eco-except: FAIL the except list of $(ECO_SIGNOFF_CONFIG) differs from the layout's:"; \
-	  diff $(ECO_LAYOUT_DIR)/except_listed.txt $(ECO_LAYOUT_DIR)/except_built.txt | head -n 20; exit 1; \
-	fi
-	@head -n 1 $(ECO_LAYOUT_DIR)/except.txt
-
-signoff-eco: eco-build
-	@mkdir -p $(SIGNOFF_OUT); \
-	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
-	  > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & \
-	command=$$!; \
-	$(MAKE) --no-print-directory eco-own-checks eco-clock-slew || status=1; \
-	wait $$command || status=1; \
-	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN)_eco.log; \
-	exit $$status
-
-eco-clock-slew: $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_DIR)/checks

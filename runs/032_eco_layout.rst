@@ -63,9 +63,9 @@ placement keep of sign-off counts no filler cell, and an except entry that match
 list names the eight removed gates alone; the 711 filler cells whose sites the new cells took are listed in
 ``build/eco/layout/fillers_taken.txt``.
 
-.. image:: ../doc/eco_region.png
+.. image:: release_1_2/eco_region.png
 
-The picture (``make eco-region-image``) shows the middle 80% of the added cells, about 197 um by 169 um in the
+The picture (``make eco-region-image`` at commit edfb8e4, release 1.2) shows the middle 80% of the added cells, about 197 um by 169 um in the
 north region beside the trigger FIFO: added cells red, release cells grey, free sites and filler cells white.
 
 Not checked here: the whole sign-off of layout 9 runs in run 033.

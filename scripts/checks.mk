@@ -24,7 +24,7 @@ BENCH_RUNS_FILE := tb/runs.txt
 
 OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops
 .PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops \
-	views-check compare-cases
+	compare-cases
 
 # Checks run by a target of another name
 CHECK_TARGET_ihp-bench ?= ihp-bench-runs
@@ -103,7 +103,7 @@ count-flops: $(COUNT_NETLIST)
 # DROPPED in some trailer, or it would not exercise the trailer flag.
 COMPARE_DIR = $(CHECKS_DIR)/compare
 COMPARE_SOURCES = $(BENCH_FILES) scripts/stream_monitor.sv
-COMPARE_RUNS ?= workload
+COMPARE_RUNS ?= workload overload
 COMPARE_PLUSARGS_workload := +test=workload
 COMPARE_PLUSARGS_overload := +test=overload +overload_width=1024 +overload_cycles=12000
 COMPARE_DROPPED_RUNS := overload
@@ -244,72 +244,3 @@ compare-cases:
 	done
 	@echo "case ihp-compare: failed on each bad stream as it should"
 
-# ---------------------------------------------------------------------------
-# Trailer flag change: IHP reference, own checks and integration step
-# ---------------------------------------------------------------------------
-
-# View check of a hand-off folder as it stands
-# The release's check-views depends on the rule that writes the views from the release layout, which would
-# overwrite a folder written by another flow, so such a folder is checked by this rule.
-views-check:
-	@test -d $(HANDOFF_DIR) || { echo "views-check: FAIL no folder $(HANDOFF_DIR)"; exit 1; }
-	python3 scripts/check_views.py --views $(HANDOFF_DIR) --setup $(SETUP_DIR) --pnr $(PNR) \
-	  --threads $(NUM_CORES) --out $(VIEWS_CHECK_DIR)
-
-# Patched testbench and IHP sources, in the release's order
-ECO_DESIGN := eco/design.json
-ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN)"))["bench"]["top"])')
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
-ECO_SRAM_MODELS := $(addprefix $(ECO_SRC)/,$(SRAM_MODELS))
-ECO_IHP_RTL = $(sort $(filter-out $(ECO_SRC)/rtl/sky130/%,$(ECO_RTL_FILES))) \
-	$(patsubst $(ECO_SRC)/rtl/sky130/%,$(ECO_SRC)/rtl/ihp/%,$(sort $(filter $(ECO_SRC)/rtl/sky130/%,$(ECO_RTL_FILES))))
-ECO_IHP_DIR := $(ECO_DIR)/ihp
-ECO_RUNS_FILE := $(ECO_IHP_DIR)/runs_listed.txt
-
-# Variables that point the release's IHP rules at the patched copy
-ECO_IHP = IHP_DIR=$(ECO_IHP_DIR) IHP_RTL="$(ECO_IHP_RTL)" IHP_BENCH_FILES="$(ECO_BENCH_FILES)" \
-	IHP_RUNS_FILE=$(ECO_RUNS_FILE) BENCH_RUNS_FILE=$(ECO_RUNS_FILE)
-
-.PHONY: eco-ihp eco-ihp-bench eco-own-checks eco-compare eco-compare-cases ci-eco
-
-# IHP netlist of the patched copy
-eco-ihp: $(ECO_SRC)/applied.txt
-	$(MAKE) --no-print-directory ihp $(ECO_IHP)
-
-# Bench runs of the patched design description
-$(ECO_RUNS_FILE): $(ECO_DESIGN)
-	@mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $@
-	@test -s $@ || { echo "eco-ihp-bench: FAIL no bench runs in $(ECO_DESIGN)"; rm -f $@; exit 1; }
-
-eco-ihp-bench: eco-ihp $(ECO_RUNS_FILE)
-	$(MAKE) --no-print-directory ihp-bench-runs $(ECO_IHP)
-
-# Own checks on the change's layout
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_FINAL_NETLIST ?= $(ECO_DIR)/$(DESIGN)_eco_final.v
-ECO_FINAL_DEF ?= $(ECO_DIR)/$(DESIGN)_eco_final.def
-ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
-ECO_CHECK_NETLIST ?= $(ECO_FINAL_NETLIST)
-ECO_COMPARE_RUNS := workload overload
-ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NETLIST=$(ECO_CHECK_NETLIST) LAYOUT_DEF=$(ECO_FINAL_DEF) \
-	CLOCK_DB=$(ECO_FINAL_DEF) COUNT_NETLIST=$(ECO_NETLIST) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	BENCH_TOP=$(ECO_BENCH_TOP) BENCH_FILES="$(ECO_BENCH_FILES)" SRAM_MODELS="$(ECO_SRAM_MODELS)" \
-	COMPARE_RUNS="$(ECO_COMPARE_RUNS)" CHECK_TARGET_check-views=views-check $(ECO_IHP)
-
-eco-own-checks: eco-ihp $(ECO_RUNS_FILE) $(ECO_NETLIST)
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
-
-# Stream comparison alone, and its bad inputs
-# The synthesized netlist of the patched copy can stand in for the layout's here
-# (ECO_CHECK_NETLIST=build/eco/synth/tdc_evb.v), since it holds the same logic without scan chains.
-eco-compare: eco-ihp
-	$(MAKE) --no-print-directory ihp-compare $(ECO_CHECKS)
-
-eco-compare-cases:
-	$(MAKE) --no-print-directory compare-cases $(ECO_CHECKS)
-
-# Integration step: lock, design description and bench of the patched copy
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ci-eco: $(ECO_SRC)/applied.txt
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco
