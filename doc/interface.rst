@@ -106,8 +106,7 @@ flags are given in the specification's section "Output words".
 Trailer
 -------
 
-The trailer ends every event, and its flags tell you how far the event can be trusted. Release 1.2 adds DROPPED in
-bit 27, and release 1.1 sends that bit as 0.
+The trailer ends every event, and its flags tell you how far the event can be trusted.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +141,10 @@ bit 27, and release 1.1 sends that bit as 0.
      - Hit count
      - The number of hit words sent in this event.
 
-In release 1.2, an event with none of DROPPED, TIME_RESET and AGED holds every hit of its window that the pairing
-engines formed, except a hit stamped later than ``now``, which the flag can miss. DROPPED at 1 does not prove a loss,
-because an event close in time to a drop carries it even when its own window lost nothing. ``HIT_DROPS_N`` gives the
-number of hits that each lane dropped. DROPPED says nothing about edges that the pairing engines drop, which only
+An event with none of DROPPED, TIME_RESET and AGED holds every hit of its window that the pairing engines formed,
+except a hit stamped later than ``now``, which the flag can miss. DROPPED at 1 does not prove a loss, because an
+event close in time to a drop carries it even when its own window lost nothing. ``HIT_DROPS_N`` gives the number of
+hits that each lane dropped. DROPPED says nothing about edges that the pairing engines drop, which only
 ``EDGE_DROPS_N`` counts. The exact rule is given in the specification's section "Dropped hits".
 
 Register port
@@ -270,10 +269,11 @@ Command cases
    * - A time reset and the edges in the pairing rings and hit rings
      - The rings are emptied, and the edges and hits in them are discarded without being counted or setting
        DROPPED.
-   * - A hit drop near a time reset (release 1.2)
+   * - A hit drop near a time reset
      - A drop that reaches the trigger FIFO in the cycle in which the time reset takes effect sets DROPPED in every
-       trigger then queued, being scanned or being sent that is not yet marked, and the time reset then marks them. A drop still on its way is
-       discarded. No trigger accepted after the time reset carries DROPPED for a drop before it.
+       trigger then queued, being scanned or being sent that is not yet marked, and the time reset then marks them.
+       A drop still on its way is discarded. No trigger accepted after the time reset carries DROPPED for a drop
+       before it.
    * - Two time resets on consecutive cycles
      - The second loads ``now`` again, and the GUARD period in which stale edges are dropped starts again from it.
    * - A reserved command
@@ -300,9 +300,9 @@ Hit path cases
    * - A full pairing ring
      - The new leading edge is dropped and counted in EDGE_DROPS_N. The pending edges are kept.
    * - A full hit ring
-     - The new hit is dropped and counted in HIT_DROPS_N. The hits in the ring are kept. In release 1.1 no trailer
-       shows the drop. In release 1.2 every event that is not marked TIME_RESET or AGED and whose window holds the
-       hit's leading time carries DROPPED, unless the hit was stamped later than ``now``.
+     - The new hit is dropped and counted in HIT_DROPS_N. The hits in the ring are kept. Every event that is not
+       marked TIME_RESET or AGED and whose window holds the hit's leading time carries DROPPED, unless the hit was
+       stamped later than ``now``.
    * - Full hit rings in several lanes in one cycle
      - Each lane counts its own drop in HIT_DROPS_N. For DROPPED they act as one drop.
    * - An edge stamped before a time reset
@@ -327,7 +327,7 @@ Output cases
    * - ``out_ready`` held low
      - ``out_data`` stays stable. Hits that a trigger not yet fully sent needs are kept, however long you wait. The
        trigger FIFO then fills and later triggers are dropped and flagged LOST, and the hit rings fill and later hits
-       are dropped and counted. In release 1.2 the events that may lack those hits carry DROPPED.
+       are dropped and counted, and the events that may lack those hits carry DROPPED.
    * - ``out_ready`` held low until a window start is 2^18 units (204.8 us) older than ``now``
      - A trigger that ages before its event starts, whether queued, being scanned or scanned and waiting, is marked
        AGED and sent as a header and a trailer with a hit count of 0. An event being sent when its trigger ages is cut

@@ -9,7 +9,6 @@ each triggered window as one event on a 32-bit stream to the serializer. There i
 IHP SG13G2 is the first source. This document specifies the block as it is built for both kits. The sky130 build
 (sky130_fd_sc_hd with the kit's 1RW+1R SRAM macros) is closed at 80 MHz and signed off. The IHP build stops at synthesis
 and serves as the reference netlist. The two builds share all RTL except the memory and clock-gate wrappers.
-Release 1.2 adds the DROPPED trailer flag (section "Dropped hits"), and its function is otherwise that of release 1.1.
 
 Clocks and modes
 ================
@@ -105,7 +104,7 @@ Trailer flag   Name         Set when
 bit 24         LOST         A trigger was dropped at a full trigger FIFO since the previous accepted trigger
 bit 25         TIME_RESET   A time reset discarded this event's window, or cut the event while it was being sent
 bit 26         AGED         The trigger waited 2^18 units or more, so its window was discarded or cut
-bit 27         DROPPED      A hit ring dropped a hit that may be in the window (release 1.2, always 0 in 1.1)
+bit 27         DROPPED      A full hit ring dropped a hit that may belong to this window (section "Dropped hits")
 bits 29:28     (zero)
 =============  ===========  ====================================================================================
 
@@ -253,9 +252,9 @@ WIDTH    Highest measured rate           Rated load
 =======  ==============================  ========================================
 
 Above the rated load the block still works as specified, but drops hits at full hit rings. Each dropped hit is
-counted in HIT_DROPS_N, and each event holds every hit of its window that the rings kept. In release 1.1 the trailer
-has no flag for a dropped hit, so you read the counters to find them. In release 1.2 the DROPPED flag marks the events
-that may lack hits (section "Dropped hits").
+counted in HIT_DROPS_N, and each event holds every hit of its window that the rings kept. DROPPED marks the events
+whose windows may have lost a hit (section "Dropped hits"), so the counters give the number of hits lost in each lane
+and the trailers show which events may lack them.
 
 The limit is the cost of a scan once triggers queue. While no trigger waits, the background passes free the hits
 below the floor, and a scan reads little more than its window. At WIDTH 1024 with a trigger every 420 cycles a scan
@@ -294,8 +293,8 @@ in its trailer.
 Dropped hits
 ------------
 
-In release 1.2 the trailer's bit 27, DROPPED, tells you that the event may lack hits that a full hit ring dropped.
-Release 1.1 leaves the bit at 0. The register map is the same in both releases.
+The trailer's bit 27, DROPPED, tells you that the event may lack hits that a full hit ring dropped. No register
+enables or reads the flag.
 
 The flag follows each hit writer's drop pulse, the same pulse that HIT_DROPS_N counts. The OR of the four lanes' pulses
 passes two register stages, the first in the matcher and the second at the trigger FIFO. A drop is taken to arrive in
@@ -480,7 +479,7 @@ derate at every corner. The IHP macros' DLY pins are tied high and their BIST po
 Size
 ====
 
-At DERAND_DEPTH 16 the sky130 build synthesizes to 48,690 cells and eight SRAMs, of which 11,196 are flip-flops.
+At DERAND_DEPTH 16 the sky130 build synthesizes to 48,870 cells and eight SRAMs, of which 11,224 are flip-flops.
 The standard cells take 0.50 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The first estimate of about 36,000 cells
 left out three parts that the function needs: the engines' head and next copies of each channel's two oldest
 timestamps, the scanners' per-channel results, and the derandomizers, which hold their entries in flip-flops. The
@@ -491,24 +490,23 @@ the floorplan.
 ==============================================  =========  ===========
 Unit                                            Cells      Flip-flops
 ==============================================  =========  ===========
-Derandomizers (4)                               3,279      1,760
-Pairing engines (4), head and next copies       9,391      2,688
-Pairing engines (4), other                      12,281     1,436
-Hit writers (4)                                 2,475      556
-SRAM ports (8 SRAMs)                            766        216
-Scanners (4)                                    6,538      1,160
-Packer                                          8,654      1,862
-Trigger FIFO, time base and matcher             3,244      921
-Register file and port                          2,043      587
+Derandomizers (4)                               3,315      1,760
+Pairing engines (4), head and next copies       9,324      2,688
+Pairing engines (4), other                      12,244     1,436
+Hit writers (4)                                 2,503      556
+SRAM ports (8 SRAMs)                            774        216
+Scanners (4)                                    6,646      1,160
+Packer                                          8,576      1,863
+Trigger FIFO, time base and matcher             3,438      948
+Register file and port                          2,031      587
 Resets, synchronizers and scan outputs          20         10
-Total                                           48,690     11,196
+Total                                           48,870     11,224
 ==============================================  =========  ===========
 
 A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally
-where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next copies is counted under the engines' other logic.
-
-These figures are those of release 1.1. Release 1.2 adds the 28 flip-flops of the DROPPED flag, and the synthesis of
-its sources gives 48,870 cells, of which 11,224 are flip-flops.
+where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next
+copies is counted under the engines' other logic. The flip-flops of the DROPPED flag are counted under the trigger
+FIFO and matcher, except the packer's own flag.
 
 Floorplan and clocking
 ======================
