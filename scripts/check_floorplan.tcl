@@ -95,6 +95,7 @@ set intruders 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -102,6 +103,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -126,8 +129,11 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overl
 set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, taps %.0f um2 left out)" \
     $utilization $cell_area $macro_area $tap_area]
+note [format "utilization %.1f%% with the spare cells (%.0f um2)" \
+    [expr {100 * ($cell_area + $spare_area + $macro_area) / $free}] $spare_area]
 # The placed netlist must fit the fixed outline at 45% within 3 points. Scan flops and port buffers add
-# about two points between the floorplan and placement.
+# about two points between the floorplan and placement. The spare cells are not part of the netlist and
+# stay out of this rule.
 if {abs($utilization - 45.0) > 3.0} {
     fail [format "utilization %.1f%% is more than 3 points from the starting 45%%" $utilization]
 }
@@ -281,10 +287,18 @@ proc clock_port {net} {
 }
 
 # Scan flops
+# Spare flops are held apart and checked with their groups.
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {__se?df\w+_\d+$} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {__se?df\w+_\d+$} $master]} {
+            lappend spare_flops $inst
+            set net [[$inst findITerm CLK] getNet]
+            set clock([$inst getName]) [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+        }
+    } elseif {[regexp {__se?df\w+_\d+$} $master]} {
         lappend scan_flops $inst
         set clock([$inst getName]) [clock_port [[$inst findITerm CLK] getNet]]
     } elseif {[regexp {__e?df\w+_\d+$} $master]} {
@@ -382,12 +396,254 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 }
 note "$chains chains stitched"
-set loose [expr {[llength $scan_flops] - [array size chained]}]
+set loose 0
+foreach inst $scan_flops {
+    if {![info exists chained([$inst getName])]} {
+        incr loose
+    }
+}
 if {$loose} {
     fail "$loose scan flops are on no chain"
 }
 set reg_flops [llength [lsearch -all [array get clock] clk_reg]]
 note "[llength $scan_flops] scan flops, $reg_flops on clk_reg"
+
+# Spare groups
+# Each group is placed as one fixed cluster of the cells below. Groups of the north region, above the
+# hit buffers, carry four flops.
+set spare_kinds {
+    inv {sky130_fd_sc_hd__inv_2 2}
+    buf {sky130_fd_sc_hd__buf_2 1}
+    nand2 {sky130_fd_sc_hd__nand2_2 2}
+    nor2 {sky130_fd_sc_hd__nor2_2 2}
+    a21oi {sky130_fd_sc_hd__a21oi_2 1}
+    o21ai {sky130_fd_sc_hd__o21ai_2 1}
+    mux2 {sky130_fd_sc_hd__mux2_2 1}
+    xor2 {sky130_fd_sc_hd__xor2_1 1}
+    flop {sky130_fd_sc_hd__sdfrtp_1 2}
+    clkbuf {sky130_fd_sc_hd__clkbuf_8 1}
+    tie {sky130_fd_sc_hd__conb_1 1}
+}
+
+# Find the region edges and the macros' halos
+if {![regexp -line {^export MACRO_PLACE_HALO\s*=\s*(\S+)\s+(\S+)\s*$} $config -> halo_x halo_y]} {
+    fail "the flow sets no MACRO_PLACE_HALO"
+    set halo_x 0
+    set halo_y 0
+}
+set halos {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend halos [list [$inst getName] [expr {[$box xMin] - round($halo_x * $dbu)}] \
+            [expr {[$box yMin] - round($halo_y * $dbu)}] [expr {[$box xMax] + round($halo_x * $dbu)}] \
+            [expr {[$box yMax] + round($halo_y * $dbu)}]]
+    }
+}
+set hit_bottom inf
+set hit_top -inf
+set pairing_bottom inf
+set pairing_top -inf
+foreach lane {0 1 2 3} {
+    if {[info exists hits($lane)]} {
+        set box [$hits($lane) getBBox]
+        set hit_bottom [expr {min($hit_bottom, [$box yMin])}]
+        set hit_top [expr {max($hit_top, [$box yMax])}]
+    }
+    if {[info exists pairing($lane)]} {
+        set box [$pairing($lane) getBBox]
+        set pairing_bottom [expr {min($pairing_bottom, [$box yMin])}]
+        set pairing_top [expr {max($pairing_top, [$box yMax])}]
+    }
+}
+set regions [list north $hit_top "hit-buffer row" $hit_bottom "middle channel" $pairing_top \
+    "pairing row" $pairing_bottom "south strip" [$die yMin]]
+proc region_of {y} {
+    foreach {region bottom} $::regions {
+        if {$y >= $bottom} {
+            return $region
+        }
+    }
+    return "south strip"
+}
+
+# Collect the rows
+array set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax] [$box yMax]]
+}
+
+# Check each spare cell and sort it into its group
+# The keep-out check above already covers the spare cells.
+array set group_cells {}
+set misplaced 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_(\d\d)_([a-z0-9]+)_(\d+)$} $name -> group kind index] || ![dict exists $spare_kinds $kind]} {
+        fail "$name is no spare_GG_KIND_K name of a listed kind"
+        continue
+    }
+    lappend group_cells($group) [list $kind $index $inst]
+    set problems {}
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "is [$inst getPlacementStatus], not FIXED"
+    }
+    set box [$inst getBBox]
+    foreach halo $halos {
+        lassign $halo macro x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend problems "lies in $macro or its halo"
+        }
+    }
+    set on_row 0
+    if {[info exists row_spans([$box yMin])]} {
+        foreach span $row_spans([$box yMin]) {
+            lassign $span x0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] == $y1} {
+                set on_row 1
+            }
+        }
+    }
+    if {!$on_row} {
+        lappend problems [format "at (%.2f, %.2f) is outside the core rows" [um [$box xMin]] [um [$box yMin]]]
+    }
+    foreach problem $problems {
+        incr misplaced
+        if {$misplaced <= 10} {
+            fail "$name $problem"
+        }
+    }
+}
+if {$misplaced > 10} {
+    fail "[expr {$misplaced - 10}] more placement faults among the spare cells"
+}
+
+# Group contents, region and place
+set group_count [array size group_cells]
+set centres {}
+foreach {region bottom} $regions {
+    set census($region) {0 0 0 0.0}
+}
+foreach group [lsort [array names group_cells]] {
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    set area 0.0
+    set flops 0
+    set reference ""
+    array unset found
+    foreach member $group_cells($group) {
+        lassign $member kind index inst
+        lappend found($kind) $index
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {$kind eq "flop"} {
+            incr flops
+        }
+        if {$kind eq "clkbuf"} {
+            set reference [$box yMin]
+        }
+        if {[$master getName] ne [lindex [dict get $spare_kinds $kind] 0]} {
+            fail "spare_${group}_${kind}_$index is a [$master getName], not a [lindex [dict get $spare_kinds $kind] 0]"
+        }
+    }
+    if {$reference eq ""} {
+        set reference [expr {($y0 + $y1) / 2}]
+    }
+    set region [region_of $reference]
+    dict for {kind entry} $spare_kinds {
+        set wanted [lindex $entry 1]
+        if {$kind eq "flop" && $region eq "north"} {
+            set wanted 4
+        }
+        set indices [expr {[info exists found($kind)] ? [lsort -integer $found($kind)] : {}}]
+        set expected {}
+        for {set index 0} {$index < $wanted} {incr index} {
+            lappend expected $index
+        }
+        if {$indices ne $expected} {
+            fail "group $group in the $region has $kind \[$indices\], not \[$expected\]"
+        }
+    }
+    lappend centres [list $group [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    lassign $census($region) groups cells region_flops region_area
+    set census($region) [list [incr groups] [expr {$cells + [llength $group_cells($group)]}] \
+        [expr {$region_flops + $flops}] [expr {$region_area + $area}]]
+}
+
+# Group count and spacing
+# Groups stand on a grid of about 200 um, so every group must have a neighbour within 300 um.
+note "$group_count spare groups"
+if {$group_count < 70 || $group_count > 100} {
+    fail "$group_count spare groups, not 70 to 100"
+}
+set nearest {}
+foreach centre $centres {
+    lassign $centre group x y
+    set best inf
+    foreach other $centres {
+        lassign $other peer px py
+        if {$peer ne $group} {
+            set best [expr {min($best, hypot($px - $x, $py - $y))}]
+        }
+    }
+    set best [um $best]
+    lappend nearest $best
+    if {$best > 300} {
+        fail [format "spare group %s has no neighbour within 300 um (nearest %.0f um)" $group $best]
+    }
+}
+if {[llength $nearest]} {
+    set nearest [lsort -real $nearest]
+    set grid_lines 0
+    set previous -inf
+    foreach y [lsort -real [lmap centre $centres {um [lindex $centre 2]}]] {
+        if {$y - $previous > 60} {
+            incr grid_lines
+        }
+        set previous $y
+    }
+    note [format "spare grid: %d lines of groups, nearest neighbour %.0f to %.0f um, median %.0f um" $grid_lines \
+        [lindex $nearest 0] [lindex $nearest end] [lindex $nearest [expr {[llength $nearest] / 2}]]]
+}
+
+# Census by region
+note [format "%-16s %6s %6s %6s %9s" region groups cells flops "area um2"]
+foreach {region bottom} $regions {
+    note [format "%-16s %6d %6d %6d %9.0f" $region {*}$census($region)]
+}
+
+# Spare flops off the chains and the clocks
+# Each spare flop's clock pin must sit on its group's low tie net.
+set loose_spares 0
+foreach inst $spare_flops {
+    set name [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    set low "[join [lrange [split $name _] 0 1] _]_low"
+    if {[info exists chained($name)]} {
+        fail "spare flop $name is on chain $chained($name)"
+    }
+    if {$net eq "NULL" || [$net getName] ne $low} {
+        incr loose_spares
+        if {$loose_spares <= 5} {
+            fail "spare flop $name has its clock on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $low"
+        }
+    }
+}
+if {$loose_spares > 5} {
+    fail "[expr {$loose_spares - 5}] more spare flops not clocked by their tie cell"
+}
+note "[llength $spare_flops] spare flops"
 
 # Routing layers of the flow
 if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer]} {

@@ -22,7 +22,8 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
-OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops
+OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops spare-clock \
+	decap-report count-spares
 .PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops \
 	compare-cases
 
@@ -90,13 +91,18 @@ clock-report: $(CLOCK_DB)
 
 # Constant, duplicate and unread flops of the synthesized netlist, with its size by unit
 COUNT_NETLIST ?= $(NETLIST)
-COUNT_DIR = $(CHECKS_DIR)/count_flops
+COUNT_DIR ?= $(CHECKS_DIR)/count_flops
 KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 count-flops: $(COUNT_NETLIST)
 	@mkdir -p $(COUNT_DIR)
 	python3 scripts/count_flops.py $(COUNT_NETLIST) --liberty $(KIT_SLOW_LIB) \
 	  $(foreach lib,$(filter %.lib,$(SETUP_FILES)),--macro $(lib)) \
 	  --work $(COUNT_DIR) --report $(COUNT_DIR)/report.txt --check
+
+# The same count of the final netlist, which names the spare groups apart and holds them to their rules
+.PHONY: count-spares
+count-spares: $(CHECK_NETLIST)
+	$(MAKE) --no-print-directory count-flops COUNT_NETLIST=$(CHECK_NETLIST) COUNT_DIR=$(CHECKS_DIR)/count_final
 
 # Output streams of the sky130 and IHP netlists, word for word
 # Each run is named in COMPARE_RUNS and has its plusargs in COMPARE_PLUSARGS_<run>. The overload run must show
@@ -199,6 +205,16 @@ check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	$(MAKE) --no-print-directory gate-areas-case CHECKS_DIR=$(CHECKS_DIR)
 	python3 tests/cases/flop_copied.py $(NETLIST) $(CASES_DIR)/flop_copied.v
 	$(call expect_failure,count-flops,one flop copied and one tied to a constant,COUNT_NETLIST=$(CASES_DIR)/flop_copied.v)
+	python3 tests/cases/spare_rules_broken.py chain $(CHECK_NETLIST) $(CASES_DIR)/spare_chain.v
+	$(call expect_failure,scan-shift,a spare flop stitched into a chain,SCAN_NETLIST=$(CASES_DIR)/spare_chain.v)
+	$(call expect_failure,count-flops,a spare flop stitched into a chain,COUNT_NETLIST=$(CASES_DIR)/spare_chain.v)
+	python3 tests/cases/spare_rules_broken.py clock $(CHECK_NETLIST) $(CASES_DIR)/spare_clock.v
+	$(call expect_failure,scan-shift,a spare flop clocked from a clock net,SCAN_NETLIST=$(CASES_DIR)/spare_clock.v)
+	$(call expect_failure,count-flops,a spare flop clocked from a clock net,COUNT_NETLIST=$(CASES_DIR)/spare_clock.v)
+	python3 tests/cases/spare_rules_broken.py output $(CHECK_NETLIST) $(CASES_DIR)/spare_output.v
+	$(call expect_failure,count-flops,a spare output on a net,COUNT_NETLIST=$(CASES_DIR)/spare_output.v)
+	python3 tests/cases/spare_rules_broken.py three_flops $(CHECK_NETLIST) $(CASES_DIR)/spare_three_flops.v
+	$(call expect_failure,count-flops,a spare group with three flops,COUNT_NETLIST=$(CASES_DIR)/spare_three_flops.v)
 	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/reset_tied_off.v
 	$(call expect_failure,xcheck,reset of a derandomizer count flop tied off,CHECK_NETLIST=$(CASES_DIR)/reset_tied_off.v)
 	python3 tests/cases/scan_link_broken.py $(SCAN_NETLIST) $(CASES_DIR)/scan_data_cut.v SCD
@@ -211,6 +227,8 @@ check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	python3 tests/cases/met2_in_keepout.py $(LAYOUT_DEF) $(CASES_DIR)/met2_in_keepout.def
 	$(call expect_failure,layout-check,met2 wire in the keep-out,LAYOUT_DEF=$(CASES_DIR)/met2_in_keepout.def)
 	$(MAKE) --no-print-directory compare-cases CHECKS_DIR=$(CHECKS_DIR)
+	$(MAKE) --no-print-directory spare-clock-case CHECKS_DIR=$(CHECKS_DIR)
+	$(MAKE) --no-print-directory decap-report-case CHECKS_DIR=$(CHECKS_DIR)
 	@echo "check-cases: every check failed on its bad input"
 
 # The comparison must fail on a truncated, an edited, an empty and a missing stream of each run, and for a run
@@ -244,3 +262,56 @@ compare-cases:
 	done
 	@echo "case ihp-compare: failed on each bad stream as it should"
 
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+# Clock branch within reach of each spare group, with a clkbuf_8 input and its wire added, at ss and tt
+# The layout may also be a database after the tree is built, with SPARE_CLOCK_PARASITICS=estimate.
+SPARE_CLOCK_DEF ?= $(FINAL_DEF)
+SPARE_CLOCK_SDC ?= $(FUNC_SDC)
+SPARE_CLOCK_PARASITICS ?= extract
+SPARE_CLOCK_TYPICAL_LIMIT ?= 0.150
+SPARE_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80
+SPARE_CLOCK_DIR = $(CHECKS_DIR)/spare_clock
+.PHONY: spare-clock spare-clock-case
+
+spare-clock: $(SPARE_CLOCK_DEF)
+	@mkdir -p $(SPARE_CLOCK_DIR)
+	@for corner in $(SPARE_CLOCK_CORNERS); do \
+	  log=$(SPARE_CLOCK_DIR)/$$corner.log; \
+	  CORNER=$$corner SDC_FILE=$(SPARE_CLOCK_SDC) LAYOUT_FILE=$(SPARE_CLOCK_DEF) PARASITICS=$(SPARE_CLOCK_PARASITICS) \
+	  TYPICAL_LIMIT=$(SPARE_CLOCK_TYPICAL_LIMIT) SETUP_DIR=$(SETUP_DIR) REPORT_DIR=$(SPARE_CLOCK_DIR) \
+	  $(PNR) -threads $(NUM_CORES) -exit scripts/check_spare_clock.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^spare clock' $$log | grep -v ': level '; \
+	  if [ $$status -ne 0 ] || ! grep -q '^spare clock: table written' $$log; then \
+	    grep -h 'ERROR\|^Error' $$log | head -n 2; \
+	    echo "spare-clock: FAIL at $$corner (exit $$status, $$log)"; exit 1; \
+	  fi; \
+	done
+	python3 scripts/spare_clock_table.py $(foreach corner,$(SPARE_CLOCK_CORNERS),$(SPARE_CLOCK_DIR)/spare_clock_$(corner).txt) \
+	  --output $(SPARE_CLOCK_DIR)/spare_clock.txt
+
+# The check must fail where no branch keeps the limit, here the clock-path limit tightened to 0.1 ns
+spare-clock-case: $(SPARE_CLOCK_DEF)
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/clock_limit_tightened.py $(FUNC_SDC) $(CASES_DIR)/spare_limit_tightened.sdc 0.1
+	$(call expect_failure,spare-clock,clock-path slew limit tightened to 0.1 ns,SPARE_CLOCK_SDC=$(CASES_DIR)/spare_limit_tightened.sdc)
+
+# Decoupling capacitance of the decap fill, by cell size and region
+DECAP_DEF ?= $(FINAL_DEF)
+DECAP_SPICE ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
+DECAP_DIR = $(CHECKS_DIR)/decap
+.PHONY: decap-report decap-report-case
+
+decap-report: $(DECAP_DEF)
+	@mkdir -p $(DECAP_DIR)
+	python3 scripts/decap_capacitance.py --def $(DECAP_DEF) --spice $(DECAP_SPICE) \
+	  $(foreach name,$(SRAMS),--lef $(SETUP_DIR)/$(name).lef) --work $(DECAP_DIR) --report $(DECAP_DIR)/report.txt
+
+# The report must fail on a cell SPICE view without decap_8
+decap-report-case: $(DECAP_DEF)
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/decap_spice_broken.py $(DECAP_SPICE) $(CASES_DIR)/decap_spice_broken.spice sky130_fd_sc_hd__decap_8
+	$(call expect_failure,decap-report,decap_8 removed from the cell SPICE view,DECAP_SPICE=$(CASES_DIR)/decap_spice_broken.spice)

@@ -26,7 +26,26 @@ UNITS = [
                         r"u_reg_file\.u_request_sync|u_reg_port\.u_ack_sync)\."),
 ]
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
-FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl)\w*")
+# Flops and latches
+# The delay cells and clock gates of a routed netlist (dlygate, sdlclkp) are neither.
+FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[xr])\w*")
+
+# Spare groups: master and number of each kind
+# Groups of the north region carry four flops, which the netlist cannot tell from position, so both counts pass.
+SPARE = re.compile(r"spare_(\d{2})_([a-z0-9]+)_(\d+)$")
+SPARE_KINDS = {
+    "inv": ("sky130_fd_sc_hd__inv_2", {2}),
+    "buf": ("sky130_fd_sc_hd__buf_2", {1}),
+    "nand2": ("sky130_fd_sc_hd__nand2_2", {2}),
+    "nor2": ("sky130_fd_sc_hd__nor2_2", {2}),
+    "a21oi": ("sky130_fd_sc_hd__a21oi_2", {1}),
+    "o21ai": ("sky130_fd_sc_hd__o21ai_2", {1}),
+    "mux2": ("sky130_fd_sc_hd__mux2_2", {1}),
+    "xor2": ("sky130_fd_sc_hd__xor2_1", {1}),
+    "flop": ("sky130_fd_sc_hd__sdfrtp_1", {2, 4}),
+    "clkbuf": ("sky130_fd_sc_hd__clkbuf_8", {1}),
+    "tie": ("sky130_fd_sc_hd__conb_1", {1}),
+}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -40,7 +59,8 @@ def nets_of(connection):
 
 
 def read_cells(paths):
-    """Output pins and area of each cell in the Liberty files."""
+    """Input pins, output pins and area of each cell in the Liberty files."""
+    inputs = collections.defaultdict(set)
     pins = collections.defaultdict(set)
     areas = {}
     area = re.compile(r'^\s*area\s*:\s*"?([\d.]+)')
@@ -53,6 +73,7 @@ def read_cells(paths):
             match = cell.match(line)
             if match:
                 current, last = match.group(1), None
+                pins.setdefault(current, set())
                 continue
             match = area.match(line)
             if match and current and last is None:
@@ -63,11 +84,14 @@ def read_cells(paths):
                 last = match.group(1)
                 continue
             match = direction.match(line)
-            if match and current and last and match.group(1) == "output":
-                pins[current].add(last)
-    if not pins:
+            if match and current and last:
+                if match.group(1) == "output":
+                    pins[current].add(last)
+                elif match.group(1) == "input":
+                    inputs[current].add(last)
+    if not any(pins.values()):
         sys.exit(f"count_flops: no output pins in {', '.join(paths)}")
-    return pins, areas
+    return inputs, pins, areas
 
 
 def unit_of(name):
@@ -109,6 +133,86 @@ def read_netlist(path):
     if not cells:
         sys.exit(f"count_flops: no cell instances in {path}")
     return cells, outputs
+
+
+def check_spares(cells, inputs_of, outputs_of):
+    """Census of the spare cells and the rules that they break."""
+    problems = []
+    groups = collections.defaultdict(lambda: collections.defaultdict(list))
+    spares = [(kind, name, pins) for kind, name, pins in cells if name.startswith("spare_")]
+    for kind, name, pins in spares:
+        match = SPARE.match(name)
+        if not match or match.group(2) not in SPARE_KINDS:
+            problems.append(f"{name} is no spare_GG_KIND_K name of a listed kind")
+            continue
+        group, role, index = match.group(1), match.group(2), int(match.group(3))
+        groups[group][role].append(index)
+        master = SPARE_KINDS[role][0]
+        if kind != master:
+            problems.append(f"{name} is a {kind}, not a {master}")
+            continue
+        low, high = f"spare_{group}_low", f"spare_{group}_high"
+
+        # Tie cell outputs on the group's nets, every other output open
+        for pin in sorted(outputs_of[kind]):
+            nets = pins.get(pin, [])
+            wanted = {"LO": [low], "HI": [high]}.get(pin, []) if role == "tie" else []
+            if nets != wanted:
+                problems.append(f"{name} pin {pin} is on {', '.join(nets) or 'no net'}, "
+                                f"not {', '.join(wanted) or 'left open'}")
+
+        # Resets held high, every other input low
+        for pin in sorted(inputs_of[kind]):
+            wanted = high if pin == "RESET_B" else low
+            nets = pins.get(pin, [])
+            if nets != [wanted]:
+                problems.append(f"{name} pin {pin} is on {', '.join(nets) or 'no net'}, not {wanted}")
+
+    # Composition of each group
+    split = collections.Counter()
+    for group, roles in sorted(groups.items()):
+        for role, (master, numbers) in SPARE_KINDS.items():
+            indices = sorted(roles.get(role, []))
+            if len(indices) not in numbers or indices != list(range(len(indices))):
+                problems.append(f"group {group} has {role} {indices or 'none'}, "
+                                f"not {' or '.join(str(number) for number in sorted(numbers))} from 0")
+        split[len(roles.get("flop", []))] += 1
+
+    # No design cell on a tie net
+    spare_names = {name for kind, name, pins in spares}
+    tie_nets = {f"spare_{group}_{level}" for group in groups for level in ("low", "high")}
+    for kind, name, pins in cells:
+        if name in spare_names:
+            continue
+        for pin, nets in pins.items():
+            for net in set(nets) & tie_nets:
+                problems.append(f"design cell {name} pin {pin} is on the spare net {net}")
+
+    lines = []
+    if spares:
+        masters = collections.Counter(kind for kind, name, pins in spares)
+        flops = sum(1 for kind, name, pins in spares if FLOP.match(kind))
+        lines.append(f"spares: {len(spares)} cells and {flops} flops in {len(groups)} groups, none counted above ("
+                     + ", ".join(f"{split[number]} with {number} flops" for number in sorted(split)) + ")")
+        lines.append("spares by master: " + ", ".join(f"{number} {kind.replace('sky130_fd_sc_hd__', '')}"
+                                                      for kind, number in sorted(masters.items())))
+    return spare_names, lines, problems
+
+
+def without_spares(path, names, work):
+    """Copy of the netlist without the spare instances, for the Yosys pass."""
+    text = open(path).read()
+    kept = []
+    last = 0
+    for match in INSTANCE.finditer(text):
+        if match.group(2).lstrip("\\") in names:
+            kept.append(text[last:match.start()])
+            last = match.end()
+    kept.append(text[last:])
+    copy = os.path.join(work, "netlist_without_spares.v")
+    os.makedirs(work, exist_ok=True)
+    open(copy, "w").write("".join(kept))
+    return copy
 
 
 def size_by_unit(cells, outputs, outputs_of, areas):
@@ -246,14 +350,16 @@ def yosys_pass(netlist, top, liberty, macros, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count constant and duplicate flops of a flat netlist, by unit")
+    parser = argparse.ArgumentParser(
+        description="Count constant and duplicate flops of a flat netlist, by unit, with the spare groups apart")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="tdc_evb")
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
     parser.add_argument("--macro", action="append", default=[], help="a macro's Liberty, read as a box")
     parser.add_argument("--work", required=True, help="folder for the Yosys script and log")
     parser.add_argument("--report", help="write the report here too")
-    parser.add_argument("--check", action="store_true", help="fail if any flop is constant, a duplicate or unread")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if any flop is constant, a duplicate or unread, or a spare breaks its rules")
     options = parser.parse_args()
 
     out = []
@@ -262,13 +368,21 @@ def main():
         print(line, flush=True)
         out.append(line)
 
-    # Size by unit
+    def write_report():
+        if options.report:
+            open(options.report, "w").write("\n".join(out) + "\n")
+            print(f"count_flops: wrote {options.report}", flush=True)
+
+    # Size by unit, spares left out
     print(f"count_flops: reading {options.netlist}", flush=True)
     cells, outputs = read_netlist(options.netlist)
-    outputs_of, areas = read_cells([options.liberty] + options.macro)
-    table, unknown = size_by_unit(cells, outputs, outputs_of, areas)
-    total_flops = sum(1 for kind, name, pins in cells if FLOP.match(kind))
-    say(f"netlist {options.netlist}: {len(cells)} cells, {total_flops} flops")
+    inputs_of, outputs_of, areas = read_cells([options.liberty] + options.macro)
+    spare_names, spare_lines, spare_problems = check_spares(cells, inputs_of, outputs_of)
+    design = [cell for cell in cells if cell[1] not in spare_names]
+    table, unknown = size_by_unit(design, outputs, outputs_of, areas)
+    total_flops = sum(1 for kind, name, pins in design if FLOP.match(kind))
+    besides = f", besides {len(spare_names)} spare cells" if spare_names else ""
+    say(f"netlist {options.netlist}: {len(design)} cells, {total_flops} flops{besides}")
     say("")
     say(f"{'unit':<20} {'cells':>9} {'flops':>7} {'area um2':>11}")
     for unit, _ in UNITS + [("ports", None), ("other named", None), ("unread logic", None)]:
@@ -280,8 +394,25 @@ def main():
     if unknown:
         say(f"named cells in no unit: {len(unknown)}, such as {unknown[0]}")
 
+    # Spare groups
+    if spare_names:
+        say("")
+        for line in spare_lines:
+            say(line)
+    for problem in spare_problems[:20]:
+        say(f"  spare rule broken: {problem}")
+    if len(spare_problems) > 20:
+        say(f"  and {len(spare_problems) - 20} more")
+    if spare_problems and options.check:
+        write_report()
+        sys.exit(f"count_flops: FAIL on the spare rules, findings: {len(spare_problems)} (Yosys pass not run)")
+    netlist = options.netlist
+    if spare_names:
+        netlist = without_spares(options.netlist, spare_names, options.work)
+        print(f"count_flops: spares taken out into {netlist}", flush=True)
+
     # Constant and duplicate flops
-    count, gone = yosys_pass(options.netlist, options.top, options.liberty, options.macro, options.work)
+    count, gone = yosys_pass(netlist, options.top, options.liberty, options.macro, options.work)
     say("")
     say(f"flops read by Yosys: {count}")
     if count != total_flops:
@@ -300,9 +431,7 @@ def main():
             twin = f" equal to {', '.join(sorted(partners[group]))}" if partners[group] else ""
             say(f"  {kind:<9} {number:>4}  {unit:<16} {group}{twin}")
 
-    if options.report:
-        open(options.report, "w").write("\n".join(out) + "\n")
-        print(f"count_flops: wrote {options.report}", flush=True)
+    write_report()
     found = sum(len(items) for items in gone.values())
     if options.check and found:
         sys.exit(f"count_flops: FAIL, {found} flops are constant, duplicates or unread")

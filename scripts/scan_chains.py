@@ -56,7 +56,9 @@ for statement in body.split(";"):
         else:
             loads[net].append((name, pin))
 flops = [name for name, (cell, pins) in cells.items() if SCAN_FLOP.search(cell)]
-print(f"scan chains: {len(cells)} instances, {len(flops)} scan flops", flush=True)
+spares = [name for name in flops if name.startswith("spare_")]
+print(f"scan chains: {len(cells)} instances, {len(flops) - len(spares)} scan flops and {len(spares)} spare flops",
+      flush=True)
 
 
 # Nets reached from a net through repeaters, each with its inversion
@@ -129,10 +131,35 @@ for chain in range(arguments.chains):
           + (", inverted" if inversion else ""), flush=True)
 
 # Every scan flop on a chain
-loose = [name for name in flops if name not in chained]
+loose = [name for name in flops if name not in chained and name not in spares]
 if loose:
     failures += 1
     print(f"scan chains: FAIL {len(loose)} scan flops are on no chain, such as {loose[0]}")
+
+# Spare flops off every chain, each clocked by its group's tie cell
+# A spare's clock pin must sit on the tie cell's low output and nothing else may drive that net, so that
+# the flop is on no clock tree until a later change feeds it.
+stitched = [name for name in spares if name in chained]
+for name in stitched[:5]:
+    print(f"scan chains: FAIL spare flop {name} is on chain {chained[name]}")
+if stitched:
+    failures += 1
+    print(f"scan chains: FAIL spare flops on a chain: {len(stitched)}")
+unclocked = []
+for name in spares:
+    group = name.rsplit("_", 2)[0]
+    tie = cells.get(f"{group}_tie_0", (None, {}))[1]
+    net = cells[name][1].get("CLK", "")
+    low = f"{group}_low"
+    if net != low or tie.get("LO") != low or low in drivers:
+        unclocked.append((name, net))
+for name, net in unclocked[:5]:
+    print(f"scan chains: FAIL spare flop {name} has its clock on {net or 'no net'}, not its group's tie cell")
+if unclocked:
+    failures += 1
+    print(f"scan chains: FAIL spare flops not clocked by their tie cell: {len(unclocked)}")
+if spares and not stitched and not unclocked:
+    print(f"scan chains: {len(spares)} spare flops on no chain, each clock pin on its group's tie cell")
 
 # Lengths for the simulation
 if arguments.plusargs:
