@@ -31,7 +31,8 @@ PLACED_DB := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
 LEGAL_DB := $(RESULTS)/3_5_place_dp.odb
 LEGAL_DEF := $(FLOW_DIR)/$(DESIGN)_legal.def
-ROUTE_FILES := flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/grt_setup.tcl flow/grt_antennas.tcl $(FUNC_SDC)
+ROUTE_FILES := flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/grt_setup.tcl flow/grt_antennas.tcl \
+	flow/decap.tcl flow/spares_reach.tcl flow/spares_setup.tcl scripts/check_spare_clock.tcl scripts/spare_clock_table.py $(FUNC_SDC)
 ROUTED_DB := $(RESULTS)/5_route.odb
 ROUTE_DB := $(FLOW_DIR)/$(DESIGN)_route.odb
 ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
@@ -43,8 +44,8 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SETUP_FILES := $(foreach name,$(SRAMS),$(SETUP_DIR)/$(name).lef $(SETUP_DIR)/$(name)_TT_1p8V_25C.lib)
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
-	flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_FILES := flow/config.mk flow/scan_stitch.tcl $(FUNC_SDC)
+	flow/tapcell.tcl flow/pdn.tcl flow/spares.tcl flow/spares_setup.tcl $(FUNC_SDC)
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/spares_move.tcl flow/spares_setup.tcl $(FUNC_SDC)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -129,8 +130,19 @@ $(LEGAL_DEF): $(LEGAL_DB)
 $(STAMPS)/route.hash: $(LEGAL_DB) FORCE
 	$(call stamp,$(LEGAL_DB) $(ROUTE_FILES),)
 
+# Each spare group must have a clock branch within reach once the tree is built. A group that has none moves
+# beside a branch that serves another group, and the check runs again.
+SPARE_CTS_CHECKS := $(FLOW_DIR)/checks_cts
 $(ROUTED_DB): $(STAMPS)/route.hash
 	$(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	@if ! $(MAKE) --no-print-directory spare-clock SPARE_CLOCK_DEF=$(RESULTS)/4_cts.odb SPARE_CLOCK_PARASITICS=estimate \
+	  CHECKS_DIR=$(SPARE_CTS_CHECKS); then \
+	  test -s $(SPARE_CTS_CHECKS)/spare_clock/spare_clock.txt || exit 1; \
+	  DATABASE=$(RESULTS)/4_cts.odb TABLE=$(SPARE_CTS_CHECKS)/spare_clock/spare_clock.txt FLOW_SCRIPTS=$(CURDIR)/flow \
+	    $(PNR) -exit flow/spares_reach.tcl 2>&1 | tee $(FLOW_DIR)/spares_reach.log || exit 1; \
+	  $(MAKE) --no-print-directory spare-clock SPARE_CLOCK_DEF=$(RESULTS)/4_cts.odb SPARE_CLOCK_PARASITICS=estimate \
+	    CHECKS_DIR=$(SPARE_CTS_CHECKS) || exit 1; \
+	fi
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_DEF): $(ROUTED_DB)
@@ -278,15 +290,21 @@ timing: $(FLOW_DIR)/$(DESIGN)_$(TIMING_STAGE).def
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a netlist grown past the tolerance, a macro in the keep-out and a moved outline
+# The floorplan check must fail on a netlist grown past the tolerance, a macro in the keep-out, a moved outline
+# and each broken spare rule
 FLOORPLAN_CASES := $(CHECKS_DIR)/cases/floorplan
+SPARE_DEF_CASES := placed halo keepout off_row north_two_flops too_few isolated chain clock
 check-floorplan-case: $(PLACED_DEF)
 	@mkdir -p $(FLOORPLAN_CASES)
 	python3 tests/cases/cells_added.py $(PLACED_DEF) $(FLOORPLAN_CASES)/cells_added.def 0.2
+	@for defect in $(SPARE_DEF_CASES); do \
+	  python3 tests/cases/spare_rules_broken.py $$defect $(PLACED_DEF) $(FLOORPLAN_CASES)/spare_$$defect.def || exit 1; \
+	done
 	PLACED_DEF=$(PLACED_DEF) BAD_DEF=$(FLOORPLAN_CASES)/macro_in_keepout.def SETUP_DIR=$(SETUP_DIR) \
 	  $(PNR) -exit tests/cases/macro_in_keepout.tcl > $(FLOORPLAN_CASES)/macro_in_keepout.log 2>&1
 	sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 2990.00 1868.75/' flow/config.mk > $(FLOORPLAN_CASES)/outline_moved.mk
 	@for pair in cells_added.def:flow/config.mk macro_in_keepout.def:flow/config.mk \
+	  $(foreach defect,$(SPARE_DEF_CASES),spare_$(defect).def:flow/config.mk) \
 	  $(abspath $(PLACED_DEF)):$(FLOORPLAN_CASES)/outline_moved.mk; do \
 	  def=$${pair%%:*}; config=$${pair#*:}; \
 	  case $$def in /*) ;; *) def=$(FLOORPLAN_CASES)/$$def ;; esac; \
@@ -345,8 +363,22 @@ ci-mutants:
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci_early
 
+# Equivalence proofs of the mutants that the testbench cannot catch
+.PHONY: prove-mutants prove-mutants-case
+prove-mutants:
+	formal/prove_mutants.sh build/formal
+
+# The proofs must fail on each non-equivalent mutation
+prove-mutants-case:
+	@mkdir -p build/formal
+	@formal/prove_mutants.sh build/formal/cases tests/cases/mutant_age_bit_18.patch tests/cases/mutant_edge_ready.patch \
+	  > build/formal/cases.log 2>&1; grep -h '^mutant [^:]*: [A-Z]' build/formal/cases.log
+	@[ $$(grep -c 'NOT equivalent' build/formal/cases.log) -eq 2 ] \
+	  || { echo "case prove-mutants: a non-equivalent mutation was not refuted"; exit 1; }
+	@echo "case prove-mutants: failed as it should"
+
 # Every integration check, ending with a count of passed and failed steps
-CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early
+CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early prove-mutants prove-mutants-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -25,6 +25,14 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en low selects functional data at every scan flop and leaves each clock gate to its enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Spare flops
+# The spare groups' flops keep their clock pins on the group's tie-low net until a change uses them. They are
+# placed after synthesis, so the name matches nothing before the floorplan.
+set spare_clocks [get_pins -quiet spare_*_flop_*/CLK]
+if {[llength $spare_clocks] > 0} {
+    set_case_analysis 0 $spare_clocks
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -19,11 +19,18 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Test pins
-# Shift runs with test_mode high, so the reset pins bypass their synchronizers and reach the flops directly.
+# Test mode
+# test_mode is a static signal, set before a test starts and held through it. High, it lets the reset
+# pins bypass their synchronizers and reach the flops directly.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+
+# Spare flops
+# The spare groups' flops keep their clock pins on the group's tie-low net until a change uses them. They are
+# placed after synthesis, so the name matches nothing before the floorplan.
+set spare_clocks [get_pins -quiet spare_*_flop_*/CLK]
+if {[llength $spare_clocks] > 0} {
+    set_case_analysis 0 $spare_clocks
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -63,6 +70,16 @@ set_input_delay {*}$reg_edge -min 0.0 [get_ports scan_in[7]]
 set_output_delay {*}$reg_edge -max 10.0 [get_ports scan_out[7]]
 set_output_delay {*}$reg_edge -min 0.0 [get_ports scan_out[7]]
 
+# Scan enable
+# scan_en switches between shift and capture, so it is left free and timed at every scan select and clock
+# gate. Its loads lie in both clocks, and it takes a delay against each. The tester changes it only while
+# both clocks are low and at least 10 ns before the next rising edge of either, so the change falls up to
+# 40 ns after an edge of each clock and the tree keeps the scan ports' 10 ns.
+set_input_delay {*}$core_edge -max 40.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg_edge -max 40.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_edge -min 0.0 -add_delay [get_ports scan_en]
+
 # Functional ports
 # No transfer happens on the functional ports while the chains shift, but their paths reach scan flops
 # and SRAM pins, so they keep the functional budgets against the shift clocks.
@@ -91,6 +108,14 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # Hold between asynchronous clocks has no meaning, since their edges take every phase.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Each scan_en delay also reaches the other clock's scan selects, where that clock's own delay times the
+# change. These pairs take one shift period from the edge, which holds the tree to the same 10 ns without
+# the capture clock's latency.
+set core_scan_enables [get_pins -of_objects [concat [all_registers -clock clk_core] \
+    [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]] -filter "lib_pin_name == SCE"]
+set reg_scan_enables [get_pins -of_objects [all_registers -clock clk_reg] -filter "lib_pin_name == SCE"]
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to $reg_scan_enables
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_reg] -to $core_scan_enables
 
 # Reset inputs
 # In shift the reset pins drive the flops' clears directly and are held inactive by the tester, so half

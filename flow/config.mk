@@ -46,6 +46,10 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
+# Spare cells
+# The groups are placed and fixed on the finished grid, so that placement and the clock trees work round them.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
@@ -72,6 +76,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 
 # Finishing
 # Filler cells close the rows. Metal density fill is left out, since the sign-off rules read no fill.

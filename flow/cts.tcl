@@ -179,12 +179,44 @@ foreach iterm $sinks {
     set items [lmap sink [$gated getITerms] {expr {[$sink isInputSignal] ? [pin_item $sink] : [continue]}}]
     set output [lrange [pin_item [$inst findITerm GCLK]] 1 2]
     set level 0
+    set repeaters 0
     while {[llength $items] > 1 && [net_load $items $output] > $slew_load([lindex $gate_sizes end])} {
+        set groups [group_registers $items]
+
+        # Bring a straggler halfway to its nearest neighbour
+        # A register placed far from the rest of its gate's registers shares a leaf with none of them, and the
+        # levels above would never merge it, so a repeater halves the gap until it can join a leaf.
+        if {[llength $groups] == [llength $items]} {
+            if {[incr repeaters] > 8} {
+                utl::error FLW 43 "[$inst getName] has registers that 8 repeaters cannot bring together"
+            }
+            set count [llength $items]
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]
+            set far [lindex [lsort -real -decreasing -index 0 [lmap item $items {list \
+                [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] $item}]] 0 1]
+            set near {}
+            set gap inf
+            foreach item $items {
+                set distance [expr {abs([lindex $item 1] - [lindex $far 1]) + abs([lindex $item 2] - [lindex $far 2])}]
+                if {$item ne $far && $distance < $gap} {
+                    set near $item
+                    set gap $distance
+                }
+            }
+            set buffer [add_buffer [$inst getName]_leaf_[incr gate_buffers] sky130_fd_sc_hd__clkbuf_16 \
+                [expr {([lindex $far 1] + [lindex $near 1]) / 2}] [expr {([lindex $far 2] + [lindex $near 2]) / 2}]]
+            [lindex $far 0] disconnect
+            [lindex $far 0] connect [[$buffer findITerm X] getNet]
+            set items [lreplace $items [lsearch -exact $items $far] [lsearch -exact $items $far] \
+                [pin_item [$buffer findITerm A]]]
+            continue
+        }
         if {[incr level] > 6} {
             utl::error FLW 41 "[$inst getName] needs more than 6 levels of buffers"
         }
         set parents {}
-        foreach group [group_registers $items] {
+        foreach group $groups {
             lassign $group members centre load
             set buffer [add_buffer [$inst getName]_leaf_[incr gate_buffers] [cell_for_load $buffer_sizes $load] \
                 {*}$centre]

@@ -65,7 +65,7 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        lappend locked [list $inst [$inst getPlacementStatus]]
+        lappend locked [list $name [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
     } else {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -75,16 +75,47 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $moved new or resized cells free to move"
+
+# Clear decap cells beside the changed cells
+# Decap cells stand in every wider gap since routing, so the changed cells get room within 20 um of where the
+# repair put them, and plain fillers close that room after routing.
+set window [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set changed {}
+set decaps {}
+foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+        lappend decaps $inst
+    } elseif {[$inst getPlacementStatus] ne "LOCKED"} {
+        lappend changed [$inst getBBox]
+    }
+}
+set cleared 0
+foreach decap $decaps {
+    set other [$decap getBBox]
+    foreach box $changed {
+        if {abs([$other yMin] - [$box yMin]) <= [$box dy] && [$other xMax] > [$box xMin] - $window &&
+            [$other xMin] < [$box xMax] + $window} {
+            odb::dbInst_destroy $decap
+            incr cleared
+            break
+        }
+    }
+}
+puts "eco: $cleared decap cells cleared beside them"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach item $locked {
-    lassign $item inst status
-    $inst setPlacementStatus $status
+    lassign $item name status
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
 }
 
 # Route what the changes touched
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 check_placement -verbose

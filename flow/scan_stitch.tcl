@@ -9,6 +9,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# Move the spare groups that lie far from the clock's sinks
+source [file join $::env(FLOW_SCRIPTS) spares_move.tcl]
+
 # Trace a net back through buffers, inverters and clock gates to a port
 proc source_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -68,10 +71,11 @@ proc data_driver {net} {
 }
 
 # Sort the scan flops by clock
+# The spare flops stay out of every chain, with their inputs tied.
 set flops(clk_core) {}
 set flops(clk_reg) {}
 foreach inst [$block getInsts] {
-    if {![regexp {__se?df\w+_\d+$} [[$inst getMaster] getName]]} {
+    if {![regexp {__se?df\w+_\d+$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [source_port [[$inst findITerm CLK] getNet]]
