@@ -131,17 +131,18 @@ $(STAMPS)/route.hash: $(LEGAL_DB) FORCE
 	$(call stamp,$(LEGAL_DB) $(ROUTE_FILES),)
 
 # Each spare group must have a clock branch within reach once the tree is built. A group that has none moves
-# beside a branch that serves another group, and the check runs again.
+# beside a branch that serves another group, and the check runs again. On the estimate before routing the
+# check keeps 4% of each limit in hand (scripts/check_spare_clock.tcl).
 SPARE_CTS_CHECKS := $(FLOW_DIR)/checks_cts
+SPARE_CTS_CLOCK = $(MAKE) --no-print-directory spare-clock SPARE_CLOCK_DEF=$(RESULTS)/4_cts.odb \
+	SPARE_CLOCK_PARASITICS=estimate SPARE_CLOCK_MARGIN_PCT=4 CHECKS_DIR=$(SPARE_CTS_CHECKS)
 $(ROUTED_DB): $(STAMPS)/route.hash
 	$(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
-	@if ! $(MAKE) --no-print-directory spare-clock SPARE_CLOCK_DEF=$(RESULTS)/4_cts.odb SPARE_CLOCK_PARASITICS=estimate \
-	  CHECKS_DIR=$(SPARE_CTS_CHECKS); then \
+	@if ! $(SPARE_CTS_CLOCK); then \
 	  test -s $(SPARE_CTS_CHECKS)/spare_clock/spare_clock.txt || exit 1; \
 	  DATABASE=$(RESULTS)/4_cts.odb TABLE=$(SPARE_CTS_CHECKS)/spare_clock/spare_clock.txt FLOW_SCRIPTS=$(CURDIR)/flow \
 	    $(PNR) -exit flow/spares_reach.tcl 2>&1 | tee $(FLOW_DIR)/spares_reach.log || exit 1; \
-	  $(MAKE) --no-print-directory spare-clock SPARE_CLOCK_DEF=$(RESULTS)/4_cts.odb SPARE_CLOCK_PARASITICS=estimate \
-	    CHECKS_DIR=$(SPARE_CTS_CHECKS) || exit 1; \
+	  $(SPARE_CTS_CLOCK) || exit 1; \
 	fi
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

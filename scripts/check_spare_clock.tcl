@@ -42,6 +42,17 @@ if {$corner eq "tt_025C_1v80"} {
     }
     set limit [expr {min($limit, $typical_limit)}]
 }
+# Hold the estimate of a tree before routing to a margin
+# Branch slews moved by up to 24 ps at ss and 11 ps at tt between the estimate after the tree was built and the
+# extracted layout, and no branch within 4% of the limits on the estimate crossed them on the routed layout.
+set margin 0
+if {[info exists ::env(MARGIN_PCT)]} {
+    set margin $::env(MARGIN_PCT)
+    if {![string is double -strict $margin] || $margin < 0 || $margin >= 50} {
+        fail "MARGIN_PCT '$margin' is not a percentage under 50"
+    }
+}
+set limit [expr {$limit * (1.0 - $margin / 100.0)}]
 puts "spare clock: limit $limit ns at $corner"
 
 # Read the layout at this corner

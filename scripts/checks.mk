@@ -272,6 +272,7 @@ SPARE_CLOCK_DEF ?= $(FINAL_DEF)
 SPARE_CLOCK_SDC ?= $(FUNC_SDC)
 SPARE_CLOCK_PARASITICS ?= extract
 SPARE_CLOCK_TYPICAL_LIMIT ?= 0.150
+SPARE_CLOCK_MARGIN_PCT ?= 0
 SPARE_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80
 SPARE_CLOCK_DIR = $(CHECKS_DIR)/spare_clock
 .PHONY: spare-clock spare-clock-case
@@ -281,7 +282,7 @@ spare-clock: $(SPARE_CLOCK_DEF)
 	@for corner in $(SPARE_CLOCK_CORNERS); do \
 	  log=$(SPARE_CLOCK_DIR)/$$corner.log; \
 	  CORNER=$$corner SDC_FILE=$(SPARE_CLOCK_SDC) LAYOUT_FILE=$(SPARE_CLOCK_DEF) PARASITICS=$(SPARE_CLOCK_PARASITICS) \
-	  TYPICAL_LIMIT=$(SPARE_CLOCK_TYPICAL_LIMIT) SETUP_DIR=$(SETUP_DIR) REPORT_DIR=$(SPARE_CLOCK_DIR) \
+	  TYPICAL_LIMIT=$(SPARE_CLOCK_TYPICAL_LIMIT) MARGIN_PCT=$(SPARE_CLOCK_MARGIN_PCT) SETUP_DIR=$(SETUP_DIR) REPORT_DIR=$(SPARE_CLOCK_DIR) \
 	  $(PNR) -threads $(NUM_CORES) -exit scripts/check_spare_clock.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^spare clock' $$log | grep -v ': level '; \

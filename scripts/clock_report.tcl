@@ -78,9 +78,15 @@ if {$routed} {
 }
 
 # Arrivals at every register and SRAM clock pin, by clock
+# The spare groups' flops have their clocks tied low until a change uses them, so they are counted apart.
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 && [string match spare_*_flop_*/CLK [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     if {[llength $clocks] == 0} {
         incr unclocked
         if {$unclocked <= 5} {
@@ -99,6 +105,7 @@ foreach pin [all_registers -clock_pins] {
 if {$unclocked} {
     fail "$unclocked register or SRAM clock pins have no clock"
 }
+puts "clock report: $spares spare flops with their clocks tied low, left out"
 
 # Summaries by domain
 proc summary {items} {
