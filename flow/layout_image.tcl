@@ -19,5 +19,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Rows" visible false
-save_image -width 800 $::env(IMAGE_FILE)
+# Save the die alone, so that the spare marks can be placed on it
+set die [ord::get_db_block]
+set box [$die getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+save_image -area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -width 800 $::env(IMAGE_FILE)
 puts "image: wrote $::env(IMAGE_FILE)"
