@@ -180,12 +180,13 @@ foreach iterm $sinks {
     set output [lrange [pin_item [$inst findITerm GCLK]] 1 2]
     set level 0
     set repeaters 0
-    while {[llength $items] > 1 && [net_load $items $output] > $slew_load([lindex $gate_sizes end])} {
+    while {[net_load $items $output] > $slew_load([lindex $gate_sizes end])} {
         set groups [group_registers $items]
 
         # Bring a straggler halfway to its nearest neighbour
         # A register placed far from the rest of its gate's registers shares a leaf with none of them, and the
-        # levels above would never merge it, so a repeater halves the gap until it can join a leaf.
+        # levels above would never merge it, so a repeater halves the gap until it can join a leaf. A last
+        # buffer too far for the gate to drive is brought halfway to the gate the same way.
         if {[llength $groups] == [llength $items]} {
             if {[incr repeaters] > 8} {
                 utl::error FLW 43 "[$inst getName] has registers that 8 repeaters cannot bring together"
@@ -195,7 +196,7 @@ foreach iterm $sinks {
             set centre_y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]
             set far [lindex [lsort -real -decreasing -index 0 [lmap item $items {list \
                 [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] $item}]] 0 1]
-            set near {}
+            set near [list {} {*}$output 0.0]
             set gap inf
             foreach item $items {
                 set distance [expr {abs([lindex $item 1] - [lindex $far 1]) + abs([lindex $item 2] - [lindex $far 2])}]
@@ -208,6 +209,7 @@ foreach iterm $sinks {
                 [expr {([lindex $far 1] + [lindex $near 1]) / 2}] [expr {([lindex $far 2] + [lindex $near 2]) / 2}]]
             [lindex $far 0] disconnect
             [lindex $far 0] connect [[$buffer findITerm X] getNet]
+            [$buffer findITerm A] connect $gated
             set items [lreplace $items [lsearch -exact $items $far] [lsearch -exact $items $far] \
                 [pin_item [$buffer findITerm A]]]
             continue
@@ -239,16 +241,19 @@ foreach iterm $sinks {
 puts "cts: $gate_buffers buffers behind clock gates, gates and their levels: [array get gate_cells]"
 
 # Build the trees below the trunk and the clk_reg pin
-# The slew aim of 0.22 ns at the registers sets the leaves' size. A leaf of 27 registers over 190 um reached
-# 151 ps at tt, over sign-off's 150 ps at register pins, so leaves span at most 140 um. The skew bound keeps
-# the tree builder from spending skew on data slack.
-clock_tree_synthesis -clk_nets [list [$trunk_net getName] clk_reg] -max_skew 0.4 -max_slew 0.22 \
+# The slew aim at the registers sets the leaves' size. A leaf of 27 registers over 190 um reached 151 ps at tt,
+# over sign-off's 150 ps at register pins, so leaves span at most 140 um. At an aim of 0.22 ns a leaf of 31
+# registers over 95 um still reached 153 ps at tt after routing, behind a parent at 0.242 ns at ss, so the aim
+# is 0.20 ns. The skew bound keeps the tree builder from spending skew on data slack.
+clock_tree_synthesis -clk_nets [list [$trunk_net getName] clk_reg] -max_skew 0.4 -max_slew 0.20 \
     -sink_clustering_max_diameter 140 \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Remove the builder's buffer below the trunk
-# The trunk drives one buffer that adds a stage to every register and drives no more than the trunk can.
+# The trunk drives one buffer that adds a stage to every register. It is removed where the trunk can drive the
+# buffers below it, by the wire of the register leaves: a level-2 buffer 380 um north of the trunk left the
+# trunk's net at 0.253 ns at ss after routing, although the trunk's own wire figure gave it room.
 set merged 0
 foreach iterm [$trunk_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -260,6 +265,13 @@ foreach iterm [$trunk_net getITerms] {
     }
     set below [[$single findITerm X] getNet]
     set moved [lmap sink [$below getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+    set trunk_point [lrange [pin_item [lindex [lmap term [$trunk_net getITerms] \
+        {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]] 1 2]
+    set load [net_load [lmap sink $moved {pin_item $sink}] $trunk_point]
+    if {$load > $slew_load(sky130_fd_sc_hd__clkbuf_16)} {
+        puts [format "cts: builder's buffer below the trunk kept, the trunk would drive %.3f pF" $load]
+        break
+    }
     odb::dbInst_destroy $single
     foreach sink $moved {
         $sink disconnect
