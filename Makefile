@@ -330,6 +330,18 @@ ci-flow: $(PLACED_DEF)
 	done
 	PLACED_DEF=$(PLACED_DEF) SETUP_DIR=$(SETUP_DIR) FLOW_CONFIG=flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
 
+# The flow check must fail on a spare flop clocked from a clock net
+.PHONY: ci-flow-case
+ci-flow-case: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_DIR)/cases/flow
+	python3 tests/cases/spare_rules_broken.py clock $(PLACED_DEF) $(CHECKS_DIR)/cases/flow/spare_clock.def
+	@if PLACED_DEF=$(CHECKS_DIR)/cases/flow/spare_clock.def SDC_FILE=$(FUNC_SDC) SETUP_DIR=$(SETUP_DIR) \
+	  $(PNR) -exit flow/check_flow.tcl > $(CHECKS_DIR)/cases/flow/spare_clock.log 2>&1; then \
+	  echo "case ci-flow: the check PASSED a spare flop on a clock net"; exit 1; \
+	fi
+	@grep -h 'FAIL' $(CHECKS_DIR)/cases/flow/spare_clock.log | head -n 2 | sed 's/^/    /'
+	@echo "case ci-flow: failed as it should"
+
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------
@@ -382,7 +394,7 @@ prove-mutants-case:
 	@echo "case prove-mutants: failed as it should"
 
 # Every integration check, ending with a count of passed and failed steps
-CI_STEPS ?= ci-function ci-mutants ci-flow equiv-placed ci-early prove-mutants prove-mutants-case
+CI_STEPS ?= ci-function ci-mutants ci-flow ci-flow-case equiv-placed ci-early prove-mutants prove-mutants-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -124,6 +124,23 @@ foreach {line side patterns} [regexp -all -inline -line {^set_false_path -(from|
 }
 puts "check: $mode excuses [dict size $excused] endpoints behind false ports"
 
+# Excuse the spare flops' clock pins
+# A spare flop's clock stays on its group's tie-low net until a change uses it. Any other net fails.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_flop_\d+$} [$inst getName] -> group]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+        fail "[$inst getName] has its clock on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${group}_low"
+        continue
+    }
+    dict set excused [$inst getName]/CLK 1
+    incr spares
+}
+puts "check: $mode excuses the clock pins of $spares spare flops, tied low"
+
 # Look for unconstrained endpoints, unclocked registers and loops
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set heading ""
