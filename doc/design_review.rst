@@ -174,8 +174,9 @@ DROPPED flag
 The plan for the DROPPED trailer flag of release 1.2 was read in the same way (E1 to E5). The acceptance test against
 the last drop time, the ageing of that record against the 2^20 wrap, LATENCY below WIDTH, a full trigger FIFO with
 LOST, a core reset and the path from the lanes to the trigger FIFO held in the cases worked. The ``+test=`` names in
-these rows are runs of the patched testbench, and each drop case named with them compares DROPPED with the rule for
-its forced drops.
+these rows were runs of release 1.2's patched testbench, which is the project's testbench from release 2.0 on, and
+each drop case named with them compares DROPPED with the rule for its forced drops. The ECO layout and its
+configuration named in E2 and E3 belong to release 1.2 and stand in its commit, edfb8e4.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,16 @@ its forced drops.
        the word-for-word comparison of the IHP and sky130 netlists on an overload run and by a directed test with one
        forced drop.
      - The DROPPED bounds in every run, ``+test=overflow`` (its drop_window case, one forced drop, and the
-       overload run), ``+test=overload`` compared between the IHP and sky130 netlists (``make eco-compare``)
+       overload run), ``+test=overload`` compared between the IHP and sky130 netlists (in release 1.2 by the ECO
+       build's own comparison, from release 2.0 by ``make ihp-compare``)
    * - E2
      - About 32 new flip-flops in the north region joined to the nearest ``clk_core`` leaf add about 0.15 pF to a
        clkbuf_16 leaf sized for 0.121 pF at 0.21 ns. The worst clock pin at tt already has 146 ps of slew against
        150 ps, so the leaf fails the slew limit. Its slower clock moves the hold of its registers at ff by 0.086 ns.
      - serious
      - The new flip-flops get a clock buffer of their own, fed from a branch that the clock report shows has headroom.
-     - ``make clock-slew`` at every corner and mode, hold at ff and skew from the clock report, on the ECO layout
+     - ``make clock-slew`` at every corner and mode, hold at ff and skew from the clock report, on release 1.2's ECO
+       layout (run 033)
    * - E3
      - The ECO's sign-off configuration as planned fails. A placement keep fails on the removed gates, a clock-tree
        keep fails on the new sinks, and equivalence against the release's synthesis netlist fails at
@@ -215,7 +218,7 @@ its forced drops.
      - The configuration keeps ports, pins, pin order, outline and placement, with exceptions that name exactly the
        removed gates and the fillers taken. The clock tree is judged by the slew, skew and hold checks. The ECO's
        synthesis netlist is the sky130 netlist of the patched sources.
-     - Sign-off of the ECO configuration, its frozen, equiv and rtl checks
+     - Sign-off of release 1.2's ECO configuration, its frozen, equiv and rtl checks (run 033)
    * - E4
      - A drop arriving in the cycle in which one trigger moved to the packer and the next left the FIFO was lost for
        both, because both copies loaded their old flags. No hit of a window is missed, since such drops arrive a cycle
@@ -230,3 +233,56 @@ its forced drops.
      - minor
      - The rule is stated at the arrival cycle, and a time reset clears both register stages.
      - ``+test=window`` (its drop_accept case at LATENCY 0), ``+test=time_reset`` (its drop_time_reset case)
+
+Release 2.0
+===========
+
+The plan for release 2.0, the next base layout with spare cells, was read against the requirements for limits,
+errors and mode changes and against the budgets (F1 to F3). The folding of the DROPPED change into the sources, the
+spare groups' ties and the decap fill raised no fault. One claim was not upheld, that the kept tree misses a 150 ps
+clock slew limit at ss. The 150 ps limit is sign-off's at the typical corner, where the tree gave 146 ps, and the
+constraints hold clock paths to 0.25 ns at every corner, where it gave 0.231 ns at ss, so the tree meets both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A metal-only change can neither add nor resize a clock buffer. A spare group whose nearest branch is already
+       near 0.25 ns at ss, or 150 ps at tt, cannot take the clkbuf_8 input and its wire, so its spare flip-flops
+       could never be clocked.
+     - serious
+     - The clock reach check names, for each group, a ``clk_core`` branch within 200 um that stays inside both limits
+       with one more clkbuf_8 input at the end of 200 um of wire, and fails on a group without one. After the first
+       global placement a group with too few ``clk_core`` sinks nearby moves toward them. Once the tree is built, a
+       group still without a branch moves beside the nearest branch that serves another group, and the check runs
+       again. The plan moved such groups before the tree was built. In release 2.0 six groups moved after it, which
+       leaves the tree as built, since the spares are on no clock net.
+     - Spare clock reach table (``make spare-clock``) at ss and tt, in the route step and on the final layout, runs
+       036 and 038 (93 of 93 groups)
+   * - F2
+     - ``scan_en`` drives scan selects in both clocks, and about 80 ``clk_reg`` flops form their own chain. An input
+       delay against ``clk_core`` alone leaves every ``clk_reg`` scan select untimed, and the crossing check sees an
+       input of ``clk_core`` reaching ``clk_reg`` flops. Declaring the shift clocks synchronous instead times every
+       functional crossing at 50 ns and fails its hold by the difference in insertion delay.
+     - serious
+     - ``scan_en`` has an input delay of 40 ns against each shift clock, and each clock's delay is bounded to the
+       other clock's scan selects by 50 ns. The clocks stay asynchronous in shift, so the functional crossings keep
+       their synchronizer schemes, and the resets' bypass in shift takes one crossing entry. The integration notes
+       state that ``scan_en`` changes only while both clocks are low, at least 10 ns before the next rising edge of
+       either. ``test_mode`` stays held by case analysis as a static signal.
+     - Shift-mode timing at every corner with ``scan_en`` free (setup and hold at every scan select and clock-gate
+       test enable in both clocks), crossings in shift mode, run 038
+   * - F3
+     - Release 1.2's change took 28 flip-flops beside the trigger FIFO. With two per group it would need the flops
+       of 14 groups spread over about 420 um and 14 clock taps.
+     - minor
+     - Groups in the north region, where a functional change is most likely, carry four spare flip-flops that share
+       their clkbuf_8.
+     - Spare group census in "tdc_evb floorplan and clocking", section "Spare cells" (groups, cells and flops by
+       region), run 038 (25 north groups with 100 flops)

@@ -108,6 +108,78 @@ The grid has met1 rails along the rows, met4 straps of 1.6 um every 27.14 um ove
 1.6 um every 27.2 um over the whole core. The SRAMs bring ``vccd1`` and ``vssd1`` up on met4, and a macro grid
 joins them to the met5 straps. Signals use met1 to met4 only.
 
+Spare cells
+===========
+
+Spare groups are placed after the taps and the power grid and before global placement (``flow/spares.tcl``), and
+fixed, so that the placer and the tree builder work around them. The groups serve later metal-only changes. What a
+group holds and how a change uses it is given in "tdc_evb integration", section "Spare cells".
+
+Grid
+----
+
+The core is cut into tiles of about 200 um. Its 2983.56 um width gives 15 columns and its 1860.48 um height 9 lines,
+so each tile is 198.9 x 206.7 um. Each tile's group goes to the free spot nearest the tile's centre, searched
+outward up to 80 um. A spot is two abutting rows that are free of taps and lie outside these areas:
+
+* each SRAM grown by its 10 um placement halo
+* the keep-out square
+* the soft blockages of the narrow channels between hit buffers
+
+A tile without such a spot gets no group, so the 135 tiles give 93 groups. The cells of a group are split over its
+two rows, widest first into the shorter row. The conb_1 keeps a free site on each side, the padding that the
+later placement steps give every conb_1.
+
+A group whose rows lie above the top of the hit-buffer SRAMs (y = 1284.22 um) is a group of the north region and
+carries four spare flops in place of two. Its clkbuf_8 drives all four once they are used, so a change of the size
+of release 1.2's (28 flip-flops beside the trigger FIFO) takes seven north groups rather than fourteen.
+
+==========================  ===========  ======================
+Group                       Cells        Area (um\ :sup:`2`)
+==========================  ===========  ======================
+Two spare flops             15           155.1
+Four spare flops (north)    17           217.7
+==========================  ===========  ======================
+
+Moves toward the clock
+----------------------
+
+A later change feeds a group's clkbuf_8 from a ``clk_core`` branch within 200 um, and branches lie only where the
+tree has sinks. After the first global placement, in the scan stitching step, each group counts the ``clk_core``
+sinks (registers, clock gates and SRAM clock pins) near its clkbuf_8. A group with fewer than 20 within 100 um or
+fewer than 60 within 200 um moves to the nearest point of a 40 um lattice that has them and stands 120 um clear of
+every other group (``flow/spares_move.tcl``). In release 2.0 (run 038) 57 of the 93 groups moved this way. Most of them
+stood in the empty upper rows of the north region and in the corners of the south strip, which hold no
+``clk_core`` logic.
+
+Once the tree is built, the route step runs the clock reach check with estimated parasitics. A group without a
+branch in reach then moves into free sites beside the nearest branch that serves another group
+(``flow/spares_reach.tcl``), and the check runs again. The check on the estimate keeps 4% of each slew limit in
+hand, since branch slews moved by up to 24 ps between the estimate and the routed layout (run 036). In release 2.0
+six groups moved this way (spare_54, spare_55, spare_56, spare_67, spare_69 and spare_71, all in the north region),
+after which all 93 had a branch. This departs from the plan, which moves every group before the tree is built. The
+spares are on no clock net, so the tree stands as built, and the final check on the routed layout decides.
+
+Census
+------
+
+============================  ==========  ==========  ============  ==========================
+Region                        Groups      Cells       Spare flops   Area (um\ :sup:`2`)
+============================  ==========  ==========  ============  ==========================
+South strip                   3           45          6             465
+Pairing row                   14          210         28            2,172
+Middle channel                51          765         102           7,913
+Hit-buffer row                0           0           0             0
+North region                  25          425         100           5,443
+Total                         93          1,445       236           15,993
+============================  ==========  ==========  ============  ==========================
+
+The census counts the final layout of run 038. The groups follow the ``clk_core`` sinks, so half of them stand in
+the middle channel, and the north region's groups lie in its western half with the trigger FIFO, packer and
+register block. The nearest groups stand 12 um apart, where two moved beside one branch, and the median distance
+to the nearest group is 91 um. On the placed design of run 038 the utilization is 46.8% without the groups and
+47.1% with them, so the groups add 0.3 points.
+
 Scan
 ====
 
@@ -115,15 +187,16 @@ Every flop is replaced by its scan twin after the floorplan, under its own name.
 the flops are stitched by location into eight chains. The ``clk_core`` flops are cut into seven bands by height,
 and each band is walked in eight strips that alternate east and west, so that each chain starts and ends on the
 west edge beside its ports. The ``clk_reg`` flops form chain 7. No chain ends on a synchronizer's first stage.
-``scan_en`` drives a tree of one buffer for each 150 um tile and one for each group of 4 x 4 tiles.
+The spare flops are left out of every chain. ``scan_en`` drives a tree of one buffer for each 150 um tile and one
+for each group of 4 x 4 tiles.
 
-=======  ========  =========
+=======  ========  ==========
 Chain    Clock     Flops
-=======  ========  =========
-0 to 5   clk_core  1,588 each
-6        clk_core  1,587
+=======  ========  ==========
+0 to 5   clk_core  1,592 each
+6        clk_core  1,591
 7        clk_reg   81
-=======  ========  =========
+=======  ========  ==========
 
 Clocking
 ========
@@ -239,11 +312,13 @@ Routing and finishing
 Signals and clocks are routed on met1 to met4. Global routing keeps 20% of met1's tracks and 10% of met2's for
 the detailed router and takes 150 rounds to clear congestion. Soft placement blockages over the three channels
 between hit buffers, 20 um beyond the macros' edges, keep cells out of the channel mouths, where the tree's north
-branches and the readout pass and where global routing first overflowed by a track. The tie cells get one site of
-padding on each side before each legalization, because a conb_1 beside some cells breaks the npc spacing rule.
+branches and the readout pass and where global routing first overflowed by a track. The tie cells, those of the
+spare groups included, get one site of padding on each side before each legalization, because a conb_1 beside some
+cells breaks the npc spacing rule.
 
 Antennas are repaired after global routing with a margin of 30% below the allowed ratios, and again after detailed
-routing. Filler cells close the rows. Metal density fill is left out, since the sign-off rules read no fill.
+routing. Decap cells fill the wider gaps before detailed routing (see Decap fill), and filler cells close the rows
+after it. Metal density fill is left out, since the sign-off rules read no fill.
 
 The SRAM views give every input pin the antenna gate area that it reaches in the kit's SPICE netlist of the
 macro. During ``make setup`` the script ``flow/sram_gate_areas.py`` follows each input pin's net down through the
@@ -278,6 +353,50 @@ with its minimum rules, repairs only what fails (slew and capacitance, then setu
 0.05 ns), places the new and resized cells with every other cell locked, and routes what changed. ``make final``
 writes the database, the DEF and the netlist from the ECO's database, streams the GDS, and copies every pin
 shape from datatype 16 to the drawing datatype 20.
+
+Decap fill
+==========
+
+The decap cells go in before detailed routing (``flow/decap.tcl``), since the router then keeps its pin access clear
+of them. Every gap of three sites or more in a row is filled with decap_12, decap_8, decap_6, decap_4 and decap_3,
+widest first. Gaps under three sites stay free for antenna diodes and plain fillers, and the site on each side of a
+conb_1 stays free for its padding. The timing repair on the routed database (``make eco``) clears the decaps within
+20 um of any cell that it adds or resizes. The repair of release 2.0 changed no cell, so none was cleared. Plain fillers close what is
+left after routing.
+
+``make decap-report`` gives the capacitance of the fill from the kit's cell views. Each decap cell is simulated in
+ngspice with the kit's tt models at 1.80 V and 25 C, with an AC source at 1 MHz, and its capacitance is taken from
+the imaginary part of the supply current. Only the cells' own transistors are counted, without well junctions or
+wiring. An estimate from the gate area comes out 2 to 7% higher.
+
+============  ==================
+Cell          Capacitance (fF)
+============  ==================
+decap_12      51.70
+decap_8       31.73
+decap_6       21.74
+decap_4       11.77
+decap_3       6.77
+============  ==================
+
+The fill of release 2.0 (run 038) holds 221,399 decap cells and 8.642 nF (``make decap-report``):
+
+====================  ==========  ==============  =====================  ============================
+Region                Cells       Total (pF)      Rows (mm\ :sup:`2`)    pF per mm\ :sup:`2` of rows
+====================  ==========  ==============  =====================  ============================
+South strip           28,487      1,139           0.395                  2,883
+Pairing row           23,855      913             0.407                  2,245
+Middle channel        50,473      1,789           0.956                  1,871
+Hit-buffer row        6,620       286             0.088                  3,266
+North region          111,964     4,515           1.505                  2,999
+Total                 221,399     8,642           3.351                  2,579
+====================  ==========  ==============  =====================  ============================
+
+Most of it falls in the north region's empty eastern half and in the middle channel. The middle channel holds the
+densest logic, so it gets the least capacitance for each mm\ :sup:`2` of rows. Rows filled with decap_12 alone would
+give about 3,440 pF/mm\ :sup:`2`.
+
+The static IR drop is not changed by the decaps.
 
 Hand-off views
 ==============

@@ -13,11 +13,10 @@ Each figure below names the run that it comes from.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from each final routed layout, with a manifest that lists every file and its
-size: release 1.2, the layout with the DROPPED trailer flag, in ``build/eco/handoff``, and release 1.1 in
-``build/handoff``. The two layouts share their outline, pins, pin order, supply straps and every cell of release 1.1
-but nine gates, so a chip floorplan built on release 1.1 takes release 1.2 unchanged. Release 1.2 is the one to
-integrate.
+``make handoff`` builds the views below from the final routed layout into ``build/handoff``, with a manifest that
+lists every file and its size. Release 2.0 keeps the outline, pins, pin order and supply straps of releases 1.1 and
+1.2, so a chip floorplan built on either takes it unchanged. Its cells were placed and routed anew, so take every
+other view again.
 
 =============================  ==================================================================================
 View                           Content
@@ -166,25 +165,25 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of release 1.2 (run 033) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
-minimum rules at ff, as the project's clock report (``make clock-report``) gives them. Release 1.1 (run 029) differs
-by at most 3 ps in mean and 1 ps in maximum, so a chip tree balanced to release 1.1 takes release 1.2 as it is.
-Release 1.0 (run 023) gave 4.558 ns of mean insertion at ss, 2.517 ns at tt and 1.677 ns at ff.
+on the layout of release 2.0 (run 038) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
+minimum rules at ff, as the project's clock report (``make clock-report``) gives them. The tree was built anew, so
+balance your tree to these figures and not to those of release 1.2 (4.185 ns of mean insertion at ss, 2.308 ns at
+tt and 1.537 ns at ff in run 033).
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      4.010         4.185         4.297         0.287
-``clk_core``    tt      2.208         2.308         2.380         0.172
-``clk_core``    ff      1.470         1.537         1.583         0.113
-``clk_reg``     ss      0.929         0.934         0.942         0.013
-``clk_reg``     tt      0.526         0.529         0.533         0.008
-``clk_reg``     ff      0.358         0.360         0.363         0.005
+``clk_core``    ss      4.374         4.549         4.695         0.321
+``clk_core``    tt      2.396         2.500         2.557         0.161
+``clk_core``    ff      1.588         1.658         1.694         0.106
+``clk_reg``     ss      0.936         0.939         0.943         0.007
+``clk_reg``     tt      0.529         0.532         0.534         0.005
+``clk_reg``     ff      0.360         0.363         0.364         0.004
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,159 sinks, of which 16 are SRAM clock pins, through 12 stages, and ``clk_reg`` reaches 81
-registers (release 1.2, run 033). The 28 flip-flops of the DROPPED flag hang on three clock buffers of their own,
-each on a branch above a leaf, and release 1.1's 11,131 sinks keep their leaves.
+``clk_core`` reaches 11,159 sinks (11,143 registers and 16 SRAM clock pins) through 13 stages of buffers and clock gates (14 or 15 for 42 registers behind far
+repeaters), and ``clk_reg``
+reaches 81 registers. The spare flip-flops are on no clock net.
 
 Port budgets
 ============
@@ -195,9 +194,10 @@ budget. The table gives the budgets in ns. The earliest input change and the out
 on every port. The budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each input and 20 fF on each output. The
 setup uncertainty is 0.375 ns and the hold uncertainty 0.05 ns on both clocks in both modes.
 
-In the functional mode ``test_mode`` and ``scan_en`` are low. In the shift mode both are high and both clocks run at
-50 ns (20 MHz) as two separate clocks. The functional ports carry no data while the chains shift, but they keep
-their functional budgets against the shift clocks, so the chip's paths to them stay timed.
+In the functional mode ``test_mode`` and ``scan_en`` are low. In the shift mode ``test_mode`` is high, both clocks
+run at 50 ns (20 MHz) as two separate clocks, and ``scan_en`` switches between shift and capture. The functional
+ports carry no data while the chains shift, but they keep their functional budgets against the shift clocks, so the
+chip's paths to them stay timed.
 
 ========================================================  =========  ========  ========  ========  =========
 Ports                                                     Clock      Func in   Func out  Shift in  Shift out
@@ -211,16 +211,20 @@ Ports                                                     Clock      Func in   F
 ``reg_ack``, ``reg_rdata``                                clk_reg              40                  40
 ``scan_in[6:0]``, ``scan_out[6:0]``                       clk_core   5.0       5.0       10        10
 ``scan_in[7]``, ``scan_out[7]``                           clk_reg    5.0       5.0       10        10
+``scan_en``                                               both                           40
 ========================================================  =========  ========  ========  ========  =========
 
-The Liberty views carry the same budgets as arcs. On outputs they give you up to 0.27 ns less setup and hold slack
-than the block's own sign-off shows (run 029, 0.34 ns in release 1.0). The block's analysis takes a clock reconvergence credit where the
-launching register and the reference register share part of the tree, and your analysis, whose capturing clock
-leaves your tree at the block's pin, cannot take it.
+``scan_en`` has its shift budget against each clock, so it must settle 40 ns after an edge of either (see Scan
+enable and test mode).
+
+The Liberty views carry the same budgets as arcs. On outputs they give you less setup and hold slack than the
+block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 038). The block's analysis takes a clock reconvergence
+credit where the launching register and the reference register share part of the tree, and your analysis, whose
+capturing clock leaves your tree at the block's pin, cannot take it.
 
 The reset pins have no clock. Each is bounded to the reset synchronizers' clear pins by 12.5 ns in the functional
-mode and 25 ns in the shift mode, and carries no hold check. The constraints hold ``test_mode`` and ``scan_en``
-constant in each mode and time no path from them, so change them only while both clocks are stopped.
+mode and 25 ns in the shift mode, and carries no hold check. ``test_mode`` is held by case analysis in each mode,
+so no path from it is timed.
 
 Resets
 ======
@@ -250,12 +254,14 @@ Scan is full. Every flip-flop is a scan flip-flop, stitched by location after pl
 ``scan_out`` is tied low in the RTL and scan test runs on the netlist.
 
 ============  ==========  ===================================
-Chain         Clock       Flip-flops (netlist of run 023)
+Chain         Clock       Flip-flops (release 2.0)
 ============  ==========  ===================================
-0 to 5        clk_core    1,588 each
-6             clk_core    1,587
+0 to 5        clk_core    1,592 each
+6             clk_core    1,591
 7             clk_reg     81
 ============  ==========  ===================================
+
+The spare flip-flops are in no chain (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +284,34 @@ Chain         Clock       Flip-flops (netlist of run 023)
      - 0
      - The flops take functional data, and the reset pins act on the flops directly
 
-Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,588 cycles
-(79.4 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
-stopped. In run 023 the shift simulation passed through every chain of that run's netlist at 50 ns, with both
-clocks in phase.
+Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,592 cycles
+(79.6 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
+stopped. In run 038 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
+
+Scan enable and test mode
+-------------------------
+
+``test_mode`` is a static signal. Set it before a test starts and hold it until the test ends. The constraints
+hold it by case analysis in each mode, so no change of it is timed.
+
+``scan_en`` switches between shift and capture while the clocks run, and the shift constraints time it. It has an
+input delay of 40 ns (0 ns at hold) against the mean arrival of each shift clock, so the block's ``scan_en`` tree
+has the scan ports' 10 ns before the next edge. The timing covers all 11,302 loads of ``scan_en`` (11,143 scan
+flops and 78 clock gates in ``clk_core`` and 81 flops in ``clk_reg``), setup and hold at every corner, and the
+capture paths at 50 ns. The tree takes about 6.4 ns to the clock gates at ss. The clocks stay asynchronous in shift,
+so each clock's delay is bounded to the other clock's scan selects by one shift period.
+
+The chip's tester must keep to this rule:
+
+* Change ``scan_en`` only while both clocks are low, and at least 10 ns before the next rising edge of either.
+* If the low phases of the two clocks do not overlap for that long, stop both clocks low first.
+
+=============================================  ==========  ============
+Figure (shift mode)                            Value       Run
+=============================================  ==========  ============
+Worst ``scan_en`` setup slack, ss              +1.518 ns   038
+Worst hold slack of the mode, every corner     +0.075 ns   038
+=============================================  ==========  ============
 
 Keep-out
 ========
@@ -331,20 +361,40 @@ Figure                                 Value                       Source
 =====================================  ==========================  ===============
 Block's limit per rail                 3% (54 mV)                  Specification
 Block's share of the chip's budget     1% (18 mV)                  This guide
-SRAM view's power, each 256x32         3.08 mW                     Run 029
-SRAM view's power, each 512x32         4.46 to 4.47 mW             Run 029
+SRAM view's power, each 256x32         3.08 mW                     Run 038
+SRAM view's power, each 512x32         4.45 to 4.46 mW             Run 038
 SRAM power added per macro             4 mW                        Sign-off limits
-SRAM power, all eight                  62.2 mW                     Run 029
-Static drop, worst rail                0.38% (6.80 mV)             Run 029
-Power on the workload (tt)             122.5 mW                    Run 029
+SRAM power, all eight                  62.1 mW                     Run 038
+Static drop, worst rail                0.41% (7.29 mV)             Run 038
+Power on the workload (tt)             122.9 mW                    Run 038
 =====================================  ==========================  ===============
 
-The figures are those of release 1.1. Release 1.2 gives the same static drop, 0.38% (6.80 mV), in run 033. The
-drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
+The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
 the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
-pins. The eight macros thus carry 62.2 mW, about twice the 32 mW of 4 mW per macro alone, and the drop errs high.
-If your grid feeds only one end of the straps, the drop along them grows about fourfold. Take it again with your
-own feed points under ``[power]`` in the sign-off configuration.
+pins. The eight macros thus carry about twice the 32 mW of 4 mW per macro alone, and the drop errs high. Release
+1.2 gave 0.38% (6.80 mV) in run 033. If your grid feeds only one end of the straps, the drop along them grows about
+fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
+
+Decap fill
+==========
+
+The free sites of the rows carry decap cells, so the block brings its own decoupling capacitance between ``VDD``
+and ``VSS``. Every row gap of three sites or more is filled with decap_12, decap_8, decap_6, decap_4 and decap_3,
+widest first, before detailed routing. Gaps under three sites are left for antenna diodes and plain fillers, and
+the site beside each tie cell stays free. The timing repair after routing clears the decaps within 20 um of any
+cell that it adds or resizes, and plain fillers close what is left.
+
+The capacitance is that of each cell's own transistors, simulated from the kit's cell views at tt, 1.80 V and
+25 C (``make decap-report``). Well junctions and wiring are not counted, so the figures are an estimate. The decaps
+do not change the static IR drop.
+
+=====================================  ===================  ===============
+Figure                                 Value                Source
+=====================================  ===================  ===============
+Decap capacitance, whole block         8.642 nF             Run 038
+=====================================  ===================  ===============
+
+The distribution over the regions is given in "tdc_evb floorplan and clocking", section "Decap fill".
 
 Metal fill
 ==========
@@ -352,6 +402,89 @@ Metal fill
 The block carries no metal density fill. The block's sign-off rules read no density, so fill was left out of the
 block, and you add it at chip level on the merged GDS, where the fill tool sees the block together with the
 chip's shapes around it and in the fuse area.
+
+Spare cells
+===========
+
+The block carries 93 groups of spare cells for later metal-only changes. They are placed and fixed in the layout,
+after synthesis, so the synthesized netlist and its cell count leave them out. Every input of a spare cell is tied
+inactive by its group's tie cell, every output is open, and no spare flop is in a scan chain or on a clock net.
+
+==============  =============================  ====================================================
+Cell            In each group                  Names in group GG
+==============  =============================  ====================================================
+``inv_2``       2                              ``spare_GG_inv_0``, ``spare_GG_inv_1``
+``buf_2``       1                              ``spare_GG_buf_0``
+``nand2_2``     2                              ``spare_GG_nand2_0``, ``spare_GG_nand2_1``
+``nor2_2``      2                              ``spare_GG_nor2_0``, ``spare_GG_nor2_1``
+``a21oi_2``     1                              ``spare_GG_a21oi_0``
+``o21ai_2``     1                              ``spare_GG_o21ai_0``
+``mux2_2``      1                              ``spare_GG_mux2_0``
+``xor2_1``      1                              ``spare_GG_xor2_0``
+``sdfrtp_1``    2, or 4 in the north region    ``spare_GG_flop_0`` to ``spare_GG_flop_3``
+``clkbuf_8``    1                              ``spare_GG_clkbuf_0``
+``conb_1``      1                              ``spare_GG_tie_0``
+==============  =============================  ====================================================
+
+The tie cell drives two nets of its own. ``spare_GG_high`` (its HI output) holds the flops' RESET_B inactive, and
+``spare_GG_low`` (its LO output) holds every other input low, the flops' CLK, D, SCD and SCE and the clkbuf_8's A
+included. Each mode's constraints hold the spare flops' clock pins at 0 by case analysis
+(``set_case_analysis 0`` on ``spare_*_flop_*/CLK``).
+
+The groups stand on a grid of 15 x 9 tiles over the core, one group at the free spot nearest the centre of each
+tile that has room. The 25 groups of the north region, above the hit-buffer SRAMs, carry four flops, since a
+functional change is most likely among the trigger FIFO, packer and register block. A group whose spot has too few
+``clk_core`` sinks nearby was moved toward them, so the groups do not form a regular lattice. Take each group's
+place from the DEF. The rules of the grid and the moves are given in "tdc_evb floorplan and clocking", section
+"Spare cells".
+
+==================================  ===============================
+Figure (release 2.0)                Value
+==================================  ===============================
+Groups                              93 (25 in the north region)
+Cells                               1,445
+Spare flip-flops                    236
+Cell area                           15,993 um\ :sup:`2`
+==================================  ===============================
+
+Clock reach table
+-----------------
+
+A metal-only change can neither add nor resize a clock buffer, so a spare flop can only be clocked through its
+group's clkbuf_8 from an existing ``clk_core`` branch. ``make spare-clock`` names such a branch for every group on
+the final layout and writes the table to ``build/checks/spare_clock/spare_clock.txt``. It fails on any group
+without one. The table of release 2.0 is given in the record of run 038, and every one of the 93 groups has a
+branch.
+
+A branch qualifies for a group when:
+
+* it is a ``clk_core`` net driven by a clock buffer, not behind a clock gate or an odd number of inverters,
+* its nearest pin lies within 200 um of the group's clkbuf_8 input (Manhattan distance),
+* its pins stay within 0.25 ns of slew at ss_100C_1v60 and 150 ps at tt_025C_1v80 with one more clkbuf_8 input
+  at the end of 200 um of wire.
+
+The added load is the clkbuf_8's input capacitance from its Liberty view (0.0042 pF) behind 200 um of wire
+(0.0430 pF and 178.6 ohm, the larger of the platform's met2 and met3 values), joined to the branch's extracted
+parasitics as two RC sections. The slew at the far end is taken from the branch's worst pin slew and the Elmore
+delay of that wire. Each row of the table gives the group, the branch net, its driver, the distance and the slew at
+both corners.
+
+Using a group
+-------------
+
+To use a group in a metal-only change:
+
+1. Connect the clkbuf_8's A pin from ``spare_GG_low`` to the branch that the clock reach table names for the
+   group.
+2. Connect the CLK pins of the spare flops that you use from ``spare_GG_low`` to the clkbuf_8's output.
+3. Connect the gates' and flops' inputs from the tie nets to the logic, and connect the outputs that you need.
+4. Remove the used flops from the case analysis on ``spare_*_flop_*/CLK`` in both ``constraints/tdc_evb_func.sdc``
+   and ``constraints/tdc_evb_shift.sdc``.
+5. Judge the change with sign-off's ``[frozen]`` check, with ``keep`` set to ``base_layers`` and an except list.
+
+A used spare flop keeps SCE on the low tie unless the change stitches it, so it stays outside the scan chains.
+Use a group of the north region where a change needs more than two flops, because its four flops share one
+clkbuf_8.
 
 Estimates from typical SRAM views
 =================================
@@ -364,8 +497,8 @@ Figure                                     How it rests on the SRAM views
 Timing of every path through an SRAM       Typical view at every corner, which the constraints derate by 10%
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
-Power                                      The SRAM views' typical power on the workload (30.2 mW for the eight)
-                                           plus 4 mW per macro (32 mW), 62.2 mW of 122.5 mW in run 029
+Power                                      The SRAM views' typical power on the workload (30.1 mW for the eight)
+                                           plus 4 mW per macro (32 mW), 62.1 of 122.9 mW in run 038
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 
@@ -387,7 +520,7 @@ and a trailer whose count equals the hit words sent, and the loss is counted as 
    * - Hit ring full (32 hits a channel)
      - The new hit
      - ``HIT_DROPS_N``
-     - DROPPED in release 1.2, no flag in release 1.1
+     - DROPPED on every event whose window may have lost a hit
    * - Trigger FIFO full (8 triggers)
      - The new trigger and its event ID
      - ``TRIGGERS_LOST``
@@ -397,13 +530,11 @@ and a trailer whose count equals the hit words sent, and the loss is counted as 
      - Not counted
      - AGED
 
-In release 1.2 every event whose window may have lost a hit to a full ring carries DROPPED (trailer bit 27), and
-an event near a burst of drops may carry it without having lost a hit (specification, section "Dropped hits"). In
-release 1.1 a dropped hit leaves no mark in the trailer, so read ``HIT_DROPS_N`` to find whether any event lacks
-hits. The rated trigger load, the highest trigger rate at which no hit is
-dropped with every hit port at full rate, is given for each window width in the specification's section "Trigger
-load": one trigger every 200 cycles at WIDTH 512 and every 460 cycles at WIDTH 1024. Keep the chip's trigger rate
-within it.
+Every event whose window may have lost a hit to a full ring carries DROPPED (trailer bit 27), and an event near a
+burst of drops may carry it without having lost a hit (specification, section "Dropped hits"). The rated trigger
+load, the highest trigger rate at which no hit is dropped with every hit port at full rate, is given for each
+window width in the specification's section "Trigger load". It is one trigger every 200 cycles at WIDTH 512 and
+every 460 cycles at WIDTH 1024. Keep the chip's trigger rate within it.
 
 IHP reference
 =============
@@ -414,12 +545,19 @@ IHP memory and clock-gate cell to its sky130 counterpart is in the specification
 wrappers". The IHP constraints time the functional mode only, with ``sg13g2_buf_2`` driving the inputs, and leave
 the scan ports untimed, because the reference netlist has no scan chains.
 
-=====================================================================  ======================  ======
-Result                                                                 Value                   Run
-=====================================================================  ======================  ======
-IHP netlist on the top-level testbench                                 12 of 12 runs pass      023
-sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words identical   023
-=====================================================================  ======================  ======
+=====================================================================  ==========================  ======
+Result                                                                 Value                       Run
+=====================================================================  ==========================  ======
+IHP netlist on the top-level testbench                                 12 of 12 runs pass          038
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   038
+                                                                       0 DROPPED), identical
+sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   038
+                                                                       68 DROPPED), identical
+=====================================================================  ==========================  ======
+
+The overload run is the testbench's ``+test=overload`` with ``+overload_width=1024`` and
+``+overload_cycles=12000``. It drops hits, so its trailers carry DROPPED, and the word-for-word comparison holds
+the flag's exact value, which the testbench checks only by bounds. ``make own-checks`` runs both comparisons.
 
 The IHP build has no layout, so the kit's TopMetal2 spacing rule (5 um between TopMetal2 lines that are wider than
 5 um and run side by side for over 50 um, power straps and rings included) has nothing to apply to. It must be met

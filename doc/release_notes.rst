@@ -2,6 +2,144 @@
 tdc_evb release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is the next full build of the sky130 block from the RTL, on the locked outline. Its function and
+testbench are those of release 1.2, since ``rtl/``, ``model/`` and ``tb/`` now hold release 1.1 with the DROPPED
+change applied (commit b6e17d0). The layout adds spare-cell groups for later metal-only changes and a decap fill,
+and the shift constraints now time the scan enable. One ``make signoff`` on a clean checkout of commit 666e49f
+built and judged it in run 038: SIGNOFF PASS, with every own script passing.
+
+Release 1.2 is no longer built from this tree. Its patch, its layout scripts, its sign-off configuration and its
+make targets were taken out, and the release is rebuilt from its own commit, edfb8e4.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - Sources
+     - The DROPPED change is part of the RTL, the model and the testbench, which equal release 1.2's patched copy
+       byte for byte. Synthesis gives 48,870 cells with 11,224 flip-flops, as the specification's section "Size"
+       states. The lock holds these sources.
+   * - Spare cells
+     - 93 groups placed and fixed after the power grid, before global placement, one for each tile of a 15 x 9
+       grid that has room. A group holds 15 cells, or 17 in the north region where it carries four spare
+       flip-flops in place of two. Every input is tied by the group's conb_1 and every output is open. The groups
+       are in no scan chain and on no clock net ("tdc_evb floorplan and clocking", section "Spare cells").
+   * - Spare clock reach
+     - A group with too few ``clk_core`` sinks nearby moves after the first global placement. Once the tree is
+       built, the clock reach check runs in the route step, and a group without a branch in reach moves beside
+       the nearest branch that serves another group. ``make spare-clock`` names each group's branch on the final
+       layout.
+   * - Decap fill
+     - Every row gap of three sites or more gets decap cells before detailed routing, widest first. Plain fillers
+       close what is left after routing. ``make decap-report`` gives the capacitance from the kit's cell views.
+   * - Scan enable
+     - ``scan_en`` is no longer held by case analysis in shift mode. It has an input delay against each shift
+       clock, and its paths to every scan select and clock-gate test enable are timed at every corner, with the
+       capture paths at 50 ns. One crossing entry of the sign-off configuration covers the resets' bypass in
+       shift. ``test_mode`` stays held at 1 and is called static in the constraints.
+   * - Mutant proofs
+     - The three mutants that survive the testbench are proved equivalent to the RTL (``make prove-mutants``).
+       Mutant 13 (the ageing test's bit 3 in the trigger FIFO) and control mutant 93 (the scanner's
+       ``state == IDLE`` stuck at 1, numbered 92 in run 033) are proved by the equivalence checker, sequentially
+       from reset with each design golden once, in 7 s and 76 s. Mutant 23 (an engine's pop test) is proved by
+       one-step induction on the engine with its hit writer, with invariants that are proved themselves, in 29 s.
+       On the engine alone its outputs do differ. CI runs the proofs with two non-equivalent mutations that they
+       must refute.
+   * - IHP reference
+     - Synthesized from the same sources. ``make own-checks`` compares its stream with the sky130 routed netlist's
+       on the workload and on the overload run.
+   * - Views
+     - ``make handoff`` writes the views of the one layout to ``build/handoff``.
+   * - Sign-off
+     - ``make signoff`` judges one layout with one configuration. ``SIGNOFF_ARGS=--record`` writes the record on
+       the first run of a clean checkout.
+
+Figures
+-------
+
+The release 1.2 column comes from run 033 and the release 2.0 column from run 038.
+
+============================================  ======================  ======================
+Figure                                        Release 1.2             Release 2.0
+============================================  ======================  ======================
+Setup WNS, functional, ss / tt / ff           +1.919 / +3.834 /       +1.845 / +3.995 /
+                                              +4.356 ns               +4.455 ns
+Hold WNS, ff / ss                             +0.091 / +0.278 ns      +0.075 / +0.388 ns
+Setup WNS, shift, ss                          +4.091 ns               +1.518 ns
+``scan_en`` setup slack, ss                   not timed               +2.158 / +1.518 ns
+Clock insertion, ss, min / mean / max         4.010 / 4.185 / 4.297   4.374 / 4.549 / 4.695
+Clock skew at ss (clock report)               0.287 ns                0.321 ns
+Worst clock pin slew, ss / tt                 0.231 / 0.146 ns        0.241 / 0.142 ns
+Total power, workload                         122.8 mW                122.9 mW
+Static IR drop, worst rail                    0.38%                   0.41%
+Synthesized cells                             48,870                  48,870
+Placed cells                                  55,068                  56,652
+Spare groups / cells / flip-flops                                     93 / 1,445 / 236
+Spare groups with a branch in reach                                   93 of 93
+Decap capacitance                                                     8.642 nF
+DROPPED trailers, overload comparison         68 of 73, identical in  68 of 73, identical in
+                                              both netlists           both netlists
+============================================  ======================  ======================
+
+Sign-off
+--------
+
+The verdict lines of the sign-off command and the own scripts in run 038::
+
+   own-checks: 0 of 11 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+   SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: sign-off command and own scripts passed
+
+Own scripts
+-----------
+
+The own scripts of release 1.2 run as before, on the one layout. These are new or changed.
+
+====================================  ====================================================================  ========
+Script                                Result                                                                Run
+====================================  ====================================================================  ========
+IHP stream (ihp-compare)              Workload 2,884 words (44 trailers, 0 DROPPED) and overload 7,397      038
+                                      words (73 trailers, 68 DROPPED) identical to the IHP netlist's
+Spare clock reach (spare-clock)       A ``clk_core`` branch in reach with slew in hand for each group       038
+Decap capacitance (decap-report)      8.642 nF in all, by cell size and region                              038
+Spare count (count-spares)            93 groups (25 north), 1,445 cells, 236 flops, inputs tied, outputs    038
+                                      open
+Mutant proofs (prove-mutants)         3 of 3 equivalent, two non-equivalent mutations refuted               CI
+====================================  ====================================================================  ========
+
+``make check-cases`` now also breaks the spare rules (a spare flop in a chain or on a clock net, an output on a
+net, a group of three flops), tightens the clock-path limit for ``spare-clock`` and removes decap_8 from the cell
+views for ``decap-report``. Each check fails on its bad input.
+
+Open items
+----------
+
+Two rows stand in ``signoff/pending``, both of the project's own keys. They hold the mean clock insertion of
+``clk_core`` at ss (4.55 ns against 3.5 ns) and the power of the clock trees (17.85 mW against 15.40 mW). The
+slew aim of the trees is now 0.20 ns, lowered from 0.22 ns after a leaf reached 153 ps at tt on a trial layout,
+and the builder's buffer below the trunk stays where the trunk could not drive the level below (run 037). Both
+add to the insertion and the power.
+
+Six groups had no clock branch in reach once the tree was built, and moved beside the nearest branch that serves
+another group (spare_54, spare_55, spare_56, spare_67, spare_69 and spare_71). The plan moves such groups before
+the tree is built. The spares are on no clock net, so the tree stands as built and the check runs again after the
+move.
+
+The decap capacitance counts the cells' own transistors only, without well junctions or wiring. The sign-off
+command's mutant check still counts the three proved mutants as survivors (28 of 30 and 19 of 20 caught). The IHP
+reference has 57,372 cells, as in release 1.2, for which 57,300 was given in error. The limitations and estimates
+of release 1.2 still hold, except two of release 1.0. ``scan_en`` is now timed in shift mode, and the three
+surviving mutants are proved equivalent.
+
 Release 1.2
 ===========
 
