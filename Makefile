@@ -394,7 +394,8 @@ prove-mutants-case:
 	@echo "case prove-mutants: failed as it should"
 
 # Every integration check, ending with a count of passed and failed steps
-CI_STEPS ?= ci-function ci-mutants ci-flow ci-flow-case equiv-placed ci-early prove-mutants prove-mutants-case
+# Steps joined by '+' run in turn in one lane, and the lanes run side by side.
+CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early prove-mutants+prove-mutants-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
