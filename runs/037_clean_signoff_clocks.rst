@@ -3,7 +3,7 @@ Run 037: first clean sign-off of release 2.0 and its tree
 ==========================================================
 
 ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit a14f764 with an empty
-``build/``. The layout took 15 minutes from the kit set-up to the GDS, and the sign-off command 53 minutes::
+``build/``. The whole run took 52 minutes, most of it the sign-off command::
 
    SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 

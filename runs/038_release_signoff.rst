@@ -3,7 +3,7 @@ Run 038: sign-off of release 2.0
 =========================================
 
 ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit 666e49f with an empty ``build/``,
-in a checkout beside the locked copy, so the lock check ran. The layout took 15 minutes from the kit set-up to the
+in a checkout beside the locked copy, so the lock check ran. The layout took 3 minutes from the kit set-up to the
 GDS, and the whole run 51 minutes::
 
    own-checks: 0 of 11 checks failed

@@ -18,7 +18,7 @@ enable is now timed at every scan select and clock-gate test enable. The floorpl
 and clock structure are those of release 1.1. Release 1.2 (commit edfb8e4, runs 033 and 034) is the previous
 release, and it is rebuilt from its own commit.
 
-Release 2.0 is signed off: one `make signoff` on a clean checkout of commit 666e49f built it from the kit set-up to the GDS in 15 minutes and gave SIGNOFF PASS, with every one of the project's own scripts passing (run 038, 51 minutes in all). The figures below come from run 038. Later commits change documents, records and checks outside the flow only.
+Release 2.0 is signed off: one `make signoff` on a clean checkout of commit 666e49f built it from the kit set-up to the GDS in 3 minutes and gave SIGNOFF PASS, with every one of the project's own scripts passing (run 038, 51 minutes in all). The figures below come from run 038. Later commits change documents, records and checks outside the flow only.
 
 ![Layout of tdc_evb](doc/layout.png)
 
