@@ -37,6 +37,20 @@ Spare groups                                    93 (25 north), 1,445 cells, 236 
 DRC, LVS, antennas, routing                     passed, 0 DRC violations
 ==============================================  =============================================
 
+Global routing ended with one met2 edge over its capacity, which detailed routing cleared (no violation)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   met1            819645        111338           13.58%             0 /  0 /  0
+   met2            790522        159101           20.13%             0 /  1 /  1
+   met3            616959        116438           18.87%             0 /  0 /  0
+   met4            471765         45481            9.64%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (1393.8, 1297.2) (1421.4, 1324.8) um: 112% of what detailed routing can fill;
+   0.5% of the die is above 100%.
+
+The tightest area lies just above the hit buffers, west of the centre channel, about 120 um east of the three
+groups that moved beside ``clknet_7_11_0`` (spare_54, spare_56, spare_69). Release 1.1 and 1.2 had no global
+route overflow. The congestion map and the picture around the groups were read after routing, not before it.
+
 The placement moved 57 of the 93 spare groups toward the ``clk_core`` sinks, and six groups (spare_54, spare_55,
 spare_56, spare_67, spare_69 and spare_71) had no branch in reach on the tree's estimate, with 4% of each limit in
 hand, and moved beside a serving branch before routing. The timing repair on the routed database changed no cell.
