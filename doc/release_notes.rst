@@ -9,7 +9,8 @@ Release 2.0 is the next full build of the sky130 block from the RTL, on the lock
 testbench are those of release 1.2, since ``rtl/``, ``model/`` and ``tb/`` now hold release 1.1 with the DROPPED
 change applied (commit b6e17d0). The layout adds spare-cell groups for later metal-only changes and a decap fill,
 and the shift constraints now time the scan enable. One ``make signoff`` on a clean checkout of commit 666e49f
-built and judged it in run 038: SIGNOFF PASS, with every own script passing.
+built and judged it in run 038: SIGNOFF PASS, with every own script passing. On that build ``signoff run --release``
+gave SIGNOFF PASS with 30 checks passed and nothing open (run 039).
 
 Release 1.2 is no longer built from this tree. Its patch, its layout scripts, its sign-off configuration and its
 make targets were taken out, and the release is rebuilt from its own commit, edfb8e4.

@@ -38,3 +38,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 036_spare_layouts,sign-off (part),1.797,0.000,0.090,route 1 edge,0,not taken,straggler repeater; tie padding; decap fill before routing; groups moved toward clk_core sinks and beside serving branches; 4% margin for the estimate
 037_clean_signoff_clocks,sign-off,1.558,0.000,0.095,not taken,0,631097,clean make signoff of a14f764: SIGNOFF PASS and own scripts 11 of 11 but clock slew 0.274 ns at ss; gate repeater mended; slew aim 0.20 ns; builder's buffer below the trunk kept
 038_release_signoff,sign-off,1.518,0.000,0.075,route 1 edge,0,630754,make signoff of 666e49f on a clean clone: SIGNOFF PASS 29 passed; own scripts 11 of 11 and clock slew 6 of 6; record written
+039_release_bars,sign-off,1.518,0.000,0.075,route 1 edge,0,630754,signoff run --release on the build of run 038: SIGNOFF PASS 30 passed; lock record and goals passed; CI 8 passed in 962 s

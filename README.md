@@ -18,7 +18,7 @@ enable is now timed at every scan select and clock-gate test enable. The floorpl
 and clock structure are those of release 1.1. Release 1.2 (commit edfb8e4, runs 033 and 034) is the previous
 release, and it is rebuilt from its own commit.
 
-Release 2.0 is signed off: one `make signoff` on a clean checkout of commit 666e49f built it from the kit set-up to the GDS in 3 minutes and gave SIGNOFF PASS, with every one of the project's own scripts passing (run 038, 51 minutes in all). The figures below come from run 038. Later commits change documents, records and checks outside the flow only.
+Release 2.0 is signed off: one `make signoff` on a clean checkout of commit 666e49f built it from the kit set-up to the GDS in 3 minutes and gave SIGNOFF PASS, with every one of the project's own scripts passing (run 038, 51 minutes in all). On that build `signoff run --release` gave SIGNOFF PASS with 30 checks passed, the lock check, the record comparison and the goals among them, and nothing open (run 039). The figures below come from run 038. Later commits change documents, records and checks outside the flow only.
 
 ![Layout of tdc_evb](doc/layout.png)
 
@@ -93,7 +93,7 @@ them. What rests on estimates or stays open:
 | Hand-off views | checked | The Liberty views give the chip less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot (up to 0.27 ns in run 029). `make check-views` passes on run 038. |
 | Clock insertion | missed | 4.55 ns of mean insertion at ss against the target of 3.5 ns (4.18 ns in release 1.2). Thirteen stages of clock buffers and gates reach most registers: the tree builder's halving levels, the 1,487 um from the pin to the trunk, and the builder's buffer below the trunk, which now stays where the trunk could not drive the level below (`signoff/pending`, row `clock_insertion`). |
 | Clock power | missed | 17.85 mW in release 2.0 (16.73 mW in release 1.2) against the target of 15.40 mW. The slew aim of 0.20 ns, lowered from 0.22 ns to keep the clock pins inside 150 ps at tt, added leaves. Most of it is the switching of the clock pins and the leaves' wire (`signoff/pending`, row `clock_power`). |
-| Release bars | not yet run | `signoff run signoff/tdc_evb.toml --release` on the build of run 038 is the next step. |
+| Release bars | passed | Run 039, on the build of run 038: `signoff run --release` gave SIGNOFF PASS (30 passed), nothing left out or open, with the lock check passing against the locked copy and every figure within the bounds of the record. |
 | IHP reference | synthesis only | 57,372 cells, the same netlist as release 1.2's, for which 57,300 was given in error (57,235 in release 1.1). It is not placed, and its timing is not a target of this port. |
 
 ## Using the repository
