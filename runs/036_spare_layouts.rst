@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 036: spare groups and decap fill on the layout
-=================================================
+==================================================
 
 The first full layouts of release 2.0 were built in one working folder (``make final NUM_CORES=4``), each from the
 stage that had changed. Five of them decided something about the spare groups, the decap fill or the clock trees.

@@ -1,6 +1,6 @@
-==========================================================
+=========================================================
 Run 037: first clean sign-off of release 2.0 and its tree
-==========================================================
+=========================================================
 
 ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit a14f764 with an empty
 ``build/``. The whole run took 52 minutes, most of it the sign-off command::

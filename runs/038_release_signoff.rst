@@ -1,6 +1,6 @@
-=========================================
+================================
 Run 038: sign-off of release 2.0
-=========================================
+================================
 
 ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit 666e49f with an empty ``build/``,
 in a checkout beside the locked copy, so the lock check ran. The layout took 3 minutes from the kit set-up to the

@@ -1,6 +1,6 @@
-==================================
+====================================
 Run 039: release bars of release 2.0
-==================================
+====================================
 
 ``signoff run signoff/tdc_evb.toml --release -j 8 --out build/release/tdc_evb`` ran on the build of run 038 (a clean
 clone of commit 666e49f), with the checkout brought to commit db1ee50, whose record (``runs/signoff.csv``) is the
