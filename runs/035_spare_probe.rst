@@ -40,17 +40,17 @@ The group was placed again with the mended script. The placement step moved it, 
 clk_core sinks (``flow/spares_move.tcl``), from (99.8, 106.1) to (170.7, 549.4). The flops' CLK, D, SCD and SCE and
 the clkbuf_8's A are on ``spare_00_low`` and RESET_B on ``spare_00_high``.
 
-==========================  ====================  ==========================================================
-Run                         Verdict               What it said of the spares
-==========================  ====================  ==========================================================
-early (lock, constrained,   5 passed, PARTIAL     nothing; constrained 19 of 19, with the tied clock pins
-sdc, exceptions, placement)                       held at 0 by case analysis in both modes
-structure                   7 of 7 passed         nothing
-equiv                       6 of 6 passed         nothing; the group has no partner in the synthesized
-                                                  netlist and feeds nothing
-rtl                         6 of 6 passed         nothing
-crossings                   9 of 9 passed         nothing
-==========================  ====================  ==========================================================
+=========================================  ====================  ================================================
+Run                                        Verdict               What it said of the spares
+=========================================  ====================  ================================================
+early run (five checks)                    5 passed, PARTIAL     nothing; constrained 19 of 19, with the tied
+                                                                 clock pins held at 0 by case analysis
+structure                                  7 of 7 passed         nothing
+equiv                                      6 of 6 passed         nothing; the group has no partner in the
+                                                                 synthesized netlist and feeds nothing
+rtl                                        6 of 6 passed         nothing
+crossings                                  9 of 9 passed         nothing
+=========================================  ====================  ================================================
 
 The spares need no allow, inserted or crossing entry. Each mode's constraints hold the spare flops' clock pins at
 0 by case analysis, with a comment that says why, and the name matches nothing before the floorplan, so the
