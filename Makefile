@@ -343,6 +343,51 @@ ci-flow-case: $(PLACED_DEF)
 	@echo "case ci-flow: failed as it should"
 
 # ---------------------------------------------------------------------------
+# Release 2.1: STATUS and the new ID, the patched copy of the sources
+# ---------------------------------------------------------------------------
+
+# The locked RTL, testbench and model stay as they are; the change is one patch applied to a copy.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/status.patch
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_BASE_SOURCES := $(sort $(shell find rtl tb model -type f))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied.txt
+
+$(ECO_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_BASE_SOURCES),)
+
+$(ECO_SRC)/applied.txt: $(ECO_STAMPS)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
+	grep '^+++ ' $(ECO_PATCH) | sed 's|^+++ [^/]*/||' > $@
+	@echo "eco-src: $$(wc -l < $@) files patched in $(ECO_SRC)"
+
+# Synthesis of the patched copy with the release's script and settings
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/applied.txt $(SETUP_DIR)/source.txt FORCE
+	$(call stamp,$(ECO_RTL_FILES) eco/design.json $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(FUNC_SDC) $(SETUP_FILES),$(DERAND_DEPTH) $(SYNTH_EFFORT))
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.hash
+	@echo "eco-synth: $(words $(ECO_RTL_FILES)) patched source files, DERAND_DEPTH=$(DERAND_DEPTH)"
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(ECO_SYNTH_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="DERAND_DEPTH=$(DERAND_DEPTH)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_MACRO_LIBS="$(filter %.lib,$(SETUP_FILES))" SYNTH_MACRO_LEFS="$(filter %.lef,$(SETUP_FILES))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------
 
