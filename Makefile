@@ -387,6 +387,56 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.hash
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
+# The change's edit list: the changed cone by proof, mapped onto the north groups' spares
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_EDITS := $(ECO_PATCH_DIR)/edits.txt
+-include flow/eco_patch.mk
+
+# The change on the routed database: route its nets with every other wire held, splice, check
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_LAYOUT_DB := $(ECO_DIR)/$(DESIGN)_eco.odb
+ECO_LAYOUT_FILES := flow/eco_route.tcl flow/eco_splice.py flow/eco_layout.tcl
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_LAYOUT_DB)
+
+$(ECO_STAMPS)/layout.hash: $(ECO_EDITS) $(FINAL_GDS) FORCE
+	$(call stamp,$(ECO_EDITS) $(FINAL_DEF) $(ECO_LAYOUT_FILES),)
+
+$(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.hash
+	@mkdir -p $(ECO_ROUTE_DIR)
+	START_DEF=$(FINAL_DEF) EDITS=$(ECO_EDITS) ECO_OUTPUT=$(ECO_ROUTE_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
+	$(PNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/route.log
+	python3 flow/eco_splice.py --start $(FINAL_DEF) --routed $(ECO_ROUTE_DIR)/routed.def --edits $(ECO_EDITS) \
+	  --rerouted $(ECO_ROUTE_DIR)/rerouted.txt --branches $(ECO_ROUTE_DIR)/branches.txt \
+	  --drc $(ECO_ROUTE_DIR)/route_drc.rpt --output $(ECO_ROUTE_DIR)/spliced.def
+	ECO_OUTPUT=$(ECO_ROUTE_DIR) SPLICED_DEF=$(ECO_ROUTE_DIR)/spliced.def OUTPUT_DB=$@ SETUP_DIR=$(SETUP_DIR) \
+	$(PNR) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/layout.log
+
+# Final database, DEF, netlist and GDS of the change, streamed as the release's are
+ECO_RESULTS := $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
+ECO_FINAL_GDS := $(ECO_DIR)/$(DESIGN)_eco_final.gds
+ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_eco_final.def
+ECO_FINAL_NETLIST := $(ECO_DIR)/$(DESIGN)_eco_final.v
+ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_DIR)
+
+eco-final: $(ECO_FINAL_GDS)
+
+$(ECO_STAMPS)/final.hash: $(ECO_LAYOUT_DB) FORCE
+	$(call stamp,$(ECO_LAYOUT_DB) flow/final.tcl flow/gds_pins.py,)
+
+$(ECO_FINAL_GDS): $(ECO_STAMPS)/final.hash
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs/sky130hd/$(DESIGN)/base
+	DATABASE=$(ECO_LAYOUT_DB) RESULTS_DIR=$(ECO_RESULTS) $(PNR) -exit flow/final.tcl
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(DESIGN)_eco_final.odb
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_GDS) ;
+
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------

@@ -1,0 +1,277 @@
+# Routing of the spare-cell change
+
+# The release's wires stay as they are. In this scratch session every net that the change does not reroute is
+# made special, with its wires as special wires, so that the router takes them as fixed shapes and routes only
+# the change's nets. A tapped net keeps its wires too: its new loads hang on a branch net that starts at one of
+# its own pins, and the splice joins the branch to the net afterwards.
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set output $::env(ECO_OUTPUT)
+file mkdir $output
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [glob $::env(SETUP_DIR)/*.lef] {
+    read_lef $lef
+}
+read_def $::env(START_DEF)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Apply the edits
+set new_nets [dict create]
+set rerouted [dict create]
+set taps [dict create]
+set spares {}
+
+proc new_net {name} {
+    global block new_nets
+    set net [$block findNet eco_$name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_$name]
+        dict set new_nets [$net getName] 1
+    }
+    return $net
+}
+
+proc pin {inst_name pin_name} {
+    global block
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 70 "no cell $inst_name in the start layout"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 71 "no pin $pin_name on $inst_name"
+    }
+    return $iterm
+}
+
+set channel [open $::env(EDITS)]
+while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] kind name pin_name target
+    switch $kind {
+        spare {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match spare_* $name] || [[$inst getMaster] getName] ne $pin_name} {
+                utl::error FLW 72 "$name is no spare of type $pin_name"
+            }
+            lappend spares $name
+        }
+        connect {
+            if {$name ni $spares} {
+                utl::error FLW 73 "$name is connected before it is listed as a spare"
+            }
+            set iterm [pin $name $pin_name]
+            set tie [$iterm getNet]
+            if {$tie eq "NULL" || ![regexp {^spare_\d+_(low|high)$} [$tie getName]]} {
+                utl::error FLW 74 "$name/$pin_name is not on its tie net"
+            }
+            dict set rerouted [$tie getName] tie
+            $iterm disconnect
+            if {[string match new:* $target]} {
+                $iterm connect [new_net [string range $target 4 end]]
+            } else {
+                set net [$block findNet $target]
+                if {$net eq "NULL"} {
+                    utl::error FLW 75 "no net $target in the start layout"
+                }
+                dict lappend taps $target $iterm
+            }
+        }
+        drive {
+            set iterm [pin $name $pin_name]
+            if {[$iterm getNet] ne "NULL"} {
+                utl::error FLW 76 "$name/$pin_name already drives [[$iterm getNet] getName]"
+            }
+            $iterm connect [new_net [string range $target 4 end]]
+        }
+        rewire {
+            set iterm [pin $name $pin_name]
+            set old [$iterm getNet]
+            dict set rerouted [$old getName] cut
+            $iterm disconnect
+            $iterm connect [new_net [string range $target 4 end]]
+        }
+        default {
+            utl::error FLW 77 "unknown edit: $line"
+        }
+    }
+}
+close $channel
+
+# A tapped net that is rerouted anyway takes its new loads directly
+foreach target [dict keys $taps] {
+    if {[dict exists $rerouted $target]} {
+        set net [$block findNet $target]
+        foreach iterm [dict get $taps $target] {
+            $iterm connect $net
+        }
+        dict unset taps $target
+    }
+}
+puts "eco route: [llength $spares] spares, [dict size $new_nets] new nets, [dict size $taps] tapped nets,\
+    [dict size $rerouted] nets rerouted"
+
+# Note the upper layers of the nets that are rerouted
+# Their wires are taken away, so a via3 or met4 among them would change a held mask.
+set held_layers {via3 met4 via4 met5}
+set channel [open $output/rerouted.txt w]
+foreach name [lsort [dict keys $rerouted]] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    set upper 0
+    if {$wire ne "NULL"} {
+        set itr [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {$layer in $held_layers} {
+                    incr upper
+                }
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    puts $channel "$name\t[dict get $rerouted $name]\t[llength [$net getITerms]] pins\t$upper upper shapes"
+    if {$upper > 0} {
+        utl::error FLW 78 "rerouted net $name had $upper shapes on via3 or above"
+    }
+}
+close $channel
+
+# Pick each tapped net's pin nearest to its new loads
+proc pin_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set anchors [dict create]
+foreach target [dict keys $taps] {
+    set loads [dict get $taps $target]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set anchor ""
+    set nearest 1e30
+    foreach iterm [[$block findNet $target] getITerms] {
+        lassign [pin_xy $iterm] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $nearest} {
+            set anchor $iterm
+            set nearest $distance
+        }
+    }
+    if {$anchor eq ""} {
+        utl::error FLW 79 "tapped net $target has no pin"
+    }
+    dict set anchors $target [list $anchor $nearest [$anchor getBBox]]
+}
+
+# Hold every other wire as special wiring
+set held 0
+set boxes 0
+set skipped 0
+set held_copies 0
+set held_copy [dict create]
+set held_swires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $new_nets [$net getName]] || [dict exists $rerouted [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        $net setSpecial
+        continue
+    }
+    set owner $net
+    if {[dict exists $anchors [$net getName]]} {
+        set owner [odb::dbNet_create $block eco_held_[incr held_copies]]
+        dict set held_copy [$net getName] $owner
+    }
+    set swire [odb::dbSWire_create $owner ROUTED]
+    lappend held_swires $swire
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set pin_box ""
+    if {[dict exists $anchors [$net getName]]} {
+        set pin_box [lindex [dict get $anchors [$net getName]] 2]
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {$pin_box ne "" && [$shape xMin] < [$pin_box xMax] && [$shape xMax] > [$pin_box xMin]
+            && [$shape yMin] < [$pin_box yMax] && [$shape yMax] > [$pin_box yMin]} {
+            incr skipped
+            continue
+        }
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr boxes
+    }
+    odb::dbWire_destroy $wire
+    $owner setSpecial
+    incr held
+}
+puts "eco route: $held nets held as $boxes special shapes, $skipped shapes over the branches' pins left to the router"
+
+# Route each tapped net's new loads from that pin
+# A copy of the net holds its wires as special wiring, but for those over that pin, which would shut the router
+# out of it. The net's other pins leave it for this session, so that the router routes only the branch.
+set channel [open $output/branches.txt w]
+foreach target [lsort [dict keys $taps]] {
+    lassign [dict get $anchors $target] anchor nearest
+    set net [$block findNet $target]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $anchor} {
+            $iterm disconnect
+        }
+    }
+    foreach iterm [dict get $taps $target] {
+        $iterm connect $net
+    }
+    puts $channel "$target\t[[$anchor getInst] getName] [[$anchor getMTerm] getName]\t[format %.1f [expr {$nearest / 1000.0}]]"
+}
+close $channel
+puts "eco route: [dict size $taps] tapped nets branch from a pin"
+
+# Route the change's nets on met1 to met3
+set_routing_layers -signal met1-met3
+global_route -verbose
+set_thread_count $::env(NUM_CORES)
+detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $output/route_drc.rpt -verbose 1
+# Drop the held wiring, which the DEF cannot write as it stands, and keep only the change's routing
+foreach swire $held_swires {
+    odb::dbSWire_destroy $swire
+}
+foreach name [dict keys $held_copy] {
+    odb::dbNet_destroy [dict get $held_copy $name]
+}
+write_def $output/routed.def
+puts "eco route: wrote routed.def"
