@@ -1,3 +1,167 @@
+diff -ruN a/model/tdc_evb_model.sv b/model/tdc_evb_model.sv
+--- a/model/tdc_evb_model.sv
++++ b/model/tdc_evb_model.sv
+@@ -9,6 +9,7 @@
+ // A hit whose ring may or may not have had room is optional in its event, and a trigger that may or may not have
+ // found the trigger FIFO full is resolved from the event IDs that leave the block. A counter read is checked against
+ // the counts that had certainly happened when the access started and could have happened when it was acknowledged.
++// STATUS is checked the same way against the events that can have been pending in some cycle of the access.
+ // The cuts of an event by a time reset or by aging are checked by rule in the bench, from the cycles returned here.
+ // A case that these ranges cannot decide, such as a leading edge that could be swept before its trailing edge, is a
+ // fault of the traffic and is reported in errors.
+@@ -36,6 +37,13 @@
+   localparam int LANE_DELAY = 5;
+   localparam int DROP_STAGES = 2;
+ 
++  // A trigger sampled in cycle c is pushed into the trigger FIFO in cycle c + PUSH_DELAY. TRIGGERS and
++  // TRIGGERS_LOST show it COUNT_DELAY cycles after that push, and EVENTS shows a trailer EVENTS_DELAY cycles
++  // after its transfer, since the increments are registered before the counters.
++  localparam int PUSH_DELAY = 2;
++  localparam int COUNT_DELAY = 2;
++  localparam int EVENTS_DELAY = 3;
++
+   // Counter indices
+   localparam int CNT_EDGE_DROPS = 0;
+   localparam int CNT_HIT_DROPS = 4;
+@@ -59,7 +67,8 @@
+   localparam int REG_TRIGGERS_LOST = 8'h11;
+   localparam int REG_EVENTS = 8'h12;
+   localparam int REG_CMD_RESERVED = 8'h13;
+-  localparam int ID_VALUE = 32'h7DC0_0001;
++  localparam int REG_STATUS = 8'h14;
++  localparam int ID_VALUE = 32'h7DC0_0002;
+ 
+   // An epoch is a stretch of the time base between resets. A core reset opens an invalid one.
+   typedef struct {
+@@ -178,6 +187,7 @@
+     bit in_reset;
+     longint current_cycle;
+     longint pending_reset_cycle;
++    longint core_reset_cycles[$];
+     string errors[$];
+ 
+     // Threshold history, indexed by cycle
+@@ -283,6 +293,7 @@
+     function void core_reset(longint cycle);
+       config_t c;
+       epoch_t e;
++      core_reset_cycles.push_back(cycle);
+       while (epochs.size() > 0 && epochs[epochs.size() - 1].start_cycle > cycle)
+         void'(epochs.pop_back());
+       e.start_cycle = cycle;
+@@ -408,6 +419,8 @@
+             return 1;
+         return 0;
+       end
++      if (address == REG_STATUS)
++        return check_status(value, start, finish, expected);
+       if (address >= REG_EDGE_DROPS && address < REG_EDGE_DROPS + 4)
+         counter = CNT_EDGE_DROPS + address - REG_EDGE_DROPS;
+       else if (address >= REG_HIT_DROPS && address < REG_HIT_DROPS + 4)
+@@ -429,6 +442,61 @@
+       return value >= lo && value <= hi;
+     endfunction
+ 
++    // Events pending in a cycle, counted from the accepted triggers and the transferred trailers
++    // An event is pending from its trigger's push into the trigger FIFO up to and including the cycle in which its
++    // trailer is transferred, or until a core reset. A trigger of unsure fate counts only in the upper bound.
++    function void pending_range(longint cycle, output int lo, output int hi);
++      lo = 0;
++      hi = 0;
++      for (int j = 0; j < triggers.size(); j++) begin
++        if (triggers[j].command_cycle + PUSH_DELAY > cycle)
++          break;
++        if (triggers[j].fate == FATE_DROPPED || triggers[j].trailer_cycle < cycle)
++          continue;
++        if (core_reset_between(triggers[j].command_cycle, cycle))
++          continue;
++        hi++;
++        if (triggers[j].fate == FATE_ACCEPTED)
++          lo++;
++      end
++    endfunction
++
++    function bit core_reset_between(longint after, longint last);
++      foreach (core_reset_cycles[k])
++        if (core_reset_cycles[k] > after && core_reset_cycles[k] <= last)
++          return 1;
++      return 0;
++    endfunction
++
++    // A read of 1 needs a cycle of the access in which an event can be pending, and a read of 0 one in which none
++    // can be. Bits 31:1 read 0.
++    function bit check_status(bit [31:0] value, longint start, longint finish, output string expected);
++      bit one_possible;
++      bit zero_possible;
++      int lo;
++      int hi;
++      one_possible = 0;
++      zero_possible = 0;
++      for (longint x = start; x <= finish; x++) begin
++        pending_range(x, lo, hi);
++        if (hi > 0)
++          one_possible = 1;
++        if (lo == 0)
++          zero_possible = 1;
++      end
++      if (one_possible && zero_possible)
++        expected = "0 or 1";
++      else if (one_possible)
++        expected = "1";
++      else
++        expected = "0";
++      if (value == 1)
++        return one_possible;
++      if (value == 0)
++        return zero_possible;
++      return 0;
++    endfunction
++
+     // Commands, sampled at the end of cycle `cycle`
+ 
+     function void command(longint cycle, int code);
+@@ -505,7 +573,7 @@
+       t.trailer_cycle = NEVER;
+       t.reset_cycle = NEVER;
+       t.lost_increment = -1;
+-      void'(add_increment(CNT_TRIGGERS, x, x + 1, 1));
++      void'(add_increment(CNT_TRIGGERS, cycle + PUSH_DELAY + COUNT_DELAY, cycle + PUSH_DELAY + COUNT_DELAY, 1));
+ 
+       // Bound the trigger FIFO's fill. A trigger that cannot have started is still queued, and at most three
+       // triggers are outside the FIFO before their headers leave.
+@@ -532,10 +600,11 @@
+         t.fate = FATE_ACCEPTED;
+       end else if (low >= 8) begin
+         t.fate = FATE_DROPPED;
+-        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, x + 1, 1);
++        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, cycle + PUSH_DELAY + COUNT_DELAY,
++                                         cycle + PUSH_DELAY + COUNT_DELAY, 1);
+       end else begin
+         t.fate = FATE_UNSURE;
+-        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, NEVER, 0);
++        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, cycle + PUSH_DELAY + COUNT_DELAY, NEVER, 0);
+         unsure_triggers++;
+       end
+       triggers.push_back(t);
+@@ -551,7 +620,8 @@
+       end else begin
+         triggers[j].fate = FATE_DROPPED;
+         increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].certain = 1;
+-        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].hi = triggers[j].command_cycle + 2;
++        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].hi = triggers[j].command_cycle + PUSH_DELAY +
++                                                                       COUNT_DELAY;
+       end
+     endfunction
+ 
+@@ -581,7 +651,7 @@
+ 
+     function void trailer_seen(int j, longint cycle);
+       triggers[j].trailer_cycle = cycle;
+-      void'(add_increment(CNT_EVENTS, cycle, cycle + 2, 1));
++      void'(add_increment(CNT_EVENTS, cycle + EVENTS_DELAY, cycle + EVENTS_DELAY, 1));
+       while (first_open < triggers.size() &&
+              (triggers[first_open].fate == FATE_DROPPED || triggers[first_open].trailer_cycle < cycle - 8))
+         first_open++;
 diff -ruN a/rtl/tdc_evb.sv b/rtl/tdc_evb.sv
 --- a/rtl/tdc_evb.sv
 +++ b/rtl/tdc_evb.sv
@@ -189,3 +353,390 @@ diff -ruN a/rtl/tdc_trigger_fifo.sv b/rtl/tdc_trigger_fifo.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
+--- a/tb/tdc_evb_tb.sv
++++ b/tb/tdc_evb_tb.sv
+@@ -220,6 +220,7 @@
+   // Output side
+   int ready_mode = 0;
+   int headers_taken = 0;
++  longint trailer_release = 0;
+   int ready_percent = 0;
+   bit previous_stalled = 0;
+   bit [31:0] previous_data = 0;
+@@ -251,6 +252,9 @@
+   read_check_t read_checks[$];
+   int read_checks_done = 0;
+   int read_checks_dropped = 0;
++  int status_reads = 0;
++  int status_ones = 0;
++  int exact_reads = 0;
+ 
+   // Scoreboard
+   class seen_event;
+@@ -506,6 +510,7 @@
+       0: ready = 1;
+       1: ready = chance(ready_percent);
+       3: ready = out_valid && out_data[31:30] == 2'b10 && headers_taken > 0;
++      4: ready = (out_valid && out_data[31:30] != 2'b11) || cycle == trailer_release;
+       default: ready = 0;
+     endcase
+     if (ready_mode == 3 && ready)
+@@ -1070,6 +1075,10 @@
+       read_check_t item;
+       item = read_checks.pop_front();
+       read_checks_done++;
++      if (item.address == REG_STATUS) begin
++        status_reads++;
++        status_ones += item.value == 1;
++      end
+       if (!model.check_read(item.address, item.value, item.start, item.finish, expected))
+         fail($sformatf("register 0x%02x read 0x%08x in cycles %0d to %0d, expected %s", item.address, item.value,
+                        item.start, item.finish, expected));
+@@ -1087,11 +1096,11 @@
+   task automatic check_all_registers();
+     string values;
+     values = "";
+-    for (int address = 0; address <= 8'h13; address++) begin
++    for (int address = 0; address <= REG_STATUS; address++) begin
+       reg_read(8'(address));
+       values = {values, $sformatf(" %0x", reg_last_read)};
+     end
+-    note($sformatf("registers 0x00 to 0x13 read%s", values));
++    note($sformatf("registers 0x00 to 0x14 read%s", values));
+   endtask
+ 
+   // Stop the traffic and let every event leave
+@@ -1158,6 +1167,8 @@
+     wait_cycles(RESOLVE_LAG + 16);
+     note($sformatf("%0d register accesses, %0d reads checked against the model, %0d left unchecked", reg_accesses,
+                    read_checks_done, read_checks_dropped));
++    note($sformatf("%0d STATUS reads checked, %0d of them 1, %0d reads checked in the cycle in which they executed",
++                   status_reads, status_ones, exact_reads));
+     note($sformatf("words taken on the hit ports %0d %0d %0d %0d, largest gap between two events %0d cycles",
+                    accepted_words[0], accepted_words[1], accepted_words[2], accepted_words[3],
+                    max_gap_after_event));
+@@ -1421,14 +1432,14 @@
+       check_all_registers();
+ 
+     note("registers: reserved addresses read 0 and ignore writes");
+-    reserved = '{8'h14, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF, 8'(random_range(8'h14, 8'hFF))};
++    reserved = '{8'h15, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF, 8'(random_range(8'h15, 8'hFF))};
+     foreach (reserved[i]) begin
+       reg_write_value(8'(reserved[i]), random_next());
+       reg_read(8'(reserved[i]));
+     end
+ 
+     note("registers: read-only registers ignore writes");
+-    for (int address = 0; address <= 8'h13; address++)
++    for (int address = 0; address <= REG_STATUS; address++)
+       if (address == REG_ID || address >= REG_NOW)
+         reg_write_value(8'(address), random_next() | 32'h1);
+     check_all_registers();
+@@ -1492,6 +1503,245 @@
+     reg_read(REG_NOW);
+     reg_read(REG_TIME_RESET_VALUE);
+     stop_traffic();
++
++    test_status_registers();
++  endtask
++
++  // Event pending (STATUS)
++  // A request rises at a falling edge of clk_reg and its access executes read_delay core cycles later. The delay
++  // is the same for every access while no reset intervenes, because the two clocks keep a fixed phase, so a read of
++  // NOW measures it. A read can then be placed in a chosen cycle by placing the command or the trailer around it.
++  int read_delay = -1;
++  int reg_period_cycles = 0;
++
++  task automatic measure_read_delay();
++    longint first_edge;
++    int found;
++    @(negedge clk_reg);
++    first_edge = cycle;
++    @(negedge clk_reg);
++    reg_period_cycles = int'(cycle - first_edge);
++    reg_read(REG_NOW);
++    found = 0;
++    for (longint x = reg_start_cycle; x <= reg_ack_cycle; x++)
++      if (model.now_at(x) == reg_last_read) begin
++        read_delay = int'(x - reg_start_cycle);
++        found++;
++      end
++    if (found != 1)
++      fail($sformatf("NOW read 0x%05x, which %0d cycles of its access had", reg_last_read, found));
++    else
++      note($sformatf("status: an access executes %0d core cycles after its request, clk_reg edges are %0d apart",
++                     read_delay, reg_period_cycles));
++  endtask
++
++  // Wait for a falling edge of clk_reg and give the execute cycle of the first read that can start lead cycles
++  // from now, with the number of falling edges to its request
++  task automatic plan_read(int lead, output longint executed, output int edges);
++    @(negedge clk_reg);
++    edges = 1;
++    executed = cycle + reg_period_cycles + read_delay;
++    while (executed - lead < cycle + 1) begin
++      executed += reg_period_cycles;
++      edges++;
++    end
++  endtask
++
++  // Read in the planned cycle and check the value of that cycle alone
++  task automatic exact_read(bit [7:0] address, longint executed, int edges);
++    repeat (edges - 1) @(negedge clk_reg);
++    reg_access(0, address, 0, 0);
++    if (!reg_acknowledged) begin
++      fail($sformatf("the read of 0x%02x planned for cycle %0d was not acknowledged", address, executed));
++    end else if (reg_start_cycle + read_delay != executed) begin
++      fail($sformatf("the read of 0x%02x planned for cycle %0d started in cycle %0d, %0d cycles off", address,
++                     executed, reg_start_cycle, reg_start_cycle + read_delay - executed));
++    end else begin
++      queue_read_check(address, reg_last_read, executed, executed);
++      exact_reads++;
++    end
++  endtask
++
++  // One trigger alone, with a read that executes offset cycles after its push, and a time reset in the next cycle
++  // when marked is set. The push and the trailer's transfer come back for the caller's notes.
++  task automatic push_read(bit [7:0] address, int offset, bit marked, output longint push, output longint trailer);
++    longint executed;
++    longint command;
++    int edges;
++    int j;
++    j = model.triggers.size();
++    plan_read(offset + PUSH_DELAY + 1, executed, edges);
++    command = executed - offset - PUSH_DELAY;
++    push_command(0, command);
++    if (marked)
++      push_command(1, command + 1);
++    exact_read(address, executed, edges);
++    wait_quiet(3000);
++    push = command + PUSH_DELAY;
++    trailer = NEVER;
++    if (model.triggers.size() <= j || model.triggers[j].command_cycle != command)
++      fail($sformatf("the trigger planned for cycle %0d was not taken then", command));
++    else
++      trailer = model.triggers[j].trailer_cycle;
++    wait_checked(3000);
++  endtask
++
++  // One trigger alone, whose trailer waits at the port and is taken offset cycles before the read executes
++  task automatic trailer_read(bit [7:0] address, int offset, output longint trailer);
++    longint executed;
++    int edges;
++    int j;
++    int waited;
++    j = model.triggers.size();
++    trailer_release = NEVER;
++    ready_mode = 4;
++    push_command(0, cycle + 2);
++    waited = 0;
++    do begin
++      @(negedge clk_core);
++      waited++;
++    end while (!(out_valid && out_data[31:30] == 2'b11) && waited < 3000);
++    plan_read(offset + 1, executed, edges);
++    trailer_release = executed - offset;
++    exact_read(address, executed, edges);
++    wait_quiet(3000);
++    ready_mode = 0;
++    trailer = NEVER;
++    if (model.triggers.size() <= j || model.triggers[j].trailer_cycle != executed - offset)
++      fail($sformatf("the trailer planned for cycle %0d was not taken then", executed - offset));
++    else
++      trailer = executed - offset;
++    wait_checked(3000);
++  endtask
++
++  // The bit against the push and the trailer, and the counters two cycles behind it
++  task automatic status_edges();
++    longint push;
++    longint trailer;
++    note("status: STATUS read in the cycles around a push and a trailer, TRIGGERS and EVENTS two cycles later");
++    stop_traffic();
++    wait_quiet(4000);
++    measure_read_delay();
++    for (int offset = -1; offset <= 0; offset++)
++      push_read(REG_STATUS, offset, 0, push, trailer);
++    for (int offset = 0; offset <= 1; offset++)
++      trailer_read(REG_STATUS, offset, trailer);
++    for (int offset = COUNT_DELAY - 1; offset <= COUNT_DELAY; offset++) begin
++      push_read(REG_TRIGGERS, offset, 0, push, trailer);
++      note($sformatf("status: TRIGGERS read %0d in cycle %0d, %0d cycles after the push", reg_last_read,
++                     push + offset, offset));
++    end
++    for (int offset = EVENTS_DELAY - 1; offset <= EVENTS_DELAY; offset++) begin
++      trailer_read(REG_EVENTS, offset, trailer);
++      note($sformatf("status: EVENTS read %0d in cycle %0d, %0d cycles after the trailer", reg_last_read,
++                     trailer + offset, offset));
++    end
++  endtask
++
++  // STATUS read in every cycle from one before a lone trigger's push to one after its trailer, one trigger a read
++  task automatic status_sweep(string text, bit marked);
++    longint push;
++    longint trailer;
++    int span;
++    note(text);
++    push_read(REG_STATUS, 0, marked, push, trailer);
++    if (trailer == NEVER)
++      return;
++    span = int'(trailer - push);
++    note($sformatf("status: trailer %0d cycles after the push, STATUS read from cycle -1 to %0d", span, span + 1));
++    for (int offset = -1; offset <= span + 1; offset++)
++      push_read(REG_STATUS, offset, marked, push, trailer);
++  endtask
++
++  // Every event held at the port, then sent, with TRIGGER_ENABLE at 0 and hits at full rate
++  // The lanes' background passes keep running while no trigger is scanned, and the bit must not follow them.
++  task automatic status_disabled();
++    longint executed;
++    int edges;
++    note("status: TRIGGER_ENABLE at 0 while the events drain and every port offers a word each cycle (G2)");
++    set_config(1024, 512, 512, 1100);
++    traffic(100, 300, 1000, 0, 0);
++    wait_cycles(40);
++    ready_mode = 2;
++    for (int k = 0; k < 4; k++)
++      push_command(0, cycle + 2 + 40 * k);
++    wait_cycles(200);
++    reg_write_value(REG_CONTROL, 0);
++    reg_read(REG_STATUS);
++    ready_mode = 0;
++    wait_quiet(4000);
++    for (int round = 0; round < 4; round++)
++      reg_read(REG_STATUS);
++
++    // An ignored trigger is never pending, so a read in the cycle of its push would read 0
++    for (int k = 0; k < 2; k++) begin
++      plan_read(PUSH_DELAY + k, executed, edges);
++      push_command(0, executed - PUSH_DELAY - k);
++      exact_read(REG_STATUS, executed, edges);
++    end
++    reg_read(REG_TRIGGERS);
++    reg_write_value(REG_CONTROL, 1);
++    stop_traffic();
++    wait_quiet(4000);
++  endtask
++
++  // A lone event cut by a time reset while its hits leave with out_ready high
++  // The cut takes the words in flight and the output register empties, so in the next cycle the packer holds no word
++  // and only its busy flag is left until the trailer is pushed.
++  task automatic status_cut();
++    longint executed;
++    longint start;
++    int edges;
++    int waited;
++    note("status: a lone event cut by a time reset while its hits leave, STATUS read in the next cycle");
++    flush_rings();
++    set_config(1024, 4096, 4096, 2048);
++    start = cycle + 20;
++    for (int p = 0; p < 4; p++)
++      for (int j = 0; j < 6; j++)
++        for (int k = 0; k < 4; k++) begin
++          longint when;
++          when = start + 2 * (4 * j + k);
++          push_stamped_edge(p, k, 1, model.now_at(when), when);
++          push_stamped_edge(p, k, 0, model.now_at(when) + 16, when + 1);
++        end
++    push_command(0, start + 256 - 2);
++    waited = 0;
++    while (current_event == null && waited < 3000) begin
++      @(negedge clk_core);
++      waited++;
++    end
++    plan_read(PUSH_DELAY, executed, edges);
++    push_command(1, executed - PUSH_DELAY);
++    exact_read(REG_STATUS, executed, edges);
++    wait_quiet(3000);
++    wait_checked(3000);
++  endtask
++
++  // Registers: the new ID and STATUS
++  task automatic test_status_registers();
++    note("status: STATUS with out_ready held low after a trigger, then after the last trailer");
++    stop_traffic();
++    wait_quiet(4000);
++    ready_mode = 2;
++    push_command(0, cycle + 2);
++    wait_cycles(150);
++    reg_read(REG_STATUS);
++    reg_read(REG_EVENTS);
++    ready_mode = 0;
++    wait_quiet(4000);
++    reg_read(REG_STATUS);
++    reg_read(REG_ID);
++
++    status_edges();
++
++    // A trigger meets its start condition in the cycle after it takes effect, so it goes straight to the scan
++    flush_rings();
++    set_config(1024, 4096, 512, 2048);
++    status_sweep("status: STATUS through a scan over empty rings", 0);
++
++    status_disabled();
++    set_config(1024, 4096, 2048, 2048);
+   endtask
+ 
+   // One register write with a reset landing in a chosen phase of it
+@@ -2133,6 +2383,21 @@
+       random_channels[p][12] = 1;
+     stop_traffic();
+ 
++    note("status: events whose windows a time reset discards stay pending until their trailers leave");
++    wait_quiet(4000);
++    ready_mode = 2;
++    push_command(0, cycle + 2);
++    push_command(0, cycle + 12);
++    push_command(1, cycle + 40);
++    wait_cycles(60);
++    reg_read(REG_STATUS);
++    ready_mode = 0;
++    wait_quiet(4000);
++    reg_read(REG_STATUS);
++    measure_read_delay();
++    status_sweep("status: STATUS through a trigger marked TIME_RESET in the cycle after its acceptance", 1);
++    status_cut();
++
+     drop_time_reset();
+     drop_ageing();
+   endtask
+@@ -2203,6 +2468,7 @@
+     for (int k = 0; k < 4; k++)
+       push_command(0, cycle + 200 * k);
+     wait_cycles(1200);
++    reg_read(REG_STATUS);
+     note("backpressure: out_ready released");
+     ready_mode = 0;
+     traffic(60, 300, 1000, 0, 0);
+@@ -2211,6 +2477,7 @@
+     auto_trigger_outstanding = 0;
+     wait_quiet(4000);
+     stop_traffic();
++    reg_read(REG_STATUS);
+ 
+     drop_handoff();
+     drop_cut();
+@@ -2271,6 +2538,22 @@
+     random_channels[1][7] = 1;
+     stop_traffic();
+ 
++    note("status: a full trigger FIFO with triggers lost and out_ready held low, then drained");
++    ready_mode = 2;
++    start = cycle + 2;
++    for (int k = 0; k < 12; k++)
++      push_command(0, start + k);
++    wait_cycles(100);
++    reg_read(REG_STATUS);
++    reg_read(REG_TRIGGERS_LOST);
++    ready_mode = 0;
++    wait_quiet(4000);
++    reg_read(REG_STATUS);
++    reg_read(REG_TRIGGERS);
++    reg_read(REG_TRIGGERS_LOST);
++    reg_read(REG_EVENTS);
++    stop_traffic();
++
+     drop_window();
+     drop_lost();
+ 
