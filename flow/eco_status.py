@@ -461,7 +461,8 @@ def find_cone(args, functions):
               f"shared inputs: {len(names)}",
               f"points that differ: {len(changed)}"]
     report += [f"  {name}/{pin}" for name, pin in changed]
-    report.append(f"all other points: proved equal")
+    report.append("all other points: proved equal")
+    report.append("not compared: clock pins; scan_en held 0")
     return changed, expected, report
 
 
