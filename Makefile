@@ -387,6 +387,8 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.hash
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
+include scripts/status.mk
+
 # The change's edit list: the changed cone by proof, mapped onto the north groups' spares
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_EDITS := $(ECO_PATCH_DIR)/edits.txt

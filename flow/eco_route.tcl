@@ -1,9 +1,8 @@
 # Routing of the spare-cell change
 
-# The release's wires stay as they are. In this scratch session every net that the change does not reroute is
-# made special, with its wires as special wires, so that the router takes them as fixed shapes and routes only
-# the change's nets. A tapped net keeps its wires too: its new loads hang on a branch net that starts at one of
-# its own pins, and the splice joins the branch to the net afterwards.
+# The release's wires stay as they are. In this scratch session every net that the change neither reroutes nor
+# taps is made special, with its wires as special wires, so that the router takes them as fixed shapes and
+# routes only the change's nets.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set output $::env(ECO_OUTPUT)
 file mkdir $output
@@ -153,49 +152,26 @@ foreach name [lsort [dict keys $rerouted]] {
 }
 close $channel
 
-# Pick each tapped net's pin nearest to its new loads
-proc pin_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Hang each tapped net's new loads on it
+# The net stays a plain net with its wires, which the router loads as they stand and extends to the new loads.
+# The splice checks afterwards that none of them moved.
+set channel [open $output/branches.txt w]
+foreach target [lsort [dict keys $taps]] {
+    set net [$block findNet $target]
+    foreach iterm [dict get $taps $target] {
+        $iterm connect $net
+    }
+    puts $channel $target
 }
-
-set anchors [dict create]
-foreach target [dict keys $taps] {
-    set loads [dict get $taps $target]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [pin_xy $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
-    set anchor ""
-    set nearest 1e30
-    foreach iterm [[$block findNet $target] getITerms] {
-        lassign [pin_xy $iterm] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$distance < $nearest} {
-            set anchor $iterm
-            set nearest $distance
-        }
-    }
-    if {$anchor eq ""} {
-        utl::error FLW 79 "tapped net $target has no pin"
-    }
-    dict set anchors $target [list $anchor $nearest [$anchor getBBox]]
-}
+close $channel
 
 # Hold every other wire as special wiring
 set held 0
 set boxes 0
-set skipped 0
-set held_copies 0
-set held_copy [dict create]
 set held_swires {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $new_nets [$net getName]] || [dict exists $rerouted [$net getName]]} {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $new_nets $name] || [dict exists $rerouted $name] || [dict exists $taps $name]} {
         continue
     }
     set wire [$net getWire]
@@ -203,26 +179,12 @@ foreach net [$block getNets] {
         $net setSpecial
         continue
     }
-    set owner $net
-    if {[dict exists $anchors [$net getName]]} {
-        set owner [odb::dbNet_create $block eco_held_[incr held_copies]]
-        dict set held_copy [$net getName] $owner
-    }
-    set swire [odb::dbSWire_create $owner ROUTED]
+    set swire [odb::dbSWire_create $net ROUTED]
     lappend held_swires $swire
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
-    set pin_box ""
-    if {[dict exists $anchors [$net getName]]} {
-        set pin_box [lindex [dict get $anchors [$net getName]] 2]
-    }
     $itr begin $wire
     while {[$itr next $shape]} {
-        if {$pin_box ne "" && [$shape xMin] < [$pin_box xMax] && [$shape xMax] > [$pin_box xMin]
-            && [$shape yMin] < [$pin_box yMax] && [$shape yMax] > [$pin_box yMin]} {
-            incr skipped
-            continue
-        }
         if {[$shape isVia]} {
             lassign [$shape getViaXY] x y
             set via [$shape getTechVia]
@@ -236,42 +198,105 @@ foreach net [$block getNets] {
         incr boxes
     }
     odb::dbWire_destroy $wire
-    $owner setSpecial
+    $net setSpecial
     incr held
 }
-puts "eco route: $held nets held as $boxes special shapes, $skipped shapes over the branches' pins left to the router"
+puts "eco route: $held nets held as $boxes special shapes, [dict size $taps] tapped nets left to the router with their wires"
 
-# Route each tapped net's new loads from that pin
-# A copy of the net holds its wires as special wiring, but for those over that pin, which would shut the router
-# out of it. The net's other pins leave it for this session, so that the router routes only the branch.
-set channel [open $output/branches.txt w]
-foreach target [lsort [dict keys $taps]] {
-    lassign [dict get $anchors $target] anchor nearest
-    set net [$block findNet $target]
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $anchor} {
-            $iterm disconnect
+# Block met4 and via3 but for the tapped nets' own shapes there
+# The detailed router keeps a net's wires only up to its top layer, which must be met4 for the tapped nets that
+# have met4 wires, and it does not keep new wires to the global routes' layers. Obstructions therefore cover
+# met4 and via3 but for a gap of twice the layer's spacing around each shape of a tapped net there, too narrow
+# for a new wire or via. They also cover the held nets' shapes, which the router then reports against them; the
+# splice takes no other violation.
+proc block_layer {layer holes} {
+    global block
+    set die [$block getDieArea]
+    set edges [list [$die xMin] [$die xMax]]
+    foreach hole $holes {
+        lappend edges [lindex $hole 0] [lindex $hole 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set count 0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans {}
+        foreach hole $holes {
+            lassign $hole x1 y1 x2 y2
+            if {$x1 < $right && $x2 > $left} {
+                lappend spans [list $y1 $y2]
+            }
+        }
+        set bottom [$die yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y1 > $bottom} {
+                odb::dbObstruction_create $block $layer $left $bottom $right $y1
+                incr count
+            }
+            set bottom [expr {max($bottom, $y2)}]
+        }
+        if {$bottom < [$die yMax]} {
+            odb::dbObstruction_create $block $layer $left $bottom $right [$die yMax]
+            incr count
         }
     }
-    foreach iterm [dict get $taps $target] {
-        $iterm connect $net
-    }
-    puts $channel "$target\t[[$anchor getInst] getName] [[$anchor getMTerm] getName]\t[format %.1f [expr {$nearest / 1000.0}]]"
+    return $count
 }
-close $channel
-puts "eco route: [dict size $taps] tapped nets branch from a pin"
+
+set tech [$db getTech]
+set upper_layers {met4 via3}
+set holes [dict create met4 {} via3 {}]
+foreach target [dict keys $taps] {
+    set wire [[$block findNet $target] getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        set boxes {}
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+            lassign $box name x1 y1 x2 y2
+            if {$name in $upper_layers} {
+                set margin [expr {2 * [[$tech findLayer $name] getSpacing]}]
+                dict lappend holes $name [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                    [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            }
+        }
+    }
+}
+foreach name $upper_layers {
+    set count [block_layer [$tech findLayer $name] [dict get $holes $name]]
+    puts "eco route: $name blocked by $count obstructions around [llength [dict get $holes $name]] shapes of tapped nets"
+}
 
 # Route the change's nets on met1 to met3
-set_routing_layers -signal met1-met3
+# Both routers reach met4 for the tapped nets' sake, since the detailed router routes anew the wires that lie
+# outside a net's guides or above its top layer; the obstructions keep the new wires off met4. The change can
+# add no diode, so antennas are mended by metal bridges alone.
+set_routing_layers -signal met1-met4
 global_route -verbose
 set_thread_count $::env(NUM_CORES)
-detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $output/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -no_timing \
+    -output_drc $output/route_drc.rpt -verbose 1
+
 # Drop the held wiring, which the DEF cannot write as it stands, and keep only the change's routing
 foreach swire $held_swires {
     odb::dbSWire_destroy $swire
-}
-foreach name [dict keys $held_copy] {
-    odb::dbNet_destroy [dict get $held_copy $name]
 }
 write_def $output/routed.def
 puts "eco route: wrote routed.def"

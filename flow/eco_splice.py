@@ -61,6 +61,74 @@ def routing(entry):
     return text[position:].rstrip().rstrip(';').rstrip()
 
 
+def statements(entry):
+    """The entry's wires and vias, one statement each, as the DEF writes them"""
+    text = routing(entry)
+    if text is None:
+        return []
+    parts = re.split(r'\s*(?:\+ ROUTED|NEW)\s+', text)
+    return [' '.join(part.split()) for part in parts if part.strip()]
+
+
+def shapes(statement):
+    """Segments, vias and patches of one routing statement"""
+    tokens = statement.replace('(', ' ( ').replace(')', ' ) ').split()
+    layer = tokens[0]
+    found = []
+    points = []
+    position = 1
+    x = y = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == '(':
+            close = tokens.index(')', position)
+            values = tokens[position + 1:close]
+            if tokens[position - 1] == 'RECT':
+                found.append(('rect', layer, x, y, tuple(values)))
+            else:
+                x = x if values[0] == '*' else int(values[0])
+                y = y if values[1] == '*' else int(values[1])
+                points.append((x, y))
+            position = close + 1
+        elif token == 'RECT':
+            position += 1
+        else:
+            found.append(('via', layer, x, y, token))
+            position += 1
+    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+        if y1 == y2:
+            found.append(('segment', layer, 'h', y1, min(x1, x2), max(x1, x2)))
+        elif x1 == x2:
+            found.append(('segment', layer, 'v', x1, min(y1, y2), max(y1, y2)))
+        else:
+            sys.exit(f'splice: FAIL a diagonal segment: {statement}')
+    return found
+
+
+def uncovered(held_statements, routed_statements):
+    """Held shapes that the routed ones do not contain"""
+    routed = [shape for statement in routed_statements for shape in shapes(statement)]
+    exact = set(shape for shape in routed if shape[0] != 'segment')
+    lines = {}
+    for shape in routed:
+        if shape[0] == 'segment':
+            lines.setdefault(shape[1:4], []).append((shape[4], shape[5]))
+    missing = []
+    for statement in held_statements:
+        for shape in shapes(statement):
+            if shape[0] != 'segment':
+                if shape not in exact:
+                    missing.append(statement)
+                continue
+            reach = shape[4]
+            for low, high in sorted(lines.get(shape[1:4], [])):
+                if low <= reach:
+                    reach = max(reach, high)
+            if reach < shape[5]:
+                missing.append(statement)
+    return missing
+
+
 def connections(entry):
     return re.findall(r'\( (\S+) (\S+) \)', ''.join(entry).split('+')[0])
 
@@ -76,18 +144,6 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    # Accept only the router's violations between a held copy of a tapped net and that net's own pins
-    # In the routing session those pins stand apart from the copy, which the router sees as a short. They join
-    # the net again in the patched DEF.
-    report = open(args.drc).read()
-    violations = re.findall(r'violation type: (.*)\n\s+srcs: (.*)\n\s+bbox = (.*)', report)
-    if report.count('violation type') != len(violations):
-        sys.exit('splice: FAIL unparsed lines in the violation report')
-    for kind, sources, box in violations:
-        if not re.fullmatch(r'net:eco_held_\d+( iterm:\S+)?', sources.strip()):
-            sys.exit(f'splice: FAIL the router left {kind} at {box} ({sources})')
-    print(f'splice: {len(violations)} violations of the router, all between held copies and their own pins')
-
     start_lines = open(args.start).readlines()
     routed_lines = open(args.routed).readlines()
     start_begin, start_end = section(start_lines, 'NETS')
@@ -98,7 +154,7 @@ def main():
 
     # Read what the routing session changed
     rerouted = [line.split('\t')[0] for line in open(args.rerouted) if line.strip()]
-    branches = [line.split('\t')[0] for line in open(args.branches) if line.strip()]
+    branches = [line.strip().split('\t')[0] for line in open(args.branches) if line.strip()]
     new_nets = []
     for line in open(args.edits):
         fields = line.rstrip('\n').split('\t')
@@ -106,6 +162,26 @@ def main():
             name = 'eco_' + fields[3][4:]
             if name not in new_nets:
                 new_nets.append(name)
+
+    # Take only the router's violations between held wires and the met4 and via3 obstructions
+    # The obstructions cover those layers wherever the routed nets have no shape, held nets' shapes included.
+    changed = set(rerouted + branches + new_nets)
+    report = open(args.drc).read()
+    violations = re.findall(r'violation type: (.*)\n\s+srcs: (.*)\n\s+bbox = (.*) on Layer (\S+)', report)
+    if report.count('violation type') != len(violations):
+        sys.exit('splice: FAIL unparsed lines in the violation report')
+    held = 0
+    real = 0
+    for kind, sources, box, layer in violations:
+        match = re.fullmatch(r'net:(\S+) obstruction:', sources.strip())
+        if match and match.group(1) not in changed and layer in ('met4', 'via3'):
+            held += 1
+            continue
+        print(f'splice: the router left {kind} at {box} on {layer} ({sources})')
+        real += 1
+    if real:
+        sys.exit(f'splice: FAIL {real} violations left by the router')
+    print(f'splice: no violation on the routed nets; {held} between held met4 and via3 shapes and the obstructions')
 
     # Check that every changed net came back routed
     for name in rerouted + branches + new_nets:
@@ -120,43 +196,36 @@ def main():
         if name in start_nets:
             sys.exit(f'splice: FAIL new net {name} is already in the release DEF')
 
-    # Replace the rerouted nets and join each branch to its net
-    repeated = 0
+    start_nets_before = dict(start_nets)
+
+    # Replace the rerouted nets, and take each tapped net with its wires whole and its branch
+    added_wires = 0
     for name in rerouted:
         start_nets[name] = routed_nets[name]
     for name in branches:
-        entry = ''.join(start_nets[name])
+        held = statements(start_nets[name])
+        routed = statements(routed_nets[name])
+        moved = uncovered(held, routed)
+        if moved:
+            sys.exit(f'splice: FAIL the router moved {len(moved)} of the {len(held)} wires of tapped net {name}, '
+                     f'first: {moved[0]}')
         had = set(connections(start_nets[name]))
-        loads = [pin for pin in connections(routed_nets[name]) if pin not in had]
-        if not loads:
-            sys.exit(f'splice: FAIL the branch of {name} has no new load')
-        added = ' '.join(f'( {inst} {pin} )' for inst, pin in loads)
-        head, separator, tail = entry.partition(' + USE')
-        if not separator:
-            sys.exit(f'splice: FAIL no USE in the entry of {name}')
-        entry = f'{head} {added}{separator}{tail}'
-        branch = routing(routed_nets[name])
-        body = entry.rstrip().rstrip(';').rstrip()
-        if '+ ROUTED' in body:
-            branch = 'NEW' + branch[len('+ ROUTED'):]
-        # Drop the branch's vias that repeat one of the net's own at its pin
-        held_vias = set(re.findall(r'(?:NEW|ROUTED) (\S+) (\( \d+ \d+ \) \S+)\s*$', body, re.M))
-        kept = []
-        for line in branch.split('\n'):
-            match = re.match(r'\s*NEW (\S+) (\( \d+ \d+ \) \S+)\s*$', line)
-            if match and match.groups() in held_vias:
-                repeated += 1
-                continue
-            kept.append(line.strip())
-        if not kept:
-            sys.exit(f'splice: FAIL the branch of {name} holds nothing but repeated vias')
-        if not kept[0].startswith('NEW') and not kept[0].startswith('+ ROUTED'):
-            sys.exit(f'splice: FAIL unexpected start of the branch of {name}: {kept[0]}')
-        branch = '\n      '.join(kept)
-        start_nets[name] = [f'{body}\n      {branch} ;\n']
+        if not set(connections(routed_nets[name])) > had:
+            sys.exit(f'splice: FAIL tapped net {name} gained no load')
+        added_wires += len(routed) - len(held)
+        start_nets[name] = routed_nets[name]
     for name in new_nets:
         start_nets[name] = routed_nets[name]
         start_order.append(name)
+
+    # Check that no new wire or via lies above met3
+    for name in rerouted + new_nets + branches:
+        held = statements(start_nets_before[name]) if name in start_nets_before else []
+        for statement in statements(routed_nets[name]):
+            if not re.match(r'(met4|met5|via3|via4)\b', statement) and not re.search(r'M3M4|M4M5', statement):
+                continue
+            if uncovered([statement], held):
+                sys.exit(f'splice: FAIL new wire above met3 on net {name}: {statement}')
 
     # Add the vias that the routing session defined
     _, _, start_vias = vias(start_lines)
@@ -180,8 +249,8 @@ def main():
     output.extend(start_lines[start_end:])
     with open(args.output, 'w') as handle:
         handle.writelines(output)
-    print(f'splice: {len(rerouted)} nets rerouted, {len(branches)} branches joined, {len(new_nets)} new nets, '
-          f'{len(added_vias)} vias added, {repeated} repeated vias dropped; wrote {args.output}')
+    print(f'splice: {len(rerouted)} nets rerouted, {len(branches)} tapped nets, {len(new_nets)} new nets, '
+          f'{len(added_vias)} vias added, {added_wires} wires and vias added to the tapped nets; wrote {args.output}')
 
 
 if __name__ == '__main__':
