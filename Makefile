@@ -439,6 +439,15 @@ $(ECO_FINAL_GDS): $(ECO_STAMPS)/final.hash
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_GDS) ;
 
+# Picture of the change's region for the documents: used spares ringed red, the new nets' wires black and the
+# tapped nets' branches green
+.PHONY: eco-region-image
+eco-region-image: $(ECO_FINAL_GDS)
+	python3 flow/eco_region_image.py --start $(FINAL_DEF) --change $(ECO_FINAL_DEF) --spares $(ECO_PATCH_DIR)/spares_used.txt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SETUP_FILES)) \
+	  --output $(ECO_DIR)/region.png
+	convert $(ECO_DIR)/region.png -colors 16 doc/eco_region.png
+
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------
@@ -506,15 +515,24 @@ ci:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuild through the ECO and the GDS, run the sign-off command, then the project's own scripts
-# The own scripts run beside the command, since neither reads what the other writes. The first sign-off on a
-# clean checkout writes the record (SIGNOFF_ARGS=--record), which is then committed; every later run
-# compares with it.
+# Rebuild both layouts, run the sign-off command on each, then the project's own scripts
+# The own scripts run beside the command, since neither reads what the other writes, and the change is built
+# while the release's layout is judged. The first sign-off of a configuration on a clean checkout writes its
+# record (SIGNOFF_ARGS or ECO_SIGNOFF_ARGS=--record), which is then committed; every later run compares with it.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: signoff
+.PHONY: signoff signoff-release signoff-eco eco-build
 signoff: $(FINAL_GDS) $(IHP_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-release eco-build || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED) on both layouts"; \
+	exit $$status
+
+signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT); \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) \
@@ -523,5 +541,19 @@ signoff: $(FINAL_GDS) $(IHP_NETLIST)
 	$(MAKE) --no-print-directory own-checks clock-slew || status=1; \
 	wait $$command || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN).log; \
-	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: release 2.0 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+eco-build: $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-ihp eco-handoff
+
+signoff-eco: eco-build
+	@mkdir -p $(SIGNOFF_OUT); \
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
+	  > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & \
+	command=$$!; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	wait $$command || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN)_eco.log; \
+	echo "signoff: release 2.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
