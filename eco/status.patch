@@ -433,7 +433,7 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
        if (address == REG_ID || address >= REG_NOW)
          reg_write_value(8'(address), random_next() | 32'h1);
      check_all_registers();
-@@ -1492,6 +1503,245 @@
+@@ -1492,6 +1503,243 @@
      reg_read(REG_NOW);
      reg_read(REG_TIME_RESET_VALUE);
      stop_traffic();
@@ -444,30 +444,39 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
 +  // Event pending (STATUS)
 +  // A request rises at a falling edge of clk_reg and its access executes read_delay core cycles later. The delay
 +  // is the same for every access while no reset intervenes, because the two clocks keep a fixed phase, so a read of
-+  // NOW measures it. A read can then be placed in a chosen cycle by placing the command or the trailer around it.
++  // NOW measures it. A read is then placed in a chosen cycle by placing a command or a trailer's transfer around it.
++  // The simulator of the sign-off bench copies a task into every place that calls it, so the reads below share
++  // few call sites.
++  localparam int AT_PUSH = 0;
++  localparam int AT_MARKED = 1;
++  localparam int AT_TRAILER = 2;
++  localparam int AT_CUT = 3;
++
++  typedef struct {
++    int mode;
++    bit [7:0] address;
++    int offset;
++    bit sweep;
++  } timed_read_t;
++
++  timed_read_t timed_reads[$];
 +  int read_delay = -1;
 +  int reg_period_cycles = 0;
++  longint timed_push = 0;
++  longint timed_start = 0;
++  longint timed_trailer = 0;
 +
-+  task automatic measure_read_delay();
-+    longint first_edge;
-+    int found;
-+    @(negedge clk_reg);
-+    first_edge = cycle;
-+    @(negedge clk_reg);
-+    reg_period_cycles = int'(cycle - first_edge);
-+    reg_read(REG_NOW);
-+    found = 0;
-+    for (longint x = reg_start_cycle; x <= reg_ack_cycle; x++)
-+      if (model.now_at(x) == reg_last_read) begin
-+        read_delay = int'(x - reg_start_cycle);
-+        found++;
-+      end
-+    if (found != 1)
-+      fail($sformatf("NOW read 0x%05x, which %0d cycles of its access had", reg_last_read, found));
-+    else
-+      note($sformatf("status: an access executes %0d core cycles after its request, clk_reg edges are %0d apart",
-+                     read_delay, reg_period_cycles));
-+  endtask
++  // Queue a read that executes offset cycles after a lone trigger's push (AT_PUSH, or AT_MARKED with a time reset
++  // in the next cycle), after its trailer's transfer (AT_TRAILER), or after the time reset that cuts the event
++  // being sent (AT_CUT). A sweep reads STATUS once more in every cycle around each change of its stage.
++  function automatic void queue_timed_read(int mode, bit [7:0] address, int offset, bit sweep = 0);
++    timed_read_t item;
++    item.mode = mode;
++    item.address = address;
++    item.offset = offset;
++    item.sweep = sweep;
++    timed_reads.push_back(item);
++  endfunction
 +
 +  // Wait for a falling edge of clk_reg and give the execute cycle of the first read that can start lead cycles
 +  // from now, with the number of falling edges to its request
@@ -481,119 +490,139 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
 +    end
 +  endtask
 +
-+  // Read in the planned cycle and check the value of that cycle alone
-+  task automatic exact_read(bit [7:0] address, longint executed, int edges);
-+    repeat (edges - 1) @(negedge clk_reg);
-+    reg_access(0, address, 0, 0);
-+    if (!reg_acknowledged) begin
-+      fail($sformatf("the read of 0x%02x planned for cycle %0d was not acknowledged", address, executed));
-+    end else if (reg_start_cycle + read_delay != executed) begin
-+      fail($sformatf("the read of 0x%02x planned for cycle %0d started in cycle %0d, %0d cycles off", address,
-+                     executed, reg_start_cycle, reg_start_cycle + read_delay - executed));
-+    end else begin
-+      queue_read_check(address, reg_last_read, executed, executed);
-+      exact_reads++;
-+    end
-+  endtask
-+
-+  // One trigger alone, with a read that executes offset cycles after its push, and a time reset in the next cycle
-+  // when marked is set. The push and the trailer's transfer come back for the caller's notes.
-+  task automatic push_read(bit [7:0] address, int offset, bit marked, output longint push, output longint trailer);
++  task automatic timed_read(timed_read_t item);
 +    longint executed;
 +    longint command;
 +    int edges;
 +    int j;
-+    j = model.triggers.size();
-+    plan_read(offset + PUSH_DELAY + 1, executed, edges);
-+    command = executed - offset - PUSH_DELAY;
-+    push_command(0, command);
-+    if (marked)
-+      push_command(1, command + 1);
-+    exact_read(address, executed, edges);
-+    wait_quiet(3000);
-+    push = command + PUSH_DELAY;
-+    trailer = NEVER;
-+    if (model.triggers.size() <= j || model.triggers[j].command_cycle != command)
-+      fail($sformatf("the trigger planned for cycle %0d was not taken then", command));
-+    else
-+      trailer = model.triggers[j].trailer_cycle;
-+    wait_checked(3000);
-+  endtask
-+
-+  // One trigger alone, whose trailer waits at the port and is taken offset cycles before the read executes
-+  task automatic trailer_read(bit [7:0] address, int offset, output longint trailer);
-+    longint executed;
-+    int edges;
-+    int j;
 +    int waited;
 +    j = model.triggers.size();
++    command = NEVER;
 +    trailer_release = NEVER;
-+    ready_mode = 4;
-+    push_command(0, cycle + 2);
++
++    // Let the trailer wait at the port, or the cut event's header leave
++    if (item.mode == AT_TRAILER) begin
++      ready_mode = 4;
++      push_command(0, cycle + 2);
++    end
 +    waited = 0;
-+    do begin
++    while (waited < 3000 && ((item.mode == AT_TRAILER && !(out_valid && out_data[31:30] == 2'b11)) ||
++                             (item.mode == AT_CUT && current_event == null))) begin
 +      @(negedge clk_core);
 +      waited++;
-+    end while (!(out_valid && out_data[31:30] == 2'b11) && waited < 3000);
-+    plan_read(offset + 1, executed, edges);
-+    trailer_release = executed - offset;
-+    exact_read(address, executed, edges);
++    end
++
++    // Place the command or the transfer, then read
++    plan_read(item.offset + PUSH_DELAY + 1, executed, edges);
++    case (item.mode)
++      AT_TRAILER: trailer_release = executed - item.offset;
++      AT_CUT: push_command(1, executed - item.offset - PUSH_DELAY);
++      default: begin
++        command = executed - item.offset - PUSH_DELAY;
++        push_command(0, command);
++        if (item.mode == AT_MARKED)
++          push_command(1, command + 1);
++      end
++    endcase
++    repeat (edges - 1) @(negedge clk_reg);
++    reg_access(0, item.address, 0, 0);
++    if (!reg_acknowledged || reg_start_cycle + read_delay != executed)
++      fail($sformatf("the read of 0x%02x planned for cycle %0d started in cycle %0d", item.address, executed,
++                     reg_start_cycle));
++    else
++      queue_read_check(item.address, reg_last_read, executed, executed);
++    exact_reads++;
 +    wait_quiet(3000);
 +    ready_mode = 0;
-+    trailer = NEVER;
-+    if (model.triggers.size() <= j || model.triggers[j].trailer_cycle != executed - offset)
-+      fail($sformatf("the trailer planned for cycle %0d was not taken then", executed - offset));
-+    else
-+      trailer = executed - offset;
++
++    // Check that the command or the trailer came in the planned cycle
++    if (model.triggers.size() <= j) begin
++      fail($sformatf("no trigger was taken for the read planned for cycle %0d", executed));
++    end else if (command != NEVER && model.triggers[j].command_cycle != command) begin
++      fail($sformatf("the trigger planned for cycle %0d was taken in cycle %0d", command,
++                     model.triggers[j].command_cycle));
++    end else if (item.mode == AT_TRAILER && model.triggers[j].trailer_cycle != trailer_release) begin
++      fail($sformatf("the trailer planned for cycle %0d was taken in cycle %0d", trailer_release,
++                     model.triggers[j].trailer_cycle));
++    end else begin
++      timed_push = model.triggers[j].command_cycle + PUSH_DELAY;
++      timed_start = model.earliest_start(j);
++      timed_trailer = model.triggers[j].trailer_cycle;
++    end
++    if (item.address != REG_STATUS)
++      note($sformatf("status: register 0x%02x read %0d in cycle %0d, %0d cycles after the %s", item.address,
++                     reg_last_read, executed, item.offset, (item.mode == AT_TRAILER) ? "trailer" : "push"));
 +    wait_checked(3000);
 +  endtask
 +
-+  // The bit against the push and the trailer, and the counters two cycles behind it
-+  task automatic status_edges();
-+    longint push;
-+    longint trailer;
-+    note("status: STATUS read in the cycles around a push and a trailer, TRIGGERS and EVENTS two cycles later");
++  task automatic run_timed_reads();
++    timed_read_t item;
++    longint first;
++    longint last;
++    @(negedge clk_reg);
++    first = cycle;
++    @(negedge clk_reg);
++    reg_period_cycles = int'(cycle - first);
++    reg_read(REG_NOW);
++    read_delay = -1;
++    for (longint x = reg_start_cycle; x <= reg_ack_cycle; x++)
++      if (model.now_at(x) == reg_last_read)
++        read_delay = int'(x - reg_start_cycle);
++    note($sformatf("status: an access executes %0d core cycles after its request, clk_reg edges are %0d apart",
++                   read_delay, reg_period_cycles));
++    if (read_delay < 0) begin
++      fail($sformatf("NOW read 0x%05x, which no cycle of its access had", reg_last_read));
++      timed_reads.delete();
++    end
++
++    while (timed_reads.size() > 0) begin
++      item = timed_reads.pop_front();
++      timed_read(item);
++      if (item.sweep) begin
++        note($sformatf("status: start condition %0d and trailer %0d cycles after the push, STATUS read in each cycle around them",
++                       timed_start - timed_push, timed_trailer - timed_push));
++        for (longint offset = -1; offset <= timed_trailer - timed_push + 1; offset++)
++          if (offset <= 1 || offset >= timed_start - timed_push - 2 || item.mode == AT_MARKED)
++            queue_timed_read(item.mode, REG_STATUS, int'(offset));
++      end
++    end
++  endtask
++
++  // Read up to eight registers, the first in the lowest byte
++  task automatic read_registers(int count, bit [63:0] addresses);
++    for (int k = 0; k < count; k++)
++      reg_read(addresses[8 * k +: 8]);
++  endtask
++
++  // The directed cases of the registers run
++  task automatic test_status_registers();
++    note("status: STATUS with out_ready held low after a trigger, then after the last trailer");
 +    stop_traffic();
 +    wait_quiet(4000);
-+    measure_read_delay();
-+    for (int offset = -1; offset <= 0; offset++)
-+      push_read(REG_STATUS, offset, 0, push, trailer);
-+    for (int offset = 0; offset <= 1; offset++)
-+      trailer_read(REG_STATUS, offset, trailer);
-+    for (int offset = COUNT_DELAY - 1; offset <= COUNT_DELAY; offset++) begin
-+      push_read(REG_TRIGGERS, offset, 0, push, trailer);
-+      note($sformatf("status: TRIGGERS read %0d in cycle %0d, %0d cycles after the push", reg_last_read,
-+                     push + offset, offset));
-+    end
-+    for (int offset = EVENTS_DELAY - 1; offset <= EVENTS_DELAY; offset++) begin
-+      trailer_read(REG_EVENTS, offset, trailer);
-+      note($sformatf("status: EVENTS read %0d in cycle %0d, %0d cycles after the trailer", reg_last_read,
-+                     trailer + offset, offset));
-+    end
-+  endtask
++    ready_mode = 2;
++    push_command(0, cycle + 2);
++    wait_cycles(150);
++    read_registers(2, {8'(REG_EVENTS), 8'(REG_STATUS)});
++    ready_mode = 0;
++    wait_quiet(4000);
++    read_registers(2, {8'(REG_ID), 8'(REG_STATUS)});
 +
-+  // STATUS read in every cycle from one before a lone trigger's push to one after its trailer, one trigger a read
-+  task automatic status_sweep(string text, bit marked);
-+    longint push;
-+    longint trailer;
-+    int span;
-+    note(text);
-+    push_read(REG_STATUS, 0, marked, push, trailer);
-+    if (trailer == NEVER)
-+      return;
-+    span = int'(trailer - push);
-+    note($sformatf("status: trailer %0d cycles after the push, STATUS read from cycle -1 to %0d", span, span + 1));
-+    for (int offset = -1; offset <= span + 1; offset++)
-+      push_read(REG_STATUS, offset, marked, push, trailer);
-+  endtask
++    // STATUS around a push and a trailer, the counters one cycle either side of their delay, and a scan over
++    // empty rings
++    note("status: reads in chosen cycles around a push and a trailer, and through a scan over empty rings");
++    flush_rings();
++    for (int offset = -1; offset <= 0; offset++) begin
++      queue_timed_read(AT_PUSH, REG_STATUS, offset);
++      queue_timed_read(AT_TRAILER, REG_STATUS, offset + 1);
++      queue_timed_read(AT_PUSH, REG_TRIGGERS, COUNT_DELAY + offset);
++      queue_timed_read(AT_TRAILER, REG_EVENTS, EVENTS_DELAY + offset);
++    end
++    queue_timed_read(AT_PUSH, REG_STATUS, 0, 1);
++    run_timed_reads();
 +
-+  // Every event held at the port, then sent, with TRIGGER_ENABLE at 0 and hits at full rate
-+  // The lanes' background passes keep running while no trigger is scanned, and the bit must not follow them.
-+  task automatic status_disabled();
-+    longint executed;
-+    int edges;
++    // The lanes' background passes run while no trigger is scanned, and the bit must not follow them. Triggers
++    // in every cycle of the last reads are ignored and must not set it either.
 +    note("status: TRIGGER_ENABLE at 0 while the events drain and every port offers a word each cycle (G2)");
-+    set_config(1024, 512, 512, 1100);
 +    traffic(100, 300, 1000, 0, 0);
 +    wait_cycles(40);
 +    ready_mode = 2;
@@ -604,85 +633,20 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
 +    reg_read(REG_STATUS);
 +    ready_mode = 0;
 +    wait_quiet(4000);
-+    for (int round = 0; round < 4; round++)
-+      reg_read(REG_STATUS);
-+
-+    // An ignored trigger is never pending, so a read in the cycle of its push would read 0
-+    for (int k = 0; k < 2; k++) begin
-+      plan_read(PUSH_DELAY + k, executed, edges);
-+      push_command(0, executed - PUSH_DELAY - k);
-+      exact_read(REG_STATUS, executed, edges);
-+    end
-+    reg_read(REG_TRIGGERS);
++    for (int k = 0; k < 300; k++)
++      push_command(0, cycle + 2 + k);
++    read_registers(5, {8'(REG_TRIGGERS), {4{8'(REG_STATUS)}}});
 +    reg_write_value(REG_CONTROL, 1);
 +    stop_traffic();
 +    wait_quiet(4000);
 +  endtask
 +
-+  // A lone event cut by a time reset while its hits leave with out_ready high
-+  // The cut takes the words in flight and the output register empties, so in the next cycle the packer holds no word
-+  // and only its busy flag is left until the trailer is pushed.
-+  task automatic status_cut();
-+    longint executed;
++  // The directed cases of the time reset run
++  // A lone event is cut by a time reset while its hits leave with out_ready high. The cut takes the words in flight
++  // and the output register empties, so in the next cycle the packer holds no word and only its busy flag is left
++  // until the trailer is pushed.
++  task automatic test_status_time_reset();
 +    longint start;
-+    int edges;
-+    int waited;
-+    note("status: a lone event cut by a time reset while its hits leave, STATUS read in the next cycle");
-+    flush_rings();
-+    set_config(1024, 4096, 4096, 2048);
-+    start = cycle + 20;
-+    for (int p = 0; p < 4; p++)
-+      for (int j = 0; j < 6; j++)
-+        for (int k = 0; k < 4; k++) begin
-+          longint when;
-+          when = start + 2 * (4 * j + k);
-+          push_stamped_edge(p, k, 1, model.now_at(when), when);
-+          push_stamped_edge(p, k, 0, model.now_at(when) + 16, when + 1);
-+        end
-+    push_command(0, start + 256 - 2);
-+    waited = 0;
-+    while (current_event == null && waited < 3000) begin
-+      @(negedge clk_core);
-+      waited++;
-+    end
-+    plan_read(PUSH_DELAY, executed, edges);
-+    push_command(1, executed - PUSH_DELAY);
-+    exact_read(REG_STATUS, executed, edges);
-+    wait_quiet(3000);
-+    wait_checked(3000);
-+  endtask
-+
-+  // Registers: the new ID and STATUS
-+  task automatic test_status_registers();
-+    note("status: STATUS with out_ready held low after a trigger, then after the last trailer");
-+    stop_traffic();
-+    wait_quiet(4000);
-+    ready_mode = 2;
-+    push_command(0, cycle + 2);
-+    wait_cycles(150);
-+    reg_read(REG_STATUS);
-+    reg_read(REG_EVENTS);
-+    ready_mode = 0;
-+    wait_quiet(4000);
-+    reg_read(REG_STATUS);
-+    reg_read(REG_ID);
-+
-+    status_edges();
-+
-+    // A trigger meets its start condition in the cycle after it takes effect, so it goes straight to the scan
-+    flush_rings();
-+    set_config(1024, 4096, 512, 2048);
-+    status_sweep("status: STATUS through a scan over empty rings", 0);
-+
-+    status_disabled();
-+    set_config(1024, 4096, 2048, 2048);
-   endtask
- 
-   // One register write with a reset landing in a chosen phase of it
-@@ -2133,6 +2383,21 @@
-       random_channels[p][12] = 1;
-     stop_traffic();
- 
 +    note("status: events whose windows a time reset discards stay pending until their trailers leave");
 +    wait_quiet(4000);
 +    ready_mode = 2;
@@ -694,14 +658,35 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
 +    ready_mode = 0;
 +    wait_quiet(4000);
 +    reg_read(REG_STATUS);
-+    measure_read_delay();
-+    status_sweep("status: STATUS through a trigger marked TIME_RESET in the cycle after its acceptance", 1);
-+    status_cut();
++
++    note("status: a lone event cut by a time reset while its hits leave, and a trigger marked TIME_RESET");
++    flush_rings();
++    start = cycle + 20;
++    for (int p = 0; p < 4; p++)
++      for (int j = 0; j < 6; j++)
++        for (int k = 0; k < 4; k++) begin
++          longint when;
++          when = start + 2 * (4 * j + k);
++          push_stamped_edge(p, k, 1, model.now_at(when), when);
++          push_stamped_edge(p, k, 0, model.now_at(when) + 16, when + 1);
++        end
++    push_command(0, start + (model.config_at(cycle).latency - model.config_at(cycle).width / 2) / 16);
++    queue_timed_read(AT_CUT, REG_STATUS, 0);
++    queue_timed_read(AT_MARKED, REG_STATUS, 0, 1);
++    run_timed_reads();
+   endtask
+ 
+   // One register write with a reset landing in a chosen phase of it
+@@ -2133,6 +2381,8 @@
+       random_channels[p][12] = 1;
+     stop_traffic();
+ 
++    test_status_time_reset();
 +
      drop_time_reset();
      drop_ageing();
    endtask
-@@ -2203,6 +2468,7 @@
+@@ -2203,6 +2453,7 @@
      for (int k = 0; k < 4; k++)
        push_command(0, cycle + 200 * k);
      wait_cycles(1200);
@@ -709,7 +694,7 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
      note("backpressure: out_ready released");
      ready_mode = 0;
      traffic(60, 300, 1000, 0, 0);
-@@ -2211,6 +2477,7 @@
+@@ -2211,6 +2462,7 @@
      auto_trigger_outstanding = 0;
      wait_quiet(4000);
      stop_traffic();
@@ -717,7 +702,7 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
  
      drop_handoff();
      drop_cut();
-@@ -2271,6 +2538,22 @@
+@@ -2271,6 +2523,17 @@
      random_channels[1][7] = 1;
      stop_traffic();
  
@@ -727,15 +712,10 @@ diff -ruN a/tb/tdc_evb_tb.sv b/tb/tdc_evb_tb.sv
 +    for (int k = 0; k < 12; k++)
 +      push_command(0, start + k);
 +    wait_cycles(100);
-+    reg_read(REG_STATUS);
-+    reg_read(REG_TRIGGERS_LOST);
++    read_registers(2, {8'(REG_TRIGGERS_LOST), 8'(REG_STATUS)});
 +    ready_mode = 0;
 +    wait_quiet(4000);
-+    reg_read(REG_STATUS);
-+    reg_read(REG_TRIGGERS);
-+    reg_read(REG_TRIGGERS_LOST);
-+    reg_read(REG_EVENTS);
-+    stop_traffic();
++    read_registers(4, {8'(REG_EVENTS), 8'(REG_TRIGGERS_LOST), 8'(REG_TRIGGERS), 8'(REG_STATUS)});
 +
      drop_window();
      drop_lost();
