@@ -63,7 +63,7 @@ xcheck: $(CHECK_NETLIST)
 SCAN_DIR = $(CHECKS_DIR)/scan
 scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.txt
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 	@echo "scan-shift: shifting every chain of $(SCAN_NETLIST)"
 	@$(call sim_sky130_netlist,$(SCAN_DIR)/shift,scan_shift_tb,scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS),$$(cat $(SCAN_DIR)/chains.txt)); \
 	status=$$?; \
@@ -97,12 +97,15 @@ count-flops: $(COUNT_NETLIST)
 	@mkdir -p $(COUNT_DIR)
 	python3 scripts/count_flops.py $(COUNT_NETLIST) --liberty $(KIT_SLOW_LIB) \
 	  $(foreach lib,$(filter %.lib,$(SETUP_FILES)),--macro $(lib)) \
-	  --work $(COUNT_DIR) --report $(COUNT_DIR)/report.txt --check
+	  $(if $(COUNT_USED),--used $(COUNT_USED)) --work $(COUNT_DIR) --report $(COUNT_DIR)/report.txt --check
 
 # The same count of the final netlist, which names the spare groups apart and holds them to their rules
+# A metal-only change names the spares that it took in SPARES_USED, and those join the design's cells.
+SPARES_USED ?=
 .PHONY: count-spares
-count-spares: $(CHECK_NETLIST)
-	$(MAKE) --no-print-directory count-flops COUNT_NETLIST=$(CHECK_NETLIST) COUNT_DIR=$(CHECKS_DIR)/count_final
+count-spares: $(CHECK_NETLIST) $(SPARES_USED)
+	$(MAKE) --no-print-directory count-flops COUNT_NETLIST=$(CHECK_NETLIST) COUNT_DIR=$(CHECKS_DIR)/count_final \
+	  COUNT_USED=$(SPARES_USED)
 
 # Output streams of the sky130 and IHP netlists, word for word
 # Each run is named in COMPARE_RUNS and has its plusargs in COMPARE_PLUSARGS_<run>. The overload run must show

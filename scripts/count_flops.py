@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from spare_list import read_used
+
 # Units by instance name, first match wins
 UNITS = [
     ("derandomizers", r"g_lane\[\d+\]\.u_lane\.u_derand\."),
@@ -24,6 +26,7 @@ UNITS = [
     ("register port", r"u_reg_port\.(?!u_ack_sync\.)"),
     ("reset and sync", r"(u_core_reset|u_reg_reset|u_core_in_reg_reset|"
                         r"u_reg_file\.u_request_sync|u_reg_port\.u_ack_sync)\."),
+    ("used spares", r"spare_\d{2}_"),
 ]
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
 # Flops and latches
@@ -135,11 +138,22 @@ def read_netlist(path):
     return cells, outputs
 
 
-def check_spares(cells, inputs_of, outputs_of):
-    """Census of the spare cells and the rules that they break."""
+def check_spares(cells, outputs, inputs_of, outputs_of, used):
+    """Census of the spare cells and the rules that they break.
+
+    A spare that a change has taken (named in used) joins the design: its output must drive a net that is read,
+    and at least one input must leave the tie nets. Every other spare stays on its group's ties."""
     problems = []
     groups = collections.defaultdict(lambda: collections.defaultdict(list))
     spares = [(kind, name, pins) for kind, name, pins in cells if name.startswith("spare_")]
+    present = {name for kind, name, pins in spares}
+    for name in sorted(set(used) - present):
+        problems.append(f"{name} is listed as used but is not in the netlist")
+    readers = collections.Counter(outputs)
+    for kind, name, pins in cells:
+        for pin, nets in pins.items():
+            if pin in inputs_of[kind]:
+                readers.update(nets)
     for kind, name, pins in spares:
         match = SPARE.match(name)
         if not match or match.group(2) not in SPARE_KINDS:
@@ -152,6 +166,38 @@ def check_spares(cells, inputs_of, outputs_of):
             problems.append(f"{name} is a {kind}, not a {master}")
             continue
         low, high = f"spare_{group}_low", f"spare_{group}_high"
+
+        # Used spare: listed master, a read output and a design input
+        if name in used:
+            if used[name]["master"] != kind:
+                problems.append(f"{name} is listed as a {used[name]['master']}, but is a {kind}")
+            if role == "tie":
+                problems.append(f"{name} is listed as used, but a group's tie cell must keep its ties")
+                continue
+            tie_nets = {low, high}
+            driven = [net for pin in sorted(outputs_of[kind]) for net in pins.get(pin, [])]
+            if not driven:
+                problems.append(f"{name} is listed as used ({used[name]['gate']}), but its outputs are open")
+            for net in driven:
+                if net.startswith("spare_") and net.endswith(("_low", "_high")):
+                    problems.append(f"{name} drives the tie net {net}")
+                elif readers[net] == 0:
+                    problems.append(f"{name} drives {net}, which nothing reads")
+            design_inputs = 0
+            for pin in sorted(inputs_of[kind]):
+                nets = pins.get(pin, [])
+                if not nets:
+                    problems.append(f"{name} pin {pin} is open")
+                for net in nets:
+                    if net in tie_nets:
+                        continue
+                    if net.startswith("spare_") and net.endswith(("_low", "_high")):
+                        problems.append(f"{name} pin {pin} is on {net}, a tie net of another group")
+                    else:
+                        design_inputs += 1
+            if design_inputs == 0:
+                problems.append(f"{name} is listed as used ({used[name]['gate']}), but every input is still tied")
+            continue
 
         # Tie cell outputs on the group's nets, every other output open
         for pin in sorted(outputs_of[kind]):
@@ -179,6 +225,7 @@ def check_spares(cells, inputs_of, outputs_of):
         split[len(roles.get("flop", []))] += 1
 
     # No design cell on a tie net
+    # A used spare may keep an input on its own group's ties, which the checks above allow.
     spare_names = {name for kind, name, pins in spares}
     tie_nets = {f"spare_{group}_{level}" for group in groups for level in ("low", "high")}
     for kind, name, pins in cells:
@@ -192,11 +239,22 @@ def check_spares(cells, inputs_of, outputs_of):
     if spares:
         masters = collections.Counter(kind for kind, name, pins in spares)
         flops = sum(1 for kind, name, pins in spares if FLOP.match(kind))
-        lines.append(f"spares: {len(spares)} cells and {flops} flops in {len(groups)} groups, none counted above ("
+        taken = len(present & set(used))
+        lines.append(f"spares: {len(spares)} cells and {flops} flops in {len(groups)} groups, "
+                     + (f"{taken} of them used by the change and counted above, the rest not (" if used
+                        else "none counted above (")
                      + ", ".join(f"{split[number]} with {number} flops" for number in sorted(split)) + ")")
         lines.append("spares by master: " + ", ".join(f"{number} {kind.replace('sky130_fd_sc_hd__', '')}"
                                                       for kind, number in sorted(masters.items())))
-    return spare_names, lines, problems
+        if used:
+            taken_masters = collections.Counter(kind for kind, name, pins in spares if name in used)
+            lines.append("used spares by master: " + ", ".join(
+                f"{number} {kind.replace('sky130_fd_sc_hd__', '')}" for kind, number in sorted(taken_masters.items())))
+    # Tie cells that a used spare still reads stay in the copy for the Yosys pass
+    kept_ties = {f"spare_{SPARE.match(name).group(1)}_tie_0" for kind, name, pins in spares if name in used
+                 and any(net.startswith("spare_") and net.endswith(("_low", "_high"))
+                         for pin, nets in pins.items() if pin in inputs_of[kind] for net in nets)}
+    return spare_names - set(used), kept_ties, lines, problems
 
 
 def without_spares(path, names, work):
@@ -358,6 +416,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="a macro's Liberty, read as a box")
     parser.add_argument("--work", required=True, help="folder for the Yosys script and log")
     parser.add_argument("--report", help="write the report here too")
+    parser.add_argument("--used", help="tab-separated list of the spares that a change has taken")
     parser.add_argument("--check", action="store_true",
                         help="fail if any flop is constant, a duplicate or unread, or a spare breaks its rules")
     options = parser.parse_args()
@@ -377,11 +436,14 @@ def main():
     print(f"count_flops: reading {options.netlist}", flush=True)
     cells, outputs = read_netlist(options.netlist)
     inputs_of, outputs_of, areas = read_cells([options.liberty] + options.macro)
-    spare_names, spare_lines, spare_problems = check_spares(cells, inputs_of, outputs_of)
+    used = read_used(options.used, "count_flops") if options.used else {}
+    if options.used:
+        print(f"count_flops: {len(used)} used spares listed in {options.used}", flush=True)
+    spare_names, kept_ties, spare_lines, spare_problems = check_spares(cells, outputs, inputs_of, outputs_of, used)
     design = [cell for cell in cells if cell[1] not in spare_names]
     table, unknown = size_by_unit(design, outputs, outputs_of, areas)
     total_flops = sum(1 for kind, name, pins in design if FLOP.match(kind))
-    besides = f", besides {len(spare_names)} spare cells" if spare_names else ""
+    besides = f", besides {len(spare_names)} {'unused ' if used else ''}spare cells" if spare_names else ""
     say(f"netlist {options.netlist}: {len(design)} cells, {total_flops} flops{besides}")
     say("")
     say(f"{'unit':<20} {'cells':>9} {'flops':>7} {'area um2':>11}")
@@ -408,7 +470,7 @@ def main():
         sys.exit(f"count_flops: FAIL on the spare rules, findings: {len(spare_problems)} (Yosys pass not run)")
     netlist = options.netlist
     if spare_names:
-        netlist = without_spares(options.netlist, spare_names, options.work)
+        netlist = without_spares(options.netlist, spare_names - kept_ties, options.work)
         print(f"count_flops: spares taken out into {netlist}", flush=True)
 
     # Constant and duplicate flops

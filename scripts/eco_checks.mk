@@ -34,3 +34,70 @@ $(ECO_RUNS_FILE): $(ECO_DESIGN) $(ECO_SRC)/applied.txt
 
 eco-ihp-bench: eco-ihp $(ECO_RUNS_FILE)
 	$(MAKE) --no-print-directory ihp-bench-runs $(ECO_IHP)
+
+# Files of the change's layout and patch
+ECO_RESULTS ?= $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
+ECO_FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DEF ?= $(ECO_DIR)/$(DESIGN)_eco_final.def
+ECO_FINAL_GDS ?= $(ECO_DIR)/$(DESIGN)_eco_final.gds
+ECO_FINAL_NETLIST ?= $(ECO_DIR)/$(DESIGN)_eco_final.v
+ECO_SPARES_USED ?= $(ECO_DIR)/patch/spares_used.txt
+
+# View check of a hand-off folder as it stands
+# The release's check-views depends on the rule that writes the views from the release layout, which would
+# overwrite a folder written by another flow, so such a folder is checked by this rule.
+.PHONY: views-check
+views-check:
+	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "views-check: FAIL no views in $(HANDOFF_DIR)"; exit 1; }
+	python3 scripts/check_views.py --views $(HANDOFF_DIR) --setup $(SETUP_DIR) --pnr $(PNR) \
+	  --threads $(NUM_CORES) --out $(VIEWS_CHECK_DIR)
+
+# Own checks on the change's layout
+# Every own check of the release and the clock slew run on the change's files, with the patched bench and the
+# patched copy's IHP netlist. The spare checks take the used spares from the patch's list.
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_CHECK_NETLIST ?= $(ECO_FINAL_NETLIST)
+ECO_CHECK_DEF ?= $(ECO_FINAL_DEF)
+ECO_COMPARE_RUNS := workload overload
+ECO_OWN_CHECKS := $(OWN_CHECKS) clock-slew
+ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NETLIST=$(ECO_CHECK_NETLIST) LAYOUT_DEF=$(ECO_CHECK_DEF) \
+	CLOCK_DB=$(ECO_CHECK_DEF) SPARE_CLOCK_DEF=$(ECO_CHECK_DEF) DECAP_DEF=$(ECO_CHECK_DEF) \
+	CLOCK_SLEW_DEF=$(ECO_CHECK_DEF) COUNT_NETLIST=$(ECO_NETLIST) SPARES_USED=$(ECO_SPARES_USED) \
+	HANDOFF_DIR=$(ECO_HANDOFF_DIR) BENCH_TOP=$(ECO_BENCH_TOP) BENCH_FILES="$(ECO_BENCH_FILES)" \
+	SRAM_MODELS="$(ECO_SRAM_MODELS)" COMPARE_RUNS="$(ECO_COMPARE_RUNS)" CHECK_TARGET_check-views=views-check \
+	OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_IHP)
+
+.PHONY: eco-own-checks eco-compare eco-compare-cases
+eco-own-checks: eco-ihp $(ECO_RUNS_FILE) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# Stream comparison alone, and its bad inputs
+eco-compare: eco-ihp
+	$(MAKE) --no-print-directory ihp-compare $(ECO_CHECKS)
+
+eco-compare-cases:
+	$(MAKE) --no-print-directory compare-cases $(ECO_CHECKS)
+
+# The spare checks must fail on a used spare missing from the list, an unused spare rewired, a listed spare
+# still on its ties and a listed master that is not the cell's
+# The cases are made from the change's final netlist and its list, or from any netlist with spare groups.
+ECO_SPARE_CASES_DIR = $(ECO_CHECKS_DIR)/cases/spares
+ECO_SPARE_CASE_NETLIST ?= $(ECO_CHECK_NETLIST)
+ECO_SPARE_CASES := unlisted rewired listed_tied wrong_master
+.PHONY: eco-spare-cases
+eco-spare-cases: $(ECO_SPARE_CASE_NETLIST)
+	@mkdir -p $(ECO_SPARE_CASES_DIR)
+	@for defect in $(ECO_SPARE_CASES); do \
+	  bad=$(ECO_SPARE_CASES_DIR)/$$defect; \
+	  python3 tests/cases/spare_use_broken.py $$defect $(ECO_SPARE_CASE_NETLIST) $$bad.v $$bad.txt \
+	    $(wildcard $(ECO_SPARES_USED)) > $$bad.log 2>&1 \
+	    || { cat $$bad.log; exit 1; }; \
+	  echo "case count-spares: $$(tail -n 1 $$bad.log | sed 's/^case: //; s/: wrote.*//')"; \
+	  if $(MAKE) --no-print-directory count-spares CHECKS_DIR=$$bad CHECK_NETLIST=$$bad.v SPARES_USED=$$bad.txt \
+	    >> $$bad.log 2>&1; then \
+	    echo "case count-spares: the check PASSED a bad input ($$bad.log)"; exit 1; \
+	  fi; \
+	  grep -h 'spare rule broken\|FAIL' $$bad.log | grep -v '^make' | head -n 3 | sed 's/^/    /'; \
+	done
+	@echo "case count-spares: failed on each bad input as it should"

@@ -6,11 +6,15 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_list import read_used
+
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--plusargs", help="file for the chain lengths as simulator plusargs")
+parser.add_argument("--used", help="tab-separated list of the spares that a change has taken")
 arguments = parser.parse_args()
+used = read_used(arguments.used, "scan chains") if arguments.used else {}
 
 # Buffers and inverters that may sit on a chain's links
 REPEATER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
@@ -145,21 +149,32 @@ for name in stitched[:5]:
 if stitched:
     failures += 1
     print(f"scan chains: FAIL spare flops on a chain: {len(stitched)}")
+# A spare flop that a change took is clocked by a design clock, but stays off the chains.
 unclocked = []
 for name in spares:
     group = name.rsplit("_", 2)[0]
+    if name in used:
+        net = cells[name][1].get("CLK", "")
+        if not net or net.startswith(group):
+            unclocked.append((name, net))
+        continue
     tie = cells.get(f"{group}_tie_0", (None, {}))[1]
     net = cells[name][1].get("CLK", "")
     low = f"{group}_low"
     if net != low or tie.get("LO") != low or low in drivers:
         unclocked.append((name, net))
 for name, net in unclocked[:5]:
-    print(f"scan chains: FAIL spare flop {name} has its clock on {net or 'no net'}, not its group's tie cell")
+    if name in used:
+        print(f"scan chains: FAIL used spare flop {name} has its clock on {net or 'no net'}, not a clock")
+    else:
+        print(f"scan chains: FAIL spare flop {name} has its clock on {net or 'no net'}, not its group's tie cell")
 if unclocked:
     failures += 1
     print(f"scan chains: FAIL spare flops not clocked by their tie cell: {len(unclocked)}")
+taken = [name for name in spares if name in used]
 if spares and not stitched and not unclocked:
-    print(f"scan chains: {len(spares)} spare flops on no chain, each clock pin on its group's tie cell")
+    print(f"scan chains: {len(spares)} spare flops on no chain, each clock pin on its group's tie cell"
+          + (f" but the {len(taken)} that the change uses" if taken else ""))
 
 # Lengths for the simulation
 if arguments.plusargs:
