@@ -60,7 +60,7 @@ ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
 ECO_CHECK_NETLIST ?= $(ECO_FINAL_NETLIST)
 ECO_CHECK_DEF ?= $(ECO_FINAL_DEF)
 ECO_COMPARE_RUNS := workload overload
-ECO_OWN_CHECKS := $(OWN_CHECKS) clock-slew
+ECO_OWN_CHECKS := $(OWN_CHECKS) clock-slew spare-census
 ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NETLIST=$(ECO_CHECK_NETLIST) LAYOUT_DEF=$(ECO_CHECK_DEF) \
 	CLOCK_DB=$(ECO_CHECK_DEF) SPARE_CLOCK_DEF=$(ECO_CHECK_DEF) DECAP_DEF=$(ECO_CHECK_DEF) \
 	CLOCK_SLEW_DEF=$(ECO_CHECK_DEF) COUNT_NETLIST=$(ECO_NETLIST) SPARES_USED=$(ECO_SPARES_USED) \
@@ -101,3 +101,32 @@ eco-spare-cases: $(ECO_SPARE_CASE_NETLIST)
 	  grep -h 'spare rule broken\|FAIL' $$bad.log | grep -v '^make' | head -n 3 | sed 's/^/    /'; \
 	done
 	@echo "case count-spares: failed on each bad input as it should"
+
+# Spare census: cells used and left by type, and groups touched, north and elsewhere
+# It reads the change's DEF and the patch's list, and the table goes into the release notes.
+SPARE_CENSUS_DIR = $(CHECKS_DIR)/spare_census
+SPARE_CENSUS_LEF := $(SETUP_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+.PHONY: spare-census eco-spare-census eco-spare-census-case
+
+spare-census: $(LAYOUT_DEF)
+	@test -n "$(SPARES_USED)" || { echo "spare-census: FAIL no list of used spares (SPARES_USED)"; exit 1; }
+	@mkdir -p $(SPARE_CENSUS_DIR)
+	python3 scripts/spare_census.py --def $(LAYOUT_DEF) --used $(SPARES_USED) --lef $(SPARE_CENSUS_LEF) \
+	  --title "Spare cells of release 2.1" --output $(SPARE_CENSUS_DIR)/census.txt
+
+eco-spare-census:
+	$(MAKE) --no-print-directory spare-census $(ECO_CHECKS)
+
+# The census must fail on a list that names a spare missing from the layout, or a group's tie cell
+eco-spare-census-case:
+	@mkdir -p $(ECO_CHECKS_DIR)/cases
+	@for defect in unknown tie; do \
+	  log=$(ECO_CHECKS_DIR)/cases/spare_census_$$defect.log; \
+	  echo "case spare-census: tests/cases/spares_used_$$defect.txt"; \
+	  if $(MAKE) --no-print-directory spare-census $(ECO_CHECKS) CHECKS_DIR=$(ECO_CHECKS_DIR)/cases \
+	    SPARES_USED=tests/cases/spares_used_$$defect.txt > $$log 2>&1; then \
+	    echo "case spare-census: the census PASSED a bad list ($$log)"; exit 1; \
+	  fi; \
+	  grep -h 'FAIL' $$log | grep -v '^make' | head -n 2 | sed 's/^/    /'; \
+	done
+	@echo "case spare-census: failed on each bad list as it should"
