@@ -130,3 +130,44 @@ eco-spare-census-case:
 	  grep -h 'FAIL' $$log | grep -v '^make' | head -n 2 | sed 's/^/    /'; \
 	done
 	@echo "case spare-census: failed on each bad list as it should"
+
+# Mask list: XOR of the release's GDS and the change's, layer by layer
+# It fails where a layer outside mcon to met3 changes, and it is one of the change's hand-off views.
+MASK_LAYERS := $(PDK_ROOT)/$(PDK)/libs.tech/klayout/tech/$(PDK).lyp
+ECO_MASK_BEFORE ?= $(FINAL_GDS)
+ECO_MASK_AFTER ?= $(ECO_FINAL_GDS)
+ECO_MASK_LIST ?= $(ECO_HANDOFF_DIR)/mask_list.txt
+ECO_MASK_TITLE := Mask list of release 2.1 against release 2.0
+.PHONY: eco-mask-list eco-mask-list-case
+
+eco-mask-list: $(ECO_MASK_LIST)
+
+$(ECO_MASK_LIST): $(ECO_MASK_BEFORE) $(ECO_MASK_AFTER) scripts/mask_list.py
+	@mkdir -p $(@D) $(ECO_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/mask_list.py --before $(ECO_MASK_BEFORE) --after $(ECO_MASK_AFTER) --layers $(MASK_LAYERS) \
+	  --title "$(ECO_MASK_TITLE)" --threads $(NUM_CORES) --output $@ 2>&1 | tee $(ECO_CHECKS_DIR)/mask_list.log
+
+# The list must fail on a GDS with one standard cell moved, and pass a GDS with one met2 wire added, naming met2
+ECO_MASK_CASES = $(ECO_CHECKS_DIR)/cases/mask_list
+eco-mask-list-case: $(ECO_MASK_BEFORE)
+	@mkdir -p $(ECO_MASK_CASES)
+	@for edit in cell_moved met2_wire; do \
+	  $(PYTHON_EXE) tests/cases/gds_edited.py $$edit $(ECO_MASK_BEFORE) $(ECO_MASK_CASES)/$$edit.gds || exit 1; \
+	  echo "case mask list: $$edit"; \
+	  $(PYTHON_EXE) scripts/mask_list.py --before $(ECO_MASK_BEFORE) --after $(ECO_MASK_CASES)/$$edit.gds \
+	    --layers $(MASK_LAYERS) --threads $(NUM_CORES) --output $(ECO_MASK_CASES)/$$edit.txt \
+	    > $(ECO_MASK_CASES)/$$edit.log 2>&1; \
+	  status=$$?; \
+	  grep -h '^mask list: Masks that change\|^mask list: Layers outside\|FAIL' $(ECO_MASK_CASES)/$$edit.log | sed 's/^/    /'; \
+	  if [ $$edit = cell_moved ] && [ $$status -eq 0 ]; then \
+	    echo "case mask list: the list PASSED a moved cell ($(ECO_MASK_CASES)/$$edit.log)"; exit 1; \
+	  fi; \
+	  if [ $$edit = cell_moved ] && ! grep -q '^mask list: FAIL .* layers outside' $(ECO_MASK_CASES)/$$edit.log; then \
+	    echo "case mask list: the list stopped without its verdict ($(ECO_MASK_CASES)/$$edit.log)"; exit 1; \
+	  fi; \
+	  if [ $$edit = met2_wire ] && { [ $$status -ne 0 ] || ! grep -q '^Masks that change: met2$$' $(ECO_MASK_CASES)/$$edit.txt; }; then \
+	    echo "case mask list: a met2 wire was not listed as met2 alone ($(ECO_MASK_CASES)/$$edit.log)"; exit 1; \
+	  fi; \
+	  rm -f $(ECO_MASK_CASES)/$$edit.gds; \
+	done
+	@echo "case mask list: failed on the moved cell and named met2 alone for the wire, as it should"
