@@ -213,7 +213,7 @@ endef
 $(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
 	$(call write_views,$(HANDOFF_DIR),$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),$(FLOW_DIR)/$(DESIGN)_final.v,$(IHP_NETLIST))
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+handoff: $(HANDOFF_DIR)/manifest.txt eco-handoff
 
 # View check
 # The abstract against the routed DEF, each Liberty's pins against the netlist, and the port slack of the

@@ -171,3 +171,14 @@ eco-mask-list-case: $(ECO_MASK_BEFORE)
 	  rm -f $(ECO_MASK_CASES)/$$edit.gds; \
 	done
 	@echo "case mask list: failed on the moved cell and named met2 alone for the wire, as it should"
+
+# Hand-off views of the change, beside the release's, with the mask list
+ECO_HANDOFF_FILES := $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_MASK_LIST) $(HANDOFF_FILES)
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_DIR)/manifest.txt
+
+# The change's own checks point HANDOFF_DIR here, and then the release's rule must not name this folder too.
+ifneq ($(abspath $(HANDOFF_DIR)),$(abspath $(ECO_HANDOFF_DIR)))
+$(ECO_HANDOFF_DIR)/manifest.txt: $(ECO_HANDOFF_FILES) | eco-ihp
+	$(call write_views,$(ECO_HANDOFF_DIR),$(ECO_FINAL_DB),$(ECO_FINAL_DEF),$(ECO_FINAL_GDS),$(ECO_FINAL_NETLIST),$(ECO_IHP_NETLIST))
+endif
