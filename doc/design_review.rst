@@ -286,3 +286,95 @@ constraints hold clock paths to 0.25 ns at every corner, where it gave 0.231 ns 
        their clkbuf_8.
      - Spare group census in "tdc_evb floorplan and clocking", section "Spare cells" (groups, cells and flops by
        region), run 038 (25 north groups with 100 flops)
+
+Release 2.1
+===========
+
+The plan for release 2.1, the STATUS register and the new ID made with the spare cells in the lower metal alone, was
+read against the requirements in ordinary operation, at limits, errors and mode changes, and against the budgets, with
+release 2.0's RTL for the signals that it names (G1 to G8). These held: the corrected OR for a trigger lost at a full
+FIFO, a time reset that discards or cuts an event, aged triggers, ``out_ready`` held low, the hand-offs from the FIFO
+to the scan, the packer and the output, an event-count reset, a core reset and counter wrap. The address is stable two
+core cycles before the access executes, so the new decode lies inside the 12.5 ns bound of the existing crossing. A
+read of 0 with TRIGGER_ENABLE at 0 stays true. The change adds no flip-flop, each new path has at least four gates,
+the 25 north groups hold the 22 gates several times over, and the [frozen] keeps of the plan pass with netlist and
+logic left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The bit was defined twice, and the two definitions disagreed. A trigger sampled in cycle c takes effect in
+       c+1, is pushed into the FIFO in c+2 and reaches TRIGGERS two cycles after the push, because the counters'
+       increments are registered. An OR that used the trigger taking effect read 1 in c+1 and 0 in c+2 on an idle
+       block, and the counter formula was non-zero over a later span than the event clause.
+     - serious
+     - The bit is defined by the push into the trigger FIFO and the trailer's transfer alone. The counters follow
+       two cycles later, which the specification gives. The trigger term is the push, never the command decode, which
+       also sees triggers that TRIGGER_ENABLE at 0 ignores.
+     - The RTL assertion against a shadow count in every run. In ``+test=registers``, STATUS read in the push cycle
+       and the cycle before, in the trailer's cycle and the cycle after, and TRIGGERS and EVENTS read in the last
+       cycle before they count and the first in which they do (run 040)
+   * - G2
+     - "A scan context busy" read as the lane scanners' channel contexts. With TRIGGER_ENABLE at 0, every event sent
+       and hits arriving at full rate, the background passes keep a context active nearly every cycle, so STATUS
+       stayed 1 and software waiting for 0 never went on. A trigger scanned over empty rings enters no context, so
+       STATUS read 0 while it sat in the scan stage.
+     - serious
+     - The OR names its registers: the push into the FIFO, the FIFO's count not zero, the matcher's ``scan_valid``,
+       the packer's ``busy`` and its words not yet transferred. Lane contexts and background passes are left out.
+     - ``+test=registers``: STATUS with TRIGGER_ENABLE at 0 and every port at full rate (0 after the drain), and read
+       in each cycle around the push, the start condition and the trailer of a lone trigger scanned over empty rings
+       (run 040)
+   * - G3
+     - The planned checks could not catch a wrong cycle. With the FIFO push or ``scan_valid`` dropped from the OR,
+       every check passed. The bounds check accepts 0 when any cycle of the tens between request and acknowledge is
+       idle, the directed cases sit in long states that other terms cover, and equivalence only ties the netlist to
+       the patched RTL.
+     - serious
+     - The RTL patch adds an assertion that compares the bit in every cycle with a shadow count of pushes less
+       trailer transfers. Reads are placed to execute in one chosen cycle, through a scan over empty rings, a
+       TIME_RESET-marked trigger and an event cut with its words gone, and the mutants that drop each term must be
+       caught.
+     - Every run of the patched bench; ``make status-mutants``, 18 hand mutants caught, and ``make
+       status-mutants-case`` with three rewrites that change no output (run 040)
+   * - G4
+     - The ECO recipe destroys and reroutes every net whose pins change. A tapped net such as ``scan_valid``, which
+       feeds all four lane scanners across the north region, likely has via3 and met4 in its release 2.0 route.
+       Rerouted on met1 to met3 it fails the frozen layers, and the fallback would give up the upper masks without
+       need.
+     - serious
+     - Every existing wire is held, tapped nets included. A tapped net gains a branch from a pin or a met1 to met3
+       segment, and only the new nets between the spares and the spares' former tie connections are routed.
+     - Sign-off of the change's configuration with via3, met4, via4 and met5 frozen (run 042), and the mask list from
+       the GDS XOR (run 041)
+   * - G5
+     - Each spare output that the change uses was open and has no contact, so the change needs new mcon. Holding the
+       wafers before metal was wrong.
+     - minor
+     - Wafers are held after li1, and mcon is among the changed masks.
+     - Mask list of the change (run 041)
+   * - G6
+     - No diode can be added in a metal-only change, and release 1.2's change needed diodes.
+     - minor
+     - No diode is inserted. Antennas are mended by layer changes within met1 to met3.
+     - Antenna check of the change's sign-off (run 042)
+   * - G7
+     - Release 1.2's cone script stops at the first spare flip-flop of the release 2.0 netlist, which the synthesized
+       netlist does not hold.
+     - minor
+     - The cone search skips ``spare_*``.
+     - The change's cone report (run 041)
+   * - G8
+     - Tapping ``out_valid`` loads the output port's net, which has a 5.0 ns budget.
+     - minor
+     - The packer's words are taken from ``reserve`` not zero, which counts ``out_valid``'s word, so the port's net
+       gains no load. ``out_valid`` through a spare buffer gives the same bit, and the mutant check reports that
+       rewrite as changing no output.
+     - Output port timing of the change's sign-off (run 042), ``make status-mutants-case`` (run 040)

@@ -185,6 +185,25 @@ ignores a write. A write to a read-only register is ignored. The registers, thei
 write above a field's range stores are given in the register map in the specification. A write takes effect in the
 cycle after the access executes, and a read returns the value of the cycle in which it executes.
 
+Changing the window settings
+----------------------------
+
+Change LATENCY, WIDTH, MAX_WIDTH and GUARD only while no trigger can be accepted and no event is pending. From release
+2.1 on, whose ID reads 0x7DC0_0002, STATUS tells you so in one read:
+
+1. Write 0 to CONTROL, so that later triggers are ignored.
+2. Read STATUS until it reads 0. Every event accepted before the write has then sent its trailer.
+3. Write the new settings.
+4. Write 1 to CONTROL.
+
+STATUS cannot return to 1 while TRIGGER_ENABLE is 0, so one read of 0 is enough. While ``out_ready`` is held low, the
+events wait and STATUS stays 1. The exact rule for the bit is given in the specification's section "Event pending".
+
+Release 2.0 reads 0x7DC0_0001 and has no STATUS, and its address 0x14 reads 0. There you read TRIGGERS, TRIGGERS_LOST
+and EVENTS in turn, and step 2 is complete when EVENTS equals TRIGGERS - TRIGGERS_LOST (mod 2^32). With
+TRIGGER_ENABLE at 0 the first two no longer change, and EVENTS only rises. The counters show a trigger two cycles after
+its push and a trailer three cycles after its transfer, which is far less than the time of one access.
+
 Resets
 ======
 
@@ -231,7 +250,17 @@ Register cases
    * - A write to MAX_WIDTH or GUARD
      - Takes effect in the next cycle for all tests that use it, including the start test of triggers already
        queued. A decrease can start a queued trigger before its last hits are written, so change these two with
-       CONTROL.TRIGGER_ENABLE at 0 and no event pending.
+       CONTROL.TRIGGER_ENABLE at 0 and STATUS reading 0.
+   * - A STATUS read as a trigger is accepted or a trailer leaves
+     - STATUS holds the bit of the cycle in which the access executes. A trigger pushed into the trigger FIFO in that
+       cycle reads 1, and so does a trailer transferred in that cycle. A trailer transferred in the cycle before, with
+       no other event pending, reads 0.
+   * - STATUS against TRIGGERS, TRIGGERS_LOST and EVENTS
+     - The counters follow the bit two cycles later. Each access executes in a cycle of its own, so the counters and
+       STATUS are never read from one cycle, but a counter read that executes more than three cycles after a STATUS
+       read counts every trigger and trailer that the STATUS read saw.
+   * - A write to STATUS
+     - It is acknowledged and ignored.
    * - A write to TIME_RESET_VALUE and a time reset
      - The time reset loads the value that the register holds in the cycle in which the reset takes effect. A write
        that executes in that cycle or later is not seen.

@@ -371,7 +371,7 @@ which the access executes. Addresses not listed read 0 and ignore writes, and ev
 =======  =================  ======  ============  =====================================================================
 Address  Register           Access  Reset         Content
 =======  =================  ======  ============  =====================================================================
-0x00     ID                 RO      0x7DC0_0001   Identification
+0x00     ID                 RO      0x7DC0_0002   Identification. Release 2.0 reads 0x7DC0_0001
 0x01     CONTROL            RW      0x0000_0001   [0] TRIGGER_ENABLE. With 0, trigger commands are ignored and not counted
 0x02     MAX_WIDTH          RW      1024          [11:0] Longest paired width in units. A write above 4095 stores 4095
 0x03     LATENCY            RW      4096          [16:0] Trigger latency in units. A write above 131071 stores 131071
@@ -385,15 +385,55 @@ Address  Register           Access  Reset         Content
 0x11     TRIGGERS_LOST      RO      0             Triggers dropped at a full trigger FIFO
 0x12     EVENTS             RO      0             Trailers sent
 0x13     CMD_RESERVED       RO      0             Reserved commands received
+0x14     STATUS             RO      0             [0] EVENT_PENDING (section "Event pending"). Release 2.0 reads 0 here
 =======  =================  ======  ============  =====================================================================
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. Unused bits read 0. Keep
 LATENCY + MAX_WIDTH + GUARD below 2^18, which the field limits guarantee.
 
 Queued triggers keep the window taken at their acceptance, but the start test, the floor F and the expiry tests use the
-current values. Change LATENCY, WIDTH, MAX_WIDTH and GUARD only while CONTROL.TRIGGER_ENABLE is 0 and no event is
-pending, because a trigger accepted soon after LATENCY is raised, or a queued trigger after MAX_WIDTH or GUARD is lowered,
-can miss hits. Triggers ignored while TRIGGER_ENABLE is 0 use no event ID.
+current values. Change LATENCY, WIDTH, MAX_WIDTH and GUARD only while CONTROL.TRIGGER_ENABLE is 0 and STATUS reads 0,
+because a trigger accepted soon after LATENCY is raised, or a queued trigger after MAX_WIDTH or GUARD is lowered, can miss
+hits. Triggers ignored while TRIGGER_ENABLE is 0 use no event ID.
+
+Event pending
+-------------
+
+Release 2.1 adds the STATUS register, and its ID reads 0x7DC0_0002, so that software can tell whether STATUS is there.
+Every other register, the output stream and the timing of every port are as in release 2.0.
+
+EVENT_PENDING, STATUS bit 0, is 1 in a cycle exactly when a trigger has been accepted and its event has not yet left
+the block. An event is pending from the cycle in which its trigger is pushed into the trigger FIFO, its acceptance
+cycle, up to and including the cycle in which its trailer is transferred on the output stream. A trigger command
+sampled at the end of cycle c takes effect at the end of cycle c+1 and is pushed in cycle c+2, so STATUS is 1 from cycle
+c+2. If the trailer is transferred in cycle u and no other event is pending, STATUS is 0 from cycle u+1. A core reset
+clears it with the events.
+
+A read of STATUS returns the bit of the cycle in which the access executes. Bits 31:1 read 0, and a write is
+acknowledged and ignored.
+
+The bit follows the triggers and the trailers alone:
+
+- A trigger ignored while TRIGGER_ENABLE is 0 is never pending.
+- A trigger dropped at a full trigger FIFO is never pending. The FIFO is full in that cycle, so the bit is 1 anyway.
+- An event whose window a time reset discards, an event that a time reset or ageing cuts, and an aged trigger are
+  pending until their trailer is transferred, since each is sent as a header and a trailer with its flag.
+- Hits arriving, the pairing engines and the scanners' background passes never set it.
+- With ``out_ready`` held low, an event stays pending until its trailer is taken.
+
+With TRIGGER_ENABLE at 0 no trigger can be accepted, so a read of 0 then holds until TRIGGER_ENABLE is set again.
+
+In the logic, the bit is the OR of the push into the trigger FIFO, the FIFO's count not zero, the trigger in the scan
+stage (``scan_valid``), and the packer's event in progress (``busy``) or its words not yet transferred (``reserve`` not
+zero). The lane scanners' channel contexts are not part of it. STATUS is decoded from the registered address, as every
+read is, and adds no flip-flop.
+
+TRIGGERS, TRIGGERS_LOST and EVENTS follow the bit two cycles later, because their increments are registered before
+the counters. A trigger pushed or dropped in cycle p is counted in TRIGGERS, and a dropped one in TRIGGERS_LOST, from
+cycle p+2. A trailer transferred in cycle u is counted in EVENTS from cycle u+3, two cycles after the bit falls. In
+every cycle t, TRIGGERS - TRIGGERS_LOST - EVENTS (mod 2^32) is therefore the number of events pending in cycle t-2.
+The difference agrees with the bit when no trigger was pushed in cycles t-1 and t and no trailer was transferred in
+cycles t-2 and t-1. Release 2.0 has no STATUS, and there you read the three counters in turn and compare them.
 
 Resets
 ======
