@@ -342,7 +342,7 @@ logic left out.
        trailer transfers. Reads are placed to execute in one chosen cycle, through a scan over empty rings, a
        TIME_RESET-marked trigger and an event cut with its words gone, and the mutants that drop each term must be
        caught.
-     - Every run of the patched bench; ``make status-mutants``, 18 hand mutants caught, and ``make
+     - Every run of the patched bench; ``make status-mutants``, 19 hand mutants caught, and ``make
        status-mutants-case`` with three rewrites that change no output (run 040)
    * - G4
      - The ECO recipe destroys and reroutes every net whose pins change. A tapped net such as ``scan_valid``, which
