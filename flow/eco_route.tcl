@@ -1,8 +1,8 @@
 # Routing of the spare-cell change
 
-# The release's wires stay as they are. In this scratch session every net that the change neither reroutes nor
-# taps is made special, with its wires as special wires, so that the router takes them as fixed shapes and
-# routes only the change's nets.
+# The release's wires stay as they are. In this scratch session every net that the change does not reroute is
+# made special, with its wires as special wires, so that the router takes them as fixed shapes and routes only
+# the change's nets.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set output $::env(ECO_OUTPUT)
 file mkdir $output
@@ -152,18 +152,47 @@ foreach name [lsort [dict keys $rerouted]] {
 }
 close $channel
 
-# Hang each tapped net's new loads on it
-# The net stays a plain net with its wires, which the router loads as they stand and extends to the new loads.
-# The splice checks afterwards that none of them moved.
-set channel [open $output/branches.txt w]
-foreach target [lsort [dict keys $taps]] {
-    set net [$block findNet $target]
+# Pick the segment of each tapped net where its branch starts
+# The segment on met1 to met3 nearest to the new loads becomes the pin of a branch net of this session, and the
+# net's other wires are held as they are. The splice joins the branch to the net afterwards.
+set segments [dict create]
+foreach target [dict keys $taps] {
+    set sum_x 0
+    set sum_y 0
     foreach iterm [dict get $taps $target] {
-        $iterm connect $net
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    puts $channel $target
+    set count [llength [dict get $taps $target]]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set wire [[$block findNet $target] getWire]
+    if {$wire eq "NULL"} {
+        utl::error FLW 79 "tapped net $target has no wire"
+    }
+    set best ""
+    set nearest 1e30
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2 met3}
+            || max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < 500} {
+            continue
+        }
+        set dx [expr {max(0, max([$shape xMin] - $x, $x - [$shape xMax]))}]
+        set dy [expr {max(0, max([$shape yMin] - $y, $y - [$shape yMax]))}]
+        if {$dx + $dy < $nearest} {
+            set nearest [expr {$dx + $dy}]
+            set best [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 79 "tapped net $target has no wire on met1 to met3 half a micron long"
+    }
+    dict set segments $target $best
 }
-close $channel
 
 # Hold every other wire as special wiring
 set held 0
@@ -171,13 +200,17 @@ set boxes 0
 set held_swires {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [dict exists $new_nets $name] || [dict exists $rerouted $name] || [dict exists $taps $name]} {
+    if {[$net isSpecial] || [dict exists $new_nets $name] || [dict exists $rerouted $name]} {
         continue
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         $net setSpecial
         continue
+    }
+    set skip ""
+    if {[dict exists $segments $name]} {
+        set skip [dict get $segments $name]
     }
     set swire [odb::dbSWire_create $net ROUTED]
     lappend held_swires $swire
@@ -193,7 +226,13 @@ foreach net [$block getNets] {
             }
             odb::dbSBox_create $swire $via $x $y NONE
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            set box [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$box eq $skip} {
+                set skip ""
+                continue
+            }
+            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
         incr boxes
     }
@@ -201,102 +240,43 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "eco route: $held nets held as $boxes special shapes, [dict size $taps] tapped nets left to the router with their wires"
+puts "eco route: $held nets held as $boxes special shapes"
 
-# Block met4 and via3 but for the tapped nets' own shapes there
-# The detailed router keeps a net's wires only up to its top layer, which must be met4 for the tapped nets that
-# have met4 wires, and it does not keep new wires to the global routes' layers. Obstructions therefore cover
-# met4 and via3 but for a gap of twice the layer's spacing around each shape of a tapped net there, too narrow
-# for a new wire or via. They also cover the held nets' shapes, which the router then reports against them; the
-# splice takes no other violation.
-proc block_layer {layer holes} {
-    global block
-    set die [$block getDieArea]
-    set edges [list [$die xMin] [$die xMax]]
-    foreach hole $holes {
-        lappend edges [lindex $hole 0] [lindex $hole 2]
+# Make each branch net, with the tapped net's segment as its pin and the new loads
+set channel [open $output/branches.txt w]
+set number 0
+foreach target [lsort [dict keys $taps]] {
+    lassign [dict get $segments $target] layer x1 y1 x2 y2
+    set branch [odb::dbNet_create $block eco_branch_[incr number]]
+    set bterm [odb::dbBTerm_create $branch eco_tap_$number]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    foreach iterm [dict get $taps $target] {
+        $iterm connect $branch
     }
-    set edges [lsort -integer -unique $edges]
-    set count 0
-    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-        set spans {}
-        foreach hole $holes {
-            lassign $hole x1 y1 x2 y2
-            if {$x1 < $right && $x2 > $left} {
-                lappend spans [list $y1 $y2]
-            }
-        }
-        set bottom [$die yMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span y1 y2
-            if {$y1 > $bottom} {
-                odb::dbObstruction_create $block $layer $left $bottom $right $y1
-                incr count
-            }
-            set bottom [expr {max($bottom, $y2)}]
-        }
-        if {$bottom < [$die yMax]} {
-            odb::dbObstruction_create $block $layer $left $bottom $right [$die yMax]
-            incr count
-        }
-    }
-    return $count
+    puts $channel "[$branch getName]\t$target\t$layer $x1 $y1 $x2 $y2"
 }
-
-set tech [$db getTech]
-set upper_layers {met4 via3}
-set holes [dict create met4 {} via3 {}]
-foreach target [dict keys $taps] {
-    set wire [[$block findNet $target] getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        set boxes {}
-        if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            foreach box [$via getBoxes] {
-                lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-        } else {
-            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        foreach box $boxes {
-            lassign $box name x1 y1 x2 y2
-            if {$name in $upper_layers} {
-                set margin [expr {2 * [[$tech findLayer $name] getSpacing]}]
-                dict lappend holes $name [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-                    [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-            }
-        }
-    }
-}
-foreach name $upper_layers {
-    set count [block_layer [$tech findLayer $name] [dict get $holes $name]]
-    puts "eco route: $name blocked by $count obstructions around [llength [dict get $holes $name]] shapes of tapped nets"
-}
+close $channel
+puts "eco route: $number tapped nets branch from one of their segments"
 
 # Route the change's nets on met1 to met3
-# Both routers reach met4 for the tapped nets' sake, since the detailed router routes anew the wires that lie
-# outside a net's guides or above its top layer; the obstructions keep the new wires off met4. The change can
-# add no diode, so antennas are mended by metal bridges alone.
-set_routing_layers -signal met1-met4
+# The change can add no diode, so antennas are mended by metal bridges alone.
+set_routing_layers -signal met1-met3
 global_route -verbose
 set_thread_count $::env(NUM_CORES)
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -no_timing \
+detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -bridge_antennas -no_timing \
     -output_drc $output/route_drc.rpt -verbose 1
 
 # Drop the held wiring, which the DEF cannot write as it stands, and keep only the change's routing
 foreach swire $held_swires {
     odb::dbSWire_destroy $swire
+}
+foreach bterm [$block getBTerms] {
+    if {[string match eco_tap_* [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
 }
 write_def $output/routed.def
 puts "eco route: wrote routed.def"

@@ -129,6 +129,31 @@ def uncovered(held_statements, routed_statements):
     return missing
 
 
+def trimmed(branch_statements, segment):
+    """A branch's statements without the wire that runs over its tapped net's segment"""
+    layer, x1, y1, x2, y2 = segment
+    horizontal = x2 - x1 > y2 - y1
+    half = (y2 - y1 if horizontal else x2 - x1) // 2
+    track = (y1 + y2) // 2 if horizontal else (x1 + x2) // 2
+    low, high = (x1 + half, x2 - half) if horizontal else (y1 + half, y2 - half)
+    kept = []
+    for statement in branch_statements:
+        found = shapes(statement)
+        if len(found) != 1 or found[0][0] != 'segment' or found[0][1] != layer or \
+                found[0][2] != ('h' if horizontal else 'v') or found[0][3] != track or \
+                found[0][5] <= low or found[0][4] >= high:
+            kept.append(statement)
+            continue
+        start, end = found[0][4], found[0][5]
+        for piece_low, piece_high in ((start, min(end, low)), (max(start, high), end)):
+            if piece_high > piece_low:
+                if horizontal:
+                    kept.append(f'{layer} ( {piece_low} {track} ) ( {piece_high} * )')
+                else:
+                    kept.append(f'{layer} ( {track} {piece_low} ) ( * {piece_high} )')
+    return kept
+
+
 def connections(entry):
     return re.findall(r'\( (\S+) (\S+) \)', ''.join(entry).split('+')[0])
 
@@ -154,7 +179,15 @@ def main():
 
     # Read what the routing session changed
     rerouted = [line.split('\t')[0] for line in open(args.rerouted) if line.strip()]
-    branches = [line.strip().split('\t')[0] for line in open(args.branches) if line.strip()]
+    branch_of = {}
+    segment_of = {}
+    for line in open(args.branches):
+        if line.strip():
+            branch, target, segment = line.rstrip('\n').split('\t')[:3]
+            branch_of[target] = branch
+            layer, *box = segment.split()
+            segment_of[target] = (layer, *map(int, box))
+    branches = sorted(branch_of)
     new_nets = []
     for line in open(args.edits):
         fields = line.rstrip('\n').split('\t')
@@ -163,31 +196,35 @@ def main():
             if name not in new_nets:
                 new_nets.append(name)
 
-    # Take only the router's violations between held wires and the met4 and via3 obstructions
-    # The obstructions cover those layers wherever the routed nets have no shape, held nets' shapes included.
-    changed = set(rerouted + branches + new_nets)
+    # Take only the router's violations between a branch and its own tapped net, or of the tapped net alone
+    # The branch starts at a segment of the tapped net, whose other wires the router sees as another net's.
     report = open(args.drc).read()
     violations = re.findall(r'violation type: (.*)\n\s+srcs: (.*)\n\s+bbox = (.*) on Layer (\S+)', report)
     if report.count('violation type') != len(violations):
         sys.exit('splice: FAIL unparsed lines in the violation report')
     held = 0
     real = 0
+    targets = {branch: target for target, branch in branch_of.items()}
     for kind, sources, box, layer in violations:
-        match = re.fullmatch(r'net:(\S+) obstruction:', sources.strip())
-        if match and match.group(1) not in changed and layer in ('met4', 'via3'):
+        nets = re.findall(r'net:(\S+)', sources)
+        if len(nets) == 2 and (targets.get(nets[0]) == nets[1] or targets.get(nets[1]) == nets[0]):
+            held += 1
+            continue
+        # The tapped net's pieces beside its segment stand apart in the session, and whole in the patched DEF
+        if kind == 'Min Area' and nets == [nets[0]] and nets[0] in branch_of and sources.strip() == f'net:{nets[0]}':
             held += 1
             continue
         print(f'splice: the router left {kind} at {box} on {layer} ({sources})')
         real += 1
     if real:
         sys.exit(f'splice: FAIL {real} violations left by the router')
-    print(f'splice: no violation on the routed nets; {held} between held met4 and via3 shapes and the obstructions')
+    print(f'splice: no violation on the routed nets; {held} between branches and their own tapped nets')
 
     # Check that every changed net came back routed
-    for name in rerouted + branches + new_nets:
+    for name in rerouted + [branch_of[target] for target in branches] + new_nets:
         if name not in routed_nets:
             sys.exit(f'splice: FAIL net {name} is not in the routed DEF')
-        if routing(routed_nets[name]) is None:
+        if routing(routed_nets[name]) is None and len(connections(routed_nets[name])) > 1:
             sys.exit(f'splice: FAIL net {name} came back without routing')
     for name in rerouted + branches:
         if name not in start_nets:
@@ -203,23 +240,26 @@ def main():
     for name in rerouted:
         start_nets[name] = routed_nets[name]
     for name in branches:
-        held = statements(start_nets[name])
-        routed = statements(routed_nets[name])
-        moved = uncovered(held, routed)
-        if moved:
-            sys.exit(f'splice: FAIL the router moved {len(moved)} of the {len(held)} wires of tapped net {name}, '
-                     f'first: {moved[0]}')
-        had = set(connections(start_nets[name]))
-        if not set(connections(routed_nets[name])) > had:
-            sys.exit(f'splice: FAIL tapped net {name} gained no load')
-        added_wires += len(routed) - len(held)
-        start_nets[name] = routed_nets[name]
+        branch = routed_nets[branch_of[name]]
+        loads = [pin for pin in connections(branch) if pin[0] != 'PIN']
+        if not loads:
+            sys.exit(f'splice: FAIL the branch of {name} has no load')
+        entry = ''.join(start_nets[name])
+        head, separator, tail = entry.partition(' + USE')
+        if not separator:
+            sys.exit(f'splice: FAIL no USE in the entry of {name}')
+        entry = f"{head} {' '.join(f'( {inst} {pin} )' for inst, pin in loads)}{separator}{tail}"
+        body = entry.rstrip().rstrip(';').rstrip()
+        kept = trimmed(statements(branch), segment_of[name])
+        added_wires += len(kept)
+        wires = '\n      NEW '.join(kept)
+        start_nets[name] = [f'{body}\n      {"NEW" if "+ ROUTED" in body else "+ ROUTED"} {wires} ;\n']
     for name in new_nets:
         start_nets[name] = routed_nets[name]
         start_order.append(name)
 
     # Check that no new wire or via lies above met3
-    for name in rerouted + new_nets + branches:
+    for name in rerouted + new_nets + [branch_of[target] for target in branches]:
         held = statements(start_nets_before[name]) if name in start_nets_before else []
         for statement in statements(routed_nets[name]):
             if not re.match(r'(met4|met5|via3|via4)\b', statement) and not re.search(r'M3M4|M4M5', statement):

@@ -202,6 +202,87 @@ def read_functions(path):
     return functions
 
 
+# Liberty loads of the kit's cells: output pins' capacitance limits and input pins' capacitance, in fF
+def read_loads(path):
+    limits = {}
+    inputs = {}
+    text = open(path).read()
+    units = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?(\w+)', text)
+    scale = float(units.group(1)) * {"pf": 1000.0, "ff": 1.0}[units.group(2).lower()] if units else 1000.0
+    for chunk in re.split(r'\n\s*cell\s*\(\s*"?', text)[1:]:
+        cell = re.match(r'([\w]+)', chunk).group(1)
+        for pin, body in re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)(?=\bpin\s*\(|\Z)', chunk, re.S):
+            limit = re.search(r'\bmax_capacitance\s*:\s*([\d.eE+-]+)', body)
+            load = re.search(r'(?<![_\w])capacitance\s*:\s*([\d.eE+-]+)', body)
+            if re.search(r'\bdirection\s*:\s*"?output', body) and limit:
+                limits[(cell, pin)] = float(limit.group(1)) * scale
+            elif load:
+                inputs[(cell, pin)] = float(load.group(1)) * scale
+    return limits, inputs
+
+
+# Routed length of some nets of a DEF, in microns
+def routed_lengths(path, wanted):
+    lengths = {}
+    current = None
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("    - "):
+                current = line.split()[1] if line.split()[1] in wanted else None
+                if current:
+                    lengths[current] = 0.0
+            if current is None:
+                continue
+            for layer, body in re.findall(r"(?:ROUTED|NEW) (\S+) ((?:\( [-\d*]+ [-\d*]+(?: \d+)? \) ?)+)", line):
+                points = []
+                x = y = None
+                for px, py in re.findall(r"\( ([-\d*]+) ([-\d*]+)", body):
+                    x = x if px == "*" else int(px)
+                    y = y if py == "*" else int(py)
+                    points.append((x, y))
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    lengths[current] += (abs(x2 - x1) + abs(y2 - y1)) / units
+            if line.rstrip().endswith(";"):
+                current = None
+    return lengths
+
+
+# Load that a tapped net's driver would carry
+# The release's wire is taken as routed and each new branch as 1.1 times its Manhattan span, at 0.17 fF a
+# micron. The first layout of this change routed its branches 1.0 to 1.1 times their span, and the estimate
+# then read 4 to 12 fF above the extracted loads of its tapped address nets (61 to 87 fF), so it is held to
+# the Liberty limit itself.
+WIRE_FF_PER_UM = 0.17
+DETOUR = 1.1
+LOAD_MARGIN = 1.0
+
+
+def tap_load(final, args, net, new_points):
+    if net not in final.driver:
+        return None
+    instance, pin = final.driver[net]
+    master = final.cell(instance)
+    limit = args.load_limits.get((master, pin))
+    if limit is None:
+        return None
+    def_net = net_in_def(net, final, args.def_nets)
+    points = [place_of(args.places, args.sizes, args.masters, component)
+              for component, _ in args.net_pins.get(def_net, []) if component != "PIN"]
+    if not points:
+        return None
+    load = args.wire_lengths.get(def_net, 0.0) * WIRE_FF_PER_UM
+    for component, sink in args.net_pins.get(def_net, []):
+        if component != "PIN" and (component, sink) != (def_name(instance), pin):
+            load += args.pin_loads.get((args.masters.get(component), sink), 5.0)
+    for x, y, pin_load in new_points:
+        span = min(abs(x - p[0]) + abs(y - p[1]) for p in points)
+        load += span / 1000 * WIRE_FF_PER_UM * DETOUR + pin_load
+    return load, limit * LOAD_MARGIN, master
+
+
 # Combinational copies
 # Each netlist becomes a module of assigns over shared inputs: ports, and the outputs of registers, clock gates
 # and macros matched by instance name. Register inputs become outputs, so each proof is combinational.
@@ -612,7 +693,7 @@ def write_liberty(source, target):
 
 
 # Step 2: the new logic over the final netlist's nets, mapped onto the spare types
-def build_patch(args, functions, final, def_nets, log):
+def build_patch(args, functions, final, def_nets, log, weak=frozenset()):
     bits = 4096
     mask = (1 << bits) - 1
     registers = {key: final.register(source) for key, source in {**SOURCES, **CHANGED}.items()}
@@ -647,10 +728,28 @@ def build_patch(args, functions, final, def_nets, log):
         x, y = place_of(places, args.sizes, args.masters, final.driver[net][0])
         return abs(x - target_x) + abs(y - target_y)
 
+    source_polarity = {key: "" for key in SOURCES}
+
+    # A source register whose output net cannot take the wire to the spares is read from a buffered copy
+    # The copy's equality rests on the signatures here and on the proof of the patched netlist.
+    for key in SOURCES:
+        if q_nets[key] not in weak:
+            continue
+        copies = sorted(((distance(net), net, polarity) for polarity, signature in (("", values[key]),
+                                                                                   ("~", ~values[key] & mask))
+                         for net in by_signature.get(signature, []) if net not in weak))
+        if not copies:
+            fail(f"{q_nets[key]} is too weak to tap and has no buffered copy that is not")
+        _, net, polarity = copies[0]
+        say(f"{key} is read from {polarity}{net}, a {'copy' if not polarity else 'complement'} of {q_nets[key]}")
+        q_nets[key] = net
+        source_polarity[key] = polarity
+
     candidates = {}
     for name, _ in PARTS:
         for polarity, signature in (("", scope[name]), ("~", ~scope[name] & mask)):
-            nets = sorted(by_signature.get(signature, []), key=lambda net: (distance(net), net))
+            nets = sorted((net for net in by_signature.get(signature, []) if net not in weak),
+                          key=lambda net: (distance(net), net))
             if nets and signature not in (0, mask):
                 candidates.setdefault(name, (polarity, nets[0], len(nets)))
                 break
@@ -691,11 +790,29 @@ def build_patch(args, functions, final, def_nets, log):
     lines = []
     defined = {}
     for key in SOURCES:
-        defined[key] = f"t_{key}"
+        defined[key] = f"{source_polarity[key]}t_{key}"
         inputs[f"t_{key}"] = q_nets[key]
+    # A changed flop's present D net is read as it is, or, where its driver cannot take the wire to the
+    # spares, as that driver's function of its own inputs
+    def present_value(net, label, depth):
+        if net not in weak:
+            inputs[label] = net
+            return label
+        if depth == 0 or net not in final.driver:
+            fail(f"net {net} is too weak to tap and cannot be read through its driver")
+        instance, pin = final.driver[net]
+        master = final.cell(instance)
+        if REGISTER.match(master) or master not in functions or pin not in functions[master]:
+            fail(f"net {net} is too weak to tap and its driver {instance} ({master}) has no function to copy")
+        pins = final.pins(instance)
+        expression = functions[master][pin]
+        say(f"{net} is read through its driver {instance} ({master}): {expression}")
+        return "(" + re.sub(r"\b([A-Z]\w*)\b",
+                            lambda m: present_value(pins[m.group(1)], f"{label}_{m.group(1)}", depth - 1),
+                            expression) + ")"
+
     for key in CHANGED:
-        defined[key] = f"t_{key}"
-        inputs[f"t_{key}"] = present[key]
+        defined[key] = present_value(present[key], f"t_{key}", 3)
     for name, formula in PARTS:
         if name in proved:
             polarity, net, _ = proved[name]
@@ -1063,10 +1180,39 @@ def main():
     places, masters, _, def_nets = read_def(args.def_file, set())
     args.places, args.masters, args.def_nets = places, masters, def_nets
     args.sizes = read_sizes(args.lef)
-    gates, inputs, registers = build_patch(args, functions, final, def_nets, log)
-    wanted = {net_in_def(net, final, def_nets) for net in inputs.values()}
-    _, _, args.net_pins, _ = read_def(args.def_file, wanted)
-    taken, estimate = assign_spares(gates, inputs, registers, final, args, log)
+    args.load_limits, args.pin_loads = read_loads(args.liberty)
+
+    # Build, place and check the taps' loads; a net whose driver would be overloaded is not tapped again
+    weak = set()
+    for attempt in range(1, 6):
+        gates, inputs, registers = build_patch(args, functions, final, def_nets, log, frozenset(weak))
+        wanted = {net_in_def(net, final, def_nets) for net in inputs.values()}
+        _, _, args.net_pins, _ = read_def(args.def_file, wanted)
+        args.wire_lengths = routed_lengths(args.def_file, wanted)
+        taken, estimate = assign_spares(gates, inputs, registers, final, args, log)
+        spare_places = {index: place_of(args.places, args.sizes, args.masters, name) for index, name in taken.items()}
+        new_points = defaultdict(list)
+        for index, (cell, pins) in enumerate(gates):
+            for pin, net in pins.items():
+                if net in inputs:
+                    x, y = spare_places[index]
+                    new_points[inputs[net]].append((x, y, args.pin_loads.get((cell, pin), 5.0)))
+        overloaded = []
+        for net, points in sorted(new_points.items()):
+            result = tap_load(final, args, net, points)
+            if result is None:
+                fail(f"no load estimate for tapped net {net}")
+            load, limit, master = result
+            log.write(f"load {net}: {load:.1f} fF on {master}, {limit:.1f} fF allowed\n")
+            if load > limit:
+                overloaded.append(net)
+                say(f"attempt {attempt}: {net} would carry {load:.1f} fF, over {limit:.1f} fF for its {master}")
+        if not overloaded:
+            break
+        weak.update(overloaded)
+    else:
+        fail("taps still overloaded after five attempts: " + ", ".join(overloaded))
+    say("every tapped net's driver stays within its capacitance limit by the estimate")
     edits, spares = write_edits(gates, inputs, registers, taken, final, args)
     log.close()
     with open(args.edits, "w") as handle:
