@@ -49,10 +49,11 @@ own-checks:
 
 # Four-state netlist run from X through both resets
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_PLUSARGS ?=
 xcheck: $(CHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: $(CHECK_NETLIST) from X, both resets at their minimum length"
-	@$(call sim_sky130_netlist,$(XCHECK_DIR)/xcheck,xcheck_tb,scripts/xcheck_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS),); \
+	@$(call sim_sky130_netlist,$(XCHECK_DIR)/xcheck,xcheck_tb,scripts/xcheck_tb.sv $(CHECK_NETLIST) $(SRAM_MODELS),$(XCHECK_PLUSARGS)); \
 	status=$$?; \
 	grep -h 'xcheck: \|^XCHECK' $(XCHECK_DIR)/xcheck.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \

@@ -35,6 +35,7 @@ module xcheck_tb;
   logic scan_en;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic [31:0] expected_id;
 
   tdc_evb dut (
     .hit0_valid (hit_valid[0]),
@@ -175,9 +176,16 @@ module xcheck_tb;
     $display("[%0t] xcheck: %0d core and %0d clk_reg cycles idle, %0d failures", $time, core_cycles, reg_cycles,
              failures);
 
-    // Read the ID and CONTROL registers
-    read_register(8'h00, 32'h7DC0_0001);
+    // Read the ID and CONTROL registers, and STATUS where the design has it
+    // A release that changes ID gives its value and whether STATUS is there as plusargs.
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      expected_id = 32'h7DC0_0001;
+    end
+    read_register(8'h00, expected_id);
     read_register(8'h01, 32'h0000_0001);
+    if ($test$plusargs("read_status")) begin
+      read_register(8'h14, 32'h0000_0000);
+    end
     repeat (40) @(posedge clk_core);
 
     checking = 0;
