@@ -413,7 +413,20 @@ $(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.hash
 	  --rerouted $(ECO_ROUTE_DIR)/rerouted.txt --branches $(ECO_ROUTE_DIR)/branches.txt \
 	  --drc $(ECO_ROUTE_DIR)/route_drc.rpt --output $(ECO_ROUTE_DIR)/spliced.def
 	ECO_OUTPUT=$(ECO_ROUTE_DIR) SPLICED_DEF=$(ECO_ROUTE_DIR)/spliced.def OUTPUT_DB=$@ SETUP_DIR=$(SETUP_DIR) \
-	$(PNR) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/layout.log
+	NUM_CORES=$(NUM_CORES) $(PNR) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/layout.log
+
+# The layout check must fail on a patched DEF with one via moved off its wire
+.PHONY: eco-layout-case
+eco-layout-case: $(ECO_LAYOUT_DB)
+	@mkdir -p $(ECO_ROUTE_DIR)/case
+	python3 tests/cases/eco_via_moved.py $(ECO_ROUTE_DIR)/spliced.def $(ECO_ROUTE_DIR)/case/via_moved.def
+	@if ECO_OUTPUT=$(ECO_ROUTE_DIR)/case SPLICED_DEF=$(ECO_ROUTE_DIR)/case/via_moved.def \
+	  OUTPUT_DB=$(ECO_ROUTE_DIR)/case/via_moved.odb SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
+	  $(PNR) -exit flow/eco_layout.tcl > $(ECO_ROUTE_DIR)/case/layout.log 2>&1; then \
+	  echo "case eco-layout: the check PASSED a moved via"; exit 1; \
+	fi
+	@grep -h 'FLW-008' $(ECO_ROUTE_DIR)/case/layout.log | head -n 2 | sed 's/^/    /'
+	@echo "case eco-layout: failed as it should"
 
 # Final database, DEF, netlist and GDS of the change, streamed as the release's are
 ECO_RESULTS := $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
@@ -544,7 +557,7 @@ signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 	echo "signoff: release 2.0 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-eco-build: $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-ihp eco-handoff
+eco-build: $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_PATCH_DIR)/proved.txt eco-ihp eco-handoff
 
 signoff-eco: eco-build
 	@mkdir -p $(SIGNOFF_OUT); \

@@ -171,25 +171,40 @@ foreach target [dict keys $taps] {
     if {$wire eq "NULL"} {
         utl::error FLW 79 "tapped net $target has no wire"
     }
+    # Segments of 2 um or more leave the branch room beside the net's own vias; a net with none takes its
+    # longest.
     set best ""
     set nearest 1e30
+    set longest ""
+    set longest_length 0
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $itr begin $wire
     while {[$itr next $shape]} {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2 met3}
-            || max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < 500} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2 met3}} {
+            continue
+        }
+        set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {$length > $longest_length} {
+            set longest $box
+            set longest_length $length
+        }
+        if {$length < 2000} {
             continue
         }
         set dx [expr {max(0, max([$shape xMin] - $x, $x - [$shape xMax]))}]
         set dy [expr {max(0, max([$shape yMin] - $y, $y - [$shape yMax]))}]
         if {$dx + $dy < $nearest} {
             set nearest [expr {$dx + $dy}]
-            set best [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set best $box
         }
     }
     if {$best eq ""} {
-        utl::error FLW 79 "tapped net $target has no wire on met1 to met3 half a micron long"
+        set best $longest
+    }
+    if {$best eq ""} {
+        utl::error FLW 79 "tapped net $target has no wire on met1 to met3"
     }
     dict set segments $target $best
 }

@@ -207,7 +207,9 @@ def main():
     targets = {branch: target for target, branch in branch_of.items()}
     for kind, sources, box, layer in violations:
         nets = re.findall(r'net:(\S+)', sources)
-        if len(nets) == 2 and (targets.get(nets[0]) == nets[1] or targets.get(nets[1]) == nets[0]):
+        # A short between a branch and its own tapped net is metal that joins in the patched DEF; a spacing
+        # mark between them is not, and stands
+        if kind == 'Short' and len(nets) == 2 and (targets.get(nets[0]) == nets[1] or targets.get(nets[1]) == nets[0]):
             held += 1
             continue
         # The tapped net's pieces beside its segment stand apart in the session, and whole in the patched DEF
