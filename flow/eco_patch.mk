@@ -13,8 +13,9 @@ ECO_PATCH_PROVE = python3 $(ECO_PATCH_SCRIPT) prove --patched $(ECO_NETLIST) --f
 eco-patch: $(ECO_PATCH_DIR)/proved.txt
 
 # Inputs by content
-# The release's netlists and DEF are read as they lie in build/flow; their own rules are never run from here.
-$(ECO_STAMPS)/patch.hash: FORCE
+# The patched copy's synthesis and the release's final layout are built first, so that a parallel make
+# reads neither before it is written.
+$(ECO_STAMPS)/patch.hash: $(ECO_NETLIST) $(FINAL_GDS) FORCE
 	$(call stamp,$(ECO_PATCH_SCRIPT) flow/eco_patch.mk $(NETLIST) $(ECO_NETLIST) $(ECO_PATCH_NETLIST) $(FINAL_DEF) \
 	  $(ECO_PATCH_LIB) $(ECO_PATCH_LEF) $(ECO_PATCH_MACRO_LEFS),)
 
