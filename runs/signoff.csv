@@ -17,21 +17,21 @@ tdc_evb,setup_slack_ns,1.51757
 tdc_evb,synth_cells,48862
 tdc_evb,timed_endpoints,70157
 tdc_evb,wire_length_um,3.04718e+06
-tdc_evb_eco,bench_cycles,14168
+tdc_evb_eco,bench_cycles,14240
 tdc_evb_eco,bench_event_overhead_cycles,2
 tdc_evb_eco,bench_hit_stall_cycles,0
 tdc_evb_eco,bench_overload_dropped_events,61
-tdc_evb_eco,bench_overload_hit_drops,4478
-tdc_evb_eco,cell_area_um2,615415
+tdc_evb_eco,bench_overload_hit_drops,4473
+tdc_evb_eco,cell_area_um2,630754
 tdc_evb_eco,core_area_um2,5.55085e+06
 tdc_evb_eco,die_area_um2,5.60109e+06
-tdc_evb_eco,excepted_endpoints,13648
-tdc_evb_eco,exceptions,16
-tdc_evb_eco,hold_slack_ns,0.091494
-tdc_evb_eco,max_delays_ns,37.5
+tdc_evb_eco,excepted_endpoints,47552
+tdc_evb_eco,exceptions,19
+tdc_evb_eco,hold_slack_ns,0.075034
+tdc_evb_eco,max_delays_ns,87.5
 tdc_evb_eco,period_ns,12.5
-tdc_evb_eco,power_mw,122.765
-tdc_evb_eco,setup_slack_ns,1.91932
-tdc_evb_eco,synth_cells,48862
-tdc_evb_eco,timed_endpoints,58856
-tdc_evb_eco,wire_length_um,3.0726e+06
+tdc_evb_eco,power_mw,122.847
+tdc_evb_eco,setup_slack_ns,1.49353
+tdc_evb_eco,synth_cells,49319
+tdc_evb_eco,timed_endpoints,70157
+tdc_evb_eco,wire_length_um,3.05423e+06
