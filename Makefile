@@ -453,7 +453,7 @@ $(ECO_FINAL_GDS): $(ECO_STAMPS)/final.hash
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_GDS) ;
 
 # Picture of the change's region for the documents: used spares ringed red, the new nets' wires black and the
-# tapped nets' branches green
+# new wires of release 2.0's nets green (the tapped nets' branches and the used groups' tie nets)
 .PHONY: eco-region-image
 eco-region-image: $(ECO_FINAL_GDS)
 	python3 flow/eco_region_image.py --start $(FINAL_DEF) --change $(ECO_FINAL_DEF) --spares $(ECO_PATCH_DIR)/spares_used.txt \
@@ -512,9 +512,15 @@ prove-mutants-case:
 	  || { echo "case prove-mutants: a non-equivalent mutation was not refuted"; exit 1; }
 	@echo "case prove-mutants: failed as it should"
 
+# The same proofs on release 2.1's patched copy, where the sign-off command's mutant check finds the same three
+# survivors
+.PHONY: eco-prove-mutants
+eco-prove-mutants: $(ECO_SRC)/applied.txt
+	MUTANT_RTL=$(ECO_SRC)/rtl formal/prove_mutants.sh $(ECO_DIR)/formal
+
 # Every integration check, ending with a count of passed and failed steps
 # Steps joined by '+' run in turn in one lane, and the lanes run side by side.
-CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early prove-mutants+prove-mutants-case ci-eco
+CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early prove-mutants+prove-mutants-case+eco-prove-mutants ci-eco
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

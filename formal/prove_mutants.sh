@@ -2,7 +2,8 @@
 # Mutant equivalence proofs
 #
 # Usage: formal/prove_mutants.sh BUILD_DIR [MUTANT.patch ...]
-# With no patch named, every patch in formal/mutants/ is proved.
+# With no patch named, every patch in formal/mutants/ is proved. MUTANT_RTL names another RTL folder to prove them
+# on, such as the patched copy of a later release; it defaults to rtl/.
 
 set -u
 
@@ -19,6 +20,11 @@ if [ ${#patches[@]} -eq 0 ]; then
   patches=("$root"/formal/mutants/*.patch)
 fi
 timeout_s=${MUTANT_TIMEOUT_S:-1200}
+rtl_dir=$(readlink -f "${MUTANT_RTL:-$root/rtl}")
+if [ ! -d "$rtl_dir" ]; then
+  echo "mutant proofs: FAIL no RTL folder $rtl_dir"
+  exit 1
+fi
 
 mkdir -p "$build"
 build=$(readlink -f "$build")
@@ -42,15 +48,15 @@ for patch in "${patches[@]}"; do
   # Copy the RTL twice and apply the mutation to the second copy
   rm -rf "$work"
   mkdir -p "$work/original" "$work/mutant"
-  cp -r "$root/rtl" "$work/original/"
-  cp -r "$root/rtl" "$work/mutant/"
+  cp -r "$rtl_dir" "$work/original/rtl"
+  cp -r "$rtl_dir" "$work/mutant/rtl"
   if [ -z "$top" ] || [ -z "$files" ] || [ -z "$proof" ]; then
     echo "$label: UNDECIDED (the patch lacks a Top, Files or Proof line)"
     failed=$((failed + 1))
     continue
   fi
   if ! patch -s -p1 -d "$work/mutant" < "$patch" > "$work/patch.log" 2>&1; then
-    echo "$label: UNDECIDED (the mutation does not apply to rtl/: $(head -n 1 "$work/patch.log"))"
+    echo "$label: UNDECIDED (the mutation does not apply to $rtl_dir: $(head -n 1 "$work/patch.log"))"
     failed=$((failed + 1))
     continue
   fi
