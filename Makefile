@@ -513,10 +513,20 @@ prove-mutants-case:
 	@echo "case prove-mutants: failed as it should"
 
 # The same proofs on release 2.1's patched copy, where the sign-off command's mutant check finds the same three
-# survivors
+# survivors. The proofs take a copy of their own, so that they never race a rebuild of build/eco/src in another
+# lane of CI.
 .PHONY: eco-prove-mutants
-eco-prove-mutants: $(ECO_SRC)/applied.txt
-	MUTANT_RTL=$(ECO_SRC)/rtl formal/prove_mutants.sh $(ECO_DIR)/formal
+ECO_PROOF_SRC = $(ECO_DIR)/formal/patched
+
+$(ECO_PROOF_SRC)/applied.txt: $(ECO_PATCH) $(ECO_BASE_SOURCES)
+	rm -rf $(ECO_PROOF_SRC)
+	mkdir -p $(ECO_PROOF_SRC)
+	cp -r rtl tb model $(ECO_PROOF_SRC)/
+	patch -p1 -d $(ECO_PROOF_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
+	grep '^+++ ' $(ECO_PATCH) | sed 's|^+++ [^/]*/||' > $@
+
+eco-prove-mutants: $(ECO_PROOF_SRC)/applied.txt
+	MUTANT_RTL=$(ECO_PROOF_SRC)/rtl formal/prove_mutants.sh $(ECO_DIR)/formal
 
 # Every integration check, ending with a count of passed and failed steps
 # Steps joined by '+' run in turn in one lane, and the lanes run side by side.
