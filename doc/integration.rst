@@ -10,6 +10,42 @@ its ports in "tdc_evb interface". This guide gives what you need to place, clock
 
 Each figure below names the run that it comes from.
 
+Release 2.1
+===========
+
+Release 2.1 adds the STATUS register and reads ID 0x7DC0_0002. It is a metal-only change on the routed layout of
+release 2.0: 26 spare cells of the north groups are rewired in mcon, met1, via, met2, via2 and met3, and every cell,
+the base layers, the pins and the via3, met4, via4 and met5 masks are those of release 2.0. The two releases have the
+same outline, pins, pin order, supply straps, ports, port budgets and constraints, so a chip floorplan built on
+release 2.0 takes release 2.1 unchanged.
+
+Wafers
+------
+
+A wafer of release 2.0 can take the change only while it is held after li1, before mcon is made. The used spares'
+outputs were open and have no contact in release 2.0, so mcon is among the changed masks (the design review's
+finding G5). ``make handoff`` writes the mask list, the layer-by-layer XOR of the two GDS files, as
+``mask_list.txt`` among the views of release 2.1, and the release notes give it.
+
+Software
+--------
+
+Read ID first. Where it reads 0x7DC0_0002, STATUS bit 0 (EVENT_PENDING) tells whether any accepted event has not yet
+sent its trailer, and a change of LATENCY, WIDTH, MAX_WIDTH or GUARD follows "tdc_evb interface", section
+"Changing the window settings": write 0 to CONTROL, read STATUS until it reads 0, write the settings, write 1 to
+CONTROL. Where ID reads 0x7DC0_0001 (release 2.0), address 0x14 reads 0 and is no status, and you compare the
+counters as that section gives. The bit's exact cycles and its lag against TRIGGERS and EVENTS are in
+"tdc_evb specification", section "Event pending".
+
+Views
+-----
+
+``make handoff`` writes the views of both releases: release 2.0's in ``build/handoff`` and release 2.1's in
+``build/eco/handoff``, with the same file names and the mask list added. Take the Liberty views, SPEF, netlist,
+DEF, database and GDS of release 2.1 again. The LEF's pins, obstructions and keep-out are those of release 2.0. The
+change uses no spare flip-flop, so the case analysis on the spare flops' clock pins stands as it is in both
+constraint files.
+
 Hand-off views
 ==============
 

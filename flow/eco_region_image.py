@@ -127,7 +127,8 @@ def main():
             colour = (245, 170, 60)
         fill(x, y, x + width * units, y + cell_height * units, colour)
 
-    # Draw the new nets' wires black and the tapped nets' branches green
+    # Draw the new nets' wires black, and the new wires of the release's nets green: the tapped nets' branches and
+    # the used groups' tie nets
     half = max(1, int(1.0 / scale)) if scale < 1 else 1
     for tapped, (_, layer, direction, position, low, high) in added:
         colour = (30, 150, 60) if tapped else (20, 20, 20)

@@ -39,3 +39,6 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 037_clean_signoff_clocks,sign-off,1.558,0.000,0.095,not taken,0,631097,clean make signoff of a14f764: SIGNOFF PASS and own scripts 11 of 11 but clock slew 0.274 ns at ss; gate repeater mended; slew aim 0.20 ns; builder's buffer below the trunk kept
 038_release_signoff,sign-off,1.518,0.000,0.075,route 1 edge,0,630754,make signoff of 666e49f on a clean clone: SIGNOFF PASS 29 passed; own scripts 11 of 11 and clock slew 6 of 6; record written
 039_release_bars,sign-off,1.518,0.000,0.075,route 1 edge,0,630754,signoff run --release on the build of run 038: SIGNOFF PASS 30 passed; lock record and goals passed; CI 8 passed in 962 s
+040_status_function,function of the patched copy,not run,not run,not run,not run,not run,not run,release 2.1 sources: twelve bench runs pass with the pending assertion; 19 of 19 hand mutants caught; sign-off lock design bench coverage pass; CI 9 passed in 952 s
+041_eco_layouts,sign-off (part),1.493,0.000,0.075,not taken,not run,630754,change on the release 2.0 database with every wire held: tapped nets branch from a met1-met3 segment; 22-cell patch failed electrical on two tapped drivers; 26-cell patch with load estimates passed
+042_release_2_1_signoff,sign-off,1.494,0.000,0.075,not taken,0,630754,make signoff of 3fd5fa4 on a clean clone: release 2.0 SIGNOFF PASS 30 with the record compared and release 2.1 SIGNOFF PASS 30 (record written); own scripts 11 of 11 and 13 of 13
