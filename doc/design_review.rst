@@ -297,8 +297,8 @@ FIFO, a time reset that discards or cuts an event, aged triggers, ``out_ready`` 
 to the scan, the packer and the output, an event-count reset, a core reset and counter wrap. The address is stable two
 core cycles before the access executes, so the new decode lies inside the 12.5 ns bound of the existing crossing. A
 read of 0 with TRIGGER_ENABLE at 0 stays true. The change adds no flip-flop, each new path has at least four gates,
-the 25 north groups hold the 22 gates several times over, and the [frozen] keeps of the plan pass with netlist and
-logic left out.
+the 25 north groups hold the change's gates several times over (26 were used, in nine groups, run 042), and the
+[frozen] keeps of the plan pass with netlist and logic left out.
 
 .. list-table::
    :header-rows: 1

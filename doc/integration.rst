@@ -41,10 +41,10 @@ Views
 -----
 
 ``make handoff`` writes the views of both releases: release 2.0's in ``build/handoff`` and release 2.1's in
-``build/eco/handoff``, with the same file names and the mask list added. Take the Liberty views, SPEF, netlist,
-DEF, database and GDS of release 2.1 again. The LEF's pins, obstructions and keep-out are those of release 2.0. The
-change uses no spare flip-flop, so the case analysis on the spare flops' clock pins stands as it is in both
-constraint files.
+``build/eco/handoff``, with the same file names and the mask list added. Take the Liberty views, SPEF, netlist, DEF,
+database and GDS of release 2.1 again. The LEF holds the same lines as release 2.0's, with the supply pins listed
+first (run 042). The change uses no spare flip-flop, so the case analysis on the spare flops' clock pins stands as
+it is in both constraint files.
 
 Hand-off views
 ==============
