@@ -8,6 +8,9 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_CONSTANTS ?=
 EQUIV_REMOVE_PORTS ?=
 EQUIV_CLOCKS ?= clk_core clk_reg
+# Sources of the reference; a later release's patched copy names its own, and RTL_FILES is left alone, since
+# the release's synthesis reads it.
+EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_BUDGET_S ?= 1800
 EQUIV_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQUIV_MACRO_LIBS = $(filter %.lib,$(SETUP_FILES))
@@ -24,7 +27,7 @@ equiv_quote = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 .PHONY: equiv
 
 equiv: $(EQUIV_NETLIST) $(EQUIV_MACRO_LIBS)
-	@echo "equiv: $(EQUIV_NETLIST) against $(words $(RTL_FILES)) source files, DERAND_DEPTH=$(DERAND_DEPTH)"
+	@echo "equiv: $(EQUIV_NETLIST) against $(words $(EQUIV_RTL_FILES)) source files, DERAND_DEPTH=$(DERAND_DEPTH)"
 	@rm -rf $(EQUIV_WORK)
 	@mkdir -p $(EQUIV_INPUTS)
 	cp $(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS) $(EQUIV_INPUTS)/
@@ -34,7 +37,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_MACRO_LIBS)
 	$(SYNTH) ref --top $(DESIGN) -G DERAND_DEPTH=$(DERAND_DEPTH) --ignore-assertions --names flat \
 	  $(foreach lib,$(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_REMOVE_PORTS),--remove-port $(port)) \
-	  --findings $(EQUIV_INPUTS)/reference.findings -o $(EQUIV_INPUTS)/reference.v $(RTL_FILES) \
+	  --findings $(EQUIV_INPUTS)/reference.findings -o $(EQUIV_INPUTS)/reference.v $(EQUIV_RTL_FILES) \
 	  > $(EQUIV_WORK)/reference.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/reference.log; exit 1; }
 	@awk '{print $$1}' $(EQUIV_INPUTS)/reference.findings | sort | uniq -c | sed 's/^/equiv: findings /'
 
