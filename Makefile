@@ -477,6 +477,26 @@ $(PLACED_NETLIST): $(PLACED_DB)
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out
 
+# Equivalence of release 2.1's routed netlist with the patched copy's RTL, with scan_en held at 0 and the scan
+# outputs left out, in a working folder of its own
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
+	  EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_WORK=$(shell readlink -f build)/equiv/eco
+
+# The proof must fail on release 2.0's routed netlist, which has no STATUS
+.PHONY: eco-equiv-case
+eco-equiv-case: $(FINAL_GDS) $(ECO_NETLIST)
+	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/$(DESIGN)_final.v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
+	  EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_WORK=$(shell readlink -f build)/equiv/eco_case > $(ECO_DIR)/equiv_case.log 2>&1; then \
+	  echo "case eco-equiv: release 2.0's netlist PASSED against the patched sources"; exit 1; \
+	fi
+	@grep -q 'NOT-EQUIVALENT' $(ECO_DIR)/equiv_case.log \
+	  || { echo "case eco-equiv: the proof stopped without a verdict ($(ECO_DIR)/equiv_case.log)"; exit 1; }
+	@echo "case eco-equiv: release 2.0's netlist differs from the patched sources, as it should"
+
 # ---------------------------------------------------------------------------
 # Sign-off and integration checks
 # ---------------------------------------------------------------------------
