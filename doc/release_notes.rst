@@ -2,6 +2,180 @@
 tdc_evb release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 adds the STATUS register, whose bit 0 (EVENT_PENDING) says whether any accepted event has not yet sent
+its trailer, and reads ID 0x7DC0_0002. It is a metal-only change on the routed database of release 2.0 made with the
+spare cells of the north groups. One ``make signoff`` on a clean checkout of commit 3fd5fa4 built release 2.0 and
+the change on its database, and both configurations gave SIGNOFF PASS, with every own script passing on both
+layouts (run 042). On that build ``signoff run --release`` gave SIGNOFF PASS on both configurations with nothing
+open (run 043).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - Function
+     - STATUS at 0x14, read only, bit 0 EVENT_PENDING: 1 from the cycle in which a trigger is pushed into the
+       trigger FIFO up to and including the cycle in which its trailer is transferred. Ignored and lost triggers are
+       never pending, and discarded, cut and aged events are pending until their trailer goes. A write is ignored.
+       ID reads 0x7DC0_0002. Every other register, the output stream and the port timing are release 2.0's
+       ("tdc_evb specification", section "Event pending").
+   * - Software
+     - The interface's rule for changing LATENCY, WIDTH, MAX_WIDTH and GUARD now waits for STATUS to read 0 after
+       TRIGGER_ENABLE is cleared ("tdc_evb interface", section "Changing the window settings").
+   * - Sources
+     - One patch, ``eco/status.patch``, to a copy of ``rtl/``, ``model/`` and ``tb/``, applied by ``make eco-src``.
+       The pending bit is the OR of the FIFO push, the FIFO's count not zero, the matcher's ``scan_valid``, and the
+       packer's ``busy`` or ``reserve`` not zero; the lane scanners' contexts are not in it. An RTL assertion
+       compares it in every cycle with a shadow count of pushes less trailer transfers. No flip-flop is added.
+   * - Testbench
+     - Every STATUS read is checked against the pushes and trailer transfers seen between request and acknowledge,
+       ID is read, and reads are placed in chosen cycles around a push, a trailer, a scan over empty rings, a
+       TIME_RESET-marked trigger and a cut event. Directed cases: ``out_ready`` held low, a time reset that discards
+       a window, a full trigger FIFO with a lost trigger, aged triggers and TRIGGER_ENABLE at 0 while events drain
+       with hits at full rate. The twelve runs pass, and 19 hand mutants of the new logic, each term of the OR
+       dropped among them, are all caught (run 040).
+   * - Layout
+     - The changed cone, found by proof between the two synthesized netlists with ``spare_*`` skipped, is
+       ``read_data[0]`` and ``[1]``. Its new logic is mapped onto 26 spare gates, each the nearest free spare of its
+       type in the north groups, rewired from its ties. Every wire of release 2.0 is held: each of the 22 tapped nets
+       gains a branch from one of its own met1 to met3 segments, and only the 26 new nets, the nine used groups' tie
+       nets and two cut nets are routed, on met1 to met3. No cell is added, removed, moved or resized, no diode is
+       inserted, and the router mends antennas with metal alone (``make eco-final``, under a minute; run 041).
+   * - Sign-off
+     - ``signoff/tdc_evb_eco.toml``: the locked limits, the patched copy's synthesis as its synthesis netlist, and a
+       frozen table against release 2.0's DEF that keeps ports, placement, base layers, pins, pin order, outline and
+       clock tree and holds via3, met4, via4 and met5, with goals of no cell added, removed, moved or resized.
+   * - Views
+     - ``make handoff`` writes release 2.1's views to ``build/eco/handoff`` beside release 2.0's, with the mask list.
+
+Masks that change
+-----------------
+
+``make eco-mask-list`` XORs the GDS files of the two releases on every layer and datatype (run 042):
+
+=========================  ===============  ================  =================
+Layer                      XOR area (um2)   XOR polygons      Status
+=========================  ===============  ================  =================
+mcon.drawing (67/44)       4.680            328               changed
+met1.drawing (68/20)       63.899           2,470             changed
+via.drawing (68/44)        5.197            231               changed
+met2.drawing (69/20)       521.139          1,715             changed
+via2.drawing (69/44)       9.840            246               changed
+met3.drawing (70/20)       1,190.785        462               changed
+every other layer          0                0                 unchanged
+=========================  ===============  ================  =================
+
+Six masks change: mcon, met1, via, met2, via2 and met3. The base layers up to li1 and the via3, met4, via4 and met5
+masks are release 2.0's, so wafers of release 2.0 held after li1 can take the change. The changes lie between
+(952.7, 1317.4) and (1395.6, 1835.7) um.
+
+Spares used and left
+--------------------
+
+``make spare-census`` on the final DEF (run 042), with the north region above the hit buffers (y = 1284.22 um):
+
+============  ==========  ==========  ==========  =========  ===========
+Type          Master      North used  North left  Rest left  Left in all
+============  ==========  ==========  ==========  =========  ===========
+inv           inv_2       4           46          136        182
+buf           buf_2       0           25          68         93
+nand2         nand2_2     8           42          136        178
+nor2          nor2_2      11          39          136        175
+a21oi         a21oi_2     1           24          68         92
+o21ai         o21ai_2     2           23          68         91
+mux2          mux2_2      0           25          68         93
+xor2          xor2_1      0           25          68         93
+flop          sdfrtp_1    0           100         136        236
+clkbuf        clkbuf_8    0           25          68         93
+All but ties              26          374         952        1,326
+Groups                    9           16          68         84
+============  ==========  ==========  ==========  =========  ===========
+
+The used spares lie in groups 56, 69, 70, 72, 73, 78, 80, 83 and 86, all north. No spare flip-flop or clock buffer
+is used, so the case analysis on the spare flops' clock pins stands in both constraint files.
+
+Figures
+-------
+
+Both columns come from run 042; release 2.0's equal run 038.
+
+============================================  ======================  ======================
+Figure                                        Release 2.0             Release 2.1
+============================================  ======================  ======================
+Setup WNS, functional, ss / tt / ff           +1.845 / +3.995 /       +1.844 / +3.997 /
+                                              +4.455 ns               +4.456 ns
+Setup, register port into the read data, ss   +3.796 ns               +2.835 ns
+Hold WNS, ff / ss                             +0.075 / +0.388 ns      +0.075 / +0.388 ns
+Setup WNS, shift, ss                          +1.518 ns               +1.494 ns
+Clock insertion, ss, min / mean / max         4.374 / 4.549 / 4.695   4.374 / 4.549 / 4.697
+Clock skew at ss (clock report)               0.321 ns                0.323 ns
+Worst clock pin slew, ss / tt                 0.241 / 0.142 ns        0.241 / 0.142 ns
+Total power, workload                         122.9 mW                122.85 mW
+Clock tree power                              17.85 mW                17.86 mW
+Static IR drop, worst rail                    0.41%                   0.40%
+Placed cells                                  56,652                  56,652
+Spares used                                   0                       26 in 9 groups
+IHP stream, workload / overload               2,884 / 7,397 words,    2,884 / 7,397 words,
+                                              68 DROPPED, identical   68 DROPPED, identical
+============================================  ======================  ======================
+
+Sign-off
+--------
+
+The verdict lines of run 042 (``runs/release_2_1/signoff_excerpt_verdict.txt``)::
+
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: release 2.0 passed
+   own-checks: 0 of 13 checks failed
+   SIGNOFF PASS tdc_evb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: release 2.1 passed
+   signoff: sign-off command and own scripts passed on both layouts
+
+Own scripts
+-----------
+
+Every own script of release 2.0 runs on the change's layout (``make eco-own-checks``), with the patched bench, the
+patched copy's IHP netlist and the used spares taken from the patch's list: the flop count and spare count hold
+every unused spare to its ties and fail on a used spare that is not listed. These are new:
+
+====================================  ====================================================================  ========
+Script                                Result                                                                Run
+====================================  ====================================================================  ========
+Hand mutants (status-mutants)         19 of 19 caught; three rewrites that change no output reported as     040
+                                      surviving by the case
+Netlist patch proof (eco-patch)       EQUIVALENT at all 18,285 points; the case with ``scan_valid``         042, 043
+                                      dropped fails at ``read_data[0]``
+Change's layout (eco-layout)          no wiring fault, routing violation or antenna violation; the case     042, 043
+                                      with one via moved fails
+Routed netlist against the patched    EQUIVALENT; release 2.0's netlist against the same sources is         043
+sources (eco-equiv)                   NOT-EQUIVALENT (the case)
+Spare census (spare-census)           the table above; fails on a listed spare missing or a tie cell        042, 043
+Spare use (count-spares)              26 listed spares used, the rest on their ties; fails on an unlisted   042, 043
+                                      use, a rewired unused spare, a listed spare still tied or a wrong
+                                      master
+Mask list (eco-mask-list)             six masks from mcon to met3; fails on a moved cell and names met2     042, 043
+                                      alone for an added met2 wire
+Mutant proofs (eco-prove-mutants)     3 of 3 equivalent on the patched copy                                 043, CI
+====================================  ====================================================================  ========
+
+Run 042 gave the results, and run 043 the failing cases, on a working build whose final DEFs equal run 042's.
+
+Open items
+----------
+
+The two rows of ``signoff/pending`` (clock insertion and clock power) stand for release 2.1 as for release 2.0: the
+change touches no clock net. The register port's address nets carry the new branches, which cost the crossing
+into the read data 0.96 ns at ss; it keeps +2.835 ns against its 12.5 ns maximum delay. The estimates and
+limitations of release 2.0 still hold.
+
 Release 2.0
 ===========
 

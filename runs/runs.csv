@@ -42,3 +42,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 040_status_function,function of the patched copy,not run,not run,not run,not run,not run,not run,release 2.1 sources: twelve bench runs pass with the pending assertion; 19 of 19 hand mutants caught; sign-off lock design bench coverage pass; CI 9 passed in 952 s
 041_eco_layouts,sign-off (part),1.493,0.000,0.075,not taken,not run,630754,change on the release 2.0 database with every wire held: tapped nets branch from a met1-met3 segment; 22-cell patch failed electrical on two tapped drivers; 26-cell patch with load estimates passed
 042_release_2_1_signoff,sign-off,1.494,0.000,0.075,not taken,0,630754,make signoff of 3fd5fa4 on a clean clone: release 2.0 SIGNOFF PASS 30 with the record compared and release 2.1 SIGNOFF PASS 30 (record written); own scripts 11 of 11 and 13 of 13
+043_release_2_1_bars,sign-off,1.494,0.000,0.075,not taken,0,630754,signoff run --release on the build of run 042: release 2.0 SIGNOFF PASS 30 and release 2.1 SIGNOFF PASS 31 with lock record frozen and goals passing; change's failing cases and eco-equiv; CI 10 passed in 908 s
