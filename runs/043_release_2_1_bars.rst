@@ -70,4 +70,6 @@ CI
 
 ``.ci/run`` on a clean clone of commit ec96691 with an empty HOME gave ``10 passed, 0 failed`` in 908 s (15
 minutes), with the release 2.0 bars running beside it. The lane of the patched copy took 849 s and the mutant
-proofs of both releases' sources, with their failing cases, 194 s in one lane.
+proofs of both releases' sources, with their failing cases, 194 s in one lane. On commit 7963d87, which adds
+records and documents alone, a clean clone gave ``10 passed, 0 failed`` in 852 s (14 minutes) with nothing else
+running; the patched copy's lane took 786 s.
