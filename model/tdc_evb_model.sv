@@ -9,6 +9,7 @@
 // A hit whose ring may or may not have had room is optional in its event, and a trigger that may or may not have
 // found the trigger FIFO full is resolved from the event IDs that leave the block. A counter read is checked against
 // the counts that had certainly happened when the access started and could have happened when it was acknowledged.
+// STATUS is checked the same way against the events that can have been pending in some cycle of the access.
 // The cuts of an event by a time reset or by aging are checked by rule in the bench, from the cycles returned here.
 // A case that these ranges cannot decide, such as a leading edge that could be swept before its trailing edge, is a
 // fault of the traffic and is reported in errors.
@@ -36,6 +37,13 @@ package tdc_evb_model_pkg;
   localparam int LANE_DELAY = 5;
   localparam int DROP_STAGES = 2;
 
+  // A trigger sampled in cycle c is pushed into the trigger FIFO in cycle c + PUSH_DELAY. TRIGGERS and
+  // TRIGGERS_LOST show it COUNT_DELAY cycles after that push, and EVENTS shows a trailer EVENTS_DELAY cycles
+  // after its transfer, since the increments are registered before the counters.
+  localparam int PUSH_DELAY = 2;
+  localparam int COUNT_DELAY = 2;
+  localparam int EVENTS_DELAY = 3;
+
   // Counter indices
   localparam int CNT_EDGE_DROPS = 0;
   localparam int CNT_HIT_DROPS = 4;
@@ -59,7 +67,8 @@ package tdc_evb_model_pkg;
   localparam int REG_TRIGGERS_LOST = 8'h11;
   localparam int REG_EVENTS = 8'h12;
   localparam int REG_CMD_RESERVED = 8'h13;
-  localparam int ID_VALUE = 32'h7DC0_0001;
+  localparam int REG_STATUS = 8'h14;
+  localparam int ID_VALUE = 32'h7DC0_0003;
 
   // An epoch is a stretch of the time base between resets. A core reset opens an invalid one.
   typedef struct {
@@ -178,6 +187,7 @@ package tdc_evb_model_pkg;
     bit in_reset;
     longint current_cycle;
     longint pending_reset_cycle;
+    longint core_reset_cycles[$];
     string errors[$];
 
     // Threshold history, indexed by cycle
@@ -283,6 +293,7 @@ package tdc_evb_model_pkg;
     function void core_reset(longint cycle);
       config_t c;
       epoch_t e;
+      core_reset_cycles.push_back(cycle);
       while (epochs.size() > 0 && epochs[epochs.size() - 1].start_cycle > cycle)
         void'(epochs.pop_back());
       e.start_cycle = cycle;
@@ -408,6 +419,8 @@ package tdc_evb_model_pkg;
             return 1;
         return 0;
       end
+      if (address == REG_STATUS)
+        return check_status(value, start, finish, expected);
       if (address >= REG_EDGE_DROPS && address < REG_EDGE_DROPS + 4)
         counter = CNT_EDGE_DROPS + address - REG_EDGE_DROPS;
       else if (address >= REG_HIT_DROPS && address < REG_HIT_DROPS + 4)
@@ -427,6 +440,61 @@ package tdc_evb_model_pkg;
       counter_range(counter, start, finish, lo, hi);
       expected = (lo == hi) ? $sformatf("%0d", lo) : $sformatf("%0d to %0d", lo, hi);
       return value >= lo && value <= hi;
+    endfunction
+
+    // Events pending in a cycle, counted from the accepted triggers and the transferred trailers
+    // An event is pending from its trigger's push into the trigger FIFO up to and including the cycle in which its
+    // trailer is transferred, or until a core reset. A trigger of unsure fate counts only in the upper bound.
+    function void pending_range(longint cycle, output int lo, output int hi);
+      lo = 0;
+      hi = 0;
+      for (int j = 0; j < triggers.size(); j++) begin
+        if (triggers[j].command_cycle + PUSH_DELAY > cycle)
+          break;
+        if (triggers[j].fate == FATE_DROPPED || triggers[j].trailer_cycle < cycle)
+          continue;
+        if (core_reset_between(triggers[j].command_cycle, cycle))
+          continue;
+        hi++;
+        if (triggers[j].fate == FATE_ACCEPTED)
+          lo++;
+      end
+    endfunction
+
+    function bit core_reset_between(longint after, longint last);
+      foreach (core_reset_cycles[k])
+        if (core_reset_cycles[k] > after && core_reset_cycles[k] <= last)
+          return 1;
+      return 0;
+    endfunction
+
+    // A read of 1 needs a cycle of the access in which an event can be pending, and a read of 0 one in which none
+    // can be. Bits 31:1 read 0.
+    function bit check_status(bit [31:0] value, longint start, longint finish, output string expected);
+      bit one_possible;
+      bit zero_possible;
+      int lo;
+      int hi;
+      one_possible = 0;
+      zero_possible = 0;
+      for (longint x = start; x <= finish; x++) begin
+        pending_range(x, lo, hi);
+        if (hi > 0)
+          one_possible = 1;
+        if (lo == 0)
+          zero_possible = 1;
+      end
+      if (one_possible && zero_possible)
+        expected = "0 or 1";
+      else if (one_possible)
+        expected = "1";
+      else
+        expected = "0";
+      if (value == 1)
+        return one_possible;
+      if (value == 0)
+        return zero_possible;
+      return 0;
     endfunction
 
     // Commands, sampled at the end of cycle `cycle`
@@ -505,7 +573,7 @@ package tdc_evb_model_pkg;
       t.trailer_cycle = NEVER;
       t.reset_cycle = NEVER;
       t.lost_increment = -1;
-      void'(add_increment(CNT_TRIGGERS, x, x + 1, 1));
+      void'(add_increment(CNT_TRIGGERS, cycle + PUSH_DELAY + COUNT_DELAY, cycle + PUSH_DELAY + COUNT_DELAY, 1));
 
       // Bound the trigger FIFO's fill. A trigger that cannot have started is still queued, and at most three
       // triggers are outside the FIFO before their headers leave.
@@ -532,10 +600,11 @@ package tdc_evb_model_pkg;
         t.fate = FATE_ACCEPTED;
       end else if (low >= 8) begin
         t.fate = FATE_DROPPED;
-        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, x + 1, 1);
+        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, cycle + PUSH_DELAY + COUNT_DELAY,
+                                         cycle + PUSH_DELAY + COUNT_DELAY, 1);
       end else begin
         t.fate = FATE_UNSURE;
-        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, x, NEVER, 0);
+        t.lost_increment = add_increment(CNT_TRIGGERS_LOST, cycle + PUSH_DELAY + COUNT_DELAY, NEVER, 0);
         unsure_triggers++;
       end
       triggers.push_back(t);
@@ -551,7 +620,8 @@ package tdc_evb_model_pkg;
       end else begin
         triggers[j].fate = FATE_DROPPED;
         increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].certain = 1;
-        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].hi = triggers[j].command_cycle + 2;
+        increments[CNT_TRIGGERS_LOST][triggers[j].lost_increment].hi = triggers[j].command_cycle + PUSH_DELAY +
+                                                                       COUNT_DELAY;
       end
     endfunction
 
@@ -581,7 +651,7 @@ package tdc_evb_model_pkg;
 
     function void trailer_seen(int j, longint cycle);
       triggers[j].trailer_cycle = cycle;
-      void'(add_increment(CNT_EVENTS, cycle, cycle + 2, 1));
+      void'(add_increment(CNT_EVENTS, cycle + EVENTS_DELAY, cycle + EVENTS_DELAY, 1));
       while (first_open < triggers.size() &&
              (triggers[first_open].fate == FATE_DROPPED || triggers[first_open].trailer_cycle < cycle - 8))
         first_open++;
