@@ -90,10 +90,11 @@ Pins
 Pins                                                   Edge     Place
 =====================================================  =======  ===================================================
 ``hit0_*`` to ``hit3_*``                               South    Each port under its pairing SRAM, port 0 west
+``clk_core``                                           South    Centre of the die, between ports 1 and 2
 ``trg_valid``, ``trg_cmd``                             North    Centre of the die
 ``reg_*``, ``clk_reg``, ``rst_reg_n``                  North    West of the trigger pins, clear of the keep-out
 ``out_valid``, ``out_data``, ``out_ready``             West     Beside the north region
-``clk_core``, ``rst_core_n``                           West     At the middle channel's height
+``rst_core_n``                                         West     At the middle channel's height
 ``test_mode``, ``scan_en``                             West     Below the middle channel
 ``scan_in[i]``, ``scan_out[i]`` (i = 0 to 6)           West     At the height of chain i's band
 ``scan_in[7]``, ``scan_out[7]``                        West     Near the north-west corner

@@ -75,14 +75,17 @@ proc spread {pins centre pitch} {
     return $requests
 }
 
-# Hit ports on the south edge
-# Each port's pins sit under its lane's pairing SRAM, port 0 at the west end.
+# Hit ports and clk_core on the south edge
+# Each port's pins sit under its lane's pairing SRAM, port 0 at the west end. clk_core enters below the
+# channel between pairing SRAMs 1 and 2, so that the root buffer reaches the trunk buffer in the middle channel
+# with one net.
 set requests {}
 foreach lane {0 1 2 3} {
     set pins [concat hit${lane}_valid [bus hit${lane}_data 25] hit${lane}_ready]
     set centre [um [expr {([$pairing($lane) xMin] + [$pairing($lane) xMax]) / 2}]]
     lappend requests {*}[spread $pins $centre 6.0]
 }
+lappend requests [list clk_core [um [expr {([$pairing(1) xMax] + [$pairing(2) xMin]) / 2}]]]
 place_edge south met2 $requests 2.0 [um [$core xMin]] [um [$core xMax]]
 
 # Trigger and register ports on the north edge
@@ -95,10 +98,11 @@ lappend requests {*}[spread $register [expr {[um [$die xMax]] / 2 - 400.0}] 6.0]
 place_edge north met2 $requests 2.0 [um [$core xMin]] $north_end
 
 # West edge
-# clk_core and rst_core_n enter at the middle channel, the output stream beside the north region,
-# and each scan chain's ports at the height of its band.
+# rst_core_n enters at the middle channel, the output stream beside the north region, and each scan chain's
+# ports at the height of its band. rst_core_n keeps the place that it had beside clk_core, 5 um below the
+# channel's centre line.
 set middle [expr {([um [$pairing(0) yMax]] + [um [$hits(0) yMin]]) / 2}]
-set requests [spread {rst_core_n clk_core} $middle 10.0]
+set requests [list [list rst_core_n [expr {$middle - 5.0}]]]
 set north_middle [expr {([um [$hits(0) yMax]] + [um [$die yMax]]) / 2}]
 lappend requests {*}[spread [concat out_valid [bus out_data 32] out_ready] $north_middle 6.0]
 lappend requests {*}[spread {test_mode scan_en} [expr {$middle - 60.0}] 10.0]
