@@ -68,7 +68,10 @@ export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/tdc_evb_func.sdc
-export SETUP_SLACK_MARGIN = 0.05
+# The repairs after the tree and after global routing keep 1.6 ns of setup in hand. With 0.05 ns the routed
+# layout of release 3.0 came out 0.4 to 0.9 ns below the tree stage's figure, at +1.2 ns against the +1.5 ns
+# that func needs, and the repair's result moved by 0.5 ns between two trees of the same placement.
+export SETUP_SLACK_MARGIN = 1.6
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing

@@ -1,291 +1,502 @@
 # tdc_evb clock trees
 
-# Share the settings with the procedures below
-# The flow sources this file inside a procedure.
-global block db dbu slew_load register_wire pin_load
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The flow sources this file inside a procedure, so the procedures below share these through ::tree
+namespace eval ::tree {}
+set ::tree::block [ord::get_db_block]
+set ::tree::db [ord::get_db]
+set ::tree::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Tree figures at the slow corner
-# Loads at which each cell's output slew reaches 0.21 ns, and wire capacitance per micron from the extracted
-# release 1.0 layout. doc/floorplan.rst, section "Clocking", derives them. A trunk hop of 743 um at 0.23 ns
-# reached 0.252 ns at the far pin, so the trunk keeps the same aim as the rest.
-array set slew_load {
+# Buffer figures at the slow corner
+# Loads at which each buffer's output slew reaches 0.21 ns at ss, and the wire between buffers at 0.155 fF/um.
+# A clkbuf_16 then reaches 730 um of wire with one input pin at the far end (doc/floorplan.rst, section
+# "Clocking").
+array set ::tree::aim_load {
     sky130_fd_sc_hd__clkbuf_4 0.040
     sky130_fd_sc_hd__clkbuf_8 0.071
     sky130_fd_sc_hd__clkbuf_16 0.121
-    sky130_fd_sc_hd__sdlclkp_1 0.012
-    sky130_fd_sc_hd__sdlclkp_2 0.021
-    sky130_fd_sc_hd__sdlclkp_4 0.036
 }
-set buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set register_wire 0.20e-3
-set trunk_wire 0.155e-3
-set trunk_reach [expr {($slew_load(sky130_fd_sc_hd__clkbuf_16) - 0.0075) / $trunk_wire}]
+set ::tree::buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set ::tree::buffer sky130_fd_sc_hd__clkbuf_16
+set ::tree::buffer_pin 0.0075
+set ::tree::trunk_wire 0.155e-3
 
-# Find the middle channel
-# It lies between the top of the pairing row and the foot of the hit-buffer row.
-set pairing_top 0
-set hits_bottom inf
-set hits_west inf
-set hits_east 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
+# Find the macro rows and the channel above the pin
+# The pairing SRAMs are the 1 kB macros and the hit buffers the 2 kB ones.
+set pairing {}
+set hits {}
+foreach inst [$::tree::block getInsts] {
     switch -- [[$inst getMaster] getName] {
-        sky130_sram_1kbyte_1rw1r_32x256_8 {
-            set pairing_top [expr {max($pairing_top, [$box yMax])}]
-        }
-        sky130_sram_2kbyte_1rw1r_32x512_8 {
-            set hits_bottom [expr {min($hits_bottom, [$box yMin])}]
-            set hits_west [expr {min($hits_west, [$box xMin])}]
-            set hits_east [expr {max($hits_east, [$box xMax])}]
-        }
+        sky130_sram_1kbyte_1rw1r_32x256_8 { lappend pairing [$inst getBBox] }
+        sky130_sram_2kbyte_1rw1r_32x512_8 { lappend hits [$inst getBBox] }
     }
 }
-if {$pairing_top == 0 || $hits_east == 0} {
-    utl::error FLW 40 "no SRAM rows found"
+if {[llength $pairing] != 4 || [llength $hits] != 4} {
+    utl::error FLW 40 "expected four SRAMs in each row, found [llength $pairing] and [llength $hits]"
 }
+set pairing [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pairing]
+set pairing_top [tcl::mathfunc::max {*}[lmap box $pairing {$box yMax}]]
+set hits_bottom [tcl::mathfunc::min {*}[lmap box $hits {$box yMin}]]
+set hits_top [tcl::mathfunc::max {*}[lmap box $hits {$box yMax}]]
 set trunk_y [expr {($pairing_top + $hits_bottom) / 2}]
-set centre_x [expr {($hits_west + $hits_east) / 2}]
+set centre_x [expr {([[lindex $pairing 1] xMax] + [[lindex $pairing 2] xMin]) / 2}]
 
-proc add_buffer {name master_name x y} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
-    set output [odb::dbNet_create $::block ${name}_net]
+# Split the clock gates into clones
+source [file join $::env(FLOW_SCRIPTS) gate_clones.tcl]
+
+proc ::tree::add_buffer {name x y {master {}}} {
+    if {$master eq {}} {
+        set master $::tree::buffer
+    }
+    set cell [$::tree::db findMaster $master]
+    set buffer [odb::dbInst_create $::tree::block $cell $name]
+    set output [odb::dbNet_create $::tree::block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation [expr {int($x - [$cell getWidth] / 2)}] [expr {int($y - [$cell getHeight] / 2)}]
     $buffer setPlacementStatus PLACED
     return $buffer
 }
 
-# Estimate a net's wire from its pins
-# A rectilinear Steiner tree over n pins in a w x h box is taken as 0.75 sqrt(n w h) plus a quarter of the
-# half perimeter, and never less than the half perimeter.
-proc wire_length {points} {
-    set xs [lsort -real [lmap point $points {lindex $point 0}]]
-    set ys [lsort -real [lmap point $points {lindex $point 1}]]
-    set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($::dbu)}]
-    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
-    set count [llength $points]
-    return [expr {max($width + $height, 0.75 * sqrt($count * $width * $height) + 0.25 * ($width + $height))}]
-}
-
-# Sum the pin load and wire of items {iterm x y capacitance} driven from a point
-proc net_load {items driver} {
-    set capacitance 0.0
-    set points [list $driver]
-    foreach item $items {
-        lappend points [lrange $item 1 2]
-        set capacitance [expr {$capacitance + [lindex $item 3]}]
-    }
-    return [expr {$capacitance + $::register_wire * [wire_length $points]}]
-}
-
-proc pin_item {iterm} {
+proc ::tree::point {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
     }
-    set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-    if {![info exists ::pin_load($name)]} {
-        set ::pin_load($name) [get_property [lindex [get_lib_pins */$name] 0] capacitance]
-    }
-    return [list $iterm $x $y $::pin_load($name)]
+    return [list $x $y]
 }
 
-# Split registers into leaves that one buffer at each leaf's centre can drive
-proc group_registers {items {limit 0}} {
-    if {$limit == 0} {
-        set limit $::slew_load(sky130_fd_sc_hd__clkbuf_16)
-    }
-    set count [llength $items]
-    set centre [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}] \
-        [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]]
-    set load [net_load $items $centre]
-    if {$load <= $limit || $count == 1} {
-        return [list [list $items $centre $load]]
-    }
-    set by_x [lsort -real -index 1 $items]
-    set by_y [lsort -real -index 2 $items]
-    set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
-    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
-    set sorted [expr {$width >= $height ? $by_x : $by_y}]
-    set half [expr {$count / 2}]
-    return [concat [group_registers [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [group_registers [lrange $sorted $half end] $limit]]
+proc ::tree::distance {a b} {
+    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::tree::dbu)}
 }
 
-# Take the smallest cell of a list that drives a load at the slew aim
-proc cell_for_load {cells load} {
-    foreach cell $cells {
-        if {$load <= $::slew_load($cell)} {
-            return $cell
+proc ::tree::loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# Estimate a net's wire over its pins, as a Steiner tree in their box
+# A tree over n pins in a w x h box is taken as 0.75 sqrt(n w h) plus a quarter of the half perimeter, and
+# never less than the half perimeter.
+proc ::tree::wire_length {points} {
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($::tree::dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($::tree::dbu)}]
+    set count [llength $points]
+    if {$count <= 3} {
+        return [expr {$width + $height}]
+    }
+    return [expr {max($width + $height, 0.75 * sqrt($count * $width * $height) + 0.25 * ($width + $height))}]
+}
+
+# Sum a net's pin loads and wire
+proc ::tree::net_load {net} {
+    set points {}
+    set load 0.0
+    foreach iterm [$net getITerms] {
+        lappend points [::tree::point $iterm]
+        if {[$iterm isInputSignal]} {
+            set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![info exists ::tree::pin_load($name)]} {
+                set ::tree::pin_load($name) [get_property [lindex [get_lib_pins */$name] 0] capacitance]
+            }
+            set load [expr {$load + $::tree::pin_load($name)}]
         }
     }
-    return [lindex $cells end]
+    return [list [::tree::wire_length $points] [expr {$load + $::tree::trunk_wire * [::tree::wire_length $points]}]]
 }
 
-# Build the clk_core trunk
-# A root buffer at the west pin drives the trunk east along the middle channel to a buffer at the centre of the
-# die, with a repeater wherever the wire is longer than one buffer's reach.
-set clock_net [$block findNet clk_core]
-set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set core [$block getCoreArea]
-set root_x [expr {[$core xMin] + 10 * $dbu}]
-set distance [expr {(abs($centre_x - $root_x) + abs($trunk_y - $port_y)) / double($dbu)}]
-set repeaters [expr {int(ceil($distance / $trunk_reach)) - 1}]
-set feed $clock_net
-set stages [list [list clk_core_root $root_x $port_y]]
-for {set index 1} {$index <= $repeaters} {incr index} {
-    set share [expr {$index / ($repeaters + 1.0)}]
-    lappend stages [list clk_core_repeater_$index [expr {$root_x + ($centre_x - $root_x) * $share}] \
-        [expr {$port_y + ($trunk_y - $port_y) * $share}]]
+# Size a hand-placed buffer to the smallest that drives its net at the slew aim
+proc ::tree::size_buffer {buffer {margin 1.0}} {
+    set net [[$buffer findITerm X] getNet]
+    lassign [::tree::net_load $net] wire load
+    set cell [lindex $::tree::buffer_sizes end]
+    foreach size $::tree::buffer_sizes {
+        if {$load * $margin <= $::tree::aim_load($size)} {
+            set cell $size
+            break
+        }
+    }
+    if {[[$buffer getMaster] getName] ne $cell} {
+        $buffer setDoNotTouch 0
+        $buffer swapMaster [$::tree::db findMaster $cell]
+        $buffer setDoNotTouch 1
+    }
+    return [format "%-32s %2d loads %5.0f um %.3f pF %s" [$net getName] [llength [::tree::loads $net]] $wire $load \
+        [string range $cell 16 end]]
 }
-lappend stages [list clk_core_trunk $centre_x $trunk_y]
-foreach stage $stages {
-    lassign $stage name x y
-    set buffer [add_buffer $name sky130_fd_sc_hd__clkbuf_16 $x $y]
-    [$buffer findITerm A] connect $feed
-    set feed [[$buffer findITerm X] getNet]
+
+# Find the clk_core sinks
+set clock_net [$::tree::block findNet clk_core]
+set sinks [::tree::loads $clock_net]
+set macro_sinks {}
+set cell_sinks {}
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        lappend macro_sinks $iterm
+    } else {
+        lappend cell_sinks $iterm
+    }
 }
-set trunk_net $feed
+
+# Place the root beside the pin and the trunk buffer in the middle channel
+# The root drives the trunk buffer alone, about 700 um north.
+set pin_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set core [$::tree::block getCoreArea]
+set root [::tree::add_buffer clk_core_root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMin] + 4 * $::tree::dbu}]]
 foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $trunk_net
 }
-puts [format "cts: clk_core trunk of %.0f um with %d repeaters at a reach of %.0f um, %d sinks" $distance \
-    $repeaters $trunk_reach [llength $sinks]]
+[$root findITerm A] connect $clock_net
+set trunk [::tree::add_buffer clk_core_trunk $centre_x $trunk_y]
+[$trunk findITerm A] connect [[$root findITerm X] getNet]
+set trunk_net [[$trunk findITerm X] getNet]
+set trunk_point [list $centre_x $trunk_y]
+set upper [list $root $trunk]
 
-# Drive the registers behind each clock gate
-# A gate takes the smallest size that drives its registers at the slew aim. Where even the largest cannot,
-# the registers are grouped under leaf buffers, each of the smallest size that drives its leaf, and the leaves
-# under further buffers until the gate can drive them. The tree builder sees the gates' delay and balances
-# their branches with the rest.
-set gate_buffers 0
-array set gate_cells {}
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    $gated setSigType CLOCK
-    set items [lmap sink [$gated getITerms] {expr {[$sink isInputSignal] ? [pin_item $sink] : [continue]}}]
-    set output [lrange [pin_item [$inst findITerm GCLK]] 1 2]
-    set level 0
-    set repeaters 0
-    while {[net_load $items $output] > $slew_load([lindex $gate_sizes end])} {
-        set groups [group_registers $items]
-
-        # Bring a straggler halfway to its nearest neighbour
-        # A register placed far from the rest of its gate's registers shares a leaf with none of them, and the
-        # levels above would never merge it, so a repeater halves the gap until it can join a leaf. A last
-        # buffer too far for the gate to drive is brought halfway to the gate the same way.
-        if {[llength $groups] == [llength $items]} {
-            if {[incr repeaters] > 8} {
-                utl::error FLW 43 "[$inst getName] has registers that 8 repeaters cannot bring together"
-            }
-            set count [llength $items]
-            set centre_x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}]
-            set centre_y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]
-            set far [lindex [lsort -real -decreasing -index 0 [lmap item $items {list \
-                [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] $item}]] 0 1]
-            set near [list {} {*}$output 0.0]
-            set gap inf
-            foreach item $items {
-                set distance [expr {abs([lindex $item 1] - [lindex $far 1]) + abs([lindex $item 2] - [lindex $far 2])}]
-                if {$item ne $far && $distance < $gap} {
-                    set near $item
-                    set gap $distance
-                }
-            }
-            set buffer [add_buffer [$inst getName]_leaf_[incr gate_buffers] sky130_fd_sc_hd__clkbuf_16 \
-                [expr {([lindex $far 1] + [lindex $near 1]) / 2}] [expr {([lindex $far 2] + [lindex $near 2]) / 2}]]
-            [lindex $far 0] disconnect
-            [lindex $far 0] connect [[$buffer findITerm X] getNet]
-            [$buffer findITerm A] connect $gated
-            set items [lreplace $items [lsearch -exact $items $far] [lsearch -exact $items $far] \
-                [pin_item [$buffer findITerm A]]]
-            continue
-        }
-        if {[incr level] > 6} {
-            utl::error FLW 41 "[$inst getName] needs more than 6 levels of buffers"
-        }
-        set parents {}
-        foreach group $groups {
-            lassign $group members centre load
-            set buffer [add_buffer [$inst getName]_leaf_[incr gate_buffers] [cell_for_load $buffer_sizes $load] \
-                {*}$centre]
-            foreach member $members {
-                [lindex $member 0] disconnect
-                [lindex $member 0] connect [[$buffer findITerm X] getNet]
-            }
-            [$buffer findITerm A] connect $gated
-            lappend parents [pin_item [$buffer findITerm A]]
-        }
-        set items $parents
-    }
-    set cell [cell_for_load $gate_sizes [net_load $items $output]]
-    if {[[$inst getMaster] getName] ne $cell} {
-        $inst swapMaster [$db findMaster $cell]
-    }
-    incr gate_cells($cell)
-    incr gate_cells(levels$level)
+# Cut the sinks into regions
+# The cells north and south of the middle of the hit-buffer row are each cut at the pin's channel into a west
+# and an east region of 0.3 to 0.4 mm2, so that the trunk buffer sees about the same wire to every region.
+set regions {}
+foreach region {south_west south_east north_west north_east} {
+    set region_sinks($region) {}
+    set macro_pins($region) {}
 }
-puts "cts: $gate_buffers buffers behind clock gates, gates and their levels: [array get gate_cells]"
-
-# Build the trees below the trunk and the clk_reg pin
-# The slew aim at the registers sets the leaves' size. A leaf of 27 registers over 190 um reached 151 ps at tt,
-# over sign-off's 150 ps at register pins, so leaves span at most 140 um. At an aim of 0.22 ns a leaf of 31
-# registers over 95 um still reached 153 ps at tt after routing, behind a parent at 0.242 ns at ss, so the aim
-# is 0.20 ns. The skew bound keeps the tree builder from spending skew on data slack.
-clock_tree_synthesis -clk_nets [list [$trunk_net getName] clk_reg] -max_skew 0.4 -max_slew 0.20 \
-    -sink_clustering_max_diameter 140 \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-
-# Remove the builder's buffer below the trunk
-# The trunk drives one buffer that adds a stage to every register. It is removed where the trunk can drive the
-# buffers below it, by the wire of the register leaves: a level-2 buffer 380 um north of the trunk left the
-# trunk's net at 0.253 ns at ss after routing, although the trunk's own wire figure gave it room.
-set merged 0
-foreach iterm [$trunk_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
+foreach iterm $cell_sinks {
+    lassign [::tree::point $iterm] x y
+    set row [expr {$y < ($hits_bottom + $hits_top) / 2 ? "south" : "north"}]
+    lappend region_sinks(${row}_[expr {$x < $centre_x ? "west" : "east"}]) $iterm
+}
+foreach region {south_west south_east north_west north_east} {
+    if {[llength $region_sinks($region)] > 0} {
+        lappend regions $region
     }
-    set single [$iterm getInst]
-    if {[llength [$trunk_net getITerms]] != 2 || ![string match *__clkbuf_* [[$single getMaster] getName]]} {
-        break
+}
+
+# Place each tap at the centre of its region's sinks
+# The SRAM clock pins go to the region of the nearest tap.
+foreach region $regions {
+    set points [lmap iterm $region_sinks($region) {::tree::point $iterm}]
+    set count [llength $points]
+    set tap_point($region) [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
+}
+foreach iterm $macro_sinks {
+    set point [::tree::point $iterm]
+    set nearest [lindex [lsort -real -index 1 [lmap region $regions {list $region \
+        [::tree::distance $point $tap_point($region)]}]] 0 0]
+    lappend macro_pins($nearest) $iterm
+}
+
+# Place a rib for each tap
+# A rib stands beside the trunk buffer where its tap lies within one buffer's reach. A farther tap's rib moves
+# toward it, north up the channel above the trunk buffer first and then along the row, until the tap is in reach.
+# The rib also drives the buffer of its region's SRAM pins beside the tap, which the reach counts.
+set taps {}
+foreach region $regions {
+    lassign $tap_point($region) tap_x tap_y
+    set loads [expr {[llength $macro_pins($region)] > 0 ? 2 : 1}]
+    set reach [expr {($::tree::aim_load($::tree::buffer) - $loads * $::tree::buffer_pin) / $::tree::trunk_wire}]
+    set over [expr {max(0.0, [::tree::distance $trunk_point $tap_point($region)] - $reach) * $::tree::dbu}]
+    set rise [expr {min($over, abs($tap_y - $trunk_y))}]
+    set rib_y [expr {$trunk_y + ($tap_y > $trunk_y ? $rise : -$rise)}]
+    set rib_x [expr {$centre_x + ($tap_x > $centre_x ? 1 : -1) * ($over - $rise)}]
+    set rib [::tree::add_buffer clk_core_${region}_rib $rib_x $rib_y]
+    [$rib findITerm A] connect $trunk_net
+    set tap [::tree::add_buffer clk_core_${region}_tap $tap_x $tap_y]
+    [$tap findITerm A] connect [[$rib findITerm X] getNet]
+    foreach iterm $region_sinks($region) {
+        $iterm connect [[$tap findITerm X] getNet]
+    }
+    set rib_of($region) $rib
+    lappend taps $tap
+    lappend upper $rib $tap
+    puts [format "cts: %-10s %5d sinks and %2d SRAM pins, tap at (%.0f, %.0f), rib at (%.0f, %.0f)" $region \
+        [llength $region_sinks($region)] [llength $macro_pins($region)] [expr {$tap_x / $::tree::dbu}] \
+        [expr {$tap_y / $::tree::dbu}] [expr {$rib_x / $::tree::dbu}] [expr {$rib_y / $::tree::dbu}]]
+}
+
+# Legalize the upper buffers and keep them and the gates through the tree builder
+detailed_placement
+foreach inst [$::tree::block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match clk_core_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Build the trees below the taps and the clk_reg pin
+# The slew aim of 0.20 ns at the registers keeps them inside 150 ps at tt after routing (run 037). The skew
+# bound keeps the tree builder from spending skew on data slack.
+proc ::tree::build {nets size diameter} {
+    clock_tree_synthesis -clk_nets $nets -max_skew 0.4 -max_slew 0.20 \
+        -sink_clustering_size $size -sink_clustering_max_diameter $diameter -no_gate_clones \
+        -root_buf sky130_fd_sc_hd__clkbuf_16 \
+        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
+
+# Remove the builder's buffer below a tap
+# The builder puts one buffer below the net that it is given, which adds a stage to every sink. The tap drives
+# that buffer's loads itself where they lie within its reach.
+proc ::tree::merge_root {tap} {
+    set tap_net [[$tap findITerm X] getNet]
+    set loads [::tree::loads $tap_net]
+    set single [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match *__clkbuf_* [[$single getMaster] getName]]} {
+        return
     }
     set below [[$single findITerm X] getNet]
-    set moved [lmap sink [$below getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
-    set trunk_point [lrange [pin_item [lindex [lmap term [$trunk_net getITerms] \
-        {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]] 1 2]
-    set load [net_load [lmap sink $moved {pin_item $sink}] $trunk_point]
-    if {$load > $slew_load(sky130_fd_sc_hd__clkbuf_16)} {
-        puts [format "cts: builder's buffer below the trunk kept, the trunk would drive %.3f pF" $load]
-        break
+    set moved [::tree::loads $below]
+    set points [concat [list [::tree::point [$tap findITerm X]]] [lmap iterm $moved {::tree::point $iterm}]]
+    set load [expr {$::tree::trunk_wire * [::tree::wire_length $points] + $::tree::buffer_pin * [llength $moved]}]
+    if {$load > $::tree::aim_load($::tree::buffer)} {
+        puts [format "cts: [$tap getName] keeps the builder's buffer, it would drive %.3f pF without it" $load]
+        return
     }
     odb::dbInst_destroy $single
-    foreach sink $moved {
-        $sink disconnect
-        $sink connect $trunk_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $tap_net
     }
     odb::dbNet_destroy $below
-    incr merged
 }
-puts "cts: $merged single buffers below the trunk removed, trunk drives [expr {[llength [$trunk_net getITerms]] - 1}]"
+
+# Count the levels below a tap
+# A clone counts as a level, as does a buffer.
+proc ::tree::depth {net} {
+    set levels 0
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            set levels [expr {max($levels, 1)}]
+        } elseif {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+            set levels [expr {max($levels, 1 + [::tree::depth [[$inst findITerm X] getNet]])}]
+        }
+    }
+    return $levels
+}
+
+# Build again where a tap has more levels than the others
+# With sink clusters of up to 40 over 160 um the builder gave three regions four levels below the tap and the
+# fourth five, depending on the clusters alone; smaller clusters gave that region four. A region with more
+# levels than the least, or whose tap cannot drive the level below the builder's own buffer, is built again
+# with the next cluster setting, until all match.
+set settings {{40 160} {30 120} {32 140} {36 150} {26 110}}
+::tree::build [concat [lmap tap $taps {[[$tap findITerm X] getNet] getName}] clk_reg] {*}[lindex $settings 0]
+foreach tap $taps {
+    ::tree::merge_root $tap
+    set levels($tap) [::tree::depth [[$tap findITerm X] getNet]]
+}
+set depth [tcl::mathfunc::min {*}[lmap tap $taps {set levels($tap)}]]
+foreach tap $taps {
+    foreach setting [lrange $settings 1 end] {
+        if {$levels($tap) == $depth} {
+            break
+        }
+        puts "cts: [$tap getName] has $levels($tap) levels below it, built again with clusters of $setting"
+        ::tree::build [list [[[$tap findITerm X] getNet] getName]] {*}$setting
+        ::tree::merge_root $tap
+        set levels($tap) [::tree::depth [[$tap findITerm X] getNet]]
+    }
+    if {$levels($tap) != $depth} {
+        utl::warn FLW 48 "[$tap getName] has $levels($tap) levels below it, the others $depth"
+    }
+}
+puts "cts: the builder put $depth levels below the taps"
+
+# Find a path around the SRAMs and the keep-out
+# A breadth-first search on a grid of 10 um cells gives a shortest Manhattan path between two points. The
+# points move to the nearest free cell first, since an SRAM clock pin lies on the macro's edge.
+set ::tree::grid [expr {10 * $::tree::dbu}]
+set ::tree::columns [expr {[$core xMax] / $::tree::grid + 1}]
+set ::tree::rows [expr {[$core yMax] / $::tree::grid + 1}]
+set obstacles {}
+foreach inst [$::tree::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend obstacles [$inst getBBox]
+    }
+}
+foreach blockage [$::tree::block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend obstacles [$blockage getBBox]
+    }
+}
+set margin [expr {5 * $::tree::dbu}]
+for {set column 0} {$column < $::tree::columns} {incr column} {
+    for {set row 0} {$row < $::tree::rows} {incr row} {
+        set x [expr {($column + 0.5) * $::tree::grid}]
+        set y [expr {($row + 0.5) * $::tree::grid}]
+        foreach box $obstacles {
+            if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin
+                    && $y < [$box yMax] + $margin} {
+                set ::tree::blocked($column,$row) 1
+                break
+            }
+        }
+    }
+}
+
+proc ::tree::cell_of {point} {
+    set column [expr {int([lindex $point 0] / $::tree::grid)}]
+    set row [expr {int([lindex $point 1] / $::tree::grid)}]
+    for {set ring 0} {$ring < 20} {incr ring} {
+        for {set dx -$ring} {$dx <= $ring} {incr dx} {
+            for {set dy -$ring} {$dy <= $ring} {incr dy} {
+                set cell [expr {$column + $dx}],[expr {$row + $dy}]
+                if {![info exists ::tree::blocked($cell)]} {
+                    return $cell
+                }
+            }
+        }
+    }
+    utl::error FLW 45 "no free place near ($point)"
+}
+
+proc ::tree::grid_path {from to} {
+    set start [::tree::cell_of $from]
+    set goal [::tree::cell_of $to]
+    array set parent [list $start {}]
+    set queue [list $start]
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set cell [lindex $queue $head]
+        if {$cell eq $goal} {
+            break
+        }
+        lassign [split $cell ,] column row
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set next_column [expr {$column + $dx}]
+            set next_row [expr {$row + $dy}]
+            set next $next_column,$next_row
+            if {$next_column < 0 || $next_row < 0 || $next_column >= $::tree::columns || $next_row >= $::tree::rows
+                    || [info exists parent($next)] || [info exists ::tree::blocked($next)]} {
+                continue
+            }
+            set parent($next) $cell
+            lappend queue $next
+        }
+    }
+    if {![info exists parent($goal)]} {
+        utl::error FLW 46 "no path from ($from) to ($to)"
+    }
+    set path {}
+    for {set cell $goal} {$cell ne {}} {set cell $parent($cell)} {
+        lassign [split $cell ,] column row
+        set path [linsert $path 0 [list [expr {($column + 0.5) * $::tree::grid}] [expr {($row + 0.5) * $::tree::grid}]]]
+    }
+    return $path
+}
+
+# Drive the SRAM clock pins
+# The SRAM clock pins lie up to 1,500 um from their taps, and with them the builder gave every register of a
+# region one more level. Each region's pins get a buffer of their own beside the tap, driven by the rib, and
+# below it each pin a chain of as many buffers as the builder put below the taps, at equal steps along a path
+# around the macros.
+set chains {}
+foreach region $regions {
+    if {[llength $macro_pins($region)] == 0} {
+        continue
+    }
+    lassign $tap_point($region) tap_x tap_y
+    set macro_tap [::tree::add_buffer clk_core_${region}_macros $tap_x [expr {$tap_y + 10 * $::tree::dbu}]]
+    [$macro_tap findITerm A] connect [[$rib_of($region) findITerm X] getNet]
+    lappend upper $macro_tap
+    foreach iterm $macro_pins($region) {
+        set path [::tree::grid_path [list $tap_x $tap_y] [::tree::point $iterm]]
+        set steps [expr {[llength $path] - 1}]
+        set feed [[$macro_tap findITerm X] getNet]
+        set name clk_core_[regsub -all {\W+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
+        set chain {}
+        for {set stage 0} {$stage < $depth} {incr stage} {
+            set buffer [::tree::add_buffer ${name}_$stage {*}[lindex $path [expr {$steps * $stage / $depth}]]]
+            [$buffer findITerm A] connect $feed
+            set feed [[$buffer findITerm X] getNet]
+            lappend chain $buffer
+        }
+        $iterm connect $feed
+        lappend chains [list $iterm $region $name $chain]
+    }
+}
+detailed_placement
+
+# Size the hand-placed buffers
+# A chain's last buffer reaches its pin around the macro's corner, and two chain ends of 0.03 pF on clkbuf_4
+# reached 0.27 and 0.29 ns at ss after routing, so chain buffers keep a third of their load in hand.
+foreach buffer $upper {
+    puts "cts: [::tree::size_buffer $buffer]"
+}
+foreach entry $chains {
+    foreach buffer [lindex $entry 3] {
+        puts "cts: [::tree::size_buffer $buffer 1.5]"
+    }
+}
+
+# Time the trees at the slow corner
+proc ::tree::arrival {iterm} {
+    get_property [get_pins [$iterm getName /]] arrival_max_rise
+}
+
+proc ::tree::register_pins {net} {
+    set pins {}
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+        if {$output eq "NULL"} {
+            lappend pins $iterm
+        } else {
+            lappend pins {*}[::tree::register_pins [$output getNet]]
+        }
+    }
+    return $pins
+}
+
+proc ::tree::time_regions {regions} {
+    estimate_parasitics -placement
+    foreach region $regions {
+        set arrivals [lsort -real [lmap iterm [::tree::register_pins \
+            [[[$::tree::block findInst clk_core_${region}_tap] findITerm X] getNet]] {::tree::arrival $iterm}]]
+        set ::tree::mean($region) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "cts: %-10s %5d registers at %.3f to %.3f ns, mean %.3f ns" $region [llength $arrivals] \
+            [lindex $arrivals 0] [lindex $arrivals end] $::tree::mean($region)]
+    }
+}
+set_propagated_clock [all_clocks]
+::tree::time_regions $regions
+
+# Pad the SRAM pins that come early
+# A short chain's light stages take about 0.2 ns each where the builder's take 0.35 ns, so each pin more than
+# 0.15 ns ahead of its region's registers gets a clkbuf_4 for every 0.25 ns, beside the pin.
+set padded 0
+foreach entry $chains {
+    lassign $entry iterm region name chain
+    set early [expr {$::tree::mean($region) - [::tree::arrival $iterm]}]
+    set pads [expr {$early > 0.15 ? max(1, round($early / 0.25)) : 0}]
+    lassign [split [::tree::cell_of [::tree::point $iterm]] ,] column row
+    for {set pad 0} {$pad < $pads} {incr pad} {
+        set last [lindex $chain end]
+        set buffer [::tree::add_buffer ${name}_pad_$pad [expr {($column + 0.5) * $::tree::grid}] \
+            [expr {($row + 0.5) * $::tree::grid}] sky130_fd_sc_hd__clkbuf_4]
+        $iterm disconnect
+        [$buffer findITerm A] connect [[$last findITerm X] getNet]
+        $iterm connect [[$buffer findITerm X] getNet]
+        lappend chain $buffer
+        incr padded
+    }
+    lset chains [lsearch -exact -index 0 $chains $iterm] 3 $chain
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $chains {
+    lassign $entry iterm region name chain
+    puts [format "cts: %-46s %.3f ns, %d buffers below the tap's, region mean %.3f ns" [$iterm getName /] \
+        [::tree::arrival $iterm] [llength $chain] $::tree::mean($region)]
+}
+puts "cts: $padded pads before SRAM clock pins"
 
 # Keep the trees through timing repair
 # The repairs could otherwise resize clock cells as data cells, so every driver of a clock net is kept.
 set kept 0
-foreach net [$block getNets] {
+foreach net [$::tree::block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
