@@ -213,7 +213,7 @@ endef
 $(HANDOFF_DIR)/manifest.txt: $(FINAL_GDS) $(HANDOFF_FILES) | ihp
 	$(call write_views,$(HANDOFF_DIR),$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),$(FLOW_DIR)/$(DESIGN)_final.v,$(IHP_NETLIST))
 
-handoff: $(HANDOFF_DIR)/manifest.txt eco-handoff
+handoff: $(HANDOFF_DIR)/manifest.txt
 
 # View check
 # The abstract against the routed DEF, each Liberty's pins against the netlist, and the port slack of the
@@ -342,124 +342,8 @@ ci-flow-case: $(PLACED_DEF)
 	@grep -h 'FAIL' $(CHECKS_DIR)/cases/flow/spare_clock.log | head -n 2 | sed 's/^/    /'
 	@echo "case ci-flow: failed as it should"
 
-# ---------------------------------------------------------------------------
-# Release 2.1: STATUS and the new ID, the patched copy of the sources
-# ---------------------------------------------------------------------------
-
-# The locked RTL, testbench and model stay as they are; the change is one patch applied to a copy.
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/status.patch
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_BASE_SOURCES := $(sort $(shell find rtl tb model -type f))
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/applied.txt
-
-$(ECO_STAMPS)/src.hash: FORCE
-	$(call stamp,$(ECO_PATCH) $(ECO_BASE_SOURCES),)
-
-$(ECO_SRC)/applied.txt: $(ECO_STAMPS)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
-	grep '^+++ ' $(ECO_PATCH) | sed 's|^+++ [^/]*/||' > $@
-	@echo "eco-src: $$(wc -l < $@) files patched in $(ECO_SRC)"
-
-# Synthesis of the patched copy with the release's script and settings
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/applied.txt $(SETUP_DIR)/source.txt FORCE
-	$(call stamp,$(ECO_RTL_FILES) eco/design.json $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(FUNC_SDC) $(SETUP_FILES),$(DERAND_DEPTH) $(SYNTH_EFFORT))
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.hash
-	@echo "eco-synth: $(words $(ECO_RTL_FILES)) patched source files, DERAND_DEPTH=$(DERAND_DEPTH)"
-	@mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(ECO_SYNTH_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
-	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="DERAND_DEPTH=$(DERAND_DEPTH)" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_MACRO_LIBS="$(filter %.lib,$(SETUP_FILES))" SYNTH_MACRO_LEFS="$(filter %.lef,$(SETUP_FILES))" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-
+# STATUS hand mutants
 include scripts/status.mk
-
-# The change's edit list: the changed cone by proof, mapped onto the north groups' spares
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_EDITS := $(ECO_PATCH_DIR)/edits.txt
--include flow/eco_patch.mk
-
-# The change on the routed database: route its nets with every other wire held, splice, check
-ECO_ROUTE_DIR := $(ECO_DIR)/route
-ECO_LAYOUT_DB := $(ECO_DIR)/$(DESIGN)_eco.odb
-ECO_LAYOUT_FILES := flow/eco_route.tcl flow/eco_splice.py flow/eco_layout.tcl
-
-.PHONY: eco-layout eco-final
-eco-layout: $(ECO_LAYOUT_DB)
-
-$(ECO_STAMPS)/layout.hash: $(ECO_EDITS) $(FINAL_GDS) FORCE
-	$(call stamp,$(ECO_EDITS) $(FINAL_DEF) $(ECO_LAYOUT_FILES),)
-
-$(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.hash
-	@mkdir -p $(ECO_ROUTE_DIR)
-	START_DEF=$(FINAL_DEF) EDITS=$(ECO_EDITS) ECO_OUTPUT=$(ECO_ROUTE_DIR) SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
-	$(PNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/route.log
-	python3 flow/eco_splice.py --start $(FINAL_DEF) --routed $(ECO_ROUTE_DIR)/routed.def --edits $(ECO_EDITS) \
-	  --rerouted $(ECO_ROUTE_DIR)/rerouted.txt --branches $(ECO_ROUTE_DIR)/branches.txt \
-	  --drc $(ECO_ROUTE_DIR)/route_drc.rpt --output $(ECO_ROUTE_DIR)/spliced.def
-	ECO_OUTPUT=$(ECO_ROUTE_DIR) SPLICED_DEF=$(ECO_ROUTE_DIR)/spliced.def OUTPUT_DB=$@ SETUP_DIR=$(SETUP_DIR) \
-	NUM_CORES=$(NUM_CORES) $(PNR) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/layout.log
-
-# The layout check must fail on a patched DEF with one via moved off its wire
-.PHONY: eco-layout-case
-eco-layout-case: $(ECO_LAYOUT_DB)
-	@mkdir -p $(ECO_ROUTE_DIR)/case
-	python3 tests/cases/eco_via_moved.py $(ECO_ROUTE_DIR)/spliced.def $(ECO_ROUTE_DIR)/case/via_moved.def
-	@if ECO_OUTPUT=$(ECO_ROUTE_DIR)/case SPLICED_DEF=$(ECO_ROUTE_DIR)/case/via_moved.def \
-	  OUTPUT_DB=$(ECO_ROUTE_DIR)/case/via_moved.odb SETUP_DIR=$(SETUP_DIR) NUM_CORES=$(NUM_CORES) \
-	  $(PNR) -exit flow/eco_layout.tcl > $(ECO_ROUTE_DIR)/case/layout.log 2>&1; then \
-	  echo "case eco-layout: the check PASSED a moved via"; exit 1; \
-	fi
-	@grep -h 'FLW-008' $(ECO_ROUTE_DIR)/case/layout.log | head -n 2 | sed 's/^/    /'
-	@echo "case eco-layout: failed as it should"
-
-# Final database, DEF, netlist and GDS of the change, streamed as the release's are
-ECO_RESULTS := $(ECO_DIR)/results/sky130hd/$(DESIGN)/base
-ECO_FINAL_GDS := $(ECO_DIR)/$(DESIGN)_eco_final.gds
-ECO_FINAL_DEF := $(ECO_DIR)/$(DESIGN)_eco_final.def
-ECO_FINAL_NETLIST := $(ECO_DIR)/$(DESIGN)_eco_final.v
-ECO_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_DIR)
-
-eco-final: $(ECO_FINAL_GDS)
-
-$(ECO_STAMPS)/final.hash: $(ECO_LAYOUT_DB) FORCE
-	$(call stamp,$(ECO_LAYOUT_DB) flow/final.tcl flow/gds_pins.py,)
-
-$(ECO_FINAL_GDS): $(ECO_STAMPS)/final.hash
-	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs/sky130hd/$(DESIGN)/base
-	DATABASE=$(ECO_LAYOUT_DB) RESULTS_DIR=$(ECO_RESULTS) $(PNR) -exit flow/final.tcl
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(DESIGN)_eco_final.odb
-
-$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_GDS) ;
-
-# Picture of the change's region for the documents: used spares ringed red, the new nets' wires black and the
-# new wires of release 2.0's nets green (the tapped nets' branches and the used groups' tie nets)
-.PHONY: eco-region-image
-eco-region-image: $(ECO_FINAL_GDS)
-	python3 flow/eco_region_image.py --start $(FINAL_DEF) --change $(ECO_FINAL_DEF) --spares $(ECO_PATCH_DIR)/spares_used.txt \
-	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SETUP_FILES)) \
-	  --output $(ECO_DIR)/region.png
-	convert $(ECO_DIR)/region.png -colors 16 doc/eco_region.png
 
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence
@@ -476,26 +360,6 @@ $(PLACED_NETLIST): $(PLACED_DB)
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out
-
-# Equivalence of release 2.1's routed netlist with the patched copy's RTL, with scan_en held at 0 and the scan
-# outputs left out, in a working folder of its own
-.PHONY: eco-equiv
-eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
-	  EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_WORK=$(shell readlink -f build)/equiv/eco
-
-# The proof must fail on release 2.0's routed netlist, which has no STATUS
-.PHONY: eco-equiv-case
-eco-equiv-case: $(FINAL_GDS) $(ECO_NETLIST)
-	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/$(DESIGN)_final.v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
-	  EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_WORK=$(shell readlink -f build)/equiv/eco_case > $(ECO_DIR)/equiv_case.log 2>&1; then \
-	  echo "case eco-equiv: release 2.0's netlist PASSED against the patched sources"; exit 1; \
-	fi
-	@grep -q 'NOT-EQUIVALENT' $(ECO_DIR)/equiv_case.log \
-	  || { echo "case eco-equiv: the proof stopped without a verdict ($(ECO_DIR)/equiv_case.log)"; exit 1; }
-	@echo "case eco-equiv: release 2.0's netlist differs from the patched sources, as it should"
 
 # ---------------------------------------------------------------------------
 # Sign-off and integration checks
@@ -532,25 +396,9 @@ prove-mutants-case:
 	  || { echo "case prove-mutants: a non-equivalent mutation was not refuted"; exit 1; }
 	@echo "case prove-mutants: failed as it should"
 
-# The same proofs on release 2.1's patched copy, where the sign-off command's mutant check finds the same three
-# survivors. The proofs take a copy of their own, so that they never race a rebuild of build/eco/src in another
-# lane of CI.
-.PHONY: eco-prove-mutants
-ECO_PROOF_SRC = $(ECO_DIR)/formal/patched
-
-$(ECO_PROOF_SRC)/applied.txt: $(ECO_PATCH) $(ECO_BASE_SOURCES)
-	rm -rf $(ECO_PROOF_SRC)
-	mkdir -p $(ECO_PROOF_SRC)
-	cp -r rtl tb model $(ECO_PROOF_SRC)/
-	patch -p1 -d $(ECO_PROOF_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
-	grep '^+++ ' $(ECO_PATCH) | sed 's|^+++ [^/]*/||' > $@
-
-eco-prove-mutants: $(ECO_PROOF_SRC)/applied.txt
-	MUTANT_RTL=$(ECO_PROOF_SRC)/rtl formal/prove_mutants.sh $(ECO_DIR)/formal
-
 # Every integration check, ending with a count of passed and failed steps
 # Steps joined by '+' run in turn in one lane, and the lanes run side by side.
-CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early prove-mutants+prove-mutants-case+eco-prove-mutants ci-eco
+CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early prove-mutants+prove-mutants-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -564,24 +412,14 @@ ci:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuild both layouts, run the sign-off command on each, then the project's own scripts
-# The own scripts run beside the command, since neither reads what the other writes, and the change is built
-# while the release's layout is judged. The first sign-off of a configuration on a clean checkout writes its
-# record (SIGNOFF_ARGS or ECO_SIGNOFF_ARGS=--record), which is then committed; every later run compares with it.
+# Rebuild the layout, then run the sign-off command and the project's own scripts beside it
+# Neither reads what the other writes. The first sign-off on a clean checkout writes its record
+# (SIGNOFF_ARGS=--record), which is then committed; every later run compares with it.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: signoff signoff-release signoff-eco eco-build
+.PHONY: signoff
 signoff: $(FINAL_GDS) $(IHP_NETLIST)
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-release eco-build || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED) on both layouts"; \
-	exit $$status
-
-signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT); \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) \
@@ -590,19 +428,5 @@ signoff-release: $(FINAL_GDS) $(IHP_NETLIST)
 	$(MAKE) --no-print-directory own-checks clock-slew || status=1; \
 	wait $$command || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN).log; \
-	echo "signoff: release 2.0 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
-	exit $$status
-
-eco-build: $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_PATCH_DIR)/proved.txt eco-ihp eco-handoff
-
-signoff-eco: eco-build
-	@mkdir -p $(SIGNOFF_OUT); \
-	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
-	  > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & \
-	command=$$!; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	wait $$command || status=1; \
-	tail -n 3 $(SIGNOFF_OUT)/$(DESIGN)_eco.log; \
-	echo "signoff: release 2.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: sign-off command and own scripts $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status

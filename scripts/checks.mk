@@ -320,9 +320,3 @@ decap-report-case: $(DECAP_DEF)
 	@mkdir -p $(CASES_DIR)
 	python3 tests/cases/decap_spice_broken.py $(DECAP_SPICE) $(CASES_DIR)/decap_spice_broken.spice sky130_fd_sc_hd__decap_8
 	$(call expect_failure,decap-report,decap_8 removed from the cell SPICE view,DECAP_SPICE=$(CASES_DIR)/decap_spice_broken.spice)
-
-# ---------------------------------------------------------------------------
-# Release 2.1
-# ---------------------------------------------------------------------------
-
-include scripts/eco_checks.mk

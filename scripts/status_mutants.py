@@ -75,11 +75,11 @@ def write_schemata(mutants, source_dir, copy_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run hand mutants of the patched sources against the testbench")
+    parser = argparse.ArgumentParser(description="Run hand mutants of the sources against the testbench")
     parser.add_argument("--mutants", required=True, help="tab-separated list of mutants")
-    parser.add_argument("--design", required=True, help="design description of the patched copy")
-    parser.add_argument("--src", required=True, help="root of the patched copy")
-    parser.add_argument("--prefix", help="root of the patched copy as the design description names it")
+    parser.add_argument("--design", required=True, help="design description of the sources")
+    parser.add_argument("--src", required=True, help="root of the sources")
+    parser.add_argument("--prefix", help="root of the sources as the design description names them")
     parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
     parser.add_argument("--batch", required=True, help="command that runs a source list and a run list")
     parser.add_argument("--jobs", type=int, default=4)
@@ -93,7 +93,8 @@ def main():
     write_schemata(mutants, args.src, copy_dir)
 
     # Sources and runs
-    prefix = (args.prefix or args.src).rstrip("/") + "/"
+    prefix = args.src if args.prefix is None else args.prefix
+    prefix = prefix.rstrip("/") + "/" if prefix else ""
     files = []
     for path in design["files"] + args.models + design["bench"]["files"]:
         files.append(os.path.join(copy_dir, path[len(prefix):]) if path.startswith(prefix) else path)
@@ -115,7 +116,7 @@ def main():
     # Run the batch
     batch_dir = os.path.join(args.out, "batch")
     command = f"{args.batch} {args.out}/sources.f {args.out}/runs.txt {batch_dir} {args.jobs}"
-    print(f"status_mutants: {len(rows)} runs, {len(plusargs)} for the sources as patched and for each mutant")
+    print(f"status_mutants: {len(rows)} runs, {len(plusargs)} for the sources as they are and for each mutant")
     sys.stdout.flush()
     subprocess.run(command, shell=True, check=False)
     verdicts = {}
@@ -129,13 +130,13 @@ def main():
         print(f"status_mutants: FAIL, the batch gave no verdict for {len(missing)} runs, first row {missing[0]}")
         return 1
 
-    # The sources as patched must pass every run
+    # The sources as they are must pass every run
     failed = 0
     baseline = [row for row, (number, _) in enumerate(rows) if number == 0]
     for row in baseline:
         if verdicts[row][0] != "pass":
             failed += 1
-            print(f"status_mutants: the patched sources FAIL {rows[row][1]}: {verdicts[row][2]}")
+            print(f"status_mutants: the sources FAIL {rows[row][1]}: {verdicts[row][2]}")
     if failed:
         print(f"status_mutants: FAIL, {failed} runs fail without a mutant, so no mutant can be judged")
         return 1
