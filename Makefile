@@ -408,6 +408,9 @@ ci:
 
 -include scripts/checks.mk
 
+# Clock-enable report of the workload
+include scripts/clock_enable.mk
+
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
