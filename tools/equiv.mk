@@ -8,7 +8,7 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_CONSTANTS ?=
 EQUIV_REMOVE_PORTS ?=
 EQUIV_CLOCKS ?= clk_core clk_reg
-# Sources of the reference; a later release's patched copy names its own, and RTL_FILES is left alone, since
+# Sources of the reference; a copy of other sources can name its own, and RTL_FILES is left alone, since
 # the release's synthesis reads it.
 EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_BUDGET_S ?= 1800
