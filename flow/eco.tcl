@@ -34,12 +34,12 @@ proc extract_corners {stage} {
 }
 extract_corners before
 
-# Note each cell's size before the repair
+# Note each cell's size and place before the repair
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Repair what fails
@@ -59,12 +59,14 @@ if {[sta::worst_slack -min] < 0.05} {
 }
 
 # Place the new and resized cells
-# The cells that the repair left as they were are locked, so only the changed ones move.
+# The cells that the repair left as they were are locked, so only the changed ones move. The repair also moves
+# tie cells nearer to the SRAM pins that they feed, and those are legalized too: locked where the repair put
+# them, two conb_1 abutted taps and failed the padding check.
 set locked {}
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         lappend locked [list $name [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
     } else {
@@ -74,7 +76,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "eco: $moved new or resized cells free to move"
+puts "eco: $moved new, resized or moved cells free to move"
 
 # Clear decap cells beside the changed cells
 # Decap cells stand in every wider gap since routing, so the changed cells get room within 20 um of where the
