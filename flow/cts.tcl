@@ -119,9 +119,10 @@ proc ::tree::size_buffer {buffer {margin 1.0}} {
         }
     }
     if {[[$buffer getMaster] getName] ne $cell} {
+        set kept [$buffer isDoNotTouch]
         $buffer setDoNotTouch 0
         $buffer swapMaster [$::tree::db findMaster $cell]
-        $buffer setDoNotTouch 1
+        $buffer setDoNotTouch $kept
     }
     return [format "%-32s %2d loads %5.0f um %.3f pF %s" [$net getName] [llength [::tree::loads $net]] $wire $load \
         [string range $cell 16 end]]
@@ -193,7 +194,9 @@ foreach iterm $macro_sinks {
 # Place a rib for each tap
 # A rib stands beside the trunk buffer where its tap lies within one buffer's reach. A farther tap's rib moves
 # toward it, north up the channel above the trunk buffer first and then along the row, until the tap is in reach.
-# The rib also drives the buffer of its region's SRAM pins beside the tap, which the reach counts.
+# The rib also drives the buffer of its region's SRAM pins beside the tap, which the reach counts. A north rib
+# stands above the hit-buffer row rather than in the channel, where global routing overflowed at the
+# channel's north end.
 set taps {}
 foreach region $regions {
     lassign $tap_point($region) tap_x tap_y
@@ -201,8 +204,11 @@ foreach region $regions {
     set reach [expr {($::tree::aim_load($::tree::buffer) - $loads * $::tree::buffer_pin) / $::tree::trunk_wire}]
     set over [expr {max(0.0, [::tree::distance $trunk_point $tap_point($region)] - $reach) * $::tree::dbu}]
     set rise [expr {min($over, abs($tap_y - $trunk_y))}]
+    if {$rise > 0 && $tap_y > $hits_top} {
+        set rise [expr {max($rise, $hits_top + 10 * $::tree::dbu - $trunk_y)}]
+    }
     set rib_y [expr {$trunk_y + ($tap_y > $trunk_y ? $rise : -$rise)}]
-    set rib_x [expr {$centre_x + ($tap_x > $centre_x ? 1 : -1) * ($over - $rise)}]
+    set rib_x [expr {$centre_x + ($tap_x > $centre_x ? 1 : -1) * max(0, $over - $rise)}]
     set rib [::tree::add_buffer clk_core_${region}_rib $rib_x $rib_y]
     [$rib findITerm A] connect $trunk_net
     set tap [::tree::add_buffer clk_core_${region}_tap $tap_x $tap_y]
@@ -210,13 +216,59 @@ foreach region $regions {
     foreach iterm $region_sinks($region) {
         $iterm connect [[$tap findITerm X] getNet]
     }
-    set rib_of($region) $rib
     lappend taps $tap
     lappend upper $rib $tap
+    if {[llength $macro_pins($region)] > 0} {
+        set macro_tap_of($region) [::tree::add_buffer clk_core_${region}_macros $tap_x [expr {$tap_y + 10 * $::tree::dbu}]]
+        [$macro_tap_of($region) findITerm A] connect [[$rib findITerm X] getNet]
+    }
     puts [format "cts: %-10s %5d sinks and %2d SRAM pins, tap at (%.0f, %.0f), rib at (%.0f, %.0f)" $region \
         [llength $region_sinks($region)] [llength $macro_pins($region)] [expr {$tap_x / $::tree::dbu}] \
         [expr {$tap_y / $::tree::dbu}] [expr {$rib_x / $::tree::dbu}] [expr {$rib_y / $::tree::dbu}]]
 }
+
+# Group each region's free registers under leaf buffers
+# The builder put a clkbuf_4 in front of the clones in three regions of four, one level more than in the fourth,
+# so the leaves are made here and the builder sees only leaf buffers and clones. A leaf takes the smallest buffer
+# that drives its registers at 0.20 ns at ss and 0.12 ns at tt, over at most 140 um, as the registers' slew
+# limits of 0.25 ns and 150 ps leave room for the leaf's wire.
+array set leaf_load {
+    sky130_fd_sc_hd__clkbuf_4 0.036
+    sky130_fd_sc_hd__clkbuf_8 0.0625
+    sky130_fd_sc_hd__clkbuf_16 0.102
+}
+set leaves 0
+foreach region $regions {
+    set tap_net [[[$::tree::block findInst clk_core_${region}_tap] findITerm X] getNet]
+    set items {}
+    foreach iterm [::tree::loads $tap_net] {
+        if {![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend items [::clones::pin_item $iterm]
+        }
+    }
+    if {[llength $items] == 0} {
+        continue
+    }
+    set per_leaf [expr {int($leaf_load($::tree::buffer) / (2.34e-3 + 13 * $::clones::leaf_wire))}]
+    foreach cluster [::clones::cut $items [expr {int(ceil([llength $items] / double($per_leaf)))}] \
+            $leaf_load($::tree::buffer) 140.0] {
+        set load [::clones::cluster_load $cluster]
+        set cell $::tree::buffer
+        foreach size $::tree::buffer_sizes {
+            if {$load <= $leaf_load($size)} {
+                set cell $size
+                break
+            }
+        }
+        set leaf [::tree::add_buffer clk_core_${region}_leaf_[incr leaves] {*}[::clones::centre $cluster] $cell]
+        foreach item $cluster {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect [[$leaf findITerm X] getNet]
+        }
+        [$leaf findITerm A] connect $tap_net
+    }
+}
+puts "cts: $leaves leaf buffers"
 
 # Legalize the upper buffers and keep them and the gates through the tree builder
 detailed_placement
@@ -227,18 +279,21 @@ foreach inst [$::tree::block getInsts] {
 }
 
 # Build the trees below the taps and the clk_reg pin
-# The slew aim of 0.20 ns at the registers keeps them inside 150 ps at tt after routing (run 037). The skew
-# bound keeps the tree builder from spending skew on data slack.
+# The slew aim of 0.20 ns at the registers keeps them inside 150 ps at tt after routing (run 037). Each new
+# buffer drives at most 11% of its Liberty limit, the load at about 0.20 ns at ss for each size, since a
+# builder's net of 0.144 pF reached 0.267 ns after routing. The skew bound keeps the tree builder from spending
+# skew on data slack.
 proc ::tree::build {nets size diameter} {
-    clock_tree_synthesis -clk_nets $nets -max_skew 0.4 -max_slew 0.20 \
-        -sink_clustering_size $size -sink_clustering_max_diameter $diameter -no_gate_clones \
+    clock_tree_synthesis -clk_nets $nets -max_skew 0.4 -max_slew 0.20 -sink_buffer_max_cap_derate 0.11 \
+        -sink_clustering_size $size -sink_clustering_max_diameter $diameter \
         -root_buf sky130_fd_sc_hd__clkbuf_16 \
         -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 }
 
 # Remove the builder's buffer below a tap
 # The builder puts one buffer below the net that it is given, which adds a stage to every sink. The tap drives
-# that buffer's loads itself where they lie within its reach.
+# that buffer's loads itself where they lie within its reach, from its own place or else from the builder's
+# buffer's place, where the rib still reaches it there.
 proc ::tree::merge_root {tap} {
     set tap_net [[$tap findITerm X] getNet]
     set loads [::tree::loads $tap_net]
@@ -248,11 +303,23 @@ proc ::tree::merge_root {tap} {
     }
     set below [[$single findITerm X] getNet]
     set moved [::tree::loads $below]
-    set points [concat [list [::tree::point [$tap findITerm X]]] [lmap iterm $moved {::tree::point $iterm}]]
-    set load [expr {$::tree::trunk_wire * [::tree::wire_length $points] + $::tree::buffer_pin * [llength $moved]}]
-    if {$load > $::tree::aim_load($::tree::buffer)} {
-        puts [format "cts: [$tap getName] keeps the builder's buffer, it would drive %.3f pF without it" $load]
-        return
+    set load_points [lmap iterm $moved {::tree::point $iterm}]
+    set pin_load [expr {$::tree::buffer_pin * [llength $moved]}]
+    set aim $::tree::aim_load($::tree::buffer)
+    if {$::tree::trunk_wire * [::tree::wire_length [concat [list [::tree::point [$tap findITerm X]]] $load_points]] \
+            + $pin_load > $aim} {
+        set rib_net [[$tap findITerm A] getNet]
+        set rib_points [lmap iterm [$rib_net getITerms] {expr {$iterm eq [$tap findITerm A] ? [continue] : [::tree::point $iterm]}}]
+        lappend rib_points [::tree::point [$single findITerm A]]
+        set rib_load [expr {$::tree::trunk_wire * [::tree::wire_length $rib_points] \
+            + $::tree::buffer_pin * ([llength $rib_points] - 1)}]
+        set load [expr {$::tree::trunk_wire * [::tree::wire_length [concat [list [::tree::point [$single findITerm X]]] \
+            $load_points]] + $pin_load}]
+        if {$load > $aim || $rib_load > $aim} {
+            puts [format "cts: [$tap getName] keeps the builder's buffer, it would drive %.3f pF without it" $load]
+            return
+        }
+        $tap setLocation {*}[$single getLocation]
     }
     odb::dbInst_destroy $single
     foreach iterm $moved {
@@ -277,33 +344,134 @@ proc ::tree::depth {net} {
     return $levels
 }
 
-# Build again where a tap has more levels than the others
-# With sink clusters of up to 40 over 160 um the builder gave three regions four levels below the tap and the
-# fourth five, depending on the clusters alone; smaller clusters gave that region four. A region with more
-# levels than the least, or whose tap cannot drive the level below the builder's own buffer, is built again
-# with the next cluster setting, until all match.
-set settings {{40 160} {30 120} {32 140} {36 150} {26 110}}
-::tree::build [concat [lmap tap $taps {[[$tap findITerm X] getNet] getName}] clk_reg] {*}[lindex $settings 0]
-foreach tap $taps {
-    ::tree::merge_root $tap
-    set levels($tap) [::tree::depth [[$tap findITerm X] getNet]]
-}
-set depth [tcl::mathfunc::min {*}[lmap tap $taps {set levels($tap)}]]
-foreach tap $taps {
-    foreach setting [lrange $settings 1 end] {
-        if {$levels($tap) == $depth} {
-            break
+proc ::tree::buffer_count {net} {
+    set count 0
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+            incr count [expr {1 + [::tree::buffer_count [[$inst findITerm X] getNet]]}]
         }
-        puts "cts: [$tap getName] has $levels($tap) levels below it, built again with clusters of $setting"
-        ::tree::build [list [[[$tap findITerm X] getNet] getName]] {*}$setting
-        ::tree::merge_root $tap
-        set levels($tap) [::tree::depth [[$tap findITerm X] getNet]]
     }
-    if {$levels($tap) != $depth} {
-        utl::warn FLW 48 "[$tap getName] has $levels($tap) levels below it, the others $depth"
+    return $count
+}
+
+# Build each region with the cluster setting that gives it the fewest levels
+# The builder's levels below a tap changed with the sink clusters alone, by one level in a region between two
+# settings, so each region is built with each setting in turn and kept with the one that gives it the fewest
+# levels, and of those the fewest buffers.
+set settings {{40 160} {36 150} {32 140} {30 120}}
+::tree::build clk_reg {*}[lindex $settings 0]
+foreach tap $taps {
+    set tap_net [[$tap findITerm X] getNet]
+    set best {}
+    foreach setting $settings {
+        ::tree::build [list [$tap_net getName]] {*}$setting
+        ::tree::merge_root $tap
+        set score [list [::tree::depth $tap_net] [::tree::buffer_count $tap_net]]
+        puts "cts: [$tap getName] with clusters of $setting: [lindex $score 0] levels, [lindex $score 1] buffers"
+        if {$best eq {} || [lindex $score 0] < [lindex $best 0 0]
+                || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+            set best [list $score $setting]
+        }
+    }
+    if {[lindex $best 1] ne [lindex $settings end]} {
+        ::tree::build [list [$tap_net getName]] {*}[lindex $best 1]
+        ::tree::merge_root $tap
+    }
+    set levels($tap) [lindex $best 0 0]
+}
+set depth [tcl::mathfunc::max {*}[lmap tap $taps {set levels($tap)}]]
+puts "cts: the builder put [lsort -integer [lmap tap $taps {set levels($tap)}]] levels below the taps"
+
+# Size the hand-placed buffers
+foreach buffer $upper {
+    puts "cts: [::tree::size_buffer $buffer]"
+}
+
+
+# Time the trees at the slow corner
+proc ::tree::arrival {iterm} {
+    get_property [get_pins [$iterm getName /]] arrival_max_rise
+}
+
+proc ::tree::register_pins {net} {
+    set pins {}
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+        if {$output eq "NULL"} {
+            lappend pins $iterm
+        } else {
+            lappend pins {*}[::tree::register_pins [$output getNet]]
+        }
+    }
+    return $pins
+}
+
+proc ::tree::time_regions {regions} {
+    estimate_parasitics -placement
+    foreach region $regions {
+        set arrivals [lsort -real [lmap iterm [::tree::register_pins \
+            [[[$::tree::block findInst clk_core_${region}_tap] findITerm X] getNet]] {::tree::arrival $iterm}]]
+        set ::tree::mean($region) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "cts: %-10s %5d registers at %.3f to %.3f ns, mean %.3f ns" $region [llength $arrivals] \
+            [lindex $arrivals 0] [lindex $arrivals end] $::tree::mean($region)]
     }
 }
-puts "cts: the builder put $depth levels below the taps"
+set_propagated_clock [all_clocks]
+::tree::time_regions $regions
+
+# Pad the regions that come early
+# A region with half the sinks of the others got one level fewer below its tap, so a region whose registers
+# come more than 0.2 ns before the latest region's, on their mean, gets a buffer between its tap and the
+# builder's tree for every 0.3 ns. Three pads for 0.67 ns added 0.71 ns, each with the tap then driving it
+# alone. The regions are then timed again, for two rounds at most.
+for {set round 0} {$round < 2} {incr round} {
+    set latest [tcl::mathfunc::max {*}[lmap region $regions {set ::tree::mean($region)}]]
+    set padded 0
+    foreach region $regions {
+        set early [expr {$latest - $::tree::mean($region)}]
+        if {$early <= 0.2} {
+            continue
+        }
+        set tap [$::tree::block findInst clk_core_${region}_tap]
+        lassign [$tap getLocation] x y
+        for {set pad 0} {$pad < max(1, round($early / 0.3))} {incr pad} {
+            set tap_net [[$tap findITerm X] getNet]
+            set buffer [::tree::add_buffer clk_core_${region}_pad_$round$pad [expr {$x + (10 + 10 * $pad) * $::tree::dbu}] $y]
+            foreach iterm [::tree::loads $tap_net] {
+                $iterm disconnect
+                $iterm connect [[$buffer findITerm X] getNet]
+            }
+            [$buffer findITerm A] connect $tap_net
+            ::tree::size_buffer $buffer
+            incr padded
+        }
+        puts [format "cts: %s %.3f ns early, %d pads below its tap" $region $early [expr {max(1, round($early / 0.3))}]]
+        ::tree::size_buffer $tap
+    }
+    if {$padded == 0} {
+        break
+    }
+    detailed_placement
+    ::tree::time_regions $regions
+}
+
+# Speed up the region that comes late
+# A region more than 0.1 ns behind the others' mean, too little for a pad, gets a clkbuf_16 for its tap, which
+# the smallest size at the slew aim had slowed.
+set others {}
+set latest [lindex [lsort -real -decreasing -index 1 [lmap region $regions {list $region $::tree::mean($region)}]] 0 0]
+set others [lmap region $regions {expr {$region eq $latest ? [continue] : $::tree::mean($region)}}]
+set tap [$::tree::block findInst clk_core_${latest}_tap]
+if {$::tree::mean($latest) - [tcl::mathop::+ {*}$others] / [llength $others] > 0.1
+        && [[$tap getMaster] getName] ne $::tree::buffer} {
+    $tap setDoNotTouch 0
+    $tap swapMaster [$::tree::db findMaster $::tree::buffer]
+    $tap setDoNotTouch 1
+    puts "cts: [$tap getName] takes a clkbuf_16, its region being the latest"
+    ::tree::time_regions $regions
+}
 
 # Find a path around the SRAMs and the keep-out
 # A breadth-first search on a grid of 10 um cells gives a shortest Manhattan path between two points. The
@@ -389,21 +557,19 @@ proc ::tree::grid_path {from to} {
 
 # Drive the SRAM clock pins
 # The SRAM clock pins lie up to 1,500 um from their taps, and with them the builder gave every register of a
-# region one more level. Each region's pins get a buffer of their own beside the tap, driven by the rib, and
-# below it each pin a chain of as many buffers as the builder put below the taps, at equal steps along a path
-# around the macros.
+# region one more level. Below the buffer of each region's SRAM pins beside the tap, each pin gets a chain of as
+# many buffers as the builder put below the deepest tap, at equal steps along a path around the macros.
 set chains {}
 foreach region $regions {
     if {[llength $macro_pins($region)] == 0} {
         continue
     }
     lassign $tap_point($region) tap_x tap_y
-    set macro_tap [::tree::add_buffer clk_core_${region}_macros $tap_x [expr {$tap_y + 10 * $::tree::dbu}]]
-    [$macro_tap findITerm A] connect [[$rib_of($region) findITerm X] getNet]
-    lappend upper $macro_tap
+    set macro_tap $macro_tap_of($region)
     foreach iterm $macro_pins($region) {
         set path [::tree::grid_path [list $tap_x $tap_y] [::tree::point $iterm]]
         set steps [expr {[llength $path] - 1}]
+        set length($iterm) [expr {$steps * $::tree::grid / double($::tree::dbu)}]
         set feed [[$macro_tap findITerm X] getNet]
         set name clk_core_[regsub -all {\W+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
         set chain {}
@@ -419,58 +585,30 @@ foreach region $regions {
 }
 detailed_placement
 
-# Size the hand-placed buffers
+# Size the SRAM chains
 # A chain's last buffer reaches its pin around the macro's corner, and two chain ends of 0.03 pF on clkbuf_4
 # reached 0.27 and 0.29 ns at ss after routing, so chain buffers keep a third of their load in hand.
-foreach buffer $upper {
-    puts "cts: [::tree::size_buffer $buffer]"
+foreach region [array names macro_tap_of] {
+    puts "cts: [::tree::size_buffer $macro_tap_of($region)]"
 }
 foreach entry $chains {
     foreach buffer [lindex $entry 3] {
         puts "cts: [::tree::size_buffer $buffer 1.5]"
     }
 }
-
-# Time the trees at the slow corner
-proc ::tree::arrival {iterm} {
-    get_property [get_pins [$iterm getName /]] arrival_max_rise
-}
-
-proc ::tree::register_pins {net} {
-    set pins {}
-    foreach iterm [::tree::loads $net] {
-        set inst [$iterm getInst]
-        set output [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
-        if {$output eq "NULL"} {
-            lappend pins $iterm
-        } else {
-            lappend pins {*}[::tree::register_pins [$output getNet]]
-        }
-    }
-    return $pins
-}
-
-proc ::tree::time_regions {regions} {
-    estimate_parasitics -placement
-    foreach region $regions {
-        set arrivals [lsort -real [lmap iterm [::tree::register_pins \
-            [[[$::tree::block findInst clk_core_${region}_tap] findITerm X] getNet]] {::tree::arrival $iterm}]]
-        set ::tree::mean($region) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        puts [format "cts: %-10s %5d registers at %.3f to %.3f ns, mean %.3f ns" $region [llength $arrivals] \
-            [lindex $arrivals 0] [lindex $arrivals end] $::tree::mean($region)]
-    }
-}
-set_propagated_clock [all_clocks]
-::tree::time_regions $regions
+estimate_parasitics -placement
 
 # Pad the SRAM pins that come early
 # A short chain's light stages take about 0.2 ns each where the builder's take 0.35 ns, so each pin more than
-# 0.15 ns ahead of its region's registers gets a clkbuf_4 for every 0.25 ns, beside the pin.
+# 0.1 ns ahead of its region's registers gets a clkbuf_4 for every 0.25 ns, beside the pin. The aim lies
+# 0.05 ns behind the registers' mean and 0.08 ns more for each mm of chain, since routing slowed the leaves
+# more than the chains' long hops: the 1.3 mm chain to lane 3's read clock matched its registers at the tree
+# stage and came 0.11 ns before the earliest of them once routed.
 set padded 0
 foreach entry $chains {
     lassign $entry iterm region name chain
-    set early [expr {$::tree::mean($region) - [::tree::arrival $iterm]}]
-    set pads [expr {$early > 0.15 ? max(1, round($early / 0.25)) : 0}]
+    set early [expr {$::tree::mean($region) + 0.05 + 0.08 * $length($iterm) / 1000.0 - [::tree::arrival $iterm]}]
+    set pads [expr {$early > 0.1 ? max(1, round($early / 0.25)) : 0}]
     lassign [split [::tree::cell_of [::tree::point $iterm]] ,] column row
     for {set pad 0} {$pad < $pads} {incr pad} {
         set last [lindex $chain end]

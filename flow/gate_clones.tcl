@@ -58,11 +58,10 @@ proc ::clones::span {items} {
 
 # Cut items into a given number of clusters
 # The items are cut across their longer side, each part taking its share of the clusters, and a cluster that
-# still exceeds the gate's load or the leaf span is cut in two.
-proc ::clones::cut {items parts} {
+# still exceeds the load or the span is cut in two.
+proc ::clones::cut {items parts limit span} {
     if {$parts == 1} {
-        if {[llength $items] == 1 || ([::clones::cluster_load $items] <= $::clones::gate_load($::clones::largest)
-                && [::clones::span $items] <= $::clones::leaf_span)} {
+        if {[llength $items] == 1 || ([::clones::cluster_load $items] <= $limit && [::clones::span $items] <= $span)} {
             return [list $items]
         }
         set parts 2
@@ -74,8 +73,8 @@ proc ::clones::cut {items parts} {
     set sorted [expr {$width >= $height ? $by_x : $by_y}]
     set low_parts [expr {$parts / 2}]
     set boundary [expr {max(1, min([llength $items] - 1, round([llength $items] * $low_parts / double($parts))))}]
-    return [concat [::clones::cut [lrange $sorted 0 [expr {$boundary - 1}]] $low_parts] \
-        [::clones::cut [lrange $sorted $boundary end] [expr {$parts - $low_parts}]]]
+    return [concat [::clones::cut [lrange $sorted 0 [expr {$boundary - 1}]] $low_parts $limit $span] \
+        [::clones::cut [lrange $sorted $boundary end] [expr {$parts - $low_parts}] $limit $span]]
 }
 
 proc ::clones::pin_item {iterm} {
@@ -91,9 +90,12 @@ proc ::clones::pin_item {iterm} {
 }
 
 # Take the smallest gate that drives a load at the slew aim
+# The choice keeps a fifth of the load in hand: an sdlclkp_1 sized for three registers reached 0.253 ns at ss
+# and 154 ps at tt after routing, where legalization had spread them. A cluster keeps a tenth in hand, since
+# one of seven registers on an sdlclkp_4 reached 0.252 ns.
 proc ::clones::gate_for_load {load} {
     foreach cell $::clones::gate_sizes {
-        if {$load <= $::clones::gate_load($cell)} {
+        if {1.2 * $load <= $::clones::gate_load($cell)} {
             return $cell
         }
     }
@@ -116,6 +118,7 @@ foreach inst [$::clones::block getInsts] {
     }
 }
 set ::clones::made 0
+set ::clones::all {}
 array set ::clones::sizes {}
 foreach gate $::clones::gates {
     set output [[$gate findITerm GCLK] getNet]
@@ -128,7 +131,7 @@ foreach gate $::clones::gates {
         continue
     }
     set parts [expr {int(ceil([llength $items] / double($::clones::per_clone)))}]
-    set clusters [::clones::cut $items $parts]
+    set clusters [::clones::cut $items $parts [expr {$::clones::gate_load($::clones::largest) / 1.1}] $::clones::leaf_span]
 
     # Keep the first cluster on the gate and give each other cluster a clone
     set index 0
@@ -156,6 +159,7 @@ foreach gate $::clones::gates {
             incr ::clones::made
         }
         ::clones::place $clone [::clones::centre $cluster]
+        lappend ::clones::all $clone
         incr ::clones::sizes($cell)
         incr index
     }
@@ -168,7 +172,13 @@ detailed_placement
 
 # Repair the enables that now drive several clones
 # A packer gate's enable reached 26 clones and a slew of 6 ns on its nor2_1, so the enable and test-enable nets
-# get buffers before the tree is built.
+# get buffers before the tree is built. The gates are kept at their sizes, which the repair had changed.
+foreach clone $::clones::all {
+    $clone setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
+foreach clone $::clones::all {
+    $clone setDoNotTouch 0
+}
 detailed_placement
