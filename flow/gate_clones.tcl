@@ -110,6 +110,29 @@ proc ::clones::place {inst centre} {
     $inst setPlacementStatus PLACED
 }
 
+# Find the scan enable's tile buffers
+set ::clones::tile_buffers {}
+foreach inst [$::clones::block getInsts] {
+    if {[string match scan_en_tile_buffer_* [$inst getName]]} {
+        lappend ::clones::tile_buffers [list $inst {*}[$inst getLocation]]
+    }
+}
+
+# Take the test-enable net of the tile buffer nearest a point
+proc ::clones::tile_net {x y} {
+    set nearest {}
+    set gap inf
+    foreach entry $::clones::tile_buffers {
+        lassign $entry inst tile_x tile_y
+        set distance [expr {abs($tile_x - $x) + abs($tile_y - $y)}]
+        if {$distance < $gap} {
+            set nearest $inst
+            set gap $distance
+        }
+    }
+    return [[$nearest findITerm X] getNet]
+}
+
 # Split every gate
 set ::clones::gates {}
 foreach inst [$::clones::block getInsts] {
@@ -148,6 +171,14 @@ foreach gate $::clones::gates {
             set clone [odb::dbInst_create $::clones::block [$::clones::db findMaster $cell] $name]
             foreach pin {CLK GATE SCE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+
+            # Feed the test enable from the tile's own scan enable buffer
+            # On their gate's test-enable net, up to 26 clones hung on one tile buffer across the packer, and
+            # shift mode missed setup by 1.8 ns at ss through the buffers that the repair strung on that net.
+            if {[llength $::clones::tile_buffers] > 0} {
+                [$clone findITerm SCE] disconnect
+                [$clone findITerm SCE] connect [::clones::tile_net {*}[::clones::centre $cluster]]
             }
             set net [odb::dbNet_create $::clones::block ${name}_gclk]
             $net setSigType CLOCK
