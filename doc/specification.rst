@@ -23,6 +23,158 @@ Clock          Period      Use
 The core clock is the experiment's 40 MHz machine clock doubled. In the ``shift`` mode both clocks run at 20 MHz (50 ns)
 and stay separate. The ``func`` mode has ``test_mode`` and ``scan_en`` low.
 
+Clock gating
+------------
+
+Most registers of the core load in few cycles. From release 3.0 every register group of 8 or more flip-flops that
+loads in fewer than a quarter of the ``clk_core`` cycles on the sustained workload sits behind a clock gate of its own
+(``tdc_clock_gate``, with ``scan_en`` as its test enable). A group is the registers of one channel, lane or unit.
+The gate's enable is the group's own load condition, so the register loads its next value on the gated clock and
+needs no hold path. Each enable comes from flip-flops through a few levels of logic, never from SRAM read data, which
+arrives after the falling edge. Where the registers of a group load under different conditions, the enable is their
+OR and the registers keep their own conditions behind it. Registers with an asynchronous reset keep it, and their
+gates also open while the core reset is asserted, so that a start with the reset already low still clears them.
+Groups that load in most cycles, such as the valid-qualified pipeline registers, run on the free clock.
+
+The clock-enable report (``make clock-enable``, whose table is kept in ``doc/clock_enable.txt``) simulates the
+sustained workload and gives every group with its flip-flops and the share of cycles in which its gate's enable is
+high. The table below sums it by gate. Of the 11,279 flip-flops of the RTL, 8,895 (78.9%) sit behind the 428 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 7 15 16 18
+
+   * - Gate (``[*]`` is a lane, channel, context or entry)
+     - Gates
+     - Flip-flops, each / total
+     - Enable share, mean (max)
+     - Registers
+   * - ``g_lane[*].u_lane.u_derand.g_entry[*].u_gate``
+     - 64
+     - 25 / 1,600
+     - 5.35%
+     - Derandomizer entry
+   * - ``g_lane[*].u_lane.u_engine.g_channel[*].u_head_gate``
+     - 64
+     - 21 / 1,344
+     - 5.36% (5.88%)
+     - Head copy and its valid bit
+   * - ``g_lane[*].u_lane.u_engine.g_channel[*].u_next_gate``
+     - 64
+     - 21 / 1,344
+     - 2.68% (2.94%)
+     - Next copy and its valid bit
+   * - ``g_lane[*].u_lane.u_engine.g_channel[*].u_ring_gate``
+     - 64
+     - 9 / 576
+     - 5.36% (5.88%)
+     - Ring count and head
+   * - ``g_lane[*].u_lane.u_engine.u_filter_gate``
+     - 4
+     - 14 / 56
+     - 0.01%
+     - Time-reset filter
+   * - ``g_lane[*].u_lane.u_writer.g_pointer[*].u_pointer_gate``
+     - 64
+     - 6 / 384
+     - 2.68% (2.94%)
+     - Hit ring pointer
+   * - ``g_lane[*].u_lane.u_ring_ram.u_read_gate``
+     - 4
+     - 32 / 128
+     - 0.00%
+     - Ring read data
+   * - ``u_matcher.g_lane[*].u_scanner.g_context[*].u_entry_gate``
+     - 16
+     - 10 / 160
+     - 6.63% (6.90%)
+     - Context channel and ring end
+   * - ``u_matcher.g_lane[*].u_scanner.g_slot[*].u_slot_gate``
+     - 16
+     - 11 / 176
+     - 25.88% (26.45%)
+     - Context read pointer and first slot
+   * - ``u_matcher.g_lane[*].u_scanner.g_result[*].u_result_gate``
+     - 16
+     - 8 / 128
+     - 18.43% (18.90%)
+     - Context decision
+   * - ``u_matcher.u_trigger_fifo.g_entry[*].u_gate``
+     - 8
+     - 69 / 552
+     - 0.04%
+     - Trigger entry
+   * - ``u_matcher.u_trigger_fifo.u_valid_gate``, ``u_time_reset_gate``, ``u_aged_gate``, ``u_dropped_gate``
+     - 4
+     - 8 / 32
+     - 0.32% to 0.63%
+     - Entry marks
+   * - ``u_matcher.u_timebase.u_trigger_gate``, ``u_number_gate``
+     - 2
+     - 61 and 12
+     - 0.31%
+     - Staged trigger and event ID
+   * - ``u_matcher.u_scan_gate``
+     - 1
+     - 69
+     - 0.31%
+     - Scanned trigger
+   * - ``u_matcher.u_packer.g_set[*].g_lane[*].u_gate``
+     - 8
+     - 176 / 1,408
+     - 2.62% (2.68%)
+     - Scan result sets
+   * - ``u_matcher.u_packer.u_event_gate``
+     - 1
+     - 49
+     - 0.31%
+     - Event fields
+   * - ``u_matcher.u_packer.g_buffer[*].u_gate``
+     - 4
+     - 32 / 128
+     - 0.00%
+     - Output buffer
+   * - ``u_matcher.u_packer.u_remaining_gate``, ``u_pick_gate``
+     - 2
+     - 64 / 128
+     - 14.81%
+     - Hit selection
+   * - ``u_matcher.u_packer.u_entry_gate``
+     - 1
+     - 17
+     - 14.81%
+     - Selected entry
+   * - ``u_matcher.u_packer.u_output_gate``
+     - 1
+     - 32
+     - 20.32%
+     - ``out_data``
+   * - ``u_reg_file.g_counter[*].u_gate``
+     - 12
+     - 32 / 384
+     - 0.06% (0.32%)
+     - Counters
+   * - ``u_reg_file.u_increment_gate``
+     - 1
+     - 16
+     - 1.25%
+     - Counter increments
+   * - ``u_reg_file.g_gate[*].u_gate``
+     - 6
+     - 1 to 20 / 79
+     - 0.01% (0.02%)
+     - Configuration
+   * - ``u_reg_file.u_read_gate``
+     - 1
+     - 32
+     - 0.15%
+     - Read data
+
+The slot gates open in 25.9% of cycles, because the two registers behind each load under different conditions.
+Their groups load in 24.9% to 30% of cycles by value, and are gated as one group of 11. The trigger FIFO's marks are
+gated as vectors of 8, one gate for each kind of mark, since each entry holds only four. The layout splits each gate
+into clones at its placed registers ("tdc_evb floorplan", section "Clocking"), and the clones keep the gate's name.
+
 Ports
 =====
 
@@ -371,7 +523,7 @@ which the access executes. Addresses not listed read 0 and ignore writes, and ev
 =======  =================  ======  ============  =====================================================================
 Address  Register           Access  Reset         Content
 =======  =================  ======  ============  =====================================================================
-0x00     ID                 RO      0x7DC0_0002   Identification. Release 2.0 reads 0x7DC0_0001
+0x00     ID                 RO      0x7DC0_0003   Identification. Releases 2.0 and 2.1 read 0x7DC0_0001, 0x7DC0_0002
 0x01     CONTROL            RW      0x0000_0001   [0] TRIGGER_ENABLE. With 0, trigger commands are ignored and not counted
 0x02     MAX_WIDTH          RW      1024          [11:0] Longest paired width in units. A write above 4095 stores 4095
 0x03     LATENCY            RW      4096          [16:0] Trigger latency in units. A write above 131071 stores 131071
@@ -399,8 +551,9 @@ hits. Triggers ignored while TRIGGER_ENABLE is 0 use no event ID.
 Event pending
 -------------
 
-Release 2.1 adds the STATUS register, and its ID reads 0x7DC0_0002, so that software can tell whether STATUS is there.
-Every other register, the output stream and the timing of every port are as in release 2.0.
+Release 2.1 added the STATUS register, and its ID reads 0x7DC0_0002, so that software can tell whether STATUS is
+there. Release 3.0 keeps it and reads 0x7DC0_0003. Every other register, the output stream and the timing of every
+port are as in release 2.0.
 
 EVENT_PENDING, STATUS bit 0, is 1 in a cycle exactly when a trigger has been accepted and its event has not yet left
 the block. An event is pending from the cycle in which its trigger is pushed into the trigger FIFO, its acceptance
@@ -495,8 +648,8 @@ Test
 
 Scan is full. Every flip-flop becomes a scan flip-flop, stitched by location after placement into eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]``. The ``clk_reg`` flip-flops form a chain of their own, and no chain ends on a
-synchronizer's first stage. Clock gates sit on the derandomizer entries, the scan result sets and the configuration
-registers, each with its test enable on ``scan_en``.
+synchronizer's first stage. Every clock gate (section "Clock gating") takes ``scan_en`` as its test enable, so
+every gated flip-flop is clocked while the chains shift.
 
 Memories and wrappers
 =====================

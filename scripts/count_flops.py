@@ -13,7 +13,7 @@ from spare_list import read_used
 # Units by instance name, first match wins
 UNITS = [
     ("derandomizers", r"g_lane\[\d+\]\.u_lane\.u_derand\."),
-    ("engine copies", r"g_lane\[\d+\]\.u_lane\.u_engine\.(head_time|next_time|head_valid|next_valid)\["),
+    ("engine copies", r"g_lane\[\d+\]\.u_lane\.u_engine\.g_channel\[\d+\]\.(head_copy|next_copy)"),
     ("engines", r"g_lane\[\d+\]\.u_lane\.u_engine\."),
     ("hit writers", r"g_lane\[\d+\]\.u_lane\.u_writer\."),
     ("ring and hit RAMs", r"g_lane\[\d+\]\.u_lane\.u_(ring|hit)_ram\."),
