@@ -361,6 +361,13 @@ $(PLACED_NETLIST): $(PLACED_DB)
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out
 
+# Equivalence of the final netlist with the RTL, the gate clones, clock trees and repairs included, in a working
+# folder of its own
+.PHONY: equiv-final
+equiv-final: $(FINAL_GDS)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/$(DESIGN)_final.v EQUIV_CONSTANTS=scan_en=0 \
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_WORK=$(shell readlink -f build)/equiv/final
+
 # ---------------------------------------------------------------------------
 # Sign-off and integration checks
 # ---------------------------------------------------------------------------

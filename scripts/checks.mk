@@ -23,7 +23,7 @@ SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
 OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops spare-clock \
-	decap-report count-spares
+	decap-report count-spares equiv-final
 .PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops \
 	compare-cases
 
