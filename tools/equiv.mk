@@ -12,6 +12,10 @@ EQUIV_CLOCKS ?= clk_core clk_reg
 # the release's synthesis reads it.
 EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_BUDGET_S ?= 1800
+# A netlist whose clock gates were split into clones (EQUIV_CLONES = 1) has no one partner for each gate in the
+# reference, so its registers are paired by name and each clone is taken as a copy of its gate.
+EQUIV_CLONES ?= 0
+EQUIV_KEYS ?= $(if $(filter 1,$(EQUIV_CLONES)),registers=paired cloned_gates=allow)
 EQUIV_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQUIV_MACRO_LIBS = $(filter %.lib,$(SETUP_FILES))
 
@@ -60,6 +64,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_MACRO_LIBS)
 	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  $(TOOLS_DIR)/equiv_job.yaml.in > $(EQUIV_WORK)/job.yaml
 	@if [ -z "$(strip $(EQUIV_CONSTANTS))" ]; then sed -i '/^constants:/d' $(EQUIV_WORK)/job.yaml; fi
+	@for key in $(EQUIV_KEYS); do echo "$${key%%=*}: $${key#*=}" >> $(EQUIV_WORK)/job.yaml; done
 
 	@echo "equiv: proving, at most $(EQUIV_BUDGET_S) s on $(NUM_CORES) threads"
 	@cd $(EQUIV_WORK) && start=$$(date +%s); \
