@@ -366,7 +366,8 @@ equiv-placed: $(PLACED_NETLIST)
 .PHONY: equiv-final
 equiv-final: $(FINAL_GDS)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/$(DESIGN)_final.v EQUIV_CONSTANTS=scan_en=0 \
-	  EQUIV_REMOVE_PORTS=scan_out EQUIV_WORK=$(shell readlink -f build)/equiv/final
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_CLONES=1 \
+	  EQUIV_WORK=$(shell readlink -f build)/equiv/final
 
 # ---------------------------------------------------------------------------
 # Sign-off and integration checks
