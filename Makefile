@@ -369,6 +369,19 @@ equiv-final: $(FINAL_GDS)
 	  EQUIV_REMOVE_PORTS=scan_out EQUIV_CLONES=1 \
 	  EQUIV_WORK=$(shell readlink -f build)/equiv/final
 
+# The proof must fail on the final netlist with one register moved to a clone of another gate
+.PHONY: equiv-final-case
+equiv-final-case: $(FINAL_GDS)
+	@mkdir -p $(FLOW_DIR)/cases
+	python3 tests/cases/clone_register_moved.py $(FLOW_DIR)/$(DESIGN)_final.v $(FLOW_DIR)/cases/clone_register_moved.v
+	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/cases/clone_register_moved.v EQUIV_CONSTANTS=scan_en=0 \
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_CLONES=1 EQUIV_WORK=$(shell readlink -f build)/equiv/final_case \
+	  > $(FLOW_DIR)/cases/equiv_final.log 2>&1; then \
+	  echo "case equiv-final: the proof PASSED a register on another gate's clone"; exit 1; \
+	fi
+	@grep -h 'Verdict' $(FLOW_DIR)/cases/equiv_final.log | cut -c1-160 | sed 's/^/    /'
+	@echo "case equiv-final: failed as it should"
+
 # ---------------------------------------------------------------------------
 # Sign-off and integration checks
 # ---------------------------------------------------------------------------
