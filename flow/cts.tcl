@@ -374,11 +374,18 @@ foreach tap $taps {
             set best [list $score $setting]
         }
     }
-    if {[lindex $best 1] ne [lindex $settings end]} {
-        ::tree::build [list [$tap_net getName]] {*}[lindex $best 1]
+    # Build again until a setting gives the fewest levels
+    # The builder does not repeat itself exactly, so a setting is built again until one matches the best.
+    set levels($tap) [lindex $score 0]
+    foreach setting [concat [list [lindex $best 1]] $settings] {
+        if {$levels($tap) <= [lindex $best 0 0]} {
+            break
+        }
+        ::tree::build [list [$tap_net getName]] {*}$setting
         ::tree::merge_root $tap
+        set levels($tap) [::tree::depth $tap_net]
+        puts "cts: [$tap getName] built again with clusters of $setting: $levels($tap) levels"
     }
-    set levels($tap) [lindex $best 0 0]
 }
 set depth [tcl::mathfunc::max {*}[lmap tap $taps {set levels($tap)}]]
 puts "cts: the builder put [lsort -integer [lmap tap $taps {set levels($tap)}]] levels below the taps"
