@@ -32,7 +32,7 @@ PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
 LEGAL_DB := $(RESULTS)/3_5_place_dp.odb
 LEGAL_DEF := $(FLOW_DIR)/$(DESIGN)_legal.def
 ROUTE_FILES := flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/grt_setup.tcl flow/grt_antennas.tcl \
-	flow/decap.tcl flow/spares_reach.tcl flow/spares_setup.tcl scripts/check_spare_clock.tcl scripts/spare_clock_table.py $(FUNC_SDC)
+	flow/decap.tcl flow/gate_clones.tcl flow/spares_reach.tcl flow/spares_setup.tcl scripts/check_spare_clock.tcl scripts/spare_clock_table.py $(FUNC_SDC)
 ROUTED_DB := $(RESULTS)/5_route.odb
 ROUTE_DB := $(FLOW_DIR)/$(DESIGN)_route.odb
 ROUTE_DEF := $(FLOW_DIR)/$(DESIGN)_route.def
@@ -345,6 +345,9 @@ ci-flow-case: $(PLACED_DEF)
 # STATUS hand mutants
 include scripts/status.mk
 
+# Time reset over pending leading edges
+include scripts/ring_reset.mk
+
 # ---------------------------------------------------------------------------
 # IHP reference and equivalence
 # ---------------------------------------------------------------------------
@@ -419,7 +422,7 @@ prove-mutants-case:
 
 # Every integration check, ending with a count of passed and failed steps
 # Steps joined by '+' run in turn in one lane, and the lanes run side by side.
-CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early+clock-enable+clock-enable-case prove-mutants+prove-mutants-case
+CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early+clock-enable+clock-enable-case prove-mutants+prove-mutants-case+ring-reset+ring-reset-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

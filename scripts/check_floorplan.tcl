@@ -199,9 +199,9 @@ proc pin_edge {bterm} {
     return none
 }
 set wanted {
-    {hit*} south
+    {hit* clk_core} south
     {trg_* reg_* clk_reg rst_reg_n} north
-    {out_* clk_core rst_core_n test_mode scan_en scan_in* scan_out*} west
+    {out_* rst_core_n test_mode scan_en scan_in* scan_out*} west
 }
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

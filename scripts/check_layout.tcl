@@ -136,9 +136,9 @@ note "$supply_shapes supply shapes, $low_supply below met4 in the keep-out"
 
 # Pins on their edges, clear of the keep-out, at most on met4
 set wanted {
-    {hit*} south
+    {hit* clk_core} south
     {trg_* reg_* clk_reg rst_reg_n} north
-    {out_* clk_core rst_core_n test_mode scan_en scan_in* scan_out*} west
+    {out_* rst_core_n test_mode scan_en scan_in* scan_out*} west
 }
 set pins 0
 foreach bterm [$block getBTerms] {
