@@ -378,3 +378,52 @@ the 25 north groups hold the change's gates several times over (26 were used, in
        gains no load. ``out_valid`` through a spare buffer gives the same bit, and the mutant check reports that
        rewrite as changing no output.
      - Output port timing of the change's sign-off (run 042), ``make status-mutants-case`` (run 040)
+
+Release 3.0
+===========
+
+The plan for release 3.0, clock gating in the RTL, gate clones as leaves, the clock pin at the trunk and a tree that
+follows the floorplan, was read against the requirements in ordinary operation, at limits and mode changes, and
+against the budgets, with the figures of release 2.1's tree, gates and floorplan (H1 to H3). These held: the power
+target (18.12 mW less 15% is 15.40 mW), the flop counts of the gated groups, and the root-to-trunk net from a
+south-edge pin (about 700 um against a ``clkbuf_16``'s reach of 730 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - An H of equal wire over the whole die cannot be built in five branch levels. From the trunk at (1,497, 698) um
+       the arms to the north quadrants' centres are about 1,454 um and the south arms need 475 um of snake to match,
+       so the first level needs three nets, the quadrant and sub-quadrant levels three more, and the sinks under each
+       end of the middle channel a fourth. Every path then takes ten stages, about 3.8 ns.
+     - serious
+     - The upper levels follow the floorplan and each driver's reach: the trunk along the middle channel, ribs north
+       and south through the macro channels, taps driving regions that one net covers, and the tree builder below
+       each tap. The stage count to the farthest sink is derived before the first layout ("tdc_evb floorplan",
+       section "Clocking").
+     - Stage derivation in "tdc_evb floorplan", section "Clocking"; clock reports of the placed and routed trees
+       (run 045) and of the final layout (run 046)
+   * - H2
+     - The new ID 0x7DC0_0003 was read as failing the locked testbench. The testbench checks every read against
+       the model's register values, and the model is not locked, so the testbench follows the model's ID. The plan's
+       line that the function is release 2.1's exactly did contradict the new value.
+     - serious as reported, refuted in part
+     - The function is release 2.1's but for the ID value, which the locked testbench takes from the model. The
+       model, specification, interface and the four-state check's expected ID change together.
+     - The twelve runs of the locked testbench on the RTL and the IHP netlist (run 044), the four-state check with
+       the new ID (run 046)
+   * - H3
+     - A gate clone's load counts the leaf wire. Eleven registers with about 13 um of wire each and their pins load
+       an ``sdlclkp_4`` with 40 to 48 fF, over its load at the 0.21 ns aim, so the clone's slew passes 0.25 ns at ss
+       and 150 ps at tt.
+     - minor
+     - The registers a clone may drive come from the kit's ``sdlclkp`` tables at ss and tt with pin and leaf wire,
+       and that figure sets the split.
+     - The clone table in "tdc_evb floorplan", section "Clocking"; the clock slew check at every corner and mode on
+       the final layout (run 046)

@@ -202,13 +202,21 @@ Chain    Clock     Flops
 Clocking
 ========
 
-``clk_core`` enters on the west edge at the middle channel's height, where the interface fixes it. A root buffer
-beside the pin drives the trunk east along the middle channel, through two repeaters, to a buffer at the centre of
-the hit-buffer row. The tree builder builds only below that trunk buffer. Before it runs, the flow script groups
-the registers behind each clock gate under leaf buffers where the gate cannot drive them, and sizes the gate. The
-tree builder then balances the gated branches, the SRAM clock pins and the free registers from the trunk, with
-skew bounded at 0.4 ns so that it spends none on data slack. ``clk_reg`` enters on the north edge beside the
-register port, and the tree builder gives its 81 flops a tree of their own.
+``clk_core`` enters on the south edge at the centre of the die (x = 1497.0 um), between the pins of hit ports 1 and
+2 and below the 268 um channel between pairing SRAMs 1 and 2. A root buffer beside the pin drives the trunk buffer
+in the middle channel at (1497, 703) um directly, 701 um north. The trunk buffer drives four ribs, and each rib
+drives the tap of one region and the first buffer of that region's SRAM clock pins. The regions are the cells south
+and north of the middle of the hit-buffer row, each cut at the pin's channel into a west and an east half. Below each
+tap the tree builder builds the levels down to the leaves and the gate clones. ``clk_reg`` enters on the north edge
+beside the register port, and the tree builder gives its 81 flops a tree of their own.
+
+Before the tree is built, every clock gate whose registers exceed its drive at the slew aim, or spread over more than
+one leaf, is split into clones, one for each placed cluster of its registers (``flow/gate_clones.tcl``). A clone is
+placed at its cluster, shares its gate's clock and enable, takes its test enable from the ``scan_en`` buffer of its
+own tile, and is named after its gate (``<gate>_clone_<n>``). No buffer stands between a clone and its registers,
+and each clone is one sink of the tree. The flow itself groups the free registers under leaf buffers of at most
+140 um, each the smallest buffer that drives its registers at 0.20 ns at ss and 0.12 ns at tt, so the tree builder
+sees only leaves and clones.
 
 Only the kit's clock buffers (``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``) and clock gates (``sdlclkp_1/2/4``)
 are used. Their rise and fall delays match, and no inverter is used, so every branch keeps its polarity. Every
@@ -216,83 +224,82 @@ driver of a clock net is marked do-not-touch once the trees are built, so the ti
 resize clock cells. Both modes limit the slew on clock paths to 0.25 ns. ``make clock-slew`` measures it at every
 pin of both trees on the final layout, at the three corners in both modes, from the extracted wiring. Sign-off
 also holds the slew at register clock pins to 150 ps at the typical corner, which is about 0.245 ns at the slow
-corner and binds the leaves.
+corner and binds the leaves and clones.
 
 Tree derivation
 ---------------
 
-The tree is derived at the slow corner, where slew and delay are largest. Its sinks are the 11,131 clock pins of
-``clk_core``, counted on the placed release netlist by region.
+The tree is derived at the slow corner, where slew and delay are largest. Each driver may take the load at which
+its output slew reaches 0.21 ns, which leaves the rest of the 0.25 ns limit to the wire's resistance. Wire between
+buffers is taken at 0.155 fF/um and leaf wire at 0.20 fF/um, from the extraction of the release 1.0 layout. A
+``clkbuf_16`` at 0.121 pF then reaches about 730 um of wire with one input pin at its far end.
 
-==================  ==============  ================  ===========  ==========
-Region              Free registers  Gated registers   Clock gates  SRAM pins
-==================  ==============  ================  ===========  ==========
-South strip         4               28                15           0
-Pairing row         236             772               17           8
-Middle channel      4,234           800               32           0
-Hit-buffer row      0               0                 0            8
-North region        3,554           1,487             14           0
-Total               8,028           3,087             78           16
-==================  ==============  ================  ===========  ==========
+==========================  =====================  ============  ==============  ==============================
+Net                         Driver                 Wire (um)     Load (pF)       Load at the aim (pF)
+==========================  =====================  ============  ==============  ==============================
+Pin to trunk buffer         Root, ``clkbuf_16``    701           0.117           0.121
+Trunk to the four ribs      ``clkbuf_16``          605           0.125           0.121, within the slew extracted
+Rib to tap and SRAM buffer  ``clkbuf_16``          410 to 655    0.079 to 0.117  0.121
+Tap to builder buffers      Sized to its load      2 to 4 loads  0.047 to 0.099  That of its size
+==========================  =====================  ============  ==============  ==============================
 
-Each cell may drive the load at which its output slew reaches 0.21 ns at the slow corner, which leaves the rest
-of the 0.25 ns limit to the wire's resistance. A register clock pin loads 1.66 fF (``sdfxtp``) to 2.34 fF
-(``sdfrtp``). The extraction of the release 1.0 layout gives 0.20 fF/um on register nets and 0.155 fF/um on the
-nets between buffers. The registers of the middle channel and the north region stand about 250 um\ :sup:`2`
-apart. A leaf of n registers in a square of side a then needs about 0.75 sqrt(n) a + a/2 of wire.
+The registers a clone may drive follow from the kit's ``sdlclkp`` tables with each register's pin and leaf wire,
+2.34 fF for an ``sdfrtp`` pin and 13 um of wire at 0.20 fF/um, 4.94 fF a register. The typical corner's aim is the
+register pins' 150 ps less the wire's share.
 
-==============  ===============  ==============  =============================  ================
-Cell            Load at 0.21 ns  Delay at that   Registers a leaf (wire)        Leaf span
-                                 load
-==============  ===============  ==============  =============================  ================
-``clkbuf_4``    0.040 pF         0.42 ns         8 (118 um)                     90 um
-``clkbuf_8``    0.071 pF         0.41 ns         15 (210 um)                    120 um
-``clkbuf_16``   0.121 pF         0.41 ns         26 (350 um)                    160 um
-``sdlclkp_4``   0.036 pF         0.47 ns         a gate drives at most 11       
-==============  ===============  ==============  =============================  ================
+==============  =====================  ========================  ==================  ===================
+Cell            Load at 0.21 ns, ss    Load at 0.13 ns, tt       Delay at that load  Registers a clone
+==============  =====================  ========================  ==================  ===================
+``sdlclkp_1``   12.3 fF                11.9 fF                   0.39 ns             2
+``sdlclkp_2``   22.6 fF                22.9 fF                   0.45 ns             4
+``sdlclkp_4``   37.9 fF                39.2 fF                   0.47 ns             7
+==============  =====================  ========================  ==================  ===================
 
-Leaves of 26 registers give about 430 leaves. The tree builder is given the aim of 0.22 ns at the registers and a
-leaf span of at most 140 um: one of its leaves, 27 registers over 190 um, reached 151 ps at tt. Every gate has more registers than it can drive at the aim except
-one, so 187 buffers are put behind the gates, up to three levels deep. The tree builder halves the sinks at each
-level, so about 430 to 470 leaves need eight levels below the trunk, leaves included. A ``clkbuf_16`` reaches 730 um at
-its load, so the 1,487 um from the pin to the trunk take two repeaters. That makes twelve stages from the pin to a
-register. At the slow corner each costs 0.26 ns to 0.30 ns without load. The four trunk stages, each driving
-495 um of wire (0.085 pF), take about 1.5 ns, seven levels of light branches about 0.35 ns each and the leaves
-0.41 ns, so the mean insertion delay is predicted at 4.3 ns.
+The flow keeps a tenth of the load in hand on each cluster, and a fifth when it chooses the size, because a clone of
+seven registers on an ``sdlclkp_4`` reached 0.252 ns after routing.
 
-The trunk stages were first given 0.135 pF, a slew of 0.23 ns, to need one repeater only. With extraction the far
-end of that 743 um hop reached 0.252 ns, also with twice the wire spacing, so the trunk keeps the 0.21 ns aim. Moving the trunk buffer to the middle
-of the registers' span (270 um to the west, since the east end holds SRAMs and the keep-out) changed nothing at
-the clock-tree stage, and the pin stays where the interface puts it.
+The 428 gates of the RTL then give about 1,540 clones, so each region holds 800 to 1,330 leaves and clones at about
+10 fF each. A last-level builder buffer, held to 11% of its Liberty limit (0.112 pF for a ``clkbuf_16``), drives
+8 to 10 of them, so a region needs some 140 of them, and within one buffer's reach each level above drives 2 to 5.
+That takes four builder levels below a tap, and the leaf or clone below them, so the farthest register sits 9 stages
+from the pin: root, trunk, rib, tap, four builder levels and the leaf or clone. Eight stages would need each tap to
+drive about 16 buffers, whose input pins alone load it with 0.12 pF. The plan's eight stages held before the gating,
+when about 650 leaves and clones a region gave three builder levels. The root and trunk stages, each loaded to the
+aim, take about 0.41 ns each, the rib and tap 0.38 ns and 0.33 ns, the three light builder levels about 0.30 ns
+each, the loaded last level 0.41 ns and a clone 0.47 ns, so a register behind a clone is reached after about
+3.3 ns, within the 3.5 ns mean with the 0.4 ns skew bound spent.
 
-An insertion delay of 3.5 ns would need nine stages. The tree builder's halving levels and the fixed stage delay
-of the clock buffers prevent that. Trees built level by level by the flow script, with four to six branches a
-level, reached 3.4 to 4.0 ns at the clock-tree stage, but left 1.0 to 1.8 ns of skew, because they lack the tree
-builder's balancing (run 025).
+A region whose registers come more than 0.2 ns before the latest region's gets a pad between its tap and the tree
+for every 0.3 ns, and a region more than 0.1 ns late gets a ``clkbuf_16`` for its tap. The 16 SRAM clock pins lie up
+to 1,500 um from their taps. Each gets a chain of buffers, as many as the builder put below the deepest tap, at equal
+steps along a path around the macros, and pads where it comes early.
 
-The clock trees' power on the workload is mostly the switching of their nets (10.6 of 16.6 mW). The 11,131 clock
-pins alone take up to 5 mW of it at tt, and the leaves' wire, about 0.75 sqrt(n) a for n registers over a square
-of side a, comes to some 13 um a register at the placed density, whatever the leaf size. Against release 1.0
-the trees save 0.9 mW of internal power and 0.6 mW of switching.
+The clock trees' power on the workload has three parts: the internal power of every clock buffer and gate, the
+switching of the clock nets, and the clock pins at their ends. The gating takes the clock pins of 8,895 flip-flops
+off the free clock, but every gate and clone has a clock pin that switches in every cycle, and its internal power,
+about 2.45 uW on the workload at tt whatever its size, comes to 4.8 mW for the 1,968 gates and clones.
 
 Tree figures
 ------------
 
-===========================================  ======================  ======================
-Figure (slow corner, final layout)           Release 1.0 (run 023)   Release 1.1 (run 029)
-===========================================  ======================  ======================
-Stages from the pin to a register            15                      12
-``clk_core`` insertion (min / mean / max)    4.36 / 4.56 / 4.65 ns   4.01 / 4.18 / 4.30 ns
-``clk_core`` skew                            0.28 ns                 0.29 ns
-Clock buffers (``clkbuf_16`` / 8 / 4)        1,041 (242 / 741 / 58)  679 (469 / 128 / 82)
-Clock gates (``sdlclkp_1`` / 2 / 4)          78 (41 / 26 / 11)       78 (1 / 0 / 77)
-Worst slew on a tree pin, ss                 0.148 ns (no wire)      0.231 ns
-Worst register clock slew, tt                                        0.146 ns
-Clock tree power (workload, typical)         18.12 mW                16.61 mW
-===========================================  ======================  ======================
+===========================================  ======================  ======================  ======================
+Figure (slow corner, final layout)           Release 1.1 (run 029)   Release 2.1 (run 042)   Release 3.0 (run 045)
+===========================================  ======================  ======================  ======================
+Stages from the pin to a register            12                      13                      9 (10 in one region)
+``clk_core`` insertion (min / mean / max)    4.01 / 4.18 / 4.30 ns   4.37 / 4.55 / 4.70 ns   3.16 / 3.36 / 3.60 ns
+``clk_core`` skew                            0.29 ns                 0.32 ns                 0.44 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)        679 (469 / 128 / 82)                            601 (309 / 194 / 98)
+Clock gates and clones (``sdlclkp_1/2/4``)   78 (1 / 0 / 77)         78                      1,968 (105 / 583 / 1,280)
+Worst slew on a tree pin, ss                 0.231 ns                0.241 ns                0.221 ns
+Worst register clock slew, tt                0.146 ns                0.142 ns                0.131 ns
+Clock tree power (workload, typical)         16.61 mW                17.86 mW                20.36 mW
+Total power (workload, typical)                                      122.85 mW               106.56 mW
+===========================================  ======================  ======================  ======================
 
-Run 023's slew was measured without the wire, since its check passed no extraction to the timer. The insertion
-delay at tt and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
+Release 3.0's column is the last layout of run 045. Its mean insertion meets the target of 3.5 ns, but its skew is
+over the 0.4 ns bound and its clock power is over release 2.1's, so it is no release yet (see the README's
+"Closed and open"). The insertion delay at tt and ff, for the chip's tree, is given in "tdc_evb integration",
+section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

@@ -28,9 +28,9 @@ export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDIT
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline was fixed at RTL freeze from 45% starting utilization at 1.6:1 (doc/floorplan.rst). The core
-# edges lie on the site and row grid. The keep-out square is a quarter of the die height, grown by 1.96 um
-# so that its south edge lies 0.5 um above a row boundary.
+# The outline was fixed at RTL freeze from 45% starting utilization at 1.6:1 ("tdc_evb floorplan and
+# clocking", section "Outline"). The core edges lie on the site and row grid. The keep-out square is a
+# quarter of the die height, grown by 1.96 um so that its south edge lies 0.5 um above a row boundary.
 export DIE_AREA = 0 0 2993.62 1871.01
 export CORE_AREA = 5.06 5.44 2988.62 1865.92
 export KEEPOUT_SIDE = 469.71

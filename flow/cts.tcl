@@ -10,8 +10,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Buffer figures at the slow corner
 # Loads at which each buffer's output slew reaches 0.21 ns at ss, and the wire between buffers at 0.155 fF/um.
-# A clkbuf_16 then reaches 730 um of wire with one input pin at the far end (doc/floorplan.rst, section
-# "Clocking").
+# A clkbuf_16 then reaches 730 um of wire with one input pin at the far end ("tdc_evb floorplan and
+# clocking", section "Clocking").
 array set ::tree::aim_load {
     sky130_fd_sc_hd__clkbuf_4 0.040
     sky130_fd_sc_hd__clkbuf_8 0.071
