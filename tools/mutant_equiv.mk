@@ -15,7 +15,8 @@ MUTANT_BUDGET_S ?= 600
 
 .PHONY: mutant-equiv
 
-# Each design is compared both ways, as golden and as candidate. The candidate is the reference lowered to
+# Each design is compared both ways, as golden and as candidate. A module with a scan enable is compared with it
+# held at 0, the functional mode that the testbench runs. The candidate is the reference lowered to
 # Yosys's gate cells with its x bits at 0, so the two runs together leave no x unchecked on either side.
 mutant-equiv:
 	@test -n "$(MUTANT_WORK)" -a -n "$(MUTANT_TOP)" -a -n "$(MUTANT_ORIGINAL)" -a -n "$(MUTANT_CHANGED)" \
@@ -38,6 +39,7 @@ mutant-equiv:
 	  cp $$work/$$candidate.gates.v $$dir/in/candidate.v; \
 	  sed -e "s|@TOP@|$(MUTANT_TOP)|" -e "s|@THREADS@|$(MUTANT_THREADS)|" -e "s|@BUDGET@|$(MUTANT_BUDGET_S)|" \
 	    $(TOOLS_DIR)/mutant_equiv_job.yaml.in > $$dir/job.yaml; \
+	  if grep -qE '^\s*input\s+(wire\s+)?scan_en\s*;' $$dir/in/golden.v; then echo "constants: {scan_en: 0}" >> $$dir/job.yaml; fi; \
 	  echo "mutant-equiv: $$golden as golden, $$candidate as candidate, at most $(MUTANT_BUDGET_S) s"; \
 	  start=$$(date +%s); \
 	  ( cd $$dir && $(EQUIV) --config job.yaml > run.log 2>&1 ); status=$$?; \
