@@ -3,7 +3,9 @@
 #
 # Usage: formal/prove_mutants.sh BUILD_DIR [MUTANT.patch ...]
 # With no patch named, every patch in formal/mutants/ is proved. MUTANT_RTL names another RTL folder to prove them
-# on, such as the patched copy of a later release; it defaults to rtl/.
+# on, such as the patched copy of a later release; it defaults to rtl/. A patch's Proof: line reads 'equivalence'
+# for one check of the two modules, or 'equivalence through enables', which checks each module against a copy whose
+# clock gates are rewritten as load enables (formal/enable_style.py) and then the two copies against each other.
 
 set -u
 
@@ -63,51 +65,80 @@ for patch in "${patches[@]}"; do
   echo "$label: $top changed as $(basename "$patch"), proof by $proof"
   start=$(date +%s)
 
-  if [ "$proof" = equivalence ]; then
-    # Prove with the equivalence checker, through its make include
-    original=$(for file in $files; do printf '%s ' "$work/original/$file"; done)
-    changed=$(for file in $files; do printf '%s ' "$work/mutant/$file"; done)
+  case "$proof" in
+    equivalence)
+      sides=(original mutant)
+      ;;
+    "equivalence through enables")
+      # Rewrite the gated blocks of both copies as enabled blocks, which the checker relates more easily
+      sides=(original original_enables mutant_enables mutant)
+      rewritten=0
+      for side in original mutant; do
+        cp -r "$work/$side" "$work/${side}_enables"
+        for file in $files; do
+          case $file in rtl/*) ;; *) continue ;; esac
+          grep -q '^\s*tdc_clock_gate\b' "$work/$side/$file" || continue
+          if python3 "$root/formal/enable_style.py" "$work/$side/$file" "$work/${side}_enables/$file" \
+            > "$work/enable_style.log" 2>&1; then
+            rewritten=$((rewritten + 1))
+          else
+            rewritten=-1000
+            cat "$work/enable_style.log"
+          fi
+        done
+      done
+      if [ "$rewritten" -le 0 ]; then
+        echo "$label: UNDECIDED (the gated blocks could not be rewritten as enabled blocks)"
+        failed=$((failed + 1))
+        continue
+      fi
+      echo "$label: the gated blocks of $rewritten files rewritten as enabled blocks"
+      ;;
+    *)
+      echo "$label: UNDECIDED (no proof named $proof)"
+      failed=$((failed + 1))
+      continue
+      ;;
+  esac
+
+  # Prove each step with the equivalence checker, through its make include
+  verdict="equivalent"
+  for ((step = 0; step < ${#sides[@]} - 1; step++)); do
+    from=${sides[$step]}
+    to=${sides[$((step + 1))]}
+    step_work=$work/$from-$to
+    [ ${#sides[@]} -eq 2 ] && step_work=$work
+    mkdir -p "$step_work"
+    original=$(for file in $files; do
+      case $file in rtl/*) printf '%s ' "$work/$from/$file" ;; *) printf '%s ' "$root/$file" ;; esac; done)
+    changed=$(for file in $files; do
+      case $file in rtl/*) printf '%s ' "$work/$to/$file" ;; *) printf '%s ' "$root/$file" ;; esac; done)
+    echo "$label: $from against $to"
     timeout "$timeout_s" make --no-print-directory -C "$root" -f tools/mutant_equiv.mk mutant-equiv \
-      MUTANT_WORK="$work" MUTANT_TOP="$top" MUTANT_ORIGINAL="$original" MUTANT_CHANGED="$changed" \
-      2>&1 | tee "$work/proof.log"
+      MUTANT_WORK="$step_work" MUTANT_TOP="$top" MUTANT_ORIGINAL="$original" MUTANT_CHANGED="$changed" \
+      2>&1 | tee -a "$work/proof.log"
     status=${PIPESTATUS[0]}
-    verdict=$(cat "$work/verdict.txt" 2>/dev/null)
+    step_verdict=$(cat "$step_work/verdict.txt" 2>/dev/null)
     if [ "$status" -eq 124 ]; then
-      verdict="undecided time-out after $timeout_s s"
-    elif [ "$status" -ne 0 ] && [ -z "$verdict" ]; then
-      verdict="undecided the proof stopped with exit $status"
+      step_verdict="undecided time-out after $timeout_s s"
+    elif [ "$status" -ne 0 ] && [ -z "$step_verdict" ]; then
+      step_verdict="undecided the proof stopped with exit $status"
+    elif [ -z "$step_verdict" ]; then
+      step_verdict="undecided no verdict was written"
     fi
-  else
-    # Prove with the open tools on the miter that the patch names
-    script=$root/$proof
-    miter=${script%.ys}.sv
-    if [ ! -f "$script" ] || [ ! -f "$miter" ]; then
-      echo "$label: UNDECIDED (no proof script $proof with its miter)"
-      failed=$((failed + 1))
-      continue
-    fi
-    cp "$miter" "$work/"
-    sed "s/^\(\s*module\s\+\)$top\b/\1${top}_mutant/" "$work/mutant/rtl/$top.sv" > "$work/mutant/${top}_mutant.sv"
-    if ! grep -q "^\s*module\s\+${top}_mutant\b" "$work/mutant/${top}_mutant.sv"; then
-      echo "$label: UNDECIDED (no module $top in rtl/$top.sv)"
-      failed=$((failed + 1))
-      continue
-    fi
-    echo "$label: running $proof, at most $timeout_s s"
-    (cd "$work" && timeout "$timeout_s" yosys -q -l proof.log -s "$script" > /dev/null 2>&1)
-    status=$?
-    grep -E 'base case|induction step|Induction step|SUCCESS|FAIL|failed' "$work/proof.log" | grep -v '^Import' | sed 's/^/  /'
-    if [ "$status" -eq 124 ]; then
-      verdict="undecided time-out after $timeout_s s"
-    elif grep -q 'Induction step proven: SUCCESS' "$work/proof.log"; then
-      verdict="equivalent by induction, $(grep -o 'induction length [0-9]*' "$work/proof.log" | tail -n 1)"
-    elif grep -q 'model found for base case' "$work/proof.log"; then
-      verdict="different $work/trace.vcd"
-    elif grep -q 'Reached maximum number of time steps' "$work/proof.log"; then
-      verdict="undecided the induction did not close within its steps, and no counterexample was found"
-    else
-      verdict="undecided the proof stopped with exit $status: $(grep -m 1 'ERROR' "$work/proof.log")"
-    fi
+    case "$step_verdict" in
+      equivalent*)
+        verdict="$step_verdict"
+        ;;
+      *)
+        verdict="$step_verdict"
+        [ ${#sides[@]} -gt 2 ] && verdict="$verdict, $from against $to"
+        break
+        ;;
+    esac
+  done
+  if [ ${#sides[@]} -gt 2 ] && [ "${verdict%% *}" = equivalent ]; then
+    verdict="equivalent in $(( ${#sides[@]} - 1 )) steps, each ${verdict#equivalent }"
   fi
 
   # Report one line for the mutant
