@@ -43,3 +43,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 041_eco_layouts,sign-off (part),1.493,0.000,0.075,not taken,not run,630754,change on the release 2.0 database with every wire held: tapped nets branch from a met1-met3 segment; 22-cell patch failed electrical on two tapped drivers; 26-cell patch with load estimates passed
 042_release_2_1_signoff,sign-off,1.494,0.000,0.075,not taken,0,630754,make signoff of 3fd5fa4 on a clean clone: release 2.0 SIGNOFF PASS 30 with the record compared and release 2.1 SIGNOFF PASS 30 (record written); own scripts 11 of 11 and 13 of 13
 043_release_2_1_bars,sign-off,1.494,0.000,0.075,not taken,0,630754,signoff run --release on the build of run 042: release 2.0 SIGNOFF PASS 30 and release 2.1 SIGNOFF PASS 31 with lock record frozen and goals passing; change's failing cases and eco-equiv; CI 10 passed in 908 s
+044_clock_gating,function of the gated sources,not run,not run,not run,not run,not run,not run,release 3.0 sources with 428 clock gates over 8895 flops: twelve bench runs and the mutant check pass; IHP netlist 12 of 12; survivors 13 91 95 proved and 93 listed open; ring-reset test catches 29
+045_tree_layouts,sign-off (part),2.066,0.000,0.078,route 0,0,not taken,thirteen layouts of the new tree: south pin and clones with nine stages; mean insertion 3.362 ns but skew 0.439 ns and clock power 20.36 mW (17.86 in release 2.1); total power 106.56 mW
