@@ -10,6 +10,36 @@ its ports in "tdc_evb interface". This guide gives what you need to place, clock
 
 Each figure below names the run that it comes from.
 
+Release 3.0, not yet released
+=============================
+
+Release 2.1 is the current release, and the rest of this guide describes it. Its views build from commit 7963d87.
+The sources now hold release 3.0, which is placed and routed anew with clock gating, and which is not released
+yet because its ``clk_core`` skew (0.439 ns at ss against 0.4 ns) and its clock-tree power (20.36 mW against
+release 2.1's 17.86 mW) miss their targets (run 046). Plan for these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 3.0
+   * - ``clk_core`` pin
+     - South edge, met2, centred at x = 1497.07 um, between the pins of hit ports 1 and 2, below the channel between
+       pairing SRAMs 1 and 2. ``rst_core_n`` stays on the west edge at y = 698.02 um, and every other pin keeps its
+       place and order.
+   * - Clock insertion, ``clk_core``
+     - 3.157 / 3.362 / 3.596 ns at ss, 1.732 / 1.850 / 1.963 ns at tt and 1.138 / 1.233 / 1.299 ns at ff (min, mean
+       and max over the 11,159 register and SRAM clock pins, run 046), against a mean of 4.549 ns at ss in release 2.1
+   * - Clock insertion, ``clk_reg``
+     - 0.892 / 0.897 / 0.904 ns at ss, 0.504 / 0.508 / 0.513 ns at tt, 0.344 / 0.347 / 0.351 ns at ff
+   * - ID
+     - 0x7DC0_0003. STATUS and every other register are release 2.1's.
+   * - Masks
+     - Every mask changes, since every cell is placed and routed anew. A wafer of release 2.x cannot take it.
+   * - Views
+     - Every view is new. The outline, supply straps and keep-out are release 2.1's.
+
 Release 2.1
 ===========
 

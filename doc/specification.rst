@@ -672,34 +672,35 @@ derate at every corner. The IHP macros' DLY pins are tied high and their BIST po
 Size
 ====
 
-At DERAND_DEPTH 16 the sky130 build synthesizes to 48,870 cells and eight SRAMs, of which 11,224 are flip-flops.
-The standard cells take 0.50 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The first estimate of about 36,000 cells
-left out three parts that the function needs: the engines' head and next copies of each channel's two oldest
-timestamps, the scanners' per-channel results, and the derandomizers, which hold their entries in flip-flops. The
-planned size is therefore about 49,000 cells. No flip-flop of the netlist is constant or a copy of another
-(``make count-flops``). Scan adds no cells at synthesis, because every flip-flop is replaced by its scan twin after
-the floorplan.
+At DERAND_DEPTH 16 the sky130 build of release 3.0 synthesizes to 43,465 cells and eight SRAMs, of which 11,224
+are flip-flops and 428 clock gates. The standard cells take 0.46 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The
+first estimate of about 36,000 cells left out three parts that the function needs: the engines' head and next copies
+of each channel's two oldest timestamps, the scanners' per-channel results, and the derandomizers, which hold their
+entries in flip-flops. The planned size was therefore about 49,000 cells, and release 2.1's sources synthesized to
+48,870. The clock gating of release 3.0 takes the hold muxes off 8,895 flip-flops, so about 5,400 cells fewer. No
+flip-flop of the netlist is constant or a copy of another (``make count-flops``). Scan adds no cells at synthesis,
+because every flip-flop is replaced by its scan twin after the floorplan.
 
 ==============================================  =========  ===========
 Unit                                            Cells      Flip-flops
 ==============================================  =========  ===========
-Derandomizers (4)                               3,315      1,760
-Pairing engines (4), head and next copies       9,324      2,688
-Pairing engines (4), other                      12,244     1,436
-Hit writers (4)                                 2,503      556
-SRAM ports (8 SRAMs)                            774        216
-Scanners (4)                                    6,646      1,160
-Packer                                          8,576      1,863
-Trigger FIFO, time base and matcher             3,438      948
-Register file and port                          2,031      587
-Resets, synchronizers and scan outputs          20         10
-Total                                           48,870     11,224
+Derandomizers (4)                               3,338      1,760
+Pairing engines (4), head and next copies       4,791      2,688
+Pairing engines (4), other                      13,319     1,436
+Hit writers (4)                                 2,292      556
+SRAM ports (8 SRAMs)                            680        216
+Scanners (4)                                    6,401      1,160
+Packer                                          7,980      1,863
+Trigger FIFO, time base and matcher             2,605      948
+Register file and port                          2,039      587
+Resets, synchronizers and ports                 20         10
+Total                                           43,465     11,224
 ==============================================  =========  ===========
 
 A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally
-where it feeds several, so the rows add up to the total within one cell. The 16-to-1 selection of the head and next
-copies is counted under the engines' other logic. The flip-flops of the DROPPED flag are counted under the trigger
-FIFO and matcher, except the packer's own flag.
+where it feeds several, so the rows add up to the total. A clock gate counts toward the unit of its registers. The
+16-to-1 selection of the head and next copies is counted under the engines' other logic. The flip-flops of the
+DROPPED flag are counted under the trigger FIFO and matcher, except the packer's own flag.
 
 Floorplan and clocking
 ======================

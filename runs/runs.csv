@@ -45,3 +45,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 043_release_2_1_bars,sign-off,1.494,0.000,0.075,not taken,0,630754,signoff run --release on the build of run 042: release 2.0 SIGNOFF PASS 30 and release 2.1 SIGNOFF PASS 31 with lock record frozen and goals passing; change's failing cases and eco-equiv; CI 10 passed in 908 s
 044_clock_gating,function of the gated sources,not run,not run,not run,not run,not run,not run,release 3.0 sources with 428 clock gates over 8895 flops: twelve bench runs and the mutant check pass; IHP netlist 12 of 12; survivors 13 91 95 proved and 93 listed open; ring-reset test catches 29
 045_tree_layouts,sign-off (part),2.066,0.000,0.078,route 0,0,not taken,thirteen layouts of the new tree: south pin and clones with nine stages; mean insertion 3.362 ns but skew 0.439 ns and clock power 20.36 mW (17.86 in release 2.1); total power 106.56 mW
+046_release_3_0_signoff,sign-off,2.066,0.000,0.078,route 0,0,632304,make signoff of a5b46b3 on a clean clone: SIGNOFF FAIL on the record alone (29 passed) with own scripts 12 of 12 and clock slew 6 of 6; mean insertion 3.362 ns; skew 0.439 ns and clock power 20.36 mW keep it from release
