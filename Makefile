@@ -240,14 +240,15 @@ check-views-case: $(HANDOFF_DIR)/manifest.txt
 
 # Layout picture for the documents
 # The router draws no picture, so the open OpenROAD reads the final DEF. A yellow ring marks each spare group,
-# and the image is cut to 64 colours.
+# red lines and rings the clock's root, trunk, ribs and taps, and the image is cut to 64 colours.
 LAYOUT_IMAGE_DEF ?= $(FINAL_DEF)
 layout-image: $(LAYOUT_IMAGE_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_IMAGE_DEF) SETUP_DIR=$(SETUP_DIR) IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	openroad -exit flow/layout_image.tcl
 	python3 flow/spare_marks.py $(LAYOUT_IMAGE_DEF) $(FLOW_DIR)/layout.png > $(FLOW_DIR)/spare_marks.txt
+	python3 flow/clock_marks.py $(LAYOUT_IMAGE_DEF) $(FLOW_DIR)/layout.png > $(FLOW_DIR)/clock_marks.txt
 	convert $(FLOW_DIR)/layout.png -fill none -stroke yellow -strokewidth 2 -draw "$$(cat $(FLOW_DIR)/spare_marks.txt)" \
-	  -colors 64 doc/layout.png
+	  -stroke red -strokewidth 3 -draw "$$(cat $(FLOW_DIR)/clock_marks.txt)" -colors 64 doc/layout.png
 
 # Clock-tree slew of the final layout at each corner and mode
 CLOCK_SLEW_DEF ?= $(FINAL_DEF)

@@ -30,11 +30,14 @@ target, so release 3.0 is not made yet and release 2.1 stays current. The work o
 
 ![Layout of tdc_evb](doc/layout.png)
 
-The picture shows the final layout of release 2.0 from run 038 (commit 666e49f), which release 2.1 keeps but for
-its metal. The four pairing SRAMs sit above the hit ports on the south edge and the four hit buffers above the
-middle channel. The matcher, packer and register block fill the western half of the north region, and the keep-out
-square at the northeast corner is empty. A yellow ring marks each of the 93 spare groups. The rows between the cells
-hold the decap fill. A picture of release 3.0 with its clock tree drawn waits for the release.
+The picture shows release 3.0's final layout as it stands, from run 046 (commit a5b46b3), drawn with
+`make layout-image`. The four pairing SRAMs sit above the hit ports on the south edge and the four hit buffers above
+the middle channel. The matcher, packer and register block fill the western half of the north region, and the
+keep-out square at the northeast corner is empty. The red lines run from the `clk_core` pin at the centre of the
+south edge to the root, from the root to the trunk buffer in the middle channel, from the trunk to the four ribs, two
+in the middle channel and two above the hit-buffer row, and from each rib to its region's tap. A yellow ring marks
+each of the 93 spare groups. The rows between the cells hold the decap fill. Release 2.1's picture, with the pin on
+the west edge, is the one at commit 7963d87.
 
 ## Targets and results
 
