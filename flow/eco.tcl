@@ -76,6 +76,37 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+
+# Free the tie cells whose padding is broken
+# The router's antenna repair can put a load cell against a conb_1, whose padding it does not see, and the
+# padding check then failed on a layout that the repair left as it was.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+array set row_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+        lappend row_cells([[$inst getBBox] yMin]) $inst
+    }
+}
+set freed 0
+foreach row [array names row_cells] {
+    foreach tie $row_cells($row) {
+        if {![string match *__conb_1 [[$tie getMaster] getName]]} {
+            continue
+        }
+        set box [$tie getBBox]
+        foreach other $row_cells($row) {
+            set other_box [$other getBBox]
+            if {$other ne $tie && [$other_box xMax] > [$box xMin] - $site_width
+                    && [$other_box xMin] < [$box xMax] + $site_width} {
+                $tie setPlacementStatus PLACED
+                incr freed
+                incr moved
+                break
+            }
+        }
+    }
+}
+puts "eco: $freed tie cells without their padding freed"
 puts "eco: $moved new, resized or moved cells free to move"
 
 # Clear decap cells beside the changed cells
