@@ -249,9 +249,7 @@ foreach region $regions {
     if {[llength $items] == 0} {
         continue
     }
-    set per_leaf [expr {int($leaf_load($::tree::buffer) / (2.34e-3 + 13 * $::clones::leaf_wire))}]
-    foreach cluster [::clones::cut $items [expr {int(ceil([llength $items] / double($per_leaf)))}] \
-            $leaf_load($::tree::buffer) 140.0] {
+    foreach cluster [::clones::gather $items $leaf_load($::tree::buffer) 140.0] {
         set load [::clones::cluster_load $cluster]
         set cell $::tree::buffer
         foreach size $::tree::buffer_sizes {
@@ -389,6 +387,39 @@ foreach tap $taps {
 }
 set depth [tcl::mathfunc::max {*}[lmap tap $taps {set levels($tap)}]]
 puts "cts: the builder put [lsort -integer [lmap tap $taps {set levels($tap)}]] levels below the taps"
+
+# Size the builder's buffers down
+# The builder took a clkbuf_8 for 78 nets of 152, and a clkbuf_16 for 40 of 141, that a smaller size drives at
+# the slew aim, and a buffer's internal power grows with its size. Each takes the smallest size that drives its
+# net with a fifth of the load in hand, never a larger one than the builder's, and the loads are sized first.
+# The flow's own leaves keep their sizes.
+proc ::tree::downsize {net} {
+    set sized 0
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        if {![string match *__clkbuf_* [[$inst getMaster] getName]] || [string match clk_core_* [$inst getName]]} {
+            continue
+        }
+        incr sized [::tree::downsize [[$inst findITerm X] getNet]]
+        set before [[$inst getMaster] getName]
+        lassign [::tree::net_load [[$inst findITerm X] getNet]] wire load
+        foreach size $::tree::buffer_sizes {
+            if {$size eq $before} {
+                break
+            }
+            if {1.2 * $load <= $::tree::aim_load($size)} {
+                $inst setDoNotTouch 0
+                $inst swapMaster [$::tree::db findMaster $size]
+                incr sized
+                break
+            }
+        }
+    }
+    return $sized
+}
+foreach tap $taps {
+    puts "cts: [::tree::downsize [[$tap findITerm X] getNet]] buffers below [$tap getName] sized down"
+}
 
 # Size the hand-placed buffers
 foreach buffer $upper {

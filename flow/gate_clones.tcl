@@ -7,8 +7,8 @@ set ::clones::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Gate loads at the slew aim
 # Each gate may drive the lesser of its loads at a slew of 0.21 ns at ss and 0.13 ns at tt, the aims that
-# leave room for the wire below the limits of 0.25 ns and 150 ps. A register counts with its clock pin and
-# about 13 um of leaf wire at 0.20 fF/um, and the largest pin (sdfrtp, 2.34 fF) sets the count.
+# leave room for the wire below the limits of 0.25 ns and 150 ps. A cluster's load is its registers' clock
+# pins and its leaf wire at 0.20 fF/um.
 array set ::clones::gate_load {
     sky130_fd_sc_hd__sdlclkp_1 0.0119
     sky130_fd_sc_hd__sdlclkp_2 0.0226
@@ -18,7 +18,11 @@ set ::clones::gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 
 set ::clones::largest [lindex $::clones::gate_sizes end]
 set ::clones::leaf_wire 0.20e-3
 set ::clones::leaf_span 140.0
-set ::clones::per_clone [expr {int($::clones::gate_load($::clones::largest) / (2.34e-3 + 13 * $::clones::leaf_wire))}]
+
+# Fill clusters up to the largest gate's load at the aim
+# The estimate of a cluster's load has held once routed: clusters of up to 0.036 pF reached 0.222 ns at ss and
+# 130 ps at tt.
+set ::clones::cluster_limit $::clones::gate_load($::clones::largest)
 
 # Estimate a cluster's wire
 # A rectilinear Steiner tree over n pins in a w x h box is taken as 0.75 sqrt(n w h) plus a quarter of the half
@@ -56,25 +60,111 @@ proc ::clones::span {items} {
     return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / double($::clones::dbu)}]
 }
 
-# Cut items into a given number of clusters
-# The items are cut across their longer side, each part taking its share of the clusters, and a cluster that
-# still exceeds the load or the span is cut in two.
-proc ::clones::cut {items parts limit span} {
-    if {$parts == 1} {
-        if {[llength $items] == 1 || ([::clones::cluster_load $items] <= $limit && [::clones::span $items] <= $span)} {
-            return [list $items]
-        }
-        set parts 2
+# Gather a gate's registers into as few clusters as the load and span allow
+# Pairs of clusters are joined while any pair fits, the pair whose join adds the least load first. A clone's
+# own net toggles only when its gate is enabled, so the leaf wire that a full cluster adds costs far less than
+# the gate cell and clock pin that it saves. Cutting the registers by count instead left 684 of 1,968 gate
+# cells on fewer than four registers. The leaves of the free registers are gathered the same way.
+proc ::clones::gather {items limit span} {
+    set clusters [dict create]
+    set index 0
+    foreach item [lsort -real -index 1 $items] {
+        dict set clusters [incr index] [list $item]
     }
-    set by_x [lsort -real -index 1 $items]
-    set by_y [lsort -real -index 2 $items]
-    set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
-    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
-    set sorted [expr {$width >= $height ? $by_x : $by_y}]
-    set low_parts [expr {$parts / 2}]
-    set boundary [expr {max(1, min([llength $items] - 1, round([llength $items] * $low_parts / double($parts))))}]
-    return [concat [::clones::cut [lrange $sorted 0 [expr {$boundary - 1}]] $low_parts $limit $span] \
-        [::clones::cut [lrange $sorted $boundary end] [expr {$parts - $low_parts}] $limit $span]]
+    set joins [dict create]
+    set reach [expr {$span * $::clones::dbu}]
+    for {set first 1} {$first <= $index} {incr first} {
+        set x [lindex [dict get $clusters $first] 0 1]
+        for {set second [expr {$first + 1}]} {$second <= $index} {incr second} {
+            if {[lindex [dict get $clusters $second] 0 1] - $x > $reach} {
+                break
+            }
+            ::clones::try_join joins $clusters $first $second $limit $span
+        }
+    }
+    while {[dict size $joins] > 0} {
+        set best {}
+        dict for {pair cost} $joins {
+            if {$best eq {} || $cost < [lindex $best 1]} {
+                set best [list $pair $cost]
+            }
+        }
+        lassign [lindex $best 0] first second
+        dict set clusters $first [concat [dict get $clusters $first] [dict get $clusters $second]]
+        dict unset clusters $second
+        dict for {pair cost} $joins {
+            if {[lindex $pair 0] in [list $first $second] || [lindex $pair 1] in [list $first $second]} {
+                dict unset joins $pair
+            }
+        }
+        dict for {other members} $clusters {
+            if {$other != $first} {
+                ::clones::try_join joins $clusters [expr {min($first, $other)}] [expr {max($first, $other)}] $limit $span
+            }
+        }
+    }
+    return [::clones::dissolve [dict values $clusters] $limit $span]
+}
+
+# Spread the smallest clusters over the others
+# A cluster goes where each of its registers fits into another cluster, the one to which it adds the least
+# load, and the search starts again from the smallest after every cluster that goes. Joining whole clusters
+# alone left 1,647 clusters where this leaves 1,539.
+proc ::clones::dissolve {clusters limit span} {
+    set spread 1
+    while {$spread && [llength $clusters] > 1} {
+        set spread 0
+        set order [lsort -integer -index 1 [lmap cluster $clusters {list $cluster [llength $cluster]}]]
+        foreach entry $order {
+            set cluster [lindex $entry 0]
+            set index [lsearch -exact $clusters $cluster]
+            set others [lreplace $clusters $index $index]
+            set fits 1
+            foreach item $cluster {
+                set best {}
+                for {set other 0} {$other < [llength $others]} {incr other} {
+                    set joined [concat [lindex $others $other] [list $item]]
+                    if {[::clones::span $joined] > $span} {
+                        continue
+                    }
+                    set load [::clones::cluster_load $joined]
+                    if {$load > $limit} {
+                        continue
+                    }
+                    set added [expr {$load - [::clones::cluster_load [lindex $others $other]]}]
+                    if {$best eq {} || $added < [lindex $best 0]} {
+                        set best [list $added $other]
+                    }
+                }
+                if {$best eq {}} {
+                    set fits 0
+                    break
+                }
+                lset others [lindex $best 1] [concat [lindex $others [lindex $best 1]] [list $item]]
+            }
+            if {$fits} {
+                set clusters $others
+                set spread 1
+                break
+            }
+        }
+    }
+    return $clusters
+}
+
+# Note the load that joining two clusters adds, where the joined cluster fits
+proc ::clones::try_join {joins_name clusters first second limit span} {
+    upvar 1 $joins_name joins
+    set joined [concat [dict get $clusters $first] [dict get $clusters $second]]
+    if {[::clones::span $joined] > $span} {
+        return
+    }
+    set load [::clones::cluster_load $joined]
+    if {$load > $limit} {
+        return
+    }
+    dict set joins [list $first $second] [expr {$load - [::clones::cluster_load [dict get $clusters $first]] \
+        - [::clones::cluster_load [dict get $clusters $second]]}]
 }
 
 proc ::clones::pin_item {iterm} {
@@ -91,8 +181,7 @@ proc ::clones::pin_item {iterm} {
 
 # Take the smallest gate that drives a load at the slew aim
 # The choice keeps a fifth of the load in hand: an sdlclkp_1 sized for three registers reached 0.253 ns at ss
-# and 154 ps at tt after routing, where legalization had spread them. A cluster keeps a tenth in hand, since
-# one of seven registers on an sdlclkp_4 reached 0.252 ns.
+# and 154 ps at tt after routing, where legalization had spread them.
 proc ::clones::gate_for_load {load} {
     foreach cell $::clones::gate_sizes {
         if {1.2 * $load <= $::clones::gate_load($cell)} {
@@ -153,8 +242,7 @@ foreach gate $::clones::gates {
     if {[llength $items] == 0} {
         continue
     }
-    set parts [expr {int(ceil([llength $items] / double($::clones::per_clone)))}]
-    set clusters [::clones::cut $items $parts [expr {$::clones::gate_load($::clones::largest) / 1.1}] $::clones::leaf_span]
+    set clusters [::clones::gather $items $::clones::cluster_limit $::clones::leaf_span]
 
     # Keep the first cluster on the gate and give each other cluster a clone
     set index 0
@@ -195,7 +283,8 @@ foreach gate $::clones::gates {
         incr index
     }
 }
-puts "clones: [llength $::clones::gates] gates, $::clones::made clones added at up to $::clones::per_clone registers each"
+puts [format "clones: %d gates, %d clones added at up to %.4f pF each" [llength $::clones::gates] $::clones::made \
+    $::clones::cluster_limit]
 puts "clones: gate sizes [lsort -stride 2 [array get ::clones::sizes]]"
 
 # Legalize the gates at their clusters
