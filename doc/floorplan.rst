@@ -255,13 +255,17 @@ Cell            Load at 0.21 ns, ss    Load at 0.13 ns, tt       Delay at that l
 ``sdlclkp_4``   37.9 fF                39.2 fF                   0.47 ns             7
 ==============  =====================  ========================  ==================  ===================
 
-The flow keeps a tenth of the load in hand on each cluster, and a fifth when it chooses the size, because a clone of
-seven registers on an ``sdlclkp_4`` reached 0.252 ns after routing.
+The flow gathers each gate's registers into clusters by their placed positions, joining first the pair of clusters
+that adds the least load, up to an ``sdlclkp_4``'s load at the aim, and then spreads the smallest clusters over the
+others of their gate where every register fits. Each clone then takes the smallest size that drives its cluster with
+a fifth of the load in hand, since an ``sdlclkp_1`` sized for three registers reached 0.253 ns at ss. The clusters'
+load estimate held once routed. The free registers' leaves are gathered the same way.
 
-The 428 gates of the RTL then give about 1,540 clones, so each region holds 800 to 1,330 leaves and clones at about
-10 fF each. A last-level builder buffer, held to 11% of its Liberty limit (0.112 pF for a ``clkbuf_16``), drives
-8 to 10 of them, so a region needs some 140 of them, and within one buffer's reach each level above drives 2 to 5.
-That takes four builder levels below a tap, and the leaf or clone below them, so the farthest register sits 9 stages
+The 428 gates of the RTL then give 1,064 clones, 1,492 gate cells in all, against 1,968 when the registers were cut
+into clones by count of seven (run 047). With clones cut by count, a region held 800 to 1,330 leaves and clones at
+about 10 fF each (run 045). A last-level builder buffer, held to 11% of its Liberty limit (0.112 pF for a
+``clkbuf_16``), drives 8 to 10 of them, so a region needs some 140 of them, and within one buffer's reach each level
+above drives 2 to 5. That takes four builder levels below a tap, and the leaf or clone below them, so the farthest register sits 9 stages
 from the pin: root, trunk, rib, tap, four builder levels and the leaf or clone. Eight stages would need each tap to
 drive about 16 buffers, whose input pins alone load it with 0.12 pF. The plan's eight stages held before the gating,
 when about 650 leaves and clones a region gave three builder levels. The root and trunk stages, each loaded to the
@@ -277,7 +281,10 @@ steps along a path around the macros, and pads where it comes early.
 The clock trees' power on the workload has three parts: the internal power of every clock buffer and gate, the
 switching of the clock nets, and the clock pins at their ends. The gating takes the clock pins of 8,895 flip-flops
 off the free clock, but every gate and clone has a clock pin that switches in every cycle, and its internal power,
-about 2.45 uW on the workload at tt whatever its size, comes to 4.8 mW for the 1,968 gates and clones.
+about 2.45 uW on the workload at tt whatever its size, came to 4.8 mW for 1,968 gates and clones cut by count and
+comes to 4.1 mW for the 1,492 of the filled clusters. The builder's buffers are sized down after the tree to the
+smallest that drives its net at the aim with a fifth of the load in hand, since the builder chose them against
+their Liberty limits and a light-loaded ``clkbuf_16`` takes twice a ``clkbuf_8``'s internal power.
 
 Tree figures
 ------------
