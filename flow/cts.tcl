@@ -511,6 +511,92 @@ if {$::tree::mean($latest) - [tcl::mathop::+ {*}$others] / [llength $others] > 0
     ::tree::time_regions $regions
 }
 
+# Trim the buffers below the taps toward the registers' mean
+# A pad moves a region by about 0.24 ns at ss, too coarse for the spread left within and between the regions,
+# so a buffer whose registers come on their mean more than 0.05 ns from the mean of all registers takes the
+# next size up or down, which moves them by 0.05 to 0.1 ns. On each branch the highest such buffer is sized,
+# and only down where the smaller size drives its net at the slew aim with a tenth of the load in hand.
+array set ::tree::leaf_load [array get leaf_load]
+proc ::tree::subtree {net} {
+    set sum 0.0
+    set count 0
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__sdlclkp_* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[string match *__clkbuf_* $master]} {
+            set output [$inst findITerm X]
+        } else {
+            set sum [expr {$sum + [::tree::arrival $iterm]}]
+            incr count
+            continue
+        }
+        lassign [::tree::subtree [$output getNet]] below_sum below_count
+        set sum [expr {$sum + $below_sum}]
+        incr count $below_count
+        set ::tree::subtree_arrivals([$inst getName]) [list $below_sum $below_count]
+    }
+    return [list $sum $count]
+}
+
+proc ::tree::trim {net target} {
+    set sized 0
+    foreach iterm [::tree::loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match *__clkbuf_* $master]} {
+            continue
+        }
+        lassign $::tree::subtree_arrivals([$inst getName]) sum count
+        set offset [expr {$count > 0 ? $sum / $count - $target : 0.0}]
+        set index [lsearch -exact $::tree::buffer_sizes $master]
+        set size {}
+        if {$offset > 0.05 && $index < [llength $::tree::buffer_sizes] - 1} {
+            set size [lindex $::tree::buffer_sizes [expr {$index + 1}]]
+        } elseif {$offset < -0.05 && $index > 0} {
+            set smaller [lindex $::tree::buffer_sizes [expr {$index - 1}]]
+            lassign [::tree::net_load [[$inst findITerm X] getNet]] wire load
+            set aim [expr {[string match clk_core_*_leaf_* [$inst getName]] ? $::tree::leaf_load($smaller) \
+                : $::tree::aim_load($smaller)}]
+            if {1.1 * $load <= $aim} {
+                set size $smaller
+            }
+        }
+        if {$size eq {}} {
+            incr sized [::tree::trim [[$inst findITerm X] getNet] $target]
+            continue
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$::tree::db findMaster $size]
+        $inst setDoNotTouch $kept
+        incr sized
+    }
+    return $sized
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set sum 0.0
+    set count 0
+    foreach tap $taps {
+        lassign [::tree::subtree [[$tap findITerm X] getNet]] tap_sum tap_count
+        set sum [expr {$sum + $tap_sum}]
+        incr count $tap_count
+    }
+    set target [expr {$sum / $count}]
+    set sized 0
+    foreach tap $taps {
+        incr sized [::tree::trim [[$tap findITerm X] getNet] $target]
+    }
+    puts [format "cts: trim round %d, registers' mean %.3f ns, %d buffers sized" $round $target $sized]
+    if {$sized == 0} {
+        break
+    }
+    detailed_placement
+    ::tree::time_regions $regions
+}
+
 # Find a path around the SRAMs and the keep-out
 # A breadth-first search on a grid of 10 um cells gives a shortest Manhattan path between two points. The
 # points move to the nearest free cell first, since an SRAM clock pin lies on the macro's edge.
