@@ -290,23 +290,25 @@ Tree figures
 ------------
 
 ===========================================  ======================  ======================  ======================
-Figure (slow corner, final layout)           Release 1.1 (run 029)   Release 2.1 (run 042)   Release 3.0 (run 045)
+Figure (slow corner, final layout)           Release 1.1 (run 029)   Release 2.1 (run 042)   Release 3.0, layout 19
 ===========================================  ======================  ======================  ======================
-Stages from the pin to a register            12                      13                      9 (10 in one region)
-``clk_core`` insertion (min / mean / max)    4.01 / 4.18 / 4.30 ns   4.37 / 4.55 / 4.70 ns   3.16 / 3.36 / 3.60 ns
-``clk_core`` skew                            0.29 ns                 0.32 ns                 0.44 ns
-Clock buffers (``clkbuf_16`` / 8 / 4)        679 (469 / 128 / 82)                            601 (309 / 194 / 98)
-Clock gates and clones (``sdlclkp_1/2/4``)   78 (1 / 0 / 77)         78                      1,968 (105 / 583 / 1,280)
-Worst slew on a tree pin, ss                 0.231 ns                0.241 ns                0.221 ns
-Worst register clock slew, tt                0.146 ns                0.142 ns                0.131 ns
-Clock tree power (workload, typical)         16.61 mW                17.86 mW                20.36 mW
-Total power (workload, typical)                                      122.85 mW               106.56 mW
+Stages from the pin to a register            12                      13                      9 (10 for 2,273 sinks)
+``clk_core`` insertion (min / mean / max)    4.01 / 4.18 / 4.30 ns   4.37 / 4.55 / 4.70 ns   3.19 / 3.40 / 3.55 ns
+``clk_core`` skew                            0.29 ns                 0.32 ns                 0.36 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)        679 (469 / 128 / 82)                            634 (241 / 216 / 177)
+Clock gates and clones (``sdlclkp_1/2/4``)   78 (1 / 0 / 77)         78                      1,492 (106 / 161 / 1,225)
+Worst slew on a tree pin, ss                 0.231 ns                0.241 ns                0.234 ns
+Worst register clock slew, tt                0.146 ns                0.142 ns                0.136 ns
+Clock tree power (workload, typical)         16.61 mW                17.86 mW                17.78 mW
+Total power (workload, typical)                                      122.85 mW               104.00 mW
 ===========================================  ======================  ======================  ======================
 
-Release 3.0's column is the last layout of run 045. Its mean insertion meets the target of 3.5 ns, but its skew is
-over the 0.4 ns bound and its clock power is over release 2.1's, so it is no release yet (see the README's
-"Closed and open"). The insertion delay at tt and ff, for the chip's tree, is given in "tdc_evb integration",
-section "Clocks".
+Release 3.0's column is layout 19 of run 049, the flow of commit c082b60, which has not yet had one whole sign-off.
+Its mean insertion meets the target of 3.5 ns and its skew the 0.4 ns bound, and its clock power is below release
+2.1's but over the 15.40 mW target. The layouts before it missed the skew bound (0.44 ns in run 046, 0.47 ns in run
+048), and those before the clustering of run 047 had more clock power than release 2.1. Of its 11,159 sinks, 8,871
+are 9 stages of buffers and gates from the pin, 2,273 are 10, and 15 SRAM pins 11 or 12. The insertion delay at tt
+and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

@@ -14,9 +14,9 @@ Release 3.0, not yet released
 =============================
 
 Release 2.1 is the current release, and the rest of this guide describes it. Its views build from commit 7963d87.
-The sources now hold release 3.0, which is placed and routed anew with clock gating, and which is not released
-yet because its ``clk_core`` skew (0.439 ns at ss against 0.4 ns) and its clock-tree power (20.36 mW against
-release 2.1's 17.86 mW) miss their targets (run 046). Plan for these changes:
+The sources now hold release 3.0, which is placed and routed anew with clock gating. Its present layout (layout 19,
+run 049) meets the insertion target and the skew bound with less clock power than release 2.1, but it has not yet
+had the whole sign-off and the release bars that make a release. Plan for these changes:
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +29,11 @@ release 2.1's 17.86 mW) miss their targets (run 046). Plan for these changes:
        pairing SRAMs 1 and 2. ``rst_core_n`` stays on the west edge at y = 698.02 um, and every other pin keeps its
        place and order.
    * - Clock insertion, ``clk_core``
-     - 3.157 / 3.362 / 3.596 ns at ss, 1.732 / 1.850 / 1.963 ns at tt and 1.138 / 1.233 / 1.299 ns at ff (min, mean
-       and max over the 11,159 register and SRAM clock pins, run 046), against a mean of 4.549 ns at ss in release 2.1
+     - 3.193 / 3.397 / 3.553 ns at ss, 1.754 / 1.862 / 1.937 ns at tt and 1.163 / 1.237 / 1.290 ns at ff (min, mean
+       and max over the 11,159 register and SRAM clock pins, layout 19 of run 049), against a mean of 4.549 ns at ss
+       in release 2.1. Take the figures of the released views when they come.
    * - Clock insertion, ``clk_reg``
-     - 0.892 / 0.897 / 0.904 ns at ss, 0.504 / 0.508 / 0.513 ns at tt, 0.344 / 0.347 / 0.351 ns at ff
+     - 0.893 / 0.898 / 0.905 ns at ss, 0.504 / 0.508 / 0.513 ns at tt, 0.344 / 0.347 / 0.351 ns at ff
    * - ID
      - 0x7DC0_0003. STATUS and every other register are release 2.1's.
    * - Masks

@@ -7,12 +7,13 @@ Release 3.0, in work
 
 Release 3.0 is not made. Its sources fold in release 2.1's STATUS, read ID 0x7DC0_0003 and put 428 clock gates over
 8,895 flip-flops, and its layout moves ``clk_core`` to the south edge and builds a new tree with the gates split into
-clones at their registers. One ``make signoff`` on a clean checkout of commit a5b46b3 passed every check of the
-sign-off command but the record, which still holds release 2.0's figures, and every own script (run 046). Its mean
-``clk_core`` insertion is 3.36 ns at ss against 4.55 ns in release 2.1, within the 3.5 ns target, but its skew is
-0.439 ns against the 0.4 ns bound and its clock-tree power 20.36 mW against release 2.1's 17.86 mW. A release must
-improve one of the two clock figures and worsen no other target, so release 2.1 stays current and builds, with
-release 2.0, from commit 7963d87. The records of runs 044 to 047 give the gating, the trees and their figures.
+clones at their registers. One ``make signoff`` on a clean checkout of commit 7f56558 passed every check of the
+sign-off command but the record, which still holds release 2.0's figures, and every own script (run 048). Its mean
+``clk_core`` insertion is 3.40 ns at ss against 4.55 ns in release 2.1 and its clock-tree power 17.67 mW against
+17.86 mW, but its skew of 0.472 ns is over the 0.4 ns bound. The flow of commit c082b60 trims the tree and gives
+0.360 ns of skew at 3.40 ns and 17.78 mW (run 049), and its whole sign-off with the new base's record and the release
+bars are still to run. Until then release 2.1 stays current and builds, with release 2.0, from commit 7963d87. The
+records of runs 044 to 049 give the gating, the trees and their figures.
 
 Release 2.1
 ===========

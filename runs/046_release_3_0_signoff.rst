@@ -7,7 +7,7 @@ checkout beside the locked copy, so the lock check ran. It built the gated RTL f
 the new tree of run 045, judged it with ``signoff/tdc_evb.toml``, and ran the own scripts and the clock slew beside
 it. No record was written, since this layout is no release. The whole run took 4,064 s (68 minutes), with CI running
 beside it for 17 of them. The final DEF is the same as layout 13 of run 045, figure for figure, so the flow repeats
-itself from a clean checkout. The verdict lines (``runs/release_3_0/signoff_excerpt_verdict.txt``)::
+itself from a clean checkout. The verdict lines (``runs/release_3_0/run_046/signoff_excerpt_verdict.txt``)::
 
    own-checks: 0 of 12 checks failed
    clock-slew: 0 of 6 corner and mode runs failed
@@ -46,7 +46,7 @@ Utilization placed                           46.8%                       46.6%
 
 The release 2.1 column of insertion at tt and ff is release 2.0's tree, which release 2.1 keeps (run 038). The
 worst ``clk_core`` setup path runs from a derandomizer's output register into an engine's ``decide_next_expired``
-(``runs/release_3_0/signoff_excerpt_setup.txt``). The register port's crossing into the read data gained 1.52 ns
+(``runs/release_3_0/run_046/signoff_excerpt_setup.txt``). The register port's crossing into the read data gained 1.52 ns
 over release 2.1, whose address nets carried the branches of its metal change.
 
 Own scripts

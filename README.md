@@ -21,16 +21,17 @@ The sources here are those of release 3.0, which is in work. It folds release 2.
 0x7DC0_0003, and recovers clock insertion and clock power on a new base: 428 clock gates in the RTL over 8,895 of
 the 11,224 flip-flops, each gate split into clones at its registers, `clk_core` moved to the south edge at the trunk,
 and a tree of root, trunk, ribs and taps that follows the floorplan. One `make signoff` on a clean checkout of commit
-a5b46b3 built it from the kit set-up to the GDS (run 046). Every check of the sign-off command passed but the record,
-which still holds release 2.0's figures, and every own script passed. Its mean `clk_core` insertion is 3.36 ns at ss,
-within the 3.5 ns target (4.55 ns in release 2.1), but its skew of 0.439 ns is over the 0.4 ns bound, and its clock
-power of 20.36 mW is over release 2.1's 17.86 mW. A release must improve insertion or clock power and worsen no other
-target, so release 3.0 is not made yet and release 2.1 stays current. The work on the tree's skew and power goes on
-(runs 045 and 047).
+7f56558 built it from the kit set-up to the GDS (run 048). Every check of the sign-off command passed but the record,
+which still holds release 2.0's figures, and every own script passed. Its mean `clk_core` insertion is 3.40 ns at ss
+(4.55 ns in release 2.1) and its clock power 17.67 mW (17.86 mW), but its skew of 0.472 ns is over the 0.4 ns bound.
+The flow of commit c082b60 trims the tree's buffer sizes on early and late branches, and its layout gives 0.360 ns
+of skew at 3.40 ns and 17.78 mW, with every figure that was measured on it within its limit (run 049). It has not
+yet had the whole sign-off, with the record of the new base, and the release bars that make a release, so release
+2.1 stays current.
 
 ![Layout of tdc_evb](doc/layout.png)
 
-The picture shows release 3.0's final layout as it stands, from run 046 (commit a5b46b3), drawn with
+The picture shows release 3.0's final layout of run 046 (commit a5b46b3), drawn with
 `make layout-image`. The four pairing SRAMs sit above the hit ports on the south edge and the four hit buffers above
 the middle channel. The matcher, packer and register block fill the western half of the north region, and the
 keep-out square at the northeast corner is empty. The red lines run from the `clk_core` pin at the centre of the
@@ -42,18 +43,20 @@ the west edge, is the one at commit 7963d87.
 ## Targets and results
 
 The release 2.1 column comes from run 042, one `make signoff` on a clean checkout of commit 3fd5fa4. The release 3.0
-column comes from run 046, one `make signoff` on a clean checkout of commit a5b46b3, which is not a release.
+column comes from run 048, one `make signoff` on a clean checkout of commit 7f56558, which is not a release. Layout 19
+of the current flow (commit c082b60, run 049) is given where it differs, from its clock report, clock slew, power,
+slack and clocks checks alone.
 
 | Target | Specification | Release 2.1 | Release 3.0 in work |
 | --- | --- | --- | --- |
 | Core clock | 12.5 ns (80 MHz) | met | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.375 ns uncertainty | >= +1.5 ns from release 3.0 (>= 0 before) | +1.844 ns (+3.997 at tt, +4.456 at ff) | +2.066 ns (+3.739 at tt, +4.310 at ff) |
-| Hold, ss and ff, 0.05 ns uncertainty | >= 0 ns | +0.075 ns (ff), +0.388 ns (ss) | +0.078 ns (ff), +0.331 ns (ss) |
-| Shift mode at 20 MHz, setup and hold | >= 0 ns | +1.494 ns setup at ss (a `scan_en` path), +0.075 ns hold at ff | +2.444 ns setup at ss (`scan_en` to a clock gate's test enable), +0.078 ns hold at ff |
-| Static IR drop per rail, each SRAM at its view's power plus 4 mW | <= 3% | 0.40% (7.29 mV), fed at both ends of every met5 strap | 0.32% (5.80 mV), same feed points |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.375 ns uncertainty | >= +1.5 ns from release 3.0 (>= 0 before) | +1.844 ns (+3.997 at tt, +4.456 at ff) | +2.402 ns (+3.849 at tt, +4.352 at ff); layout 19 +2.220 ns |
+| Hold, ss and ff, 0.05 ns uncertainty | >= 0 ns | +0.075 ns (ff), +0.388 ns (ss) | +0.073 ns (ff), +0.233 ns (ss); layout 19 +0.092 ns (ff) |
+| Shift mode at 20 MHz, setup and hold | >= 0 ns | +1.494 ns setup at ss (a `scan_en` path), +0.075 ns hold at ff | +2.141 ns setup at ss (`scan_en` to a clock gate's test enable), +0.073 ns hold at ff; layout 19 +1.951 ns setup |
+| Static IR drop per rail, each SRAM at its view's power plus 4 mW | <= 3% | 0.40% (7.29 mV), fed at both ends of every met5 strap | 0.31% (5.65 mV), same feed points |
 | Outline width to height | 1.6 : 1 | 1.600 (die 2993.62 x 1871.01 um, the locked outline) | the same outline |
 | Die area goal | 5.6000 to 5.6022 mm2 | 5.6011 mm2 | 5.6011 mm2 |
-| Cell ceiling | 72,000 cells | 56,652 placed | 52,495 placed |
+| Cell ceiling | 72,000 cells | 56,652 placed | 52,111 placed |
 | Keep-out at the northeast corner, side H/4 | no cells, no wires below met4 | clean (`make layout-check`) | clean (`make layout-check`) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 |
 | Hit-port stalls on the sustained workload | 0 cycles | 0 | 0 |
@@ -63,13 +66,13 @@ column comes from run 046, one `make signoff` on a clean checkout of commit a5b4
 | ID | 0x7DC0_0003 from release 3.0 | 0x7DC0_0002 | 0x7DC0_0003 (four-state check) |
 | IHP netlist passes the top-level testbench | all runs | 12 of 12 runs | 12 of 12 runs, 428 `sg13g2_slgcp_1` gates |
 | sky130 routed stream equal to the IHP netlist's | word for word | workload: 2,884 words; overload: 7,397 words with 68 DROPPED trailers, identical | the same counts, identical |
-| `clk_core` mean insertion at ss (`make clock-report`) | <= 3.5 ns | 4.549 ns (4.374 to 4.697) | 3.362 ns (3.157 to 3.596) |
-| `clk_core` skew at ss | <= 0.4 ns | 0.323 ns | 0.439 ns, missed |
-| Clock-tree power on the workload at tt (`scripts/clock_power.py`) | <= 15.40 mW | 17.86 mW, missed | 20.36 mW, missed and over release 2.1's |
-| Total power on the workload at tt | not above release 2.1's | 122.85 mW | 106.56 mW |
-| Clock slew, every corner and mode (`make clock-slew`) | <= 0.25 ns, 150 ps at tt | 0.241 ns at ss, 0.142 ns at tt | 0.221 ns at ss, 0.131 ns at tt |
+| `clk_core` mean insertion at ss (`make clock-report`) | <= 3.5 ns | 4.549 ns (4.374 to 4.697) | 3.399 ns (3.165 to 3.637); layout 19 3.397 ns (3.193 to 3.553) |
+| `clk_core` skew at ss | <= 0.4 ns | 0.323 ns | 0.472 ns, missed; layout 19 0.360 ns |
+| Clock-tree power on the workload at tt (`scripts/clock_power.py`) | <= 15.40 mW | 17.86 mW, missed | 17.67 mW, missed but below release 2.1's; layout 19 17.78 mW |
+| Total power on the workload at tt | not above release 2.1's | 122.85 mW | 103.98 mW; layout 19 104.00 mW |
+| Clock slew, every corner and mode (`make clock-slew`) | <= 0.25 ns, 150 ps at tt | 0.241 ns at ss, 0.142 ns at tt | 0.244 ns at ss, 0.143 ns at tt; layout 19 0.234 and 0.136 ns |
 | Spare groups with a `clk_core` branch in reach (`make spare-clock`) | every group | 93 of 93 | 93 of 93, four moved after the tree |
-| Decoupling capacitance of the decap fill (`make decap-report`) | reported | 8.642 nF in 221,399 decap cells | 8.659 nF in 220,445 decap cells |
+| Decoupling capacitance of the decap fill (`make decap-report`) | reported | 8.642 nF in 221,399 decap cells | 8.690 nF in 221,235 decap cells |
 | Final netlist equal to the RTL (`make equiv-final`) | proved | by the sign-off command's equiv check | EQUIVALENT, gate clones included, and the sign-off command's equiv check |
 | Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 3 of 3 proved equivalent | 13, 91 and 95 proved (`make prove-mutants`); 29 caught by `make ring-reset`; 93 listed open (`formal/open/93.patch`) |
 | Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, frozen and goals checks passing (record written) | SIGNOFF FAIL on the record alone: 29 passed; the record's figures are release 2.0's (power, setup slack, cells, endpoints) |
@@ -94,15 +97,15 @@ holds.
 ## Closed and open
 
 Every target of the specification is met in run 042 on release 2.1's layout but two of the clock tree, which
-`signoff/pending` holds. Release 3.0's layout of run 046 meets the insertion target and misses the skew bound and the
-clock power. What rests on estimates or stays open:
+`signoff/pending` holds. Release 3.0's layout of run 048 meets the insertion target and lowers the clock power, but
+misses the skew bound, which layout 19 of run 049 meets. What rests on estimates or stays open:
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Release 3.0 | in work | Run 046 missed the skew bound by 0.039 ns and raised the clock power by 2.5 mW over release 2.1's, so by the release rule release 2.1 stays current. Its record is not written, so the sign-off command's record check compares with release 2.0's figures and fails on power, setup slack, cells and endpoints, as a new base must. |
-| Clock insertion | met in work, missed in the release | 3.362 ns of mean insertion at ss in run 046 against 3.5 ns, with nine stages from the pin (13 in release 2.1). Release 2.1 gives 4.55 ns (`signoff/pending`, row `clock_insertion`). The plan's eight stages held only before the gating: the 1,540 clones and the leaves of the free registers need four tree-builder levels below a tap ("tdc_evb floorplan and clocking", section "Tree derivation"). |
-| Clock skew | missed in work | 0.439 ns at ss in run 046 against 0.4 ns. The tree builder's region trees differ by a level, a balancing pad adds about 0.24 ns, and the builder does not repeat itself exactly, so the skew moved between 0.30 and 0.47 ns over the layouts of runs 045 and 047. |
-| Clock power | missed | 20.36 mW in run 046 and 17.86 mW in release 2.1 against 15.40 mW. The gating took the clock pins of 8,895 flip-flops off the free clock and the total power fell by 16.3 mW, but each gate and clone takes about 2.45 uW whatever its size, 4.8 mW for 1,968 of them, and the tree has one more level. Clustering the clones to fill each gate and sizing the builder's buffers to their loads reached 18.00 mW (run 047), still over release 2.1's (`signoff/pending`, row `clock_power`). |
+| Release 3.0 | in work | Layout 19 (run 049) improves both clock figures on release 2.1's and meets every target measured on it. Its whole sign-off on a clean checkout, with `SIGNOFF_ARGS=--record` for the record of the new base, and `signoff run --release` are still to run, so release 2.1 stays current. Until its record is written, the sign-off command's record check compares with release 2.0's figures and fails on power, setup slack, cells and endpoints, as a new base must (runs 046 and 048). |
+| Clock insertion | met in work, missed in the release | 3.40 ns of mean insertion at ss in runs 048 and 049 against 3.5 ns, with 9 stages from the pin to most sinks and 10 to 2,273 (13 in release 2.1). Release 2.1 gives 4.55 ns (`signoff/pending`, row `clock_insertion`). The plan's eight stages held only before the gating: the clones and the free registers' leaves need four tree-builder levels below a tap ("tdc_evb floorplan and clocking", section "Tree derivation"). |
+| Clock skew | met in work | 0.360 ns at ss on layout 19 against 0.4 ns, after 0.439 and 0.472 ns in runs 046 and 048. The regions' trees differ by a level, a pad moves a branch by about 0.24 ns, and one buffer size up or down by 0.05 to 0.1 ns, which the trim step of run 049 uses. |
+| Clock power | missed | 17.67 mW in run 048 and 17.78 mW on layout 19, against 15.40 mW and release 2.1's 17.86 mW. The gating took the clock pins of 8,895 flip-flops off the free clock and the total power fell by 19 mW, but each gate and clone takes about 2.45 uW whatever its size, 4.1 mW for the 1,492 of them, and the tree has one more level (`signoff/pending`, row `clock_power`). |
 | Derivation before layout | late | The plan wanted the clocking sections rewritten before the first layout. They were written after the first thirteen layouts (run 045), from their figures. |
 | SRAM timing and power | estimate | The SRAMs have typical views only. They are timed with a 10% derate at every corner. Sign-off adds the 4 mW per macro of the locked sign-off limits to each view's power on the workload, so the eight SRAMs take 62.2 mW of 106.6 mW in run 046, and the IR drop is taken with that power. |
 | Static IR drop | estimate | Taken at the typical corner from feed points at both ends of every met5 strap, where the chip's grid must join the block. The decap fill does not change it. |
