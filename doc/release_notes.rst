@@ -11,8 +11,8 @@ clones at their registers. One ``make signoff`` on a clean checkout of commit 7f
 sign-off command but the record, which still holds release 2.0's figures, and every own script (run 048). Its mean
 ``clk_core`` insertion is 3.40 ns at ss against 4.55 ns in release 2.1 and its clock-tree power 17.67 mW against
 17.86 mW, but its skew of 0.472 ns is over the 0.4 ns bound. The flow of commit c082b60 trims the tree and gives
-0.360 ns of skew at 3.40 ns and 17.78 mW (run 049), and its whole sign-off with the new base's record and the release
-bars are still to run. Until then release 2.1 stays current and builds, with release 2.0, from commit 7963d87. The
+0.360 ns of skew at 3.40 ns and 17.78 mW (run 049). Its ``make signoff`` with the new base's record gave SIGNOFF PASS
+on a clean checkout (run 050), and the release bars are still to run. Until then release 2.1 stays current and builds, with release 2.0, from commit 7963d87. The
 records of runs 044 to 049 give the gating, the trees and their figures.
 
 Release 2.1

@@ -49,3 +49,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 047_tree_power,sign-off (part),2.402,0.000,0.073,route 0,0,not taken,five layouts of the tree's clustering and sizing: gate cells 1968 to 1492 and clock power 20.36 to 17.67 mW (17.86 in release 2.1) at 3.40 ns mean insertion; skew 0.472 ns still over its bound
 049_tree_skew,sign-off (part),2.220,0.000,0.092,route 0,0,not taken,layout 19 trims one buffer size on early and late branches: skew 0.472 to 0.360 ns at 3.40 ns mean insertion and 17.78 mW clock power (17.86 in release 2.1); no whole sign-off yet
 048_release_3_0_signoff,sign-off,2.141,0.000,0.073,route 0,0,622543,make signoff of 7f56558 on a clean clone: SIGNOFF FAIL on the record alone (29 passed) with own scripts 12 of 12 and clock slew 6 of 6; 3.399 ns mean insertion and 17.67 mW clock power but skew 0.472 ns
+050_release_3_0_record,sign-off,1.951,0.000,0.092,route 0,0,620912,make signoff SIGNOFF_ARGS=--record of c082b60 on a clean clone: SIGNOFF PASS 29 passed with the record written; own scripts 12 of 12 and clock slew 6 of 6; 3.397 ns mean insertion 0.360 ns skew 17.78 mW clock power

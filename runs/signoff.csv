@@ -1,22 +1,22 @@
 name,figure,value
-tdc_evb,bench_cycles,14168
+tdc_evb,bench_cycles,14240
 tdc_evb,bench_event_overhead_cycles,2
 tdc_evb,bench_hit_stall_cycles,0
 tdc_evb,bench_overload_dropped_events,61
-tdc_evb,bench_overload_hit_drops,4478
-tdc_evb,cell_area_um2,630754
+tdc_evb,bench_overload_hit_drops,4473
+tdc_evb,cell_area_um2,620912
 tdc_evb,core_area_um2,5.55085e+06
 tdc_evb,die_area_um2,5.60109e+06
-tdc_evb,excepted_endpoints,47552
+tdc_evb,excepted_endpoints,53666
 tdc_evb,exceptions,19
-tdc_evb,hold_slack_ns,0.074966
+tdc_evb,hold_slack_ns,0.092327
 tdc_evb,max_delays_ns,87.5
 tdc_evb,period_ns,12.5
-tdc_evb,power_mw,122.901
-tdc_evb,setup_slack_ns,1.51757
-tdc_evb,synth_cells,48862
-tdc_evb,timed_endpoints,70157
-tdc_evb,wire_length_um,3.04718e+06
+tdc_evb,power_mw,103.996
+tdc_evb,setup_slack_ns,1.95096
+tdc_evb,synth_cells,43457
+tdc_evb,timed_endpoints,74401
+tdc_evb,wire_length_um,3.03584e+06
 tdc_evb_eco,bench_cycles,14240
 tdc_evb_eco,bench_event_overhead_cycles,2
 tdc_evb_eco,bench_hit_stall_cycles,0

@@ -25,9 +25,10 @@ and a tree of root, trunk, ribs and taps that follows the floorplan. One `make s
 which still holds release 2.0's figures, and every own script passed. Its mean `clk_core` insertion is 3.40 ns at ss
 (4.55 ns in release 2.1) and its clock power 17.67 mW (17.86 mW), but its skew of 0.472 ns is over the 0.4 ns bound.
 The flow of commit c082b60 trims the tree's buffer sizes on early and late branches, and its layout gives 0.360 ns
-of skew at 3.40 ns and 17.78 mW, with every figure that was measured on it within its limit (run 049). It has not
-yet had the whole sign-off, with the record of the new base, and the release bars that make a release, so release
-2.1 stays current.
+of skew at 3.40 ns and 17.78 mW, with every figure that was measured on it within its limit (run 049). One `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of commit c082b60 then gave SIGNOFF PASS (29 passed), with every own script and the
+clock slew passing, and wrote the record of the new base (run 050). The release bars (`signoff run --release`) are
+still to run, so release 2.1 stays current until they pass.
 
 ![Layout of tdc_evb](doc/layout.png)
 
@@ -102,7 +103,7 @@ misses the skew bound, which layout 19 of run 049 meets. What rests on estimates
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Release 3.0 | in work | Layout 19 (run 049) improves both clock figures on release 2.1's and meets every target measured on it. Its whole sign-off on a clean checkout, with `SIGNOFF_ARGS=--record` for the record of the new base, and `signoff run --release` are still to run, so release 2.1 stays current. Until its record is written, the sign-off command's record check compares with release 2.0's figures and fails on power, setup slack, cells and endpoints, as a new base must (runs 046 and 048). |
+| Release 3.0 | in work | Layout 19 improves both clock figures on release 2.1's and meets every target measured on it. Its `make signoff SIGNOFF_ARGS=--record` on a clean checkout of c082b60 gave SIGNOFF PASS and wrote the record of the new base (run 050); `signoff run --release` is still to run, so release 2.1 stays current. Until its record is written, the sign-off command's record check compares with release 2.0's figures and fails on power, setup slack, cells and endpoints, as a new base must (runs 046 and 048). |
 | Clock insertion | met in work, missed in the release | 3.40 ns of mean insertion at ss in runs 048 and 049 against 3.5 ns, with 9 stages from the pin to most sinks and 10 to 2,273 (13 in release 2.1). Release 2.1 gives 4.55 ns (`signoff/pending`, row `clock_insertion`). The plan's eight stages held only before the gating: the clones and the free registers' leaves need four tree-builder levels below a tap ("tdc_evb floorplan and clocking", section "Tree derivation"). |
 | Clock skew | met in work | 0.360 ns at ss on layout 19 against 0.4 ns, after 0.439 and 0.472 ns in runs 046 and 048. The regions' trees differ by a level, a pad moves a branch by about 0.24 ns, and one buffer size up or down by 0.05 to 0.1 ns, which the trim step of run 049 uses. |
 | Clock power | missed | 17.67 mW in run 048 and 17.78 mW on layout 19, against 15.40 mW and release 2.1's 17.86 mW. The gating took the clock pins of 8,895 flip-flops off the free clock and the total power fell by 19 mW, but each gate and clone takes about 2.45 uW whatever its size, 4.1 mW for the 1,492 of them, and the tree has one more level (`signoff/pending`, row `clock_power`). |
