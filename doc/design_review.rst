@@ -408,7 +408,7 @@ south-edge pin (about 700 um against a ``clkbuf_16``'s reach of 730 um).
        each tap. The stage count to the farthest sink is derived in "tdc_evb floorplan and clocking", section
        "Tree derivation": nine stages to most sinks once the RTL is gated, where the plan's eight held before.
      - Stage derivation in "tdc_evb floorplan and clocking", section "Tree derivation"; clock reports of the placed
-       and routed trees (runs 045, 047 and 049) and of the clean sign-offs (runs 046 and 048)
+       and routed trees (runs 045, 047 and 049) and of the clean sign-offs (runs 046, 048 and 050)
    * - H2
      - The new ID 0x7DC0_0003 was read as failing the locked testbench. The testbench checks every read against
        the model's register values, and the model is not locked, so the testbench follows the model's ID. The plan's
@@ -417,7 +417,7 @@ south-edge pin (about 700 um against a ``clkbuf_16``'s reach of 730 um).
      - The function is release 2.1's but for the ID value, which the locked testbench takes from the model. The
        model, specification, interface and the four-state check's expected ID change together.
      - The twelve runs of the locked testbench on the RTL and the IHP netlist (run 044), the four-state check with
-       the new ID (runs 046 and 048)
+       the new ID (runs 046, 048 and 050)
    * - H3
      - A gate clone's load counts the leaf wire. Eleven registers with about 13 um of wire each and their pins load
        an ``sdlclkp_4`` with 40 to 48 fF, over its load at the 0.21 ns aim, so the clone's slew passes 0.25 ns at ss
@@ -426,4 +426,4 @@ south-edge pin (about 700 um against a ``clkbuf_16``'s reach of 730 um).
      - The registers a clone may drive come from the kit's ``sdlclkp`` tables at ss and tt with pin and leaf wire,
        and that figure sets the split.
      - The clone table in "tdc_evb floorplan and clocking", section "Tree derivation"; the clock slew check at every
-       corner and mode on the final layouts (runs 046, 048 and 049)
+       corner and mode on the final layouts (runs 046, 048, 049 and 050)

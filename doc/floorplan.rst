@@ -181,6 +181,12 @@ register block. The nearest groups stand 12 um apart, where two moved beside one
 to the nearest group is 91 um. On the placed design of run 038 the utilization is 46.8% without the groups and
 47.1% with them, so the groups add 0.3 points.
 
+Release 3.0 places its groups by the same rules. On its final layout (run 050) 41 of the 93 groups stand in the
+north region and carry four flops (25 in release 2.0), so the groups hold 1,477 cells, 268 spare flops and
+16,994 um\ :sup:`2` in all. 67 groups moved toward ``clk_core`` sinks after the first global placement (57 in
+release 2.0). Which of the moves put the 16 more groups in the north region was not traced. Four groups moved beside a
+branch after the tree (spare_14, spare_22, spare_23 and spare_37).
+
 Scan
 ====
 
@@ -289,26 +295,37 @@ their Liberty limits and a light-loaded ``clkbuf_16`` takes twice a ``clkbuf_8``
 Tree figures
 ------------
 
-===========================================  ======================  ======================  ======================
-Figure (slow corner, final layout)           Release 1.1 (run 029)   Release 2.1 (run 042)   Release 3.0, layout 19
-===========================================  ======================  ======================  ======================
-Stages from the pin to a register            12                      13                      9 (10 for 2,273 sinks)
-``clk_core`` insertion (min / mean / max)    4.01 / 4.18 / 4.30 ns   4.37 / 4.55 / 4.70 ns   3.19 / 3.40 / 3.55 ns
-``clk_core`` skew                            0.29 ns                 0.32 ns                 0.36 ns
-Clock buffers (``clkbuf_16`` / 8 / 4)        679 (469 / 128 / 82)                            634 (241 / 216 / 177)
-Clock gates and clones (``sdlclkp_1/2/4``)   78 (1 / 0 / 77)         78                      1,492 (106 / 161 / 1,225)
-Worst slew on a tree pin, ss                 0.231 ns                0.241 ns                0.234 ns
-Worst register clock slew, tt                0.146 ns                0.142 ns                0.136 ns
-Clock tree power (workload, typical)         16.61 mW                17.86 mW                17.78 mW
-Total power (workload, typical)                                      122.85 mW               104.00 mW
-===========================================  ======================  ======================  ======================
+Both columns come from the final layout of one clean ``make signoff`` each: release 2.1 from run 042 (commit
+3fd5fa4), release 3.0 from run 050 (commit c082b60). Insertion is the arrival at the 11,159 register and SRAM clock
+pins of ``clk_core`` after its pin, from ``make clock-report``; cell counts and clock power come from the drivers
+of the clock nets in the final DEF and the sign-off power check's figures (``scripts/clock_power.py``).
 
-Release 3.0's column is layout 19 of run 049, the flow of commit c082b60, which has not yet had one whole sign-off.
-Its mean insertion meets the target of 3.5 ns and its skew the 0.4 ns bound, and its clock power is below release
-2.1's but over the 15.40 mW target. The layouts before it missed the skew bound (0.44 ns in run 046, 0.47 ns in run
-048), and those before the clustering of run 047 had more clock power than release 2.1. Of its 11,159 sinks, 8,871
-are 9 stages of buffers and gates from the pin, 2,273 are 10, and 15 SRAM pins 11 or 12. The insertion delay at tt
-and ff, for the chip's tree, is given in "tdc_evb integration", section "Clocks".
+=============================================  ==============================  ==============================
+Figure                                         Release 2.1 (run 042)           Release 3.0 (run 050)
+=============================================  ==============================  ==============================
+Stages from the pin to a sink                  13 (14 or 15 for 42 registers   9 for 8,871 sinks, 10 for
+                                               behind far repeaters)           2,273, 11 or 12 for 15 SRAM pins
+``clk_core`` insertion at ss (min/mean/max)    4.374 / 4.549 / 4.697 ns        3.193 / 3.397 / 3.553 ns
+``clk_core`` insertion at tt (min/mean/max)    2.396 / 2.500 / 2.558 ns        1.754 / 1.862 / 1.937 ns
+``clk_core`` insertion at ff (min/mean/max)    1.588 / 1.658 / 1.694 ns        1.163 / 1.237 / 1.290 ns
+``clk_core`` skew at ss / tt / ff              0.323 / 0.162 / 0.106 ns        0.360 / 0.183 / 0.127 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)          914 (316 / 510 / 88)            634 (241 / 216 / 177)
+Clock gates of the RTL                         78                              428
+Gate cells (``sdlclkp_1`` / 2 / 4)             78 (1 / 0 / 77)                 1,492 (106 / 161 / 1,225)
+Gate clones                                    none                            1,064
+Worst slew on a tree pin, ss                   0.241 ns                        0.234 ns
+Worst register clock slew, tt                  0.142 ns                        0.136 ns
+Clock tree power (workload, tt)                17.86 mW                        17.78 mW
+Of it, buffers / gate cells                    17.63 / 0.22 mW                 13.66 / 4.12 mW
+Total power (workload, tt)                     122.85 mW                       104.00 mW
+=============================================  ==============================  ==============================
+
+Release 3.0 meets the insertion target of 3.5 ns and the skew bound of 0.4 ns, and its clock power is below
+release 2.1's but over the 15.40 mW target. Its skew is 0.037 ns above release 2.1's, within the bound. The
+buffers lost 4.0 mW, since the gating took 8,895 register clock pins off the free clock, and the gate cells gained
+3.9 mW, since every gate and clone has a clock pin that switches in every cycle. The layouts before it missed the
+skew bound (0.44 ns in run 046, 0.47 ns in run 048), and those before the clustering of run 047 had more clock power
+than release 2.1. The insertion delay for the chip's tree is given in "tdc_evb integration", section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

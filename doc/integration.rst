@@ -10,13 +10,12 @@ its ports in "tdc_evb interface". This guide gives what you need to place, clock
 
 Each figure below names the run that it comes from.
 
-Release 3.0, not yet released
-=============================
+Release 3.0
+===========
 
-Release 2.1 is the current release, and the rest of this guide describes it. Its views build from commit 7963d87.
-The sources now hold release 3.0, which is placed and routed anew with clock gating. Its present layout (layout 19,
-run 049) meets the insertion target and the skew bound with less clock power than release 2.1, but it has not yet
-had the whole sign-off and the release bars that make a release. Plan for these changes:
+This guide describes release 3.0, the current release. Its views build from commit c082b60 and later; those of
+releases 2.0 and 2.1 build from commit 7963d87. Release 3.0 is placed and routed anew from the RTL, with 428 clock
+gates, so plan for these changes against release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +25,23 @@ had the whole sign-off and the release bars that make a release. Plan for these 
      - Release 3.0
    * - ``clk_core`` pin
      - South edge, met2, centred at x = 1497.07 um, between the pins of hit ports 1 and 2, below the channel between
-       pairing SRAMs 1 and 2. ``rst_core_n`` stays on the west edge at y = 698.02 um, and every other pin keeps its
-       place and order.
+       pairing SRAMs 1 and 2 (on the west edge at y = 708.22 um in release 2.1). ``rst_core_n`` stays on the west
+       edge at y = 698.02 um, and every other pin keeps its place and order.
    * - Clock insertion, ``clk_core``
-     - 3.193 / 3.397 / 3.553 ns at ss, 1.754 / 1.862 / 1.937 ns at tt and 1.163 / 1.237 / 1.290 ns at ff (min, mean
-       and max over the 11,159 register and SRAM clock pins, layout 19 of run 049), against a mean of 4.549 ns at ss
-       in release 2.1. Take the figures of the released views when they come.
-   * - Clock insertion, ``clk_reg``
-     - 0.893 / 0.898 / 0.905 ns at ss, 0.504 / 0.508 / 0.513 ns at tt, 0.344 / 0.347 / 0.351 ns at ff
+     - Mean 3.397 ns at ss, 1.862 ns at tt and 1.237 ns at ff (4.549, 2.500 and 1.658 ns in release 2.1). Balance
+       your tree to the table in section "Clocks".
    * - ID
      - 0x7DC0_0003. STATUS and every other register are release 2.1's.
    * - Masks
-     - Every mask changes, since every cell is placed and routed anew. A wafer of release 2.x cannot take it.
+     - Every mask changes, since every cell is placed and routed anew. A wafer of release 2.0 or 2.1 cannot take it.
    * - Views
-     - Every view is new. The outline, supply straps and keep-out are release 2.1's.
+     - Every view is new: take them all again. The outline, supply straps, keep-out and every pin but ``clk_core``
+       are release 2.1's, so a chip floorplan built on release 2.1 needs only the clock pin moved.
 
 Release 2.1
 ===========
 
-Release 2.1 adds the STATUS register and reads ID 0x7DC0_0002. It is a metal-only change on the routed layout of
+This section is kept for chips that still take release 2.1. Release 2.1 adds the STATUS register and reads ID 0x7DC0_0002. It is a metal-only change on the routed layout of
 release 2.0: 26 spare cells of the north groups are rewired in mcon, met1, via, met2, via2 and met3, and every cell,
 the base layers, the pins and the via3, met4, via4 and met5 masks are those of release 2.0. The two releases have the
 same outline, pins, pin order, supply straps, ports, port budgets and constraints, so a chip floorplan built on
@@ -61,7 +58,7 @@ finding G5). ``make handoff`` writes the mask list, the layer-by-layer XOR of th
 Software
 --------
 
-Read ID first. Where it reads 0x7DC0_0002, STATUS bit 0 (EVENT_PENDING) tells whether any accepted event has not yet
+Read ID first. Where it reads 0x7DC0_0003 (release 3.0) or 0x7DC0_0002 (release 2.1), STATUS bit 0 (EVENT_PENDING) tells whether any accepted event has not yet
 sent its trailer, and a change of LATENCY, WIDTH, MAX_WIDTH or GUARD follows "tdc_evb interface", section
 "Changing the window settings": write 0 to CONTROL, read STATUS until it reads 0, write the settings, write 1 to
 CONTROL. Where ID reads 0x7DC0_0001 (release 2.0), address 0x14 reads 0 and is no status, and you compare the
@@ -71,19 +68,18 @@ counters as that section gives. The bit's exact cycles and its lag against TRIGG
 Views
 -----
 
-``make handoff`` writes the views of both releases: release 2.0's in ``build/handoff`` and release 2.1's in
-``build/eco/handoff``, with the same file names and the mask list added. Take the Liberty views, SPEF, netlist, DEF,
-database and GDS of release 2.1 again. The LEF holds the same lines as release 2.0's, with the supply pins listed
-first (run 042). The change uses no spare flip-flop, so the case analysis on the spare flops' clock pins stands as
-it is in both constraint files.
+At commit 7963d87, ``make handoff`` writes the views of both releases: release 2.0's in ``build/handoff`` and
+release 2.1's in ``build/eco/handoff``, with the same file names and the mask list added. The LEF of release 2.1
+holds the same lines as release 2.0's, with the supply pins listed first (run 042). The change uses no spare
+flip-flop, so the case analysis on the spare flops' clock pins stands as it is in both constraint files.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final routed layout into ``build/handoff``, with a manifest that
-lists every file and its size. Release 2.0 keeps the outline, pins, pin order and supply straps of releases 1.1 and
-1.2, so a chip floorplan built on either takes it unchanged. Its cells were placed and routed anew, so take every
-other view again.
+lists every file and its size. Release 3.0 keeps the outline, supply straps, keep-out and every pin of release 2.1
+but ``clk_core``, which moves to the south edge. Its cells were placed and routed anew, so take every view again
+(run 050).
 
 =============================  ==================================================================================
 View                           Content
@@ -135,7 +131,7 @@ Keep-out                           From (2523.91, 1401.30) to (2993.62, 1871.01)
 
 The pins lie on three edges, and the east edge has none. Pins on the south and north edges are on met2, and pins on
 the west edge on met3. The table gives each group in order along its edge, with the positions of its first and
-last pin in the layout of run 023, counted from the die's southwest corner. The pins of one group are about 6 um
+last pin in the layout of run 050, counted from the die's southwest corner. The pins of one group are about 6 um
 apart, and buses run from bit 0 upward. The LEF is the reference for every pin's shape and position.
 
 .. list-table::
@@ -154,6 +150,10 @@ apart, and buses run from bit 0 upward. The LEF is the reference for every pin's
      - ``hit1_valid``, ``hit1_data[0:24]``, ``hit1_ready``
      - x, west to east
      - 1044.43 to 1200.83
+   * - South
+     - ``clk_core``
+     - x
+     - 1497.07
    * - South
      - ``hit2_valid``, ``hit2_data[0:24]``, ``hit2_ready``
      - x, west to east
@@ -188,9 +188,9 @@ apart, and buses run from bit 0 upward. The LEF is the reference for every pin's
      - y, south to north
      - 666.74 to 672.86
    * - West
-     - ``rst_core_n``, ``clk_core``
-     - y, south to north
-     - 698.02 to 708.22
+     - ``rst_core_n``
+     - y
+     - 698.02
    * - West
      - ``scan_in[3]``, ``scan_out[3]``
      - y, south to north
@@ -216,9 +216,10 @@ apart, and buses run from bit 0 upward. The LEF is the reference for every pin's
      - y, south to north
      - 1828.18 to 1834.30
 
-Each hit port sits under its lane's pairing SRAM, port 0 at the west end. ``clk_core`` and ``rst_core_n`` enter
-at the height of the middle channel, where the core clock's trunk starts, and each scan chain's pins sit at the
-height of its band of flops. The supplies are not edge pins (see Power grid).
+Each hit port sits under its lane's pairing SRAM, port 0 at the west end. ``clk_core`` enters at the centre of the
+south edge, below the channel between pairing SRAMs 1 and 2, where the core clock's root buffer drives the trunk
+in the middle channel. ``rst_core_n`` enters on the west edge at the height of the middle channel, and each scan
+chain's pins sit at the height of its band of flops. The supplies are not edge pins (see Power grid).
 
 Clocks
 ======
@@ -232,25 +233,25 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of release 2.0 (run 038) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
+on the layout of release 3.0 (run 050) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
 minimum rules at ff, as the project's clock report (``make clock-report``) gives them. The tree was built anew, so
-balance your tree to these figures and not to those of release 1.2 (4.185 ns of mean insertion at ss, 2.308 ns at
-tt and 1.537 ns at ff in run 033).
+balance your tree to these figures and not to those of release 2.1 (4.549 ns of mean insertion at ss, 2.500 ns at
+tt and 1.658 ns at ff in run 042).
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      4.374         4.549         4.695         0.321
-``clk_core``    tt      2.396         2.500         2.557         0.161
-``clk_core``    ff      1.588         1.658         1.694         0.106
-``clk_reg``     ss      0.936         0.939         0.943         0.007
-``clk_reg``     tt      0.529         0.532         0.534         0.005
-``clk_reg``     ff      0.360         0.363         0.364         0.004
+``clk_core``    ss      3.193         3.397         3.553         0.360
+``clk_core``    tt      1.754         1.862         1.937         0.183
+``clk_core``    ff      1.163         1.237         1.290         0.127
+``clk_reg``     ss      0.893         0.898         0.905         0.012
+``clk_reg``     tt      0.504         0.508         0.513         0.009
+``clk_reg``     ff      0.344         0.347         0.351         0.007
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,159 sinks (11,143 registers and 16 SRAM clock pins) through 13 stages of buffers and clock gates (14 or 15 for 42 registers behind far
-repeaters), and ``clk_reg``
-reaches 81 registers. The spare flip-flops are on no clock net.
+``clk_core`` reaches 11,159 sinks (11,143 registers and 16 SRAM clock pins) through 9 stages of buffers and clock
+gates (10 for 2,273 sinks, and 11 or 12 for 15 SRAM clock pins), and ``clk_reg`` reaches 81 registers. 8,895 of the
+registers are behind the 428 clock gates of the RTL, whose 1,492 gate cells and clones stand at their registers. The spare flip-flops are on no clock net.
 
 Port budgets
 ============
@@ -285,7 +286,7 @@ Ports                                                     Clock      Func in   F
 enable and test mode).
 
 The Liberty views carry the same budgets as arcs. On outputs they give you less setup and hold slack than the
-block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 038). The block's analysis takes a clock reconvergence
+block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 050). The block's analysis takes a clock reconvergence
 credit where the launching register and the reference register share part of the tree, and your analysis, whose
 capturing clock leaves your tree at the block's pin, cannot take it.
 
@@ -321,7 +322,7 @@ Scan is full. Every flip-flop is a scan flip-flop, stitched by location after pl
 ``scan_out`` is tied low in the RTL and scan test runs on the netlist.
 
 ============  ==========  ===================================
-Chain         Clock       Flip-flops (release 2.0)
+Chain         Clock       Flip-flops (release 3.0)
 ============  ==========  ===================================
 0 to 5        clk_core    1,592 each
 6             clk_core    1,591
@@ -353,7 +354,7 @@ The spare flip-flops are in no chain (see Spare cells).
 
 Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,592 cycles
 (79.6 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
-stopped. In run 038 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
+stopped. In run 050 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
 
 Scan enable and test mode
 -------------------------
@@ -363,9 +364,9 @@ hold it by case analysis in each mode, so no change of it is timed.
 
 ``scan_en`` switches between shift and capture while the clocks run, and the shift constraints time it. It has an
 input delay of 40 ns (0 ns at hold) against the mean arrival of each shift clock, so the block's ``scan_en`` tree
-has the scan ports' 10 ns before the next edge. The timing covers all 11,302 loads of ``scan_en`` (11,143 scan
-flops and 78 clock gates in ``clk_core`` and 81 flops in ``clk_reg``), setup and hold at every corner, and the
-capture paths at 50 ns. The tree takes about 6.4 ns to the clock gates at ss. The clocks stay asynchronous in shift,
+has the scan ports' 10 ns before the next edge. The timing covers all 12,716 loads of ``scan_en`` (11,143 scan
+flops and the 1,492 clock gate cells and clones in ``clk_core`` and 81 flops in ``clk_reg``), setup and hold at every
+corner, and the capture paths at 50 ns. The worst ``scan_en`` path ends at a clock gate's test enable. The clocks stay asynchronous in shift,
 so each clock's delay is bounded to the other clock's scan selects by one shift period.
 
 The chip's tester must keep to this rule:
@@ -376,8 +377,8 @@ The chip's tester must keep to this rule:
 =============================================  ==========  ============
 Figure (shift mode)                            Value       Run
 =============================================  ==========  ============
-Worst ``scan_en`` setup slack, ss              +1.518 ns   038
-Worst hold slack of the mode, every corner     +0.075 ns   038
+Worst ``scan_en`` setup slack, ss              +1.951 ns   050
+Worst hold slack of the mode, every corner     +0.092 ns   050
 =============================================  ==========  ============
 
 Keep-out
@@ -431,15 +432,15 @@ Block's share of the chip's budget     1% (18 mV)                  This guide
 SRAM view's power, each 256x32         3.08 mW                     Run 038
 SRAM view's power, each 512x32         4.45 to 4.46 mW             Run 038
 SRAM power added per macro             4 mW                        Sign-off limits
-SRAM power, all eight                  62.1 mW                     Run 038
-Static drop, worst rail                0.41% (7.29 mV)             Run 038
-Power on the workload (tt)             122.9 mW                    Run 038
+SRAM power, all eight                  62.2 mW                     Run 050
+Static drop, worst rail                0.31% (5.65 mV)             Run 050
+Power on the workload (tt)             104.0 mW                    Run 050
 =====================================  ==========================  ===============
 
 The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
 the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
 pins. The eight macros thus carry about twice the 32 mW of 4 mW per macro alone, and the drop errs high. Release
-1.2 gave 0.38% (6.80 mV) in run 033. If your grid feeds only one end of the straps, the drop along them grows about
+2.1 gave 0.40% (7.29 mV) in run 042. If your grid feeds only one end of the straps, the drop along them grows about
 fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
 
 Decap fill
@@ -458,7 +459,7 @@ do not change the static IR drop.
 =====================================  ===================  ===============
 Figure                                 Value                Source
 =====================================  ===================  ===============
-Decap capacitance, whole block         8.642 nF             Run 038
+Decap capacitance, whole block         8.696 nF             Run 050
 =====================================  ===================  ===============
 
 The distribution over the regions is given in "tdc_evb floorplan and clocking", section "Decap fill".
@@ -499,19 +500,19 @@ included. Each mode's constraints hold the spare flops' clock pins at 0 by case 
 (``set_case_analysis 0`` on ``spare_*_flop_*/CLK``).
 
 The groups stand on a grid of 15 x 9 tiles over the core, one group at the free spot nearest the centre of each
-tile that has room. The 25 groups of the north region, above the hit-buffer SRAMs, carry four flops, since a
+tile that has room. The 41 groups of the north region, above the hit-buffer SRAMs, carry four flops, since a
 functional change is most likely among the trigger FIFO, packer and register block. A group whose spot has too few
 ``clk_core`` sinks nearby was moved toward them, so the groups do not form a regular lattice. Take each group's
 place from the DEF. The rules of the grid and the moves are given in "tdc_evb floorplan and clocking", section
 "Spare cells".
 
 ==================================  ===============================
-Figure (release 2.0)                Value
+Figure (release 3.0, run 050)       Value
 ==================================  ===============================
-Groups                              93 (25 in the north region)
-Cells                               1,445
-Spare flip-flops                    236
-Cell area                           15,993 um\ :sup:`2`
+Groups                              93 (41 in the north region)
+Cells                               1,477
+Spare flip-flops                    268
+Cell area                           16,994 um\ :sup:`2`
 ==================================  ===============================
 
 Clock reach table
@@ -520,8 +521,9 @@ Clock reach table
 A metal-only change can neither add nor resize a clock buffer, so a spare flop can only be clocked through its
 group's clkbuf_8 from an existing ``clk_core`` branch. ``make spare-clock`` names such a branch for every group on
 the final layout and writes the table to ``build/checks/spare_clock/spare_clock.txt``. It fails on any group
-without one. The table of release 2.0 is given in the record of run 038, and every one of the 93 groups has a
-branch.
+without one. On the layout of release 3.0 every one of the 93 groups has a branch (run 050). Four groups (spare_14, spare_22,
+spare_23 and spare_37) had none once the tree was built and were moved beside the nearest branch that serves
+another group, so take their places from the DEF.
 
 A branch qualifies for a group when:
 
@@ -565,7 +567,7 @@ Timing of every path through an SRAM       Typical view at every corner, which t
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
 Power                                      The SRAM views' typical power on the workload (30.1 mW for the eight)
-                                           plus 4 mW per macro (32 mW), 62.1 of 122.9 mW in run 038
+                                           plus 4 mW per macro (32 mW), 62.2 of 104.0 mW in run 050
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 
@@ -615,10 +617,10 @@ the scan ports untimed, because the reference netlist has no scan chains.
 =====================================================================  ==========================  ======
 Result                                                                 Value                       Run
 =====================================================================  ==========================  ======
-IHP netlist on the top-level testbench                                 12 of 12 runs pass          038
-sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   038
+IHP netlist on the top-level testbench                                 12 of 12 runs pass          050
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   050
                                                                        0 DROPPED), identical
-sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   038
+sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   050
                                                                        68 DROPPED), identical
 =====================================================================  ==========================  ======
 
