@@ -36,3 +36,13 @@ netlist and the wrappers, listed in ``manifest.txt``.
 The STATUS hand mutants ran on the sources of commit 75be979: ``make status-mutants`` caught 19 of 19, all by the
 bench's own checks, in 240 runs (128 s), and ``make status-mutants-case`` reported its three rewrites that change no
 output as surviving.
+
+Port results of run 050's build, from ``make own-checks`` (``build/checks/ihp-compare.log`` and
+``build/checks/ihp-bench.log``): the IHP netlist, synthesized from the release 3.0 sources with ``sg13g2_slgcp_1``
+in each of the 428 gates (49,414 cells), passed all twelve runs of the locked testbench. The sky130 routed
+netlist's stream equals the IHP netlist's word for word on the sustained workload (2,884 words, 44 trailers, none
+with DROPPED, in both) and on the overload run (7,397 words, 73 trailers, 68 with DROPPED, in both), as in release
+2.1.
+
+CI after this run: ``.ci/run`` on a clean clone of commit 1ae21c5 with an empty HOME gave 12 passed, 0 failed in
+989 s. On commit 3564b93, with the mutant proofs in a fourth lane of their own, it took 1,176 s.
