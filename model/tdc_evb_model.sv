@@ -68,7 +68,7 @@ package tdc_evb_model_pkg;
   localparam int REG_EVENTS = 8'h12;
   localparam int REG_CMD_RESERVED = 8'h13;
   localparam int REG_STATUS = 8'h14;
-  localparam int ID_VALUE = 32'h7DC0_0003;
+  localparam int ID_VALUE = 32'h7DC0_0004;
 
   // An epoch is a stretch of the time base between resets. A core reset opens an invalid one.
   typedef struct {

@@ -49,7 +49,7 @@ own-checks:
 
 # Four-state netlist run from X through both resets
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
-XCHECK_PLUSARGS ?= +expected_id=7dc00003 +read_status
+XCHECK_PLUSARGS ?= +expected_id=7dc00004 +read_status
 xcheck: $(CHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: $(CHECK_NETLIST) from X, both resets at their minimum length"
