@@ -285,7 +285,9 @@ Ports                                                     Clock      Func in   F
 ``scan_en`` has its shift budget against each clock, so it must settle 40 ns after an edge of either (see Scan
 enable and test mode).
 
-The Liberty views carry the same budgets as arcs. On outputs they give you less setup and hold slack than the
+The Liberty views are written from the functional constraints alone, in which ``scan_en`` and ``test_mode`` are held
+at 0, so their arcs carry the functional budgets only and they have no arc at ``scan_en``. Time the shift mode flat from
+the netlist, the SPEF and the shift constraints. On outputs the views give you less setup and hold slack than the
 block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 050). The block's analysis takes a clock reconvergence
 credit where the launching register and the reference register share part of the tree, and your analysis, whose
 capturing clock leaves your tree at the block's pin, cannot take it.

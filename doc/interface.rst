@@ -49,18 +49,18 @@ the next clock edge, so the block delivers the output within the period less the
 and the output hold are both 0 ns after the edge. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every
 output drives 20 fF.
 
-==================  =====================================  ==========  ===========  ===========  ================
-Interface           Ports                                  Clock       Period (ns)  Input (ns)   Output (ns)
-==================  =====================================  ==========  ===========  ===========  ================
-Hit ports           ``hitN_valid``, ``hitN_data``,         clk_core    12.5         5.6          5.6
-                    ``hitN_ready``
-Command port        ``trg_valid``, ``trg_cmd``             clk_core    12.5         6.9
-Register port       ``reg_*``                              clk_reg     100          40           40
-Output stream       ``out_valid``, ``out_data``,           clk_core    12.5         5.0          5.0
-                    ``out_ready``
-Scan (shift mode)   ``scan_in``, ``scan_en``,              both        50           10           10
-                    ``scan_out``
-==================  =====================================  ==========  ===========  ===========  ================
+========================  =====================================  ==========  ===========  ===========  ================
+Interface                 Ports                                  Clock       Period (ns)  Input (ns)   Output (ns)
+========================  =====================================  ==========  ===========  ===========  ================
+Hit ports                 ``hitN_valid``, ``hitN_data``,         clk_core    12.5         5.6          5.6
+                          ``hitN_ready``
+Command port              ``trg_valid``, ``trg_cmd``             clk_core    12.5         6.9
+Register port             ``reg_*``                              clk_reg     100          40           40
+Output stream             ``out_valid``, ``out_data``,           clk_core    12.5         5.0          5.0
+                          ``out_ready``
+Scan (shift mode)         ``scan_in``, ``scan_out``              both        50           10           10
+Scan enable (shift mode)  ``scan_en``                            both        50           40
+========================  =====================================  ==========  ===========  ===========  ================
 
 With the setup uncertainty of 0.375 ns, a hit input leaves 6.5 ns of the core period inside the block, and a trigger
 input 5.2 ns. The trigger inputs come from the far side of the chip and are registered at the pins. In the shift mode
@@ -75,11 +75,17 @@ not taken, so you offer it again. The edge word is given in the specification's 
 for ``hitN_ready`` in its section "Derandomizer".
 
 The edges of one channel must arrive in time order. Across channels the order is free, within a lateness that GUARD
-covers. GUARD must be at least the lateness plus (7 + DERAND_DEPTH) x 16 units. With DERAND_DEPTH at 16 that is the
-lateness plus 368 units, so the reset value of 2048 units allows a front end to be 1680 units (about 1.31 us) late.
+covers. The lateness of a word is counted to the first cycle in which you offer it. GUARD must be at least the lateness
+plus (7 + DERAND_DEPTH) x 16 units. With DERAND_DEPTH at 16 that is the lateness plus 368 units, so the reset value of
+2048 units allows a front end to be 1680 units (about 1.31 us) late. The cycles in which ``hitN_ready`` is low or a
+pairing engine holds take nothing from this margin, because the start test and the sweep allow for them through the hold
+lag that the specification gives in its section "Pairing engine".
 
-When all four ports offer a word each cycle and no trailing edge is lost, ``hitN_ready`` stays high. The workload
-run of the testbench counts the cycles in which it does not (``FIGURE hit_stall_cycles``, goal 0).
+When all four ports offer a word each cycle and no trailing edge is lost, ``hitN_ready`` stays high, except around
+time resets. The pairing engine takes no edge in the cycle at whose end a time reset takes effect, so a port that
+offers a word in every cycle keeps one more word in its derandomizer after each time reset, until a cycle without a
+word drains it. Once the derandomizer is full, ``hitN_ready`` falls for a cycle at each further time reset. The
+workload run of the testbench counts the cycles in which ``hitN_ready`` is low (``FIGURE hit_stall_cycles``, goal 0).
 
 Command port
 ============
@@ -155,7 +161,8 @@ The port uses a four-phase handshake on ``clk_reg``:
 1. You drive ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and raise ``reg_req``.
 2. You hold all four until ``reg_ack`` is high.
 3. You lower ``reg_req``.
-4. The block lowers ``reg_ack``. You may start the next access in the cycle after you see ``reg_ack`` low.
+4. The block lowers ``reg_ack``. It takes a request for the next access that you raise right after the
+   ``clk_reg`` edge at which you first sample ``reg_ack`` low.
 
 For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. After a write its value has no meaning.
 
@@ -212,8 +219,8 @@ synchronizer outside. Hold each reset low for at least 400 ns (4 ``clk_reg`` per
 specification's section "Resets" gives what each reset clears.
 
 While the core is in reset ``hitN_ready``, ``out_valid`` and ``reg_ack`` are low and commands are ignored. In the first
-cycle in which ``hitN_ready`` is high after a core reset, ``now`` is 16, and commands are taken from that cycle on. You
-may start a register access in the first ``clk_reg`` cycle after ``rst_reg_n`` rises.
+cycle in which ``hitN_ready`` is high after a core reset, ``now`` is 16, and commands are taken from the cycle before it
+on. You may start a register access in the first ``clk_reg`` cycle after ``rst_reg_n`` rises.
 
 Requests that meet
 ==================
@@ -294,7 +301,8 @@ Command cases
        sent at their turn, in order, as a header and a trailer with a hit count of 0, without a start test.
    * - A time reset while an event is being sent
      - The event is cut. Its trailer follows the hit words already sent or already offered on ``out_data``, carries
-       TIME_RESET, and counts the hit words sent. A word already offered is not withdrawn.
+       TIME_RESET, and counts the hit words sent. A word already offered is not withdrawn. An event whose trailer is
+       already formed, up to four words behind ``out_data``, is sent whole without the flag.
    * - A time reset and the edges in the pairing rings and hit rings
      - The rings are emptied, and the edges and hits in them are discarded without being counted or setting
        DROPPED.
@@ -325,7 +333,8 @@ Hit path cases
    * - A push or a trailing edge, and a sweep, on one channel in one cycle
      - The edge is handled under its own rules. The sweep never acts on a channel that the engine's select or decide
        stage holds, and leaves that channel until its next visit, so no edge is removed twice and the engine never
-       reads the slot that it writes in the same cycle. The sweep also waits while a trailing edge is decided.
+       reads the slot that it writes in the same cycle. The sweep also waits while a trailing edge is decided or the
+       engine holds.
    * - A full pairing ring
      - The new leading edge is dropped and counted in EDGE_DROPS_N. The pending edges are kept.
    * - A full hit ring
@@ -335,8 +344,9 @@ Hit path cases
    * - Full hit rings in several lanes in one cycle
      - Each lane counts its own drop in HIT_DROPS_N. For DROPPED they act as one drop.
    * - An edge stamped before a time reset
-     - While ``now`` is less than GUARD units past the reset value V, an edge whose timestamp is older than V or newer
-       than ``now`` is dropped and counted in EDGE_DROPS_N.
+     - While ``now`` is less than GUARD units past the value V that the time reset loaded, an edge whose timestamp is
+       older than V or newer than ``now`` is dropped and counted in EDGE_DROPS_N. A later write to TIME_RESET_VALUE
+       does not change V.
    * - An event with more than 16 hits in a lane
      - Every hit of the window is sent. A lane can send up to 16 x 32 = 512 hits, and an event up to 2048.
    * - Overlapping windows
@@ -360,7 +370,8 @@ Output cases
    * - ``out_ready`` held low until a window start is 2^18 units (204.8 us) older than ``now``
      - A trigger that ages before its event starts, whether queued, being scanned or scanned and waiting, is marked
        AGED and sent as a header and a trailer with a hit count of 0. An event being sent when its trigger ages is cut
-       as for a time reset, with AGED in its trailer.
+       as for a time reset, with AGED in its trailer, and as there an event whose trailer is already formed is sent
+       whole without the flag.
 
 Reset cases
 -----------

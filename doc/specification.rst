@@ -304,13 +304,15 @@ For each edge, in arrival order within its channel:
 - A trailing edge at time T is paired with the oldest pending leading edge L. The width is (T - L) mod 2^20. While the
   oldest edge gives a width above MAX_WIDTH, that edge is dropped as expired and counted, and the next one is tried. A
   trailing edge that finds no pending leading edge is dropped and counted.
-- A sweep visits every channel in turn and drops the oldest pending edge L when (now - L) mod 2^20 exceeds
-  MAX_WIDTH + GUARD, and counts it.
+- A sweep visits one channel a cycle and drops the oldest pending edge L when (now - L) mod 2^20 exceeds
+  MAX_WIDTH + GUARD + 16 x LAG, and counts it. It drops at most one edge a visit. It waits in each cycle in which a
+  trailing edge is decided or the engine holds, and a hold includes each cycle in which the held edge is replayed.
 
 A paired hit is the leading time L and the 12-bit width. The engine holds its input only when both copies are expired
 or a needed copy is still being fetched from the SRAM, which takes two lost trailing edges on one channel. In traffic
-without lost edges it never holds, and a trailing edge accepted at a port in cycle c, when the derandomizer was empty,
-reaches the hit buffer by the end of cycle c+7.
+without lost edges it never holds, and it takes an edge in every cycle but the one at whose end a time reset takes
+effect. A trailing edge accepted at a port in cycle c, when the derandomizer was empty, reaches the hit buffer by the
+end of cycle c+7.
 
 Missing copies are read through port 1, one a cycle, for the lowest channel that misses a copy and has no read in
 flight. A copy can be used four cycles after its read is chosen, and a channel's next copy is read once its head copy
@@ -320,6 +322,11 @@ edge waits for in turn, at most the larger of 1 and d - 1 when it drops d expire
 chosen ahead of those for lower channels of the lane, at most two for each. The longest hold, a trailing edge behind
 a ring of 16 expired edges while the 15 other channels miss both copies, is 2 + 4 x 15 + 30 = 92 cycles. At full rate
 ``hitN_ready`` is low for no longer than a hold, and for as long once the derandomizer has filled.
+
+LAG is the lane's hold lag in cycles, which the sweep and the trigger matcher's start test add to their thresholds.
+It counts each cycle in which the engine holds, a word waits at the derandomizer's output without being taken, or a
+word waits at the hit port (``hitN_valid`` high and ``hitN_ready`` low). It returns to 0 once DERAND_DEPTH + 9 cycles
+have passed without such a cycle, and it stops at 4095. In traffic without lost edges or time resets it stays 0.
 
 An edge stamped later than ``now``, by less than 2^18 units, is taken like any other. Since the sweep's age is unsigned,
 a leading edge stamped later than ``now`` reads as expired there, and the sweep drops and counts it at its first visit
@@ -347,18 +354,22 @@ registers in cycle c+1. A hit belongs to the window when L is not older than ws 
 smaller than WIDTH, so a window may reach past t.
 
 Triggers enter an 8-entry trigger FIFO. A trigger that finds it full is dropped and counted in TRIGGERS_LOST, and the
-next accepted trigger carries the LOST flag. The trigger at the FIFO's head leaves it to be scanned once
-(now - we), signed, is at least MAX_WIDTH + GUARD, with the register values of that cycle. By then every hit of the
-window has been paired and written, because a hit is written after its trailing edge, which comes at most MAX_WIDTH
-after L. GUARD must cover the front ends' lateness plus (7 + DERAND_DEPTH) cycles, that is
-(7 + DERAND_DEPTH) x 16 units.
+next accepted trigger carries the LOST flag. The start test of the trigger at the FIFO's head holds when (now - we),
+signed, is at least MAX_WIDTH + GUARD + 16 x LAG, with LAG the largest of the four lanes' hold lags (section "Pairing
+engine") and the register values of that cycle. The head leaves the FIFO to be scanned 2 cycles after the first cycle
+in which its test holds, no sooner than 3 cycles after it reached the head, and only in a cycle in which the scan
+stage is free or hands its trigger to the packer. By then every hit of the window has been paired and written,
+because a hit is written after its trailing edge, which comes at most MAX_WIDTH after L. GUARD must cover the front
+ends' lateness plus (7 + DERAND_DEPTH) cycles, that is (7 + DERAND_DEPTH) x 16 units. The lateness of a word is counted
+to the first cycle in which it is offered at its port. The cycles that holds add to the wait of later words are
+covered by 16 x LAG and take nothing from GUARD.
 
 The four lane scanners work in parallel on one trigger and skip empty channels. Each scanner walks four channels at
 once and takes turns on its read port, so the cycles in which a read waits for its data carry reads of other channels. For each channel a scanner reads the
 ring from its read pointer. It frees hits older than the floor F (below), passes over hits that are not older than F but
 older than ws, counts the hits in the window and records the slot of the first, and stops at the first hit that is not
-older than we or at the write pointer. The floor F is the window start of the oldest trigger that is not yet fully
-sent, whether queued, being scanned or being sent.
+older than we or at the write pointer. The floor F is the window start of the oldest trigger that is not yet
+sent, whether queued, being scanned or being sent. An event counts as sent once the packer has formed its trailer.
 
 With ``out_ready`` high, the header of a trigger leaves at most 20 + H cycles after its start condition, or after the
 trailer of the event before it if that comes later. H is the largest number of hits that one lane's rings hold from
@@ -377,12 +388,15 @@ Packer
 ------
 
 The results of a scan (first slot and count for each channel) are kept in two sets. The lanes fill one set for trigger
-k+1 while the packer sends event k from the other, so scanning overlaps output. The packer starts an event when every
-lane has finished its scan. It sends the header, the hits of lane 0 to lane 3, each lane's channels in increasing order
-and each channel's hits in ring order, and the trailer, back to back. It reads the hits from the hit buffers' read port,
-which it takes ahead of the scanners, and issues the reads ahead of the header so that no cycle is lost. An event of N
-hits therefore takes N + 2 cycles from its header to its trailer while ``out_ready`` stays high. Every hit in the window
-is sent, up to the 32 that a channel's ring holds.
+k+1 while the packer sends event k from the other, so scanning overlaps output. The packer's output stage is the output
+register and a buffer of four words. The packer starts an event when every lane has finished its scan and the stage has
+room for the header, and for the trailer of the event before it as well when that trailer is formed in the same cycle.
+It sends the header, the hits of lane 0 to lane 3, each lane's channels in increasing order and each channel's hits in
+ring order, and the trailer, back to back. It forms the trailer, and pushes it into the stage, once it has read the last
+hit and the stage has room. It reads the hits from the hit buffers' read port, which it takes ahead of the scanners, and
+issues the reads ahead of the header so that no cycle is lost. An event of N hits therefore takes N + 2 cycles from its
+header to its trailer while ``out_ready`` stays high. Every hit in the window is sent, up to the 32 that a channel's
+ring holds.
 
 The relative time of a hit word is (L - ws) mod 2^20, which is below WIDTH and fits 13 bits. ``out_data`` stays stable
 while ``out_valid`` is high and ``out_ready`` is low.
@@ -391,10 +405,12 @@ Trigger load
 ------------
 
 The specification sets no trigger rate, but the block has a rated load. With a word offered on every hit port in every
-cycle, MAX_WIDTH 1024, LATENCY 512 and GUARD 1100, it drops no hit up to the rates below. The measured rates are the
-highest at which 200,000 cycles of triggers at a fixed spacing dropped no hit, and the rated ones keep about 10% below
-them. A rated load holds for any spacing that never falls below it, and runs with spacings drawn between the rated
-one and twice it dropped no hit either.
+cycle, MAX_WIDTH 1024, LATENCY 512 and GUARD 1100, it drops no hit up to the rates below. The words were spread over the
+16 channels of each port in random order, with pulses up to 1000 units wide, front ends up to 300 units late and no lost
+edge. One busy channel fills its ring of 32 hits at far lower rates. The measured rates are the highest at which 200,000
+cycles of triggers at a fixed spacing dropped no hit, and the rated ones keep about 10% below them. A rated load holds
+for any spacing that never falls below it, and runs with spacings drawn between the rated one and twice it dropped no
+hit either.
 
 =======  ==============================  ========================================
 WIDTH    Highest measured rate           Rated load
@@ -429,10 +445,12 @@ A time reset aligns ``now`` with the front ends' counters. At the end of cycle c
 - Every trigger in the FIFO or being scanned is marked TIME_RESET. It skips the start test and the scan, and is sent at
   its turn, in order, as a header and a trailer with no hits.
 - An event being sent is cut. Its trailer follows the hit words already sent or already in the output register, carries
-  TIME_RESET, and counts the hit words sent.
+  TIME_RESET, and counts the hit words sent. An event whose trailer is already formed, up to four words behind
+  ``out_data``, is sent whole without the flag.
 
 For GUARD units after a time reset to the value V, while (now - V) is below GUARD, an edge that the engine takes whose
-timestamp is older than V or newer than ``now`` is dropped and counted. This discards the edges that were stamped before
+timestamp is older than V or newer than ``now`` is dropped and counted. V is the value that the time reset loaded into
+``now``, and a later write to TIME_RESET_VALUE does not change it. This discards the edges that were stamped before
 the reset and were still in a derandomizer or late at a front end.
 
 Aged triggers
@@ -440,7 +458,8 @@ Aged triggers
 
 A trigger whose window start is 2^18 units or more older than ``now`` is marked AGED. A queued trigger marked so is sent
 as a header and a trailer with no hits. An event being sent when its trigger ages is cut as for a time reset, with AGED
-in its trailer.
+in its trailer, and as there an event whose trailer is already formed is sent whole without the flag. A trigger or
+event marked AGED is also marked TIME_RESET by a later time reset, and one marked TIME_RESET never ages.
 
 Dropped hits
 ------------
@@ -505,8 +524,8 @@ Register block
 
 The register port is synchronous to ``clk_reg`` with a four-phase handshake. You raise ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, hold them until ``reg_ack`` is high, then lower ``reg_req``. The block lowers
-``reg_ack`` after it sees ``reg_req`` low, and you may start the next access once ``reg_ack`` is low. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high.
+``reg_ack`` after it sees ``reg_req`` low, and you may raise ``reg_req`` for the next access once you have sampled
+``reg_ack`` low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 
 Every register-port input is registered on ``clk_reg`` at the port. The request flop is reset by the synchronized
 ``rst_reg_n``. The write, address and data flops have no reset, are loaded only when a new request is taken, and hold

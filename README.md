@@ -107,7 +107,7 @@ estimates or stays open:
 | Spare groups moved after the tree | deviation | The plan moves a group without a clock branch in reach before the tree is built. The flow moves groups short of `clk_core` sinks after the first global placement, but a group that still has no branch once the tree is built is moved beside the nearest branch that serves another group. In run 050 four groups moved this way (spare_14, spare_22, spare_23 and spare_37). |
 | Spare flip-flops | for later changes | The 268 spare flip-flops are in no scan chain and on no clock net, with their clock pins tied low and held at 0 by case analysis in both modes. A change that uses one must take its case analysis off in both constraint files ("tdc_evb integration", section "Spare cells"). |
 | Metal fill | left to the chip | The sign-off rules read no density. Decap cells and filler cells close the rows. |
-| Hand-off views | checked | The view check passes on release 3.0's views in run 050, and on release 2.1's in run 042. The Liberty views give the chip less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot. |
+| Hand-off views | checked | The view check passes on release 3.0's views in run 050, and on release 2.1's in run 042. The Liberty views give the chip less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot. They are written from the functional constraints alone, so they carry the functional budgets only and have no arc at `scan_en`, and the shift mode is timed flat from the netlist, the SPEF and the shift constraints. |
 | Port-path slack of release 2.1 | reduced | The register port's address nets of release 2.1 carry the branches to the STATUS decode, so the crossing into the core's read data lost 0.96 ns at ss (+2.835 ns against its 12.5 ns maximum delay). Release 3.0 places and routes the decode anew and gives +4.317 ns (run 050). |
 | IHP reference | synthesis only | 49,414 cells for release 3.0, with `sg13g2_slgcp_1` in each of the 428 gates, and 57,306 for release 2.1's. It is not placed, and its timing is not a target of this port. |
 
