@@ -427,3 +427,51 @@ south-edge pin (about 700 um against a ``clkbuf_16``'s reach of 730 um).
        and that figure sets the split.
      - The clone table in "tdc_evb floorplan and clocking", section "Tree derivation"; the clock slew check at every
        corner and mode on the final layouts (runs 046, 048, 049 and 050)
+
+Release 3.1
+===========
+
+Release 3.0 lost hits without a flag, or broke the event framing, in four cases of legal input, each given as a
+stimulus cycle by cycle and traced to its cause in the RTL (J1 to J4). Each fix was checked with a testbench step that
+fails on release 3.0's sources and passes on release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - Two triggers on consecutive cycles. The trigger FIFO shows a push one cycle late, so in the cycle after the
+       first push the floor took the second window's start, and the background passes freed the first window's hits
+       below it. The first event lacked them without a flag.
+     - serious
+     - The floor holds in the cycle after a push unless the packer, the scan stage or the FIFO gives an older
+       value. The other hand-overs of the floor show the next owner in the following cycle.
+     - ``+test=window``
+   * - J2
+     - A trailing edge behind a hold. The sweep moved on in the replay cycle of each hold step and dropped a leading
+       edge whose trailing edge still waited, and the start test assumed that a word leaves the derandomizer within
+       DERAND_DEPTH cycles, which a hold breaks. A hit within the documented lateness was lost.
+     - serious
+     - The sweep waits through every cycle of a hold. Each lane counts its waiting cycles as the hold lag LAG, and
+       the sweep and the start test add 16 x LAG to MAX_WIDTH + GUARD (specification, "Pairing engine" and "Trigger
+       matcher"). The GUARD rule stays as it was.
+     - ``+test=edges``
+   * - J3
+     - A write to TIME_RESET_VALUE during a GUARD period. The filter compared each edge with the register as it
+       stood, so a value newer than the edges that followed dropped all of them.
+     - serious
+     - The filter keeps the value that the time reset loaded into ``now``.
+     - ``+test=time_reset`` (both seeds)
+   * - J4
+     - A new event starting in the cycle of the previous trailer's push. Two words were reserved where the credit
+       test allowed for one, so with four words waiting the next header went into the full output buffer over a
+       waiting hit, and was read out twice.
+     - serious
+     - A start in that cycle needs room for both words. Two assertions bound the buffer count by its size and
+       refuse a push into a full buffer.
+     - ``+test=backpressure``

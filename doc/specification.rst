@@ -324,9 +324,11 @@ a ring of 16 expired edges while the 15 other channels miss both copies, is 2 + 
 ``hitN_ready`` is low for no longer than a hold, and for as long once the derandomizer has filled.
 
 LAG is the lane's hold lag in cycles, which the sweep and the trigger matcher's start test add to their thresholds.
-It counts each cycle in which the engine holds, a word waits at the derandomizer's output without being taken, or a
-word waits at the hit port (``hitN_valid`` high and ``hitN_ready`` low). It returns to 0 once DERAND_DEPTH + 9 cycles
-have passed without such a cycle, and it stops at 4095. In traffic without lost edges or time resets it stays 0.
+A waiting cycle is one in which the engine holds, a word waits at the derandomizer's output without being taken, or a
+word waits at the hit port (``hitN_valid`` high and ``hitN_ready`` low). The lane counts waiting cycles in two
+generations. A generation closes once DERAND_DEPTH + 10 cycles without a wait have passed since the next one opened,
+by which time every edge offered before that has been written, and the next one then becomes the older. LAG is the
+older generation's count, which stops at 4095. In traffic without lost edges or time resets it stays 0.
 
 An edge stamped later than ``now``, by less than 2^18 units, is taken like any other. Since the sweep's age is unsigned,
 a leading edge stamped later than ``now`` reads as expired there, and the sweep drops and counts it at its first visit
