@@ -196,7 +196,8 @@ Changing the window settings
 ----------------------------
 
 Change LATENCY, WIDTH, MAX_WIDTH and GUARD only while no trigger can be accepted and no event is pending. From release
-2.1 on, whose ID reads 0x7DC0_0002 (0x7DC0_0003 from release 3.0), STATUS tells you so in one read:
+2.1 on, whose ID reads 0x7DC0_0002 (0x7DC0_0003 in release 3.0, 0x7DC0_0004 from release 3.1), STATUS tells you so
+in one read:
 
 1. Write 0 to CONTROL, so that later triggers are ignored.
 2. Read STATUS until it reads 0. Every event accepted before the write has then sent its trailer.

@@ -38,7 +38,7 @@ Groups that load in most cycles, such as the valid-qualified pipeline registers,
 
 The clock-enable report (``make clock-enable``, whose table is kept in ``doc/clock_enable.txt``) simulates the
 sustained workload and gives every group with its flip-flops and the share of cycles in which its gate's enable is
-high. The table below sums it by gate. Of the 11,279 flip-flops of the RTL, 8,895 (78.9%) sit behind the 428 gates.
+high. The table below sums it by gate. Of the 11,558 flip-flops of the RTL, 9,071 (78.5%) sit behind the 432 gates.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +71,14 @@ high. The table below sums it by gate. Of the 11,279 flip-flops of the RTL, 8,89
      - Ring count and head
    * - ``g_lane[*].u_lane.u_engine.u_filter_gate``
      - 4
-     - 14 / 56
+     - 34 / 136
      - 0.01%
      - Time-reset filter
+   * - ``g_lane[*].u_lane.u_lag_gate``
+     - 4
+     - 24 / 96
+     - 3.85%
+     - Hold lag counts
    * - ``g_lane[*].u_lane.u_writer.g_pointer[*].u_pointer_gate``
      - 64
      - 6 / 384
@@ -544,7 +549,7 @@ which the access executes. Addresses not listed read 0 and ignore writes, and ev
 =======  =================  ======  ============  =====================================================================
 Address  Register           Access  Reset         Content
 =======  =================  ======  ============  =====================================================================
-0x00     ID                 RO      0x7DC0_0003   Identification. Releases 2.0 and 2.1 read 0x7DC0_0001, 0x7DC0_0002
+0x00     ID                 RO      0x7DC0_0004   Identification. Releases 2.0 to 3.0 read 0x7DC0_0001 to 0x7DC0_0003
 0x01     CONTROL            RW      0x0000_0001   [0] TRIGGER_ENABLE. With 0, trigger commands are ignored and not counted
 0x02     MAX_WIDTH          RW      1024          [11:0] Longest paired width in units. A write above 4095 stores 4095
 0x03     LATENCY            RW      4096          [16:0] Trigger latency in units. A write above 131071 stores 131071
@@ -573,8 +578,8 @@ Event pending
 -------------
 
 Release 2.1 added the STATUS register, and its ID reads 0x7DC0_0002, so that software can tell whether STATUS is
-there. Release 3.0 keeps it and reads 0x7DC0_0003. Every other register, the output stream and the timing of every
-port are as in release 2.0.
+there. Releases 3.0 and 3.1 keep it and read 0x7DC0_0003 and 0x7DC0_0004. Every other register, the word formats
+and the timing of every port are as in release 2.0.
 
 EVENT_PENDING, STATUS bit 0, is 1 in a cycle exactly when a trigger has been accepted and its event has not yet left
 the block. An event is pending from the cycle in which its trigger is pushed into the trigger FIFO, its acceptance
