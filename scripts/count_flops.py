@@ -17,7 +17,7 @@ UNITS = [
     ("engines", r"g_lane\[\d+\]\.u_lane\.u_engine\."),
     ("hit writers", r"g_lane\[\d+\]\.u_lane\.u_writer\."),
     ("ring and hit RAMs", r"g_lane\[\d+\]\.u_lane\.u_(ring|hit)_ram\."),
-    ("hold lags", r"g_lane\[\d+\]\.u_lane\.lag"),
+    ("hold lags", r"g_lane\[\d+\]\.u_lane\.(lag|u_lag_gate)"),
     ("scanners", r"u_matcher\.g_lane\[\d+\]\.u_scanner\."),
     ("packer", r"u_matcher\.u_packer\."),
     ("trigger FIFO", r"u_matcher\.u_trigger_fifo\."),
