@@ -185,7 +185,8 @@ Release 3.0 places its groups by the same rules. On its final layout (run 050) 4
 north region and carry four flops (25 in release 2.0), so the groups hold 1,477 cells, 268 spare flops and
 16,994 um\ :sup:`2` in all. 67 groups moved toward ``clk_core`` sinks after the first global placement (57 in
 release 2.0). Which of the moves put the 16 more groups in the north region was not traced. Four groups moved beside a
-branch after the tree (spare_14, spare_22, spare_23 and spare_37).
+branch after the tree (spare_14, spare_22, spare_23 and spare_37). Release 3.1 gives the same groups, 66 of them moved
+after the first global placement, and none after the tree (run 053).
 
 Scan
 ====
@@ -267,7 +268,8 @@ others of their gate where every register fits. Each clone then takes the smalle
 a fifth of the load in hand, since an ``sdlclkp_1`` sized for three registers reached 0.253 ns at ss. The clusters'
 load estimate held once routed. The free registers' leaves are gathered the same way.
 
-The 428 gates of the RTL then give 1,064 clones, 1,492 gate cells in all, against 1,968 when the registers were cut
+The 428 gates of release 3.0's RTL then give 1,064 clones, 1,492 gate cells in all (432 gates, 1,023 clones and 1,455
+gate cells in release 3.1), against 1,968 when the registers were cut
 into clones by count of seven (run 047). With clones cut by count, a region held 800 to 1,330 leaves and clones at
 about 10 fF each (run 045). A last-level builder buffer, held to 11% of its Liberty limit (0.112 pF for a
 ``clkbuf_16``), drives 8 to 10 of them, so a region needs some 140 of them, and within one buffer's reach each level
@@ -295,37 +297,45 @@ their Liberty limits and a light-loaded ``clkbuf_16`` takes twice a ``clkbuf_8``
 Tree figures
 ------------
 
-Both columns come from the final layout of one clean ``make signoff`` each: release 2.1 from run 042 (commit
-3fd5fa4), release 3.0 from run 050 (commit c082b60). Insertion is the arrival at the 11,159 register and SRAM clock
-pins of ``clk_core`` after its pin, from ``make clock-report``; cell counts and clock power come from the drivers
-of the clock nets in the final DEF and the sign-off power check's figures (``scripts/clock_power.py``).
+Each column comes from the final layout of one clean ``make signoff``: release 2.1 from run 042 (commit 3fd5fa4),
+release 3.0 from run 050 (commit c082b60) and release 3.1 from run 053 (commit 1a4bc64). Insertion is the arrival at
+the register and SRAM clock pins of ``clk_core`` after its pin, from ``make clock-report``; cell counts and clock power
+come from the drivers of the clock nets in the final DEF and the sign-off power check's figures
+(``scripts/clock_power.py``).
 
-=============================================  ==============================  ==============================
-Figure                                         Release 2.1 (run 042)           Release 3.0 (run 050)
-=============================================  ==============================  ==============================
-Stages from the pin to a sink                  13 (14 or 15 for 42 registers   9 for 8,871 sinks, 10 for
-                                               behind far repeaters)           2,273, 11 or 12 for 15 SRAM pins
-``clk_core`` insertion at ss (min/mean/max)    4.374 / 4.549 / 4.697 ns        3.193 / 3.397 / 3.553 ns
-``clk_core`` insertion at tt (min/mean/max)    2.396 / 2.500 / 2.558 ns        1.754 / 1.862 / 1.937 ns
-``clk_core`` insertion at ff (min/mean/max)    1.588 / 1.658 / 1.694 ns        1.163 / 1.237 / 1.290 ns
-``clk_core`` skew at ss / tt / ff              0.323 / 0.162 / 0.106 ns        0.360 / 0.183 / 0.127 ns
-Clock buffers (``clkbuf_16`` / 8 / 4)          914 (316 / 510 / 88)            634 (241 / 216 / 177)
-Clock gates of the RTL                         78                              428
-Gate cells (``sdlclkp_1`` / 2 / 4)             78 (1 / 0 / 77)                 1,492 (106 / 161 / 1,225)
-Gate clones                                    none                            1,064
-Worst slew on a tree pin, ss                   0.241 ns                        0.234 ns
-Worst register clock slew, tt                  0.142 ns                        0.136 ns
-Clock tree power (workload, tt)                17.86 mW                        17.78 mW
-Of it, buffers / gate cells                    17.63 / 0.22 mW                 13.66 / 4.12 mW
-Total power (workload, tt)                     122.85 mW                       104.00 mW
-=============================================  ==============================  ==============================
+=============================================  ======================  ======================  ======================
+Figure                                         Release 2.1 (run 042)   Release 3.0 (run 050)   Release 3.1 (run 053)
+=============================================  ======================  ======================  ======================
+Stages from the pin to a sink                  13 (14 or 15 for 42     9 for 8,871 sinks, 10   9 for 9,847 sinks, 10
+                                               registers behind far    for 2,273, 11 or 12     for 1,578, 11 or 12
+                                               repeaters)              for 15 SRAM pins        for 13
+``clk_core`` insertion at ss (min/mean/max)    4.374 / 4.549 /         3.193 / 3.397 /         3.196 / 3.384 /
+                                               4.697 ns                3.553 ns                3.527 ns
+``clk_core`` insertion at tt (min/mean/max)    2.396 / 2.500 /         1.754 / 1.862 /         1.745 / 1.859 /
+                                               2.558 ns                1.937 ns                1.934 ns
+``clk_core`` insertion at ff (min/mean/max)    1.588 / 1.658 /         1.163 / 1.237 /         1.160 / 1.236 /
+                                               1.694 ns                1.290 ns                1.294 ns
+``clk_core`` skew at ss / tt / ff              0.323 / 0.162 /         0.360 / 0.183 /         0.331 / 0.188 /
+                                               0.106 ns                0.127 ns                0.134 ns
+Clock buffers (``clkbuf_16`` / 8 / 4)          914 (316 / 510 / 88)    634 (241 / 216 / 177)   562 (272 / 194 / 96)
+Clock gates of the RTL                         78                      428                     432
+Gate cells (``sdlclkp_1`` / 2 / 4)             78 (1 / 0 / 77)         1,492 (106 / 161 /      1,455 (87 / 152 /
+                                                                       1,225)                  1,216)
+Gate clones                                    none                    1,064                   1,023
+Worst slew on a tree pin, ss                   0.241 ns                0.234 ns                0.243 ns
+Worst register clock slew, tt                  0.142 ns                0.136 ns                0.139 ns
+Clock tree power (workload, tt)                17.86 mW                17.78 mW                17.49 mW
+Of it, buffers / gate cells                    17.63 / 0.22 mW         13.66 / 4.12 mW         13.48 / 4.02 mW
+Total power (workload, tt)                     122.85 mW               104.00 mW               103.15 mW
+=============================================  ======================  ======================  ======================
 
 Release 3.0 meets the insertion target of 3.5 ns and the skew bound of 0.4 ns, and its clock power is below
-release 2.1's but over the 15.40 mW target. Its skew is 0.037 ns above release 2.1's, within the bound. The
-buffers lost 4.0 mW, since the gating took 8,895 register clock pins off the free clock, and the gate cells gained
-3.9 mW, since every gate and clone has a clock pin that switches in every cycle. The layouts before it missed the
-skew bound (0.44 ns in run 046, 0.47 ns in run 048), and those before the clustering of run 047 had more clock power
-than release 2.1. The insertion delay for the chip's tree is given in "tdc_evb integration", section "Clocks".
+release 2.1's but over the 15.40 mW target. The buffers lost 4.0 mW, since the gating took 8,895 register clock pins
+off the free clock, and the gate cells gained 3.9 mW, since every gate and clone has a clock pin that switches in
+every cycle. The layouts before it missed the skew bound (0.44 ns in run 046, 0.47 ns in run 048), and those before
+the clustering of run 047 had more clock power than release 2.1. Release 3.1's tree follows the same flow on its own
+placement, and the ECO trims it on the extraction (run 052). The insertion delay for the chip's tree is given in
+"tdc_evb integration", section "Clocks".
 
 SRAM read data arrives after the falling edge of the clock. The SRAM views give 0.38 ns to 0.53 ns from the
 falling edge, 0.58 ns with the 10% derate, so the data is valid about 6.8 ns into the cycle. Less the setup

@@ -10,12 +10,42 @@ its ports in "tdc_evb interface". This guide gives what you need to place, clock
 
 Each figure below names the run that it comes from.
 
+Release 3.1
+===========
+
+This guide describes release 3.1, the current release. Its views build from commit 1a4bc64 and later; those of
+release 3.0 build from commit d6a5376, and those of releases 2.0 and 2.1 from commit 7963d87. Release 3.1 mends
+four faults of release 3.0 that lost hits or broke the event framing in legal input, and is placed and routed anew
+from its RTL with release 3.0's floorplan, pins and clock tree. Plan for these changes against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 3.1
+   * - Function
+     - Hits are no longer lost when two triggers come on consecutive cycles, when a trailing edge waits behind a hold
+       of the pairing engine, or when TIME_RESET_VALUE is written during a GUARD period, and no header is written
+       over a waiting word at a slow serializer. With lost trailing edges a trigger now waits for the cycles that the
+       holds add ("tdc_evb specification", section "Pairing engine"), so set the GUARD of the interface's rule and no
+       more.
+   * - ID
+     - 0x7DC0_0004. STATUS and every other register, the word formats and the port timing are release 3.0's.
+   * - Clock insertion, ``clk_core``
+     - Mean 3.384 ns at ss, 1.859 ns at tt and 1.236 ns at ff (3.397, 1.862 and 1.237 ns in release 3.0). Balance
+       your tree to the table in section "Clocks".
+   * - Masks
+     - Every mask changes, since every cell is placed and routed anew. A wafer of release 3.0 cannot take it.
+   * - Views
+     - Every view is new: take them all again. The outline, supply straps, keep-out and every pin are release 3.0's,
+       so a chip floorplan built on release 3.0 takes release 3.1 unchanged.
+
 Release 3.0
 ===========
 
-This guide describes release 3.0, the current release. Its views build from commit c082b60 and later; those of
-releases 2.0 and 2.1 build from commit 7963d87. Release 3.0 is placed and routed anew from the RTL, with 428 clock
-gates, so plan for these changes against release 2.1:
+This section is kept for chips that still take release 3.0. Release 3.0 is placed and routed anew from the RTL,
+with 428 clock gates, against release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +88,8 @@ finding G5). ``make handoff`` writes the mask list, the layer-by-layer XOR of th
 Software
 --------
 
-Read ID first. Where it reads 0x7DC0_0003 (release 3.0) or 0x7DC0_0002 (release 2.1), STATUS bit 0 (EVENT_PENDING) tells whether any accepted event has not yet
+Read ID first. Where it reads 0x7DC0_0004 (release 3.1), 0x7DC0_0003 (release 3.0) or 0x7DC0_0002 (release 2.1),
+STATUS bit 0 (EVENT_PENDING) tells whether any accepted event has not yet
 sent its trailer, and a change of LATENCY, WIDTH, MAX_WIDTH or GUARD follows "tdc_evb interface", section
 "Changing the window settings": write 0 to CONTROL, read STATUS until it reads 0, write the settings, write 1 to
 CONTROL. Where ID reads 0x7DC0_0001 (release 2.0), address 0x14 reads 0 and is no status, and you compare the
@@ -77,9 +108,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final routed layout into ``build/handoff``, with a manifest that
-lists every file and its size. Release 3.0 keeps the outline, supply straps, keep-out and every pin of release 2.1
-but ``clk_core``, which moves to the south edge. Its cells were placed and routed anew, so take every view again
-(run 050).
+lists every file and its size. Release 3.1 keeps the outline, supply straps, keep-out and every pin of release 3.0.
+Its cells were placed and routed anew, so take every view again (run 053).
 
 =============================  ==================================================================================
 View                           Content
@@ -131,7 +161,7 @@ Keep-out                           From (2523.91, 1401.30) to (2993.62, 1871.01)
 
 The pins lie on three edges, and the east edge has none. Pins on the south and north edges are on met2, and pins on
 the west edge on met3. The table gives each group in order along its edge, with the positions of its first and
-last pin in the layout of run 050, counted from the die's southwest corner. The pins of one group are about 6 um
+last pin in the layout of run 053, counted from the die's southwest corner. The pins of one group are about 6 um
 apart, and buses run from bit 0 upward. The LEF is the reference for every pin's shape and position.
 
 .. list-table::
@@ -233,25 +263,26 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of release 3.0 (run 050) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
+on the layout of release 3.1 (run 053) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
 minimum rules at ff, as the project's clock report (``make clock-report``) gives them. The tree was built anew, so
-balance your tree to these figures and not to those of release 2.1 (4.549 ns of mean insertion at ss, 2.500 ns at
-tt and 1.658 ns at ff in run 042).
+balance your tree to these figures and not to those of release 3.0 (3.397 ns of mean insertion at ss, 1.862 ns at
+tt and 1.237 ns at ff in run 050).
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      3.193         3.397         3.553         0.360
-``clk_core``    tt      1.754         1.862         1.937         0.183
-``clk_core``    ff      1.163         1.237         1.290         0.127
-``clk_reg``     ss      0.893         0.898         0.905         0.012
-``clk_reg``     tt      0.504         0.508         0.513         0.009
-``clk_reg``     ff      0.344         0.347         0.351         0.007
+``clk_core``    ss      3.196         3.384         3.527         0.331
+``clk_core``    tt      1.745         1.859         1.934         0.188
+``clk_core``    ff      1.160         1.236         1.294         0.134
+``clk_reg``     ss      1.213         1.228         1.246         0.034
+``clk_reg``     tt      0.676         0.685         0.695         0.018
+``clk_reg``     ff      0.459         0.465         0.470         0.011
 ==============  ======  ============  ============  ============  ============
 
-``clk_core`` reaches 11,159 sinks (11,143 registers and 16 SRAM clock pins) through 9 stages of buffers and clock
-gates (10 for 2,273 sinks, and 11 or 12 for 15 SRAM clock pins), and ``clk_reg`` reaches 81 registers. 8,895 of the
-registers are behind the 428 clock gates of the RTL, whose 1,492 gate cells and clones stand at their registers. The spare flip-flops are on no clock net.
+``clk_core`` reaches 11,438 sinks (11,422 registers and 16 SRAM clock pins) through 9 stages of buffers and clock
+gates (10 for 1,578 sinks, 11 for 12 and 12 for one), and ``clk_reg`` reaches 81 registers. The registers behind the
+432 clock gates of the RTL are reached through its 1,455 gate cells and clones, which stand at their registers. The
+spare flip-flops are on no clock net.
 
 Port budgets
 ============
@@ -288,7 +319,7 @@ enable and test mode).
 The Liberty views are written from the functional constraints alone, in which ``scan_en`` and ``test_mode`` are held
 at 0, so their arcs carry the functional budgets only and they have no arc at ``scan_en``. Time the shift mode flat from
 the netlist, the SPEF and the shift constraints. On outputs the views give you less setup and hold slack than the
-block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 050). The block's analysis takes a clock reconvergence
+block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 053). The block's analysis takes a clock reconvergence
 credit where the launching register and the reference register share part of the tree, and your analysis, whose
 capturing clock leaves your tree at the block's pin, cannot take it.
 
@@ -324,10 +355,10 @@ Scan is full. Every flip-flop is a scan flip-flop, stitched by location after pl
 ``scan_out`` is tied low in the RTL and scan test runs on the netlist.
 
 ============  ==========  ===================================
-Chain         Clock       Flip-flops (release 3.0)
+Chain         Clock       Flip-flops (release 3.1)
 ============  ==========  ===================================
-0 to 5        clk_core    1,592 each
-6             clk_core    1,591
+0 to 5        clk_core    1,632 each
+6             clk_core    1,630
 7             clk_reg     81
 ============  ==========  ===================================
 
@@ -356,7 +387,7 @@ The spare flip-flops are in no chain (see Spare cells).
 
 Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,592 cycles
 (79.6 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
-stopped. In run 050 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
+stopped. In run 053 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
 
 Scan enable and test mode
 -------------------------
@@ -366,10 +397,12 @@ hold it by case analysis in each mode, so no change of it is timed.
 
 ``scan_en`` switches between shift and capture while the clocks run, and the shift constraints time it. It has an
 input delay of 40 ns (0 ns at hold) against the mean arrival of each shift clock, so the block's ``scan_en`` tree
-has the scan ports' 10 ns before the next edge. The timing covers all 12,716 loads of ``scan_en`` (11,143 scan
-flops and the 1,492 clock gate cells and clones in ``clk_core`` and 81 flops in ``clk_reg``), setup and hold at every
-corner, and the capture paths at 50 ns. The worst ``scan_en`` path ends at a clock gate's test enable. The clocks stay asynchronous in shift,
-so each clock's delay is bounded to the other clock's scan selects by one shift period.
+has the scan ports' 10 ns before the next edge. The timing covers all 12,958 loads of ``scan_en`` (11,422 scan
+flops and the 1,455 clock gate cells and clones in ``clk_core`` and 81 flops in ``clk_reg``), setup and hold at every
+corner, and the capture paths at 50 ns. The worst ``scan_en`` path ends at a scan enable of the register port's
+read data flops in ``clk_reg``, under the bound of one shift period that the constraints set between the clocks.
+The clocks stay asynchronous in shift, so each clock's delay is bounded to the other clock's scan selects by one
+shift period.
 
 The chip's tester must keep to this rule:
 
@@ -379,8 +412,9 @@ The chip's tester must keep to this rule:
 =============================================  ==========  ============
 Figure (shift mode)                            Value       Run
 =============================================  ==========  ============
-Worst ``scan_en`` setup slack, ss              +1.951 ns   050
-Worst hold slack of the mode, every corner     +0.092 ns   050
+Worst ``scan_en`` setup slack, ss              +0.399 ns   053
+Worst ``scan_en`` slack to a clock gate, ss    +1.669 ns   053
+Worst hold slack of the mode, every corner     +0.061 ns   053
 =============================================  ==========  ============
 
 Keep-out
@@ -434,16 +468,16 @@ Block's share of the chip's budget     1% (18 mV)                  This guide
 SRAM view's power, each 256x32         3.08 mW                     Run 038
 SRAM view's power, each 512x32         4.45 to 4.46 mW             Run 038
 SRAM power added per macro             4 mW                        Sign-off limits
-SRAM power, all eight                  62.2 mW                     Run 050
-Static drop, worst rail                0.31% (5.65 mV)             Run 050
-Power on the workload (tt)             104.0 mW                    Run 050
+SRAM power, all eight                  62.2 mW                     Run 053
+Static drop, worst rail                0.31% (5.54 mV)             Run 053
+Power on the workload (tt)             103.2 mW                    Run 053
 =====================================  ==========================  ===============
 
 The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
 the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
 pins. The eight macros thus carry about twice the 32 mW of 4 mW per macro alone, and the drop errs high. Release
-2.1 gave 0.40% (7.29 mV) in run 042. If your grid feeds only one end of the straps, the drop along them grows about
-fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
+3.0 gave 0.31% (5.65 mV) in run 050, and release 2.1 0.40% (7.29 mV) in run 042. If your grid feeds only one end of
+the straps, the drop along them grows about fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
 
 Decap fill
 ==========
@@ -461,7 +495,7 @@ do not change the static IR drop.
 =====================================  ===================  ===============
 Figure                                 Value                Source
 =====================================  ===================  ===============
-Decap capacitance, whole block         8.696 nF             Run 050
+Decap capacitance, whole block         8.655 nF             Run 053
 =====================================  ===================  ===============
 
 The distribution over the regions is given in "tdc_evb floorplan and clocking", section "Decap fill".
@@ -509,7 +543,7 @@ place from the DEF. The rules of the grid and the moves are given in "tdc_evb fl
 "Spare cells".
 
 ==================================  ===============================
-Figure (release 3.0, run 050)       Value
+Figure (release 3.1, run 053)       Value
 ==================================  ===============================
 Groups                              93 (41 in the north region)
 Cells                               1,477
@@ -523,9 +557,8 @@ Clock reach table
 A metal-only change can neither add nor resize a clock buffer, so a spare flop can only be clocked through its
 group's clkbuf_8 from an existing ``clk_core`` branch. ``make spare-clock`` names such a branch for every group on
 the final layout and writes the table to ``build/checks/spare_clock/spare_clock.txt``. It fails on any group
-without one. On the layout of release 3.0 every one of the 93 groups has a branch (run 050). Four groups (spare_14, spare_22,
-spare_23 and spare_37) had none once the tree was built and were moved beside the nearest branch that serves
-another group, so take their places from the DEF.
+without one. On the layout of release 3.1 every one of the 93 groups has a branch once the tree is built, and no
+group had to move after it (run 053).
 
 A branch qualifies for a group when:
 
@@ -569,7 +602,7 @@ Timing of every path through an SRAM       Typical view at every corner, which t
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
 Power                                      The SRAM views' typical power on the workload (30.1 mW for the eight)
-                                           plus 4 mW per macro (32 mW), 62.2 of 104.0 mW in run 050
+                                           plus 4 mW per macro (32 mW), 62.2 of 103.2 mW in run 053
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 
@@ -619,10 +652,10 @@ the scan ports untimed, because the reference netlist has no scan chains.
 =====================================================================  ==========================  ======
 Result                                                                 Value                       Run
 =====================================================================  ==========================  ======
-IHP netlist on the top-level testbench                                 12 of 12 runs pass          050
-sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   050
+IHP netlist on the top-level testbench                                 12 of 12 runs pass          053
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   053
                                                                        0 DROPPED), identical
-sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   050
+sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   053
                                                                        68 DROPPED), identical
 =====================================================================  ==========================  ======
 

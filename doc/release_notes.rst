@@ -2,6 +2,135 @@
 tdc_evb release notes
 =========================
 
+Release 3.1
+===========
+
+Release 3.1 mends four faults of release 3.0 that lost hits without a flag or broke the event framing in legal
+input, and reads ID 0x7DC0_0004. It is a full build from the RTL with release 3.0's flow, floorplan, pins and tree,
+and a clock trim in the ECO. One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 1a4bc64 built
+it from the kit set-up to the GDS and gave SIGNOFF PASS with every own script passing, and wrote its record (run
+053). The release bars (``signoff run --release``) on that build are run 054. Release 3.0 builds from commit d6a5376, and releases 2.0 and 2.1 from commit 7963d87.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - Floor
+     - Two triggers on consecutive cycles no longer free the first window's oldest hits: in the cycle after a push
+       the floor takes the pushed entry's window start (design review, J1).
+   * - Holds
+     - The sweep waits through every cycle of a hold, and the sweep and the start test add 16 x LAG to
+       MAX_WIDTH + GUARD, where LAG counts the cycles that holds and waiting words added ("tdc_evb
+       specification", sections "Pairing engine" and "Trigger matcher"). The GUARD rule of the interface now holds
+       with lost trailing edges, and a trigger waits for as long as a hold delays its hits (J2).
+   * - Time reset
+     - The filter compares with the value that the time reset loaded, not with TIME_RESET_VALUE as it stands (J3).
+   * - Packer
+     - A start in the cycle of the previous trailer's push needs room for both words, so no header is written over a
+       waiting word (J4).
+   * - ID
+     - Reads 0x7DC0_0004. STATUS and every other register, the word formats and the port timing are release 3.0's.
+   * - Sources
+     - Four clock gates more, for the lanes' lag counts: 432 gates over 9,071 of 11,558 flip-flops of the RTL.
+       Synthesis gives 44,825 cells and 11,503 flip-flops (43,465 and 11,224 before).
+   * - Testbench
+     - Directed steps for each fault in the window, backpressure, edges and time_reset runs, each failing on
+       release 3.0's sources. ``tb/runs.txt`` and the locked files are unchanged.
+   * - Layout
+     - The ECO trims the routed tree on the extraction, one buffer size at a time above the earliest and the latest
+       register (one buffer in run 053). Everything else is release 3.0's flow.
+   * - Documents
+     - The specification and interface give the hold lag, when the head leaves the trigger FIFO, when an event
+       counts as sent, the formed trailer that a cut spares, the sweep's rate, the filter's value, the marks'
+       order, the measured load pattern, the register port's next request and the ``scan_en`` budget. The
+       integration guide and README say that the Liberty views carry the functional budgets only.
+
+Masks that change
+-----------------
+
+Every mask changes, since every cell is placed and routed anew. A wafer of release 3.0 cannot take release 3.1.
+
+Figures
+-------
+
+The release 3.0 column comes from run 050 (commit c082b60) and the release 3.1 column from run 053 (commit 1a4bc64),
+each one clean ``make signoff``.
+
+============================================  ======================  ======================
+Figure                                        Release 3.0             Release 3.1
+============================================  ======================  ======================
+Setup WNS, functional, ss / tt / ff           +2.220 / +3.765 /       +1.982 / +3.732 /
+                                              +4.300 ns               +4.322 ns
+Setup, register port into the read data, ss   +4.317 ns               +4.184 ns
+Hold WNS, ff / ss                             +0.092 / +0.320 ns      +0.061 / +0.289 ns
+Setup WNS, shift, ss                          +1.951 ns               +0.399 ns
+``clk_core`` mean insertion at ss             3.397 ns                3.384 ns
+Clock skew at ss (clock report)               0.360 ns                0.331 ns
+Worst clock pin slew, ss / tt                 0.234 / 0.136 ns        0.243 / 0.139 ns
+Total power, workload                         104.00 mW               103.15 mW
+Internal / switching / leakage power          53.27 / 18.62 /         53.43 / 17.62 /
+                                              0.11 mW                 0.11 mW
+Clock tree power                              17.78 mW                17.49 mW
+Static IR drop, worst rail                    0.31%                   0.31%
+Synthesized cells                             43,465                  44,825
+Placed cells                                  52,095                  52,964
+Cell area                                     620,912 um2             631,641 um2
+Spare groups with a branch in reach           93 of 93 (4 moved)      93 of 93 (none moved)
+Decap capacitance                             8.696 nF                8.655 nF
+IHP stream, workload / overload               2,884 / 7,397 words,    2,884 / 7,397 words,
+                                              68 DROPPED, identical   68 DROPPED, identical
+IHP netlist, twelve runs                      12 of 12 (49,414        12 of 12 (51,083 cells,
+                                              cells)                  432 ``sg13g2_slgcp_1``)
+============================================  ======================  ======================
+
+The shift mode's worst setup path runs from ``scan_en`` to the scan enable of the register port's read data flops
+in ``clk_reg``, under the bound of one shift period between the clocks. Its ``scan_en`` branch reaches those flops
+through long repair chains in the new placement (+2.207 ns in release 3.0). The clock tree's figures beside
+releases 2.1 and 3.0 are in "tdc_evb floorplan and clocking", section "Tree figures".
+
+Sign-off
+--------
+
+The verdict lines of run 053 (``runs/release_3_1/run_053/signoff_excerpt_verdict.txt``)::
+
+   own-checks: 0 of 12 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+   SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: sign-off command and own scripts passed
+
+Own scripts
+-----------
+
+The own scripts of release 3.0 run as before on the one layout. These are changed.
+
+====================================  ====================================================================  ========
+Script                                Result                                                                Run
+====================================  ====================================================================  ========
+Clock-enable report (clock-enable)    No group that loads in under a quarter of the cycles without a        053, CI
+                                      gate; 9,071 of 11,558 flip-flops gated
+Four-state check (xcheck)             ID 0x7DC0_0004 and STATUS read with no unknown bit                    053
+Flop count (count-flops)              No constant, duplicate or unread flop; the lanes' lag registers are   053
+                                      a unit of their own
+Hand mutants (status-mutants)         19 of 19 caught on release 3.1's sources                              053
+ECO clock trim (in the flow)          One buffer sized on the extraction                                    053
+====================================  ====================================================================  ========
+
+Open items
+----------
+
+The clock-tree power of 17.49 mW misses the 15.40 mW target, as in every release before (``signoff/pending``, row
+``clock_power``), and release 3.1 made no attempt of its own at it. The plan's eight stages are not met: most sinks
+are nine stages from the pin and 1,578 are ten. Which arrangement the global placer gives the matcher follows the
+netlist: one set of the mended sources put the packer's event sets into the middle channel and gave 0.524 ns of skew,
+and no placement region held the matcher north without making the tree worse (run 052). Survivor 93 of the mutant
+check stays open as in release 3.0, and the proof of the final netlist holds with the registers paired by name. The
+estimates and limitations of release 3.0 still hold.
+
 Release 3.0
 ===========
 

@@ -698,29 +698,31 @@ derate at every corner. The IHP macros' DLY pins are tied high and their BIST po
 Size
 ====
 
-At DERAND_DEPTH 16 the sky130 build of release 3.0 synthesizes to 43,465 cells and eight SRAMs, of which 11,224
-are flip-flops and 428 clock gates. The standard cells take 0.46 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The
+At DERAND_DEPTH 16 the sky130 build of release 3.1 synthesizes to 44,825 cells and eight SRAMs, of which 11,503
+are flip-flops and 432 clock gates. The standard cells take 0.47 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The
 first estimate of about 36,000 cells left out three parts that the function needs: the engines' head and next copies
 of each channel's two oldest timestamps, the scanners' per-channel results, and the derandomizers, which hold their
 entries in flip-flops. The planned size was therefore about 49,000 cells, and release 2.1's sources synthesized to
-48,870. The clock gating of release 3.0 takes the hold muxes off 8,895 flip-flops, so about 5,400 cells fewer. No
-flip-flop of the netlist is constant or a copy of another (``make count-flops``). Scan adds no cells at synthesis,
-because every flip-flop is replaced by its scan twin after the floorplan.
+48,870. The clock gating of release 3.0 takes the hold muxes off the gated flip-flops, so about 5,400 cells fewer,
+and release 3.1's hold lags add 116 flip-flops in about 540 cells. No flip-flop of the netlist is constant or a copy
+of another (``make count-flops``). Scan adds no cells at synthesis, because every flip-flop is replaced by its scan
+twin after the floorplan.
 
 ==============================================  =========  ===========
 Unit                                            Cells      Flip-flops
 ==============================================  =========  ===========
-Derandomizers (4)                               3,338      1,760
-Pairing engines (4), head and next copies       4,791      2,688
-Pairing engines (4), other                      13,319     1,436
-Hit writers (4)                                 2,292      556
-SRAM ports (8 SRAMs)                            680        216
-Scanners (4)                                    6,401      1,160
-Packer                                          7,980      1,863
-Trigger FIFO, time base and matcher             2,605      948
-Register file and port                          2,039      587
+Derandomizers (4)                               3,456      1,760
+Pairing engines (4), head and next copies       4,799      2,688
+Pairing engines (4), other                      13,733     1,572
+Hit writers (4)                                 2,273      556
+SRAM ports (8 SRAMs)                            692        216
+Hold lags (4)                                   537        116
+Scanners (4)                                    6,383      1,160
+Packer                                          7,975      1,863
+Trigger FIFO, time base and matcher             2,936      975
+Register file and port                          2,021      587
 Resets, synchronizers and ports                 20         10
-Total                                           43,465     11,224
+Total                                           44,825     11,503
 ==============================================  =========  ===========
 
 A cell that is not a flip-flop, clock gate or SRAM counts toward the units whose registers it feeds, shared equally

@@ -10,63 +10,66 @@ IHP SG13G2 is the first source and stays here as a synthesized reference netlist
 to sky130 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros) and closes it at 80 MHz, with full scan, in one flat
 level of 43,465 cells and eight SRAMs.
 
-The current release is 3.0. Its function is release 2.1's, with the STATUS register (0x14, bit 0 EVENT_PENDING),
-and its ID reads 0x7DC0_0003. It is built anew from the RTL with 428 clock gates over 8,895 of the 11,224
-flip-flops, each gate split into clones at its registers, `clk_core` moved to the south edge at the trunk, and a
-clock tree of root, trunk, ribs and taps that follows the floorplan. One `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit c082b60 gave SIGNOFF PASS with every own script passing and wrote the record (run 050), and
-`signoff run --release` on that build then gave SIGNOFF PASS with nothing open (run 051). Against release 2.1 it
-meets the clock insertion target (3.397 ns of mean insertion at ss, 4.549 ns before) and lowers the clock-tree power
-(17.78 mW, 17.86 mW before), which still misses its target, and no other target is worse. Releases 2.0 and 2.1 build
-from commit 7963d87 with the commands that its README gives.
+The current release is 3.1. It mends four faults of release 3.0 that lost hits without a flag or broke the event
+framing in legal input: the floor after two triggers on consecutive cycles, the sweep and the start test behind a
+hold of the pairing engine, the time-reset filter after a write of TIME_RESET_VALUE, and the packer's room when an
+event starts beside the previous trailer. Its ID reads 0x7DC0_0004. It is built anew from the RTL with release 3.0's
+floorplan, pins and clock tree, 432 clock gates over 9,071 of the 11,503 flip-flops, and a clock trim in the ECO.
+One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 1a4bc64 gave SIGNOFF PASS with every own
+script passing and wrote the record (run 053). The release bars (`signoff run --release`) on that build are run 054. Every target that release 3.0 met still holds. The mean
+insertion (3.384 ns at ss), the skew (0.331 ns) and the clock-tree power (17.49 mW, still over its target) are a
+little better, and the timing margins are smaller: +1.982 ns of setup, +0.061 ns of hold and +0.399 ns of setup in
+the shift mode, against +2.220, +0.092 and +1.951 ns. Release 3.0 builds from commit d6a5376, and
+releases 2.0 and 2.1 from commit 7963d87, with the commands that their READMEs give.
 
 ![Layout of tdc_evb](doc/layout.png)
 
-The picture shows release 3.0's final layout of run 050 (commit c082b60), drawn with `make layout-image`. The four
+The picture shows release 3.1's final layout of run 053 (commit 1a4bc64), drawn with `make layout-image`. The four
 pairing SRAMs sit above the hit ports on the south edge and the four hit buffers above the middle channel. The
 matcher, packer and register block fill the western half of the north region, and the keep-out square at the
 northeast corner is empty. The red lines draw the clock tree's upper levels: from the `clk_core` pin at the centre
 of the south edge to the root, from the root to the trunk buffer in the middle channel, from the trunk to the four
 ribs, two in the middle channel and two above the hit-buffer row, and from each rib to its region's tap. A yellow
 ring marks each of the 93 spare groups. The rows between the cells hold the decap fill. The figures of this README
-come from the builds of commit 3fd5fa4 (release 2.1, run 042) and commit c082b60 (release 3.0, runs 050 and 051).
+come from the builds of commit c082b60 (release 3.0, runs 050 and 051) and commit 1a4bc64 (release 3.1, run 053).
 
 ## Targets and results
 
-Each column comes from one `make signoff` on a clean checkout: release 2.1 from run 042 (commit 3fd5fa4), release
-3.0 from run 050 (commit c082b60).
+Each column comes from one `make signoff` on a clean checkout: release 3.0 from run 050 (commit c082b60), release
+3.1 from run 053 (commit 1a4bc64).
 
-| Target | Specification | Release 2.1 (run 042) | Release 3.0 (run 050) |
+| Target | Specification | Release 3.0 (run 050) | Release 3.1 (run 053) |
 | --- | --- | --- | --- |
 | Core clock | 12.5 ns (80 MHz) | met | met |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.375 ns uncertainty | >= +1.5 ns from release 3.0 (>= 0 before) | +1.844 ns (+3.997 at tt, +4.456 at ff) | +2.220 ns (+3.765 at tt, +4.300 at ff) |
-| Hold, ss and ff, 0.05 ns uncertainty | >= 0 ns | +0.075 ns (ff), +0.388 ns (ss) | +0.092 ns (ff), +0.320 ns (ss) |
-| Shift mode at 20 MHz, setup and hold | >= 0 ns | +1.494 ns setup at ss (a `scan_en` path), +0.075 ns hold at ff | +1.951 ns setup at ss (`scan_en` to a clock gate's test enable), +0.092 ns hold at ff |
-| Static IR drop per rail, each SRAM at its view's power plus 4 mW | <= 3% | 0.40% (7.29 mV), fed at both ends of every met5 strap | 0.31% (5.65 mV), same feed points |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.375 ns uncertainty | >= +1.5 ns from release 3.0 (>= 0 before) | +2.220 ns (+3.765 at tt, +4.300 at ff) | +1.982 ns (+3.732 at tt, +4.322 at ff) |
+| Hold, ss and ff, 0.05 ns uncertainty | >= 0 ns | +0.092 ns (ff), +0.320 ns (ss) | +0.061 ns (ff), +0.289 ns (ss) |
+| Shift mode at 20 MHz, setup and hold | >= 0 ns | +1.951 ns setup at ss (`scan_en` to a clock gate's test enable), +0.092 ns hold at ff | +0.399 ns setup at ss (`scan_en` to the register port's read data, bounded by one shift period; +1.669 ns to a clock gate), +0.061 ns hold at ff |
+| Static IR drop per rail, each SRAM at its view's power plus 4 mW | <= 3% | 0.31% (5.65 mV), fed at both ends of every met5 strap | 0.31% (5.54 mV), same feed points |
 | Outline width to height | 1.6 : 1 | 1.600 (die 2993.62 x 1871.01 um, the locked outline) | the same outline |
 | Die area goal | 5.6000 to 5.6022 mm2 | 5.6011 mm2 | 5.6011 mm2 |
-| Cell ceiling | 72,000 cells | 56,652 placed | 52,095 placed |
+| Cell ceiling | 72,000 cells | 52,095 placed | 52,964 placed |
 | Keep-out at the northeast corner, side H/4 | no cells, no wires below met4 | clean (`make layout-check`) | clean (`make layout-check`) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 |
 | Hit-port stalls on the sustained workload | 0 cycles | 0 | 0 |
 | Event of N hits | N + 2 cycles | N + 2 | N + 2 |
 | DROPPED on events that lost hits | required by the bounds | set on 61 of 67 overload events, required on 57 | the same |
-| EVENT_PENDING from the trigger's push to its trailer's transfer | every STATUS read, exact | every read of the twelve runs checked; RTL assertion against a shadow count in every cycle; 19 of 19 hand mutants caught (`make status-mutants`) | the same, on the sources; 19 of 19 hand mutants caught |
-| ID | 0x7DC0_0003 from release 3.0 | 0x7DC0_0002 | 0x7DC0_0003 (four-state check) |
-| IHP netlist passes the top-level testbench | all runs | 12 of 12 runs | 12 of 12 runs, 428 `sg13g2_slgcp_1` gates |
+| EVENT_PENDING from the trigger's push to its trailer's transfer | every STATUS read, exact | every read of the twelve runs checked; RTL assertion against a shadow count in every cycle; 19 of 19 hand mutants caught (`make status-mutants`) | the same; 19 of 19 hand mutants caught |
+| No hit lost without a flag in the four cases of legal input that release 3.0 failed | every hit of the window, framing kept | fails the new testbench steps | the new steps pass in the window, backpressure, edges and time_reset runs |
+| ID | 0x7DC0_0004 from release 3.1 | 0x7DC0_0003 | 0x7DC0_0004 (four-state check) |
+| IHP netlist passes the top-level testbench | all runs | 12 of 12 runs, 428 `sg13g2_slgcp_1` gates | 12 of 12 runs, 432 `sg13g2_slgcp_1` gates |
 | sky130 routed stream equal to the IHP netlist's | word for word | workload: 2,884 words; overload: 7,397 words with 68 DROPPED trailers, identical | the same counts, identical |
-| `clk_core` mean insertion at ss (`make clock-report`) | <= 3.5 ns | 4.549 ns (4.374 to 4.697), missed | 3.397 ns (3.193 to 3.553) |
-| `clk_core` skew at ss | <= 0.4 ns | 0.323 ns | 0.360 ns |
-| Clock-tree power on the workload at tt (`scripts/clock_power.py`) | <= 15.40 mW | 17.86 mW, missed | 17.78 mW, missed |
-| Total power on the workload at tt (internal / switching) | not above release 2.1's | 122.85 mW (69.88 / 20.86) | 104.00 mW (53.27 / 18.62) |
-| Clock slew, every corner and mode (`make clock-slew`) | <= 0.25 ns, 150 ps at tt | 0.241 ns at ss, 0.142 ns at tt | 0.234 ns at ss, 0.136 ns at tt |
-| Spare groups with a `clk_core` branch in reach (`make spare-clock`) | every group | 93 of 93 | 93 of 93, four moved after the tree |
-| Decoupling capacitance of the decap fill (`make decap-report`) | reported | 8.642 nF in 221,399 decap cells | 8.696 nF in 221,360 decap cells |
-| Final netlist equal to the RTL (`make equiv-final`) | proved | by the sign-off command's equiv check | EQUIVALENT, gate clones included, and the sign-off command's equiv check |
-| Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 3 of 3 proved equivalent | 13, 91 and 95 proved (`make prove-mutants`); 29 caught by `make ring-reset`; 93 listed open (`formal/open/93.patch`) |
-| Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, frozen and goals checks passing | SIGNOFF PASS, 29 passed, record written |
-| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS (run 043) | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 051) |
-| The project's own scripts (`make own-checks`, `make clock-slew`) | pass | 13 of 13 pass | 12 of 12 and 6 of 6 pass |
+| `clk_core` mean insertion at ss (`make clock-report`) | <= 3.5 ns | 3.397 ns (3.193 to 3.553) | 3.384 ns (3.196 to 3.527) |
+| `clk_core` skew at ss | <= 0.4 ns | 0.360 ns | 0.331 ns |
+| Clock-tree power on the workload at tt (`scripts/clock_power.py`) | <= 15.40 mW | 17.78 mW, missed | 17.49 mW, missed |
+| Total power on the workload at tt (internal / switching) | not above release 2.1's | 104.00 mW (53.27 / 18.62) | 103.15 mW (53.43 / 17.62) |
+| Clock slew, every corner and mode (`make clock-slew`) | <= 0.25 ns, 150 ps at tt | 0.234 ns at ss, 0.136 ns at tt | 0.243 ns at ss, 0.139 ns at tt |
+| Spare groups with a `clk_core` branch in reach (`make spare-clock`) | every group | 93 of 93, four moved after the tree | 93 of 93, none moved after the tree |
+| Decoupling capacitance of the decap fill (`make decap-report`) | reported | 8.696 nF in 221,360 decap cells | 8.655 nF in 220,648 decap cells |
+| Final netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT, gate clones included, and the sign-off command's equiv check | the same |
+| Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 13, 91 and 95 proved (`make prove-mutants`); 29 caught by `make ring-reset`; 93 listed open (`formal/open/93.patch`) | 14, 91 and 95 proved; 30 caught by `make ring-reset`; 12 caught by the edges run since run 053; 93 listed open |
+| Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record written | SIGNOFF PASS, 29 passed, record written |
+| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 051) | run 054 |
+| The project's own scripts (`make own-checks`, `make clock-slew`) | pass | 12 of 12 and 6 of 6 pass | 12 of 12 and 6 of 6 pass |
 
 ## Size
 
@@ -74,49 +77,49 @@ Each column comes from one `make signoff` on a clean checkout: release 2.1 from 
 | --- | --- |
 | Estimate of the original scope | about 36,000 |
 | Corrected plan (specification, section "Size") | about 49,000 |
-| Measured, synthesis at DERAND_DEPTH 16 | 43,465 (release 3.0, with 428 clock gates); 48,870 (sources of releases 2.0 and 1.2, 78 gates); 48,690 (release 1.1) |
-| Spare groups, placed after synthesis | 1,477 cells in 93 groups, 268 of them flip-flops (release 3.0, 41 groups in the north region); 1,445 and 236 (releases 2.0 and 2.1, 25 north) |
-| Placed, with scan, clock trees, gate clones, repair buffers, taps and spare groups | 52,095 (release 3.0, run 050); 56,652 (releases 2.0 and 2.1); 55,068 (release 1.2) |
+| Measured, synthesis at DERAND_DEPTH 16 | 44,825 (release 3.1, with 432 clock gates); 43,465 (release 3.0, 428 gates); 48,870 (sources of releases 2.0 and 1.2, 78 gates); 48,690 (release 1.1) |
+| Spare groups, placed after synthesis | 1,477 cells in 93 groups, 268 of them flip-flops (releases 3.0 and 3.1, 41 groups in the north region); 1,445 and 236 (releases 2.0 and 2.1, 25 north) |
+| Placed, with scan, clock trees, gate clones, repair buffers, taps and spare groups | 52,964 (release 3.1, run 053); 52,095 (release 3.0, run 050); 56,652 (releases 2.0 and 2.1); 55,068 (release 1.2) |
 
 The first estimate left out the engines' head and next copies, the scanners' per-channel results and the
-derandomizers' entries in flip-flops. The clock gating of release 3.0 takes the hold muxes off 8,895 flip-flops, about
-5,400 cells. No flip-flop of the netlist is constant or a copy of another (`make count-flops`). The synthesized count
+derandomizers' entries in flip-flops. The clock gating from release 3.0 on takes the hold muxes off the gated
+flip-flops, about 5,400 cells. Release 3.1's hold lag adds 116 flip-flops and about 550 cells. No flip-flop of the netlist is constant or a copy of another (`make count-flops`). The synthesized count
 leaves the spare groups out, since they are placed cells and not logic of the RTL. The locked ceiling of 72,000 cells
 holds.
 
 ## Closed and open
 
-Release 3.0 meets every target of the specification but the clock-tree power, which `signoff/pending` holds with
-its best figure and cause. Its mean insertion meets the target that releases 1.0 to 2.1 missed. What rests on
-estimates or stays open:
+Release 3.1 meets every target of the specification but the clock-tree power, which `signoff/pending` holds with
+its best figure and cause. What rests on estimates or stays open:
 
 | Item | State | Reason |
 | --- | --- | --- |
-| Clock power | missed, three attempts | 17.78 mW on the workload at tt (run 050) against 15.40 mW, and 17.86 mW in release 2.1 (`signoff/pending`, row `clock_power`). The gating took the clock pins of 8,895 flip-flops off the free clock, the buffers take 4.0 mW less and the total power fell by 19 mW, but each gate and clone has a clock pin that switches in every cycle, about 2.45 uW whatever its size, 4.1 mW for the 1,492 of them. The best layout of release 3.0's work gave 17.67 mW with 0.472 ns of skew (run 048). Releases 1.1 and 1.2 gave 16.61 and 16.73 mW and release 2.0 17.85 mW. |
-| Clock insertion | met | 3.397 ns of mean insertion at ss (run 050) against 3.5 ns, 4.549 ns in release 2.1. |
-| Plan's eight stages | not met | 9 stages from the pin to 8,871 sinks and 10 to 2,273 (13 in release 2.1). The clones and the free registers' leaves need four tree-builder levels below a tap, where the plan's eight stages held only before the gating ("tdc_evb floorplan and clocking", section "Tree derivation"). |
-| Clock skew | met, higher | 0.360 ns at ss against 0.4 ns, and 0.323 ns in release 2.1. The regions' trees differ by a level, a pad moves a branch by about 0.24 ns, and one buffer size up or down by 0.05 to 0.1 ns, which the trim step uses. |
+| Clock power | missed, three attempts | 17.49 mW on the workload at tt (run 053) against 15.40 mW, 17.78 mW in release 3.0 and 17.86 mW in release 2.1 (`signoff/pending`, row `clock_power`). The gating took the clock pins of 9,071 flip-flops off the free clock, but each gate and clone has a clock pin that switches in every cycle, about 2.45 uW whatever its size, 4.0 mW for the 1,455 of them. Releases 1.1 and 1.2 gave 16.61 and 16.73 mW and release 2.0 17.85 mW. Release 3.1 made no attempt of its own. |
+| Clock insertion | met | 3.384 ns of mean insertion at ss (run 053) against 3.5 ns, 3.397 ns in release 3.0 and 4.549 ns in release 2.1. |
+| Plan's eight stages | not met | 9 stages from the pin to 9,847 sinks, 10 to 1,578 and 11 or 12 to 13 (13 in release 2.1). The clones and the free registers' leaves need four tree-builder levels below a tap, where the plan's eight stages held only before the gating ("tdc_evb floorplan and clocking", section "Tree derivation"). |
+| Clock skew | met | 0.331 ns at ss against 0.4 ns (0.360 ns in release 3.0). The placement of the sources decides it: the first mended sources put the packer's event sets into the middle channel and gave 0.524 ns, and one layout of release 3.1's work gave 0.462 ns, which the ECO's clock trim took only to 0.421 ns (run 052). A placement region for the matcher made the tree worse, so none holds it. |
+| Shift-mode margin | met, smaller | +0.399 ns of setup at ss on `scan_en` to the register port's read data flops, under the bound of one shift period between the clocks (+2.207 ns in release 3.0). The `scan_en` tree of the new placement reaches those flops through long repair chains. |
 | Derivation before layout | late | The plan wanted the clocking sections rewritten before the first layout. They were written after the first thirteen layouts (run 045), from their figures. |
-| SRAM timing and power | estimate | The SRAMs have typical views only. They are timed with a 10% derate at every corner. Sign-off adds the 4 mW per macro of the locked sign-off limits to each view's power on the workload, so the eight SRAMs take 62.2 mW of 104.0 mW in run 050, and the IR drop is taken with that power. |
+| SRAM timing and power | estimate | The SRAMs have typical views only. They are timed with a 10% derate at every corner. Sign-off adds the 4 mW per macro of the locked sign-off limits to each view's power on the workload, so the eight SRAMs take 62.2 mW of 103.2 mW in run 053, and the IR drop is taken with that power. |
 | Static IR drop | estimate | Taken at the typical corner from feed points at both ends of every met5 strap, where the chip's grid must join the block. The decap fill does not change it. |
 | Decoupling capacitance | estimate | Only the decap cells' own transistors are counted, simulated from the kit's cell views. Well junctions and wiring are left out. |
-| Trigger rate | specified | The block is rated at one trigger every 200 cycles at WIDTH 512 and every 460 at WIDTH 1024 with every port at full rate. Above that it drops hits, counts them in HIT_DROPS_N, sends well-formed events and marks the events that may have lost hits with DROPPED. |
+| Trigger rate | specified | The block is rated at one trigger every 200 cycles at WIDTH 512 and every 460 at WIDTH 1024 with every port at full rate. Above that it drops hits, counts them in HIT_DROPS_N, sends well-formed events and marks the events that may have lost hits with DROPPED. The rates were measured before release 3.1 and not again. Its changes act only with lost trailing edges, at a time reset or while `out_ready` is low, which the rating's traffic has not. |
 | DROPPED | bounded | The flag's guarantee holds for hits not stamped later than `now`, and an event near a burst of drops may carry it without a loss. The testbench checks it by bounds. The exact value rests on eight directed cases and the word-for-word comparison of the sky130 and IHP netlists on an overload run (68 trailers with DROPPED), which `make own-checks` runs on every sign-off. |
-| Mutants | three proved, one test, one open | On the gated RTL the sign-off command's mutant check passes (29 of 30 and 17 of 20 caught). It proves mutant 13 equivalent itself in runs 050 and 051 and names 29, 91, 93 and 95 as survivors; run 044 named 13 too. `make prove-mutants` proves 13, 91 and 95 equivalent with `scan_en` held at 0. Survivor 29, a ring gate that ignores the time reset, is a gap of the locked testbench, and `make ring-reset` catches it. Survivor 93, the age test's upper bound, is refuted at the trigger FIFO, where `now` is a free input, and undecided at the matcher in 1,000 s. The argument for it stands in `formal/open/93.patch`, and no test can tell it apart while that argument holds. |
+| Mutants | three proved, two tests, one open | On release 3.1's RTL the sign-off command's mutant check passes (27 of 30 and 16 of 20 caught, three proved equivalent by the command) and names survivors 12, 14, 30, 91, 93 and 95 (run 053). The draw is numbered anew with each RTL: 14 and 30 are release 3.0's 13 and 29. Survivor 12, lane 2's hold lag without its holds, lived because the hold step of the edges run used port 0 alone; it now runs on every port, which catches that mutant in lane 2 on the sources. `make prove-mutants` proves 14, 91 and 95 equivalent with `scan_en` held at 0 (`formal/mutants/13.patch`, named by its release 3.0 number). Survivor 30, a ring gate that ignores the time reset, is a gap of the locked testbench, and `make ring-reset` catches it. Survivor 93, the age test's upper bound, is refuted at the trigger FIFO, where `now` is a free input, and undecided at the matcher in 1,000 s. The argument for it stands in `formal/open/93.patch`, and no test can tell it apart while that argument holds. |
 | Final netlist equivalence | proved with assumptions | The equivalence checker proves the final netlist with its gate clones only with the registers paired by name and each clone taken as a copy of its gate. On a netlist with one register moved to another gate's clone it gives no answer, which fails the check, but it does not name the difference (`make equiv-final-case`). |
-| Spare groups moved after the tree | deviation | The plan moves a group without a clock branch in reach before the tree is built. The flow moves groups short of `clk_core` sinks after the first global placement, but a group that still has no branch once the tree is built is moved beside the nearest branch that serves another group. In run 050 four groups moved this way (spare_14, spare_22, spare_23 and spare_37). |
+| Spare groups moved after the tree | deviation | The plan moves a group without a clock branch in reach before the tree is built. The flow moves groups short of `clk_core` sinks after the first global placement, but a group that still has no branch once the tree is built is moved beside the nearest branch that serves another group. In run 050 four groups moved this way, and in run 053 none. |
 | Spare flip-flops | for later changes | The 268 spare flip-flops are in no scan chain and on no clock net, with their clock pins tied low and held at 0 by case analysis in both modes. A change that uses one must take its case analysis off in both constraint files ("tdc_evb integration", section "Spare cells"). |
 | Metal fill | left to the chip | The sign-off rules read no density. Decap cells and filler cells close the rows. |
-| Hand-off views | checked | The view check passes on release 3.0's views in run 050, and on release 2.1's in run 042. The Liberty views give the chip less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot. They are written from the functional constraints alone, so they carry the functional budgets only and have no arc at `scan_en`, and the shift mode is timed flat from the netlist, the SPEF and the shift constraints. |
-| Port-path slack of release 2.1 | reduced | The register port's address nets of release 2.1 carry the branches to the STATUS decode, so the crossing into the core's read data lost 0.96 ns at ss (+2.835 ns against its 12.5 ns maximum delay). Release 3.0 places and routes the decode anew and gives +4.317 ns (run 050). |
-| IHP reference | synthesis only | 49,414 cells for release 3.0, with `sg13g2_slgcp_1` in each of the 428 gates, and 57,306 for release 2.1's. It is not placed, and its timing is not a target of this port. |
+| Hand-off views | checked | The view check passes on release 3.1's views in run 053, and on release 3.0's in run 050. The Liberty views give the chip less slack on outputs than the block's own timing, which takes a clock reconvergence credit that the chip cannot. They are written from the functional constraints alone, so they carry the functional budgets only and have no arc at `scan_en`, and the shift mode is timed flat from the netlist, the SPEF and the shift constraints. |
+| Port-path slack of release 2.1 | reduced | The register port's address nets of release 2.1 carry the branches to the STATUS decode, so the crossing into the core's read data lost 0.96 ns at ss (+2.835 ns against its 12.5 ns maximum delay). Release 3.0 places and routes the decode anew and gives +4.317 ns (run 050), and release 3.1 +4.184 ns (run 053). |
+| IHP reference | synthesis only | 51,083 cells for release 3.1, with `sg13g2_slgcp_1` in each of the 432 gates, and 49,414 for release 3.0's. It is not placed, and its timing is not a target of this port. |
 
 ## Using the repository
 
 The project needs the `signoff` command installed on this machine. Only its verdict SIGNOFF PASS counts as signed
 off, and the project writes no copy or test of its checks. The synthesis, place-and-route, simulation and equivalence
-tools are named only in `tools/`, whose README gives their versions and which tool runs each step. Releases 2.0 and
-2.1 build from commit 7963d87 with the commands that its README gives.
+tools are named only in `tools/`, whose README gives their versions and which tool runs each step. Release 3.0
+builds from commit d6a5376, and releases 2.0 and 2.1 from commit 7963d87, with the commands that their READMEs give.
 
 | Command | What it does |
 | --- | --- |
@@ -146,6 +149,6 @@ tools are named only in `tools/`, whose README gives their versions and which to
 | `doc/floorplan.rst` | Floorplan, pins, power grid, spare cells, scan, clocking and decap fill, with the derived sizes |
 | `doc/design_review.rst` | Review findings, their fixes and the runs that cover them |
 | `doc/integration.rst` | Notes for the chip team |
-| `doc/release_notes.rst` | Releases 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0: changes, masks, spares, views, verdicts, own scripts, limitations and estimates, with the clock tree before and after release 3.0 |
+| `doc/release_notes.rst` | Releases 3.1, 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0: changes, masks, spares, views, verdicts, own scripts, limitations and estimates, with the clock tree before and after release 3.0 |
 | `doc/clock_enable.txt` | The clock-enable report of the sustained workload, written by `make clock-enable` |
 | `runs/` | The table of runs and a record of each run that decided something |
