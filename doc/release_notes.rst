@@ -9,7 +9,9 @@ Release 3.1 mends four faults of release 3.0 that lost hits without a flag or br
 input, and reads ID 0x7DC0_0004. It is a full build from the RTL with release 3.0's flow, floorplan, pins and tree,
 and a clock trim in the ECO. One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 1a4bc64 built
 it from the kit set-up to the GDS and gave SIGNOFF PASS with every own script passing, and wrote its record (run
-053). The release bars (``signoff run --release``) on that build are run 054. Release 3.0 builds from commit d6a5376, and releases 2.0 and 2.1 from commit 7963d87.
+053). On that build, with the checkout brought to commit 1f4eff2, whose ``runs/signoff.csv`` holds that record,
+``signoff run --release`` gave SIGNOFF PASS with nothing open (run 054). Release 3.0 builds from commit d6a5376,
+and releases 2.0 and 2.1 from commit 7963d87.
 
 What changed
 ------------
@@ -103,6 +105,17 @@ The verdict lines of run 053 (``runs/release_3_1/run_053/signoff_excerpt_verdict
    SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    signoff: sign-off command and own scripts passed
 
+The release bars of run 054 (``runs/054_release_3_1_bars.rst``), with the lock and the record comparison against
+run 053's record::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` gives ``release`` true and nothing not run. Its mutant check caught 29 of 30 and 16 of 20, proved 14
+equivalent itself, and names survivors 30, 91, 93, 95 and 97.
+
 Own scripts
 -----------
 
@@ -128,7 +141,9 @@ The clock-tree power of 17.49 mW misses the 15.40 mW target, as in every release
 are nine stages from the pin and 1,578 are ten. Which arrangement the global placer gives the matcher follows the
 netlist: one set of the mended sources put the packer's event sets into the middle channel and gave 0.524 ns of skew,
 and no placement region held the matcher north without making the tree worse (run 052). Survivor 93 of the mutant
-check stays open as in release 3.0, and the proof of the final netlist holds with the registers paired by name. The
+check stays open as in release 3.0. Survivor 97, bit 11 of lane 2's younger lag count stuck at 0 as the counter's
+input, differs from the sources only once one generation holds 2,048 waiting cycles, which no run was seen to
+reach, and is open without a test. The proof of the final netlist holds with the registers paired by name. The
 estimates and limitations of release 3.0 still hold.
 
 Release 3.0

@@ -8,7 +8,7 @@ own 10 MHz clock sets the window and reads the counters.
 
 IHP SG13G2 is the first source and stays here as a synthesized reference netlist. This repository ports the block
 to sky130 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros) and closes it at 80 MHz, with full scan, in one flat
-level of 43,465 cells and eight SRAMs.
+level of 44,825 cells and eight SRAMs.
 
 The current release is 3.1. It mends four faults of release 3.0 that lost hits without a flag or broke the event
 framing in legal input: the floor after two triggers on consecutive cycles, the sweep and the start test behind a
@@ -16,11 +16,12 @@ hold of the pairing engine, the time-reset filter after a write of TIME_RESET_VA
 event starts beside the previous trailer. Its ID reads 0x7DC0_0004. It is built anew from the RTL with release 3.0's
 floorplan, pins and clock tree, 432 clock gates over 9,071 of the 11,503 flip-flops, and a clock trim in the ECO.
 One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 1a4bc64 gave SIGNOFF PASS with every own
-script passing and wrote the record (run 053). The release bars (`signoff run --release`) on that build are run 054. Every target that release 3.0 met still holds. The mean
-insertion (3.384 ns at ss), the skew (0.331 ns) and the clock-tree power (17.49 mW, still over its target) are a
-little better, and the timing margins are smaller: +1.982 ns of setup, +0.061 ns of hold and +0.399 ns of setup in
-the shift mode, against +2.220, +0.092 and +1.951 ns. Release 3.0 builds from commit d6a5376, and
-releases 2.0 and 2.1 from commit 7963d87, with the commands that their READMEs give.
+script passing and wrote the record (run 053), and `signoff run --release` on that build then gave SIGNOFF PASS
+with nothing open (run 054). Every target that release 3.0 met still holds. The mean insertion (3.384 ns at ss),
+the skew (0.331 ns) and the clock-tree power (17.49 mW, still over its target) are a little better, and the timing
+margins are smaller: +1.982 ns of setup, +0.061 ns of hold and +0.399 ns of setup in the shift mode, against
++2.220, +0.092 and +1.951 ns. Release 3.0 builds from commit d6a5376, and releases 2.0 and 2.1 from commit 7963d87,
+with the commands that their READMEs give.
 
 ![Layout of tdc_evb](doc/layout.png)
 
@@ -31,7 +32,7 @@ northeast corner is empty. The red lines draw the clock tree's upper levels: fro
 of the south edge to the root, from the root to the trunk buffer in the middle channel, from the trunk to the four
 ribs, two in the middle channel and two above the hit-buffer row, and from each rib to its region's tap. A yellow
 ring marks each of the 93 spare groups. The rows between the cells hold the decap fill. The figures of this README
-come from the builds of commit c082b60 (release 3.0, runs 050 and 051) and commit 1a4bc64 (release 3.1, run 053).
+come from the builds of commit c082b60 (release 3.0, runs 050 and 051) and commit 1a4bc64 (release 3.1, runs 053 and 054).
 
 ## Targets and results
 
@@ -66,9 +67,9 @@ Each column comes from one `make signoff` on a clean checkout: release 3.0 from 
 | Spare groups with a `clk_core` branch in reach (`make spare-clock`) | every group | 93 of 93, four moved after the tree | 93 of 93, none moved after the tree |
 | Decoupling capacitance of the decap fill (`make decap-report`) | reported | 8.696 nF in 221,360 decap cells | 8.655 nF in 220,648 decap cells |
 | Final netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT, gate clones included, and the sign-off command's equiv check | the same |
-| Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 13, 91 and 95 proved (`make prove-mutants`); 29 caught by `make ring-reset`; 93 listed open (`formal/open/93.patch`) | 14, 91 and 95 proved; 30 caught by `make ring-reset`; 12 caught by the edges run since run 053; 93 listed open |
+| Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 13, 91 and 95 proved (`make prove-mutants`); 29 caught by `make ring-reset`; 93 listed open (`formal/open/93.patch`) | 14 proved by the sign-off command, 91 and 95 by `make prove-mutants`; 30 caught by `make ring-reset`; 12 caught by the edges run since run 053; 93 and 97 listed open |
 | Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record written | SIGNOFF PASS, 29 passed, record written |
-| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 051) | run 054 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 051) | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 054) |
 | The project's own scripts (`make own-checks`, `make clock-slew`) | pass | 12 of 12 and 6 of 6 pass | 12 of 12 and 6 of 6 pass |
 
 ## Size
@@ -105,7 +106,7 @@ its best figure and cause. What rests on estimates or stays open:
 | Decoupling capacitance | estimate | Only the decap cells' own transistors are counted, simulated from the kit's cell views. Well junctions and wiring are left out. |
 | Trigger rate | specified | The block is rated at one trigger every 200 cycles at WIDTH 512 and every 460 at WIDTH 1024 with every port at full rate. Above that it drops hits, counts them in HIT_DROPS_N, sends well-formed events and marks the events that may have lost hits with DROPPED. The rates were measured before release 3.1 and not again. Its changes act only with lost trailing edges, at a time reset or while `out_ready` is low, which the rating's traffic has not. |
 | DROPPED | bounded | The flag's guarantee holds for hits not stamped later than `now`, and an event near a burst of drops may carry it without a loss. The testbench checks it by bounds. The exact value rests on eight directed cases and the word-for-word comparison of the sky130 and IHP netlists on an overload run (68 trailers with DROPPED), which `make own-checks` runs on every sign-off. |
-| Mutants | three proved, two tests, one open | On release 3.1's RTL the sign-off command's mutant check passes (27 of 30 and 16 of 20 caught, three proved equivalent by the command) and names survivors 12, 14, 30, 91, 93 and 95 (run 053). The draw is numbered anew with each RTL: 14 and 30 are release 3.0's 13 and 29. Survivor 12, lane 2's hold lag without its holds, lived because the hold step of the edges run used port 0 alone; it now runs on every port, which catches that mutant in lane 2 on the sources. `make prove-mutants` proves 14, 91 and 95 equivalent with `scan_en` held at 0 (`formal/mutants/13.patch`, named by its release 3.0 number). Survivor 30, a ring gate that ignores the time reset, is a gap of the locked testbench, and `make ring-reset` catches it. Survivor 93, the age test's upper bound, is refuted at the trigger FIFO, where `now` is a free input, and undecided at the matcher in 1,000 s. The argument for it stands in `formal/open/93.patch`, and no test can tell it apart while that argument holds. |
+| Mutants | three proved, two tests, two open | On release 3.1's RTL the sign-off command's mutant check passes: 29 of 30 and 16 of 20 caught in the release bars (run 054), with 14 proved equivalent by the command itself, and survivors 30, 91, 93, 95 and 97. The draw is numbered anew with each RTL: 14 and 30 are release 3.0's 13 and 29. Survivor 12 of run 053, lane 2's hold lag without its holds, lived because the hold step of the edges run used port 0 alone; that step now runs on every port and catches it. `make prove-mutants` proves 14, 91 and 95 equivalent with `scan_en` held at 0 (`formal/mutants/13.patch` is 14, named by its release 3.0 number). Survivor 97, bit 11 of lane 2's younger lag count stuck at 0, differs only once one generation holds 2,048 waiting cycles, which no run was seen to reach; it is listed open without a test. Survivor 30, a ring gate that ignores the time reset, is a gap of the locked testbench, and `make ring-reset` catches it. Survivor 93, the age test's upper bound, is refuted at the trigger FIFO, where `now` is a free input, and undecided at the matcher in 1,000 s. The argument for it stands in `formal/open/93.patch`, and no test can tell it apart while that argument holds. |
 | Final netlist equivalence | proved with assumptions | The equivalence checker proves the final netlist with its gate clones only with the registers paired by name and each clone taken as a copy of its gate. On a netlist with one register moved to another gate's clone it gives no answer, which fails the check, but it does not name the difference (`make equiv-final-case`). |
 | Spare groups moved after the tree | deviation | The plan moves a group without a clock branch in reach before the tree is built. The flow moves groups short of `clk_core` sinks after the first global placement, but a group that still has no branch once the tree is built is moved beside the nearest branch that serves another group. In run 050 four groups moved this way, and in run 053 none. |
 | Spare flip-flops | for later changes | The 268 spare flip-flops are in no scan chain and on no clock net, with their clock pins tied low and held at 0 by case analysis in both modes. A change that uses one must take its case analysis off in both constraint files ("tdc_evb integration", section "Spare cells"). |
