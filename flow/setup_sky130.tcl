@@ -39,7 +39,7 @@ foreach macro $macros {
     write_file $output/${macro}_TT_1p8V_25C.lib $liberty
     puts "setup:   Liberty without $removed pin slew limits"
 
-    # Give every input pin the gate area that it reaches in the kit's netlist
+    # Give every input pin an antenna gate area of 0.06 um2, and table the gate area that it reaches in the kit's netlist
     # The kit's LEF has no antenna values, so the router would not protect nets into the macro.
     set script [file join [file dirname [info script]] sram_gate_areas.py]
     if {[catch {exec python3 $script --macro $macro --netlist $kit/spice/$macro.spice \
@@ -48,7 +48,7 @@ foreach macro $macros {
         puts stderr "setup: no gate areas for $macro LEF"
         exit 1
     }
-    puts "setup:   LEF with traced gate areas, table in ${macro}_gate_areas.txt"
+    puts "setup:   LEF with antenna gate areas, traced areas in ${macro}_gate_areas.txt"
 }
 
 # Record what the copies came from

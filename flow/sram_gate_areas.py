@@ -7,9 +7,11 @@ import os
 import re
 import sys
 
-# Area given to a pin whose gates cannot be traced, in um2
-# A smaller gate area gives a larger antenna ratio, and every traced pin of the kit's macros sees 0.22 um2 or more.
-UNTRACED_AREA = 0.06
+# Gate area that the LEF copy gives every input pin, in um2
+# The router's antenna check sees only the wires outside the macro, not the macro's own metal on the same net.
+# Every traced pin of the kit's macros reaches 0.22 um2 or more, so a pin given 0.06 um2 holds its outside
+# wires to about a quarter of what the traced area would allow, and leaves the rest to the macro's metal.
+PIN_AREA = 0.06
 
 SUFFIXES = {"t": 1e12, "g": 1e9, "meg": 1e6, "k": 1e3, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15}
 NUMBER = re.compile(r"^([-+]?(?:\d+\.?\d*|\.\d+)(?:e[-+]?\d+)?)(meg|[tgkmunpf])?[a-z]*$", re.I)
@@ -276,10 +278,10 @@ def main():
             area, gates, unknown = tracer.net_area(top, port)
         except NetlistError as error:
             fail(str(error))
+        value = PIN_AREA
         if area > 0 and not unknown:
-            value, status = area, "traced"
+            status = "traced"
         else:
-            value = min(area, UNTRACED_AREA) if area > 0 else UNTRACED_AREA
             status = "no gate reached" if not unknown else f"reaches an undefined cell ({sorted(unknown)[0]})"
         results.append((pin, index, port, area, gates, value, status))
 
