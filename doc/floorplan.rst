@@ -364,33 +364,53 @@ Antennas are repaired after global routing with a margin of 30% below the allowe
 routing. Decap cells fill the wider gaps before detailed routing (see Decap fill), and filler cells close the rows
 after it. Metal density fill is left out, since the sign-off rules read no fill.
 
-The SRAM views give every input pin the antenna gate area that it reaches in the kit's SPICE netlist of the
-macro. During ``make setup`` the script ``flow/sram_gate_areas.py`` follows each input pin's net down through the
-macro's subcircuits, through wires and ports only, and adds up W × L × m of every transistor gate on that net.
-The sum is written below the pin's direction in the run-time LEF copy, and a table of every pin is written
-beside it (``build/flow/setup/<macro>_gate_areas.txt``). Every data, address, write mask and select pin reaches
-only the D input of its input flop, one nfet of 1 um and one pfet of 3 um at 0.15 um. Each clock pin reaches
-the first inverter of the macro's clock driver, a pfet of 1.12 um and an nfet of 0.36 um. Both macros give the
-same figures.
+The SRAM views give every input pin an antenna gate area of 0.06 um\ :sup:`2`. The kit's LEF of each macro
+has no antenna values, and the router's antenna check sees a macro only through its LEF: it counts the wires
+outside the macro, but not the macro's own metal on the same net, which lies on the pin's layer and can be long.
+The address pins reach the row decoders on met3 inside the macro. With the pin's true gate area in the LEF, the
+router left met3 wires on three address nets that, together with the macro's own met3, broke the met3 rule of
+400 in the GDS (497, 471 and 462). With 0.06 um\ :sup:`2`, a tenth of a data or address pin's true gate area and
+about a quarter of a clock pin's, the router keeps the met3 at each pin short, or joins it through met4 close to
+the pin, and leaves the ratio to the macro's own metal.
 
-==========  ====================  ==========================
-Pin group   Pins                  Gate area (um\ :sup:`2`)
-==========  ====================  ==========================
-Data        ``din0``              0.600
-Address     ``addr0``, ``addr1``  0.600
-Write mask  ``wmask0``            0.600
-Control     ``csb0``, ``csb1``,   0.600
+During ``make setup`` the script ``flow/sram_gate_areas.py`` writes the run-time LEF copy, with the area below
+each input pin's direction. It also follows each input pin's net down through the macro's subcircuits, through
+wires and ports only, and adds up W × L × m of every transistor gate on that net. These true gate areas are not
+given to the router; they are written to a table beside the copy (``build/flow/setup/<macro>_gate_areas.txt``),
+and they are what the GDS antenna check (below) finds inside the macro. Every data, address, write mask and
+select pin reaches only the D input of its input flop, one nfet of 1 um and one pfet of 3 um at 0.15 um. Each
+clock pin reaches the first inverter of the macro's clock driver, a pfet of 1.12 um and an nfet of 0.36 um. Both
+macros give the same figures.
+
+==========  ====================  ==========================  ==========================
+Pin group   Pins                  True gate area (um\ :sup:`2`)  LEF copy (um\ :sup:`2`)
+==========  ====================  ==========================  ==========================
+Data        ``din0``              0.600                       0.06
+Address     ``addr0``, ``addr1``  0.600                       0.06
+Write mask  ``wmask0``            0.600                       0.06
+Control     ``csb0``, ``csb1``,   0.600                       0.06
             ``web0``
-Clock       ``clk0``, ``clk1``    0.222
-==========  ====================  ==========================
+Clock       ``clk0``, ``clk1``    0.222                       0.06
+==========  ====================  ==========================  ==========================
 
 A pin whose gates cannot be traced, because its net reaches no gate or reaches a cell that the netlist does not
-define, gets 0.06 um\ :sup:`2` and is listed by name in the setup log. With the installed kit no pin falls into
-this case. A smaller gate area gives a larger antenna ratio, so this value errs toward more protection. The
-setup stops with an error if the netlist cannot be read, if an input pin of the LEF is not a port of the macro's
-subcircuit, or if no pin reaches a gate. You can see these failures with ``make gate-areas-case``, which runs the
-script on copies of the kit's netlist with a pin renamed, the macro removed, the transistors removed or the
-last line cut, and on a missing netlist.
+define, is listed by name in the setup log. With the installed kit no pin falls into this case. The setup stops
+with an error if the netlist cannot be read, if an input pin of the LEF is not a port of the macro's subcircuit,
+if the kit's LEF already gives a pin an antenna gate area, or if no pin reaches a gate. You can see these
+failures with ``make gate-areas-case``, which runs the script on copies of the kit's netlist with a pin renamed,
+the macro removed, the transistors removed or the last line cut, and on a missing netlist.
+
+The GDS antenna check, ``make antenna-gds``, measures the antenna ratios on the final GDS, where the macros'
+own metal and gates are present. ``scripts/antenna_gds.drc`` builds the nets in KLayout layer by layer, as in
+fabrication: a layer is judged on the nets that the layers up to it form, so that a driver or diode counts only
+where those layers join it to the gate. It takes the technology LEF's rules: side area (perimeter times
+thickness) over gate area on li1 and met1 to met5, cut area over gate area on the contacts and vias, each a
+piecewise-linear function of the diffusion area on the net. Gates are poly over diff, and diffusion is diff
+outside poly. ``scripts/check_antenna_gds.py`` runs it, lists every net above half its limit in
+``build/checks/antenna_gds/report.txt`` with the macro that its gates lie in, and fails on any net above its
+limit, when KLayout fails, or when a layer's result is missing. ``make antenna-gds-case`` shows it failing on a
+gate with 100 um of met3 and on a missing GDS. The check runs with the project's own scripts in ``make
+signoff``; the sign-off command's antenna check reads the macros through their LEF copies only.
 
 ``make eco`` extracts the routed layout at the slow corner with sky130A's maximum RC rules and at the fast corner
 with its minimum rules, repairs only what fails (slew and capacitance, then setup below 0.05 ns and hold below

@@ -12,6 +12,7 @@ COMPARE_NETLIST ?= $(CHECK_NETLIST)
 COMPARE_IHP_NETLIST ?= $(IHP_NETLIST)
 CLOCK_DB ?= $(FINAL_DEF)
 LAYOUT_DEF ?= $(FINAL_DEF)
+ANTENNA_GDS ?= $(FINAL_GDS)
 
 # The final netlist and DEF are written with the final GDS
 $(FINAL_NETLIST) $(FINAL_DEF): $(FINAL_GDS) ;
@@ -23,7 +24,7 @@ SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_RUNS_FILE := tb/runs.txt
 
 OWN_CHECKS ?= xcheck scan-shift clock-report ihp-compare layout-check ihp-bench check-views count-flops spare-clock \
-	decap-report count-spares equiv-final
+	decap-report count-spares equiv-final antenna-gds
 .PHONY: own-checks check-cases xcheck scan-shift clock-report ihp-compare layout-check ihp-bench-runs count-flops \
 	compare-cases
 
@@ -154,6 +155,20 @@ layout-check: $(LAYOUT_DEF)
 	ROUTED_DEF=$(LAYOUT_DEF) SETUP_DIR=$(SETUP_DIR) $(PNR) -threads $(NUM_CORES) -exit scripts/check_layout.tcl \
 	  2>&1 | tee $(LAYOUT_DIR)/layout.log | grep '^layout check'
 
+# Antenna ratios of the final GDS, with the metal and gates inside the SRAMs
+# The DEF only names the macro instance that each reported gate lies in.
+ANTENNA_DIR = $(CHECKS_DIR)/antenna_gds
+ANTENNA_DEF ?= $(FINAL_DEF)
+.PHONY: antenna-gds antenna-gds-case
+antenna-gds: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	$(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_DIR) \
+	  --jobs $(ANTENNA_JOBS) $(if $(ANTENNA_DEF),--def $(ANTENNA_DEF) $(foreach name,$(SRAMS),--lef $(SETUP_DIR)/$(name).lef))
+ANTENNA_TOP ?= $(DESIGN)
+# KLayout judges one layer in each process, on one core and in about 2 GB: four of them leave the memory
+# that the sign-off command takes beside them
+ANTENNA_JOBS ?= 4
+
 # IHP netlist bench over every listed run
 # Without the list the bench would run the workload alone, so a missing list fails.
 ihp-bench-runs:
@@ -202,11 +217,20 @@ gate-areas-case:
 	done
 	@echo "case gate areas: failed on each bad input as it should"
 
+# The GDS antenna check must fail on a gate with 100 um of met3 and no diffusion, and on a missing GDS
+antenna-gds-case:
+	@mkdir -p $(CASES_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_long_met3.py $(CASES_DIR)/antenna_long_met3.gds
+	$(call expect_failure,antenna-gds,a gate with 100 um of met3,ANTENNA_GDS=$(CASES_DIR)/antenna_long_met3.gds ANTENNA_TOP=antenna_case ANTENNA_DEF=)
+	@grep -q 'met3 .* on long_met3' $(CASES_DIR)/antenna-gds.log || { echo "case antenna-gds: the met3 net is not named"; exit 1; }
+	$(call expect_failure,antenna-gds,a missing GDS,ANTENNA_GDS=$(CASES_DIR)/no_such.gds ANTENNA_TOP=antenna_case ANTENNA_DEF=)
+
 check-cases: $(CHECK_NETLIST) $(SCAN_NETLIST) $(CLOCK_DB) $(LAYOUT_DEF)
 	@mkdir -p $(CASES_DIR)
 	$(MAKE) --no-print-directory check-floorplan-case CHECKS_DIR=$(CHECKS_DIR)
 	$(MAKE) --no-print-directory check-views-case CHECKS_DIR=$(CHECKS_DIR)
 	$(MAKE) --no-print-directory gate-areas-case CHECKS_DIR=$(CHECKS_DIR)
+	$(MAKE) --no-print-directory antenna-gds-case CHECKS_DIR=$(CHECKS_DIR)
 	python3 tests/cases/flop_copied.py $(NETLIST) $(CASES_DIR)/flop_copied.v
 	$(call expect_failure,count-flops,one flop copied and one tied to a constant,COUNT_NETLIST=$(CASES_DIR)/flop_copied.v)
 	python3 tests/cases/spare_rules_broken.py chain $(CHECK_NETLIST) $(CASES_DIR)/spare_chain.v
