@@ -423,7 +423,7 @@ prove-mutants-case:
 
 # Every integration check, ending with a count of passed and failed steps
 # Steps joined by '+' run in turn in one lane, and the lanes run side by side.
-CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early+clock-enable+clock-enable-case+prove-mutants+prove-mutants-case+ring-reset+ring-reset-case
+CI_STEPS ?= ci-function ci-mutants ci-flow+ci-flow-case+equiv-placed+ci-early+clock-enable+clock-enable-case+prove-mutants+prove-mutants-case+ring-reset+ring-reset-case+antenna-gds-case
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -162,9 +162,11 @@ ANTENNA_DEF ?= $(FINAL_DEF)
 .PHONY: antenna-gds antenna-gds-case
 antenna-gds: $(ANTENNA_GDS)
 	@mkdir -p $(ANTENNA_DIR)
-	$(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_DIR) \
+	$(ANTENNA_PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_DIR) \
 	  --jobs $(ANTENNA_JOBS) $(if $(ANTENNA_DEF),--def $(ANTENNA_DEF) $(foreach name,$(SRAMS),--lef $(SETUP_DIR)/$(name).lef))
 ANTENNA_TOP ?= $(DESIGN)
+# A Python with the klayout module
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # KLayout judges one layer in each process, on one core and in about 2 GB: four of them leave the memory
 # that the sign-off command takes beside them
 ANTENNA_JOBS ?= 4
@@ -220,7 +222,7 @@ gate-areas-case:
 # The GDS antenna check must fail on a gate with 100 um of met3 and no diffusion, and on a missing GDS
 antenna-gds-case:
 	@mkdir -p $(CASES_DIR)
-	$(PYTHON_EXE) tests/cases/antenna_long_met3.py $(CASES_DIR)/antenna_long_met3.gds
+	$(ANTENNA_PYTHON) tests/cases/antenna_long_met3.py $(CASES_DIR)/antenna_long_met3.gds
 	$(call expect_failure,antenna-gds,a gate with 100 um of met3,ANTENNA_GDS=$(CASES_DIR)/antenna_long_met3.gds ANTENNA_TOP=antenna_case ANTENNA_DEF=)
 	@grep -q 'met3 .* on long_met3' $(CASES_DIR)/antenna-gds.log || { echo "case antenna-gds: the met3 net is not named"; exit 1; }
 	$(call expect_failure,antenna-gds,a missing GDS,ANTENNA_GDS=$(CASES_DIR)/no_such.gds ANTENNA_TOP=antenna_case ANTENNA_DEF=)
