@@ -4,19 +4,19 @@ tdc_evb,bench_event_overhead_cycles,2
 tdc_evb,bench_hit_stall_cycles,0
 tdc_evb,bench_overload_dropped_events,61
 tdc_evb,bench_overload_hit_drops,4473
-tdc_evb,cell_area_um2,631641
+tdc_evb,cell_area_um2,632537
 tdc_evb,core_area_um2,5.55085e+06
 tdc_evb,die_area_um2,5.60109e+06
-tdc_evb,excepted_endpoints,54914
+tdc_evb,excepted_endpoints,54912
 tdc_evb,exceptions,19
-tdc_evb,hold_slack_ns,0.060929
+tdc_evb,hold_slack_ns,0.06133
 tdc_evb,max_delays_ns,87.5
 tdc_evb,period_ns,12.5
-tdc_evb,power_mw,103.154
-tdc_evb,setup_slack_ns,0.398938
+tdc_evb,power_mw,103.197
+tdc_evb,setup_slack_ns,0.409173
 tdc_evb,synth_cells,44817
-tdc_evb,timed_endpoints,76244
-tdc_evb,wire_length_um,2.9441e+06
+tdc_evb,timed_endpoints,76243
+tdc_evb,wire_length_um,2.94173e+06
 tdc_evb_eco,bench_cycles,14240
 tdc_evb_eco,bench_event_overhead_cycles,2
 tdc_evb_eco,bench_hit_stall_cycles,0
