@@ -301,7 +301,8 @@ Each column comes from the final layout of one clean ``make signoff``: release 2
 release 3.0 from run 050 (commit c082b60) and release 3.1 from run 053 (commit 1a4bc64). Insertion is the arrival at
 the register and SRAM clock pins of ``clk_core`` after its pin, from ``make clock-report``; cell counts and clock power
 come from the drivers of the clock nets in the final DEF and the sign-off power check's figures
-(``scripts/clock_power.py``).
+(``scripts/clock_power.py``). Release 3.2 keeps release 3.1's tree and routes its wires anew: its insertion, skew
+and slew are within 3 ps of release 3.1's, and its clock power is 17.49 mW (run 055).
 
 =============================================  ======================  ======================  ======================
 Figure                                         Release 2.1 (run 042)   Release 3.0 (run 050)   Release 3.1 (run 053)
@@ -366,12 +367,13 @@ after it. Metal density fill is left out, since the sign-off rules read no fill.
 
 The SRAM views give every input pin an antenna gate area of 0.06 um\ :sup:`2`. The kit's LEF of each macro
 has no antenna values, and the router's antenna check sees a macro only through its LEF: it counts the wires
-outside the macro, but not the macro's own metal on the same net, which lies on the pin's layer and can be long.
-The address pins reach the row decoders on met3 inside the macro. With the pin's true gate area in the LEF, the
+outside the macro, but not the macro's own metal on the same net. With the pin's true gate area in the LEF, the
 router left met3 wires on three address nets that, together with the macro's own met3, broke the met3 rule of
-400 in the GDS (497, 471 and 462). With 0.06 um\ :sup:`2`, a tenth of a data or address pin's true gate area and
-about a quarter of a clock pin's, the router keeps the met3 at each pin short, or joins it through met4 close to
-the pin, and leaves the ratio to the macro's own metal.
+400 in the GDS (release 3.1; 497, 471 and 462 in the report that found them, 493.4, 463.9 and 454.7 by the GDS
+antenna check below). With 0.06 um\ :sup:`2`, a tenth of a data or address pin's true gate area and about a quarter
+of a clock pin's, the router's repair counts the wires outside the macro as ten and four times as harmful as they
+are, which leaves room for the macro's own metal: in release 3.2's GDS no net into an SRAM reads above 222.2 of 400
+(run 055).
 
 During ``make setup`` the script ``flow/sram_gate_areas.py`` writes the run-time LEF copy, with the area below
 each input pin's direction. It also follows each input pin's net down through the macro's subcircuits, through

@@ -10,11 +10,41 @@ its ports in "tdc_evb interface". This guide gives what you need to place, clock
 
 Each figure below names the run that it comes from.
 
+Release 3.2
+===========
+
+This guide describes release 3.2, the current release. Its views build from commit ee1af60 and later; those of
+release 3.1 build from commit f388cfe, those of release 3.0 from commit d6a5376, and those of releases 2.0 and 2.1
+from commit 7963d87. Release 3.2 is release 3.1's block routed anew so that no net into an SRAM breaks the antenna
+rule, which release 3.1 broke on three SRAM address nets in its GDS. Plan for these changes against release 3.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 3.2
+   * - Function, ID, ports
+     - Release 3.1's RTL and netlist: the ID reads 0x7DC0_0004, as in release 3.1. Software cannot tell the two
+       releases apart, and need not.
+   * - Antennas
+     - Every net of the GDS, the SRAMs' own metal and gates included, is within the technology LEF's antenna rules
+       on every layer (``make antenna-gds``, run 055). The worst net into an SRAM reads 222.2 of 400 on met3.
+   * - Clock insertion, ``clk_core``
+     - Mean 3.383 ns at ss, 1.858 ns at tt and 1.236 ns at ff (3.384, 1.859 and 1.236 ns in release 3.1). The tree
+       is release 3.1's; only its wires were routed anew. Balance your tree to the table in section "Clocks".
+   * - Masks
+     - The metal and via masks change, and the cell masks where the antenna repair added diodes, repeaters and
+       load gates or the ECO resized cells. A wafer of release 3.1 cannot take it.
+   * - Views
+     - Every view is new, since the wiring changed: take them all again. The outline, supply straps, keep-out and
+       every pin are release 3.1's, so a chip floorplan built on release 3.1 takes release 3.2 unchanged.
+
 Release 3.1
 ===========
 
-This guide describes release 3.1, the current release. Its views build from commit 1a4bc64 and later; those of
-release 3.0 build from commit d6a5376, and those of releases 2.0 and 2.1 from commit 7963d87. Release 3.1 mends
+This section is kept for chips that still take release 3.1, whose views build from commit 1a4bc64 to f388cfe.
+Release 3.1 mends
 four faults of release 3.0 that lost hits or broke the event framing in legal input, and is placed and routed anew
 from its RTL with release 3.0's floorplan, pins and clock tree. Plan for these changes against release 3.0:
 
@@ -108,8 +138,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from the final routed layout into ``build/handoff``, with a manifest that
-lists every file and its size. Release 3.1 keeps the outline, supply straps, keep-out and every pin of release 3.0.
-Its cells were placed and routed anew, so take every view again (run 053).
+lists every file and its size. Release 3.2 keeps the outline, supply straps, keep-out and every pin of release 3.1,
+and release 3.1's those of release 3.0. Release 3.2's nets were routed anew, so take every view again (run 055).
 
 =============================  ==================================================================================
 View                           Content
@@ -161,7 +191,7 @@ Keep-out                           From (2523.91, 1401.30) to (2993.62, 1871.01)
 
 The pins lie on three edges, and the east edge has none. Pins on the south and north edges are on met2, and pins on
 the west edge on met3. The table gives each group in order along its edge, with the positions of its first and
-last pin in the layout of run 053, counted from the die's southwest corner. The pins of one group are about 6 um
+last pin in the layout of run 055, counted from the die's southwest corner. The pins of one group are about 6 um
 apart, and buses run from bit 0 upward. The LEF is the reference for every pin's shape and position.
 
 .. list-table::
@@ -263,20 +293,21 @@ builder the block's clock pins with the mean insertion delay of the table as the
 one to balance. ``clk_reg`` needs balancing only against the chip's register master, and its budgets are wide.
 
 The table gives the arrival at the block's register and SRAM clock pins after the clock pin, without OCV derates,
-on the layout of release 3.1 (run 053) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
-minimum rules at ff, as the project's clock report (``make clock-report``) gives them. The tree was built anew, so
-balance your tree to these figures and not to those of release 3.0 (3.397 ns of mean insertion at ss, 1.862 ns at
-tt and 1.237 ns at ff in run 050).
+on the layout of release 3.2 (run 055) extracted with the kit's maximum RC rules at ss, nominal rules at tt and
+minimum rules at ff, as the project's clock report (``make clock-report``) gives them. The tree is release 3.1's
+with its wires routed anew, and its figures are within 2 ps of release 3.1's (run 053). Balance your tree to these
+figures and not to those of release 3.0 (3.397 ns of mean insertion at ss, 1.862 ns at tt and 1.237 ns at ff in
+run 050).
 
 ==============  ======  ============  ============  ============  ============
 Clock           Corner  Min (ns)      Mean (ns)     Max (ns)      Skew (ns)
 ==============  ======  ============  ============  ============  ============
-``clk_core``    ss      3.196         3.384         3.527         0.331
-``clk_core``    tt      1.745         1.859         1.934         0.188
-``clk_core``    ff      1.160         1.236         1.294         0.134
-``clk_reg``     ss      1.213         1.228         1.246         0.034
-``clk_reg``     tt      0.676         0.685         0.695         0.018
-``clk_reg``     ff      0.459         0.465         0.470         0.011
+``clk_core``    ss      3.194         3.383         3.524         0.330
+``clk_core``    tt      1.744         1.858         1.931         0.187
+``clk_core``    ff      1.159         1.236         1.292         0.132
+``clk_reg``     ss      1.212         1.227         1.245         0.033
+``clk_reg``     tt      0.676         0.685         0.694         0.018
+``clk_reg``     ff      0.459         0.464         0.470         0.011
 ==============  ======  ============  ============  ============  ============
 
 ``clk_core`` reaches 11,438 sinks (11,422 registers and 16 SRAM clock pins) through 9 stages of buffers and clock
@@ -319,7 +350,7 @@ enable and test mode).
 The Liberty views are written from the functional constraints alone, in which ``scan_en`` and ``test_mode`` are held
 at 0, so their arcs carry the functional budgets only and they have no arc at ``scan_en``. Time the shift mode flat from
 the netlist, the SPEF and the shift constraints. On outputs the views give you less setup and hold slack than the
-block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 053). The block's analysis takes a clock reconvergence
+block's own sign-off shows (up to 0.27 ns in release 1.1; ``make check-views`` bounds it and passes in run 055). The block's analysis takes a clock reconvergence
 credit where the launching register and the reference register share part of the tree, and your analysis, whose
 capturing clock leaves your tree at the block's pin, cannot take it.
 
@@ -355,7 +386,7 @@ Scan is full. Every flip-flop is a scan flip-flop, stitched by location after pl
 ``scan_out`` is tied low in the RTL and scan test runs on the netlist.
 
 ============  ==========  ===================================
-Chain         Clock       Flip-flops (release 3.1)
+Chain         Clock       Flip-flops (releases 3.1, 3.2)
 ============  ==========  ===================================
 0 to 5        clk_core    1,632 each
 6             clk_core    1,630
@@ -387,7 +418,7 @@ The spare flip-flops are in no chain (see Spare cells).
 
 Shift runs at up to 20 MHz on both clocks, which stay separate, so a load of the longest chain takes 1,592 cycles
 (79.6 us at 50 ns). Keep both reset pins high while the chains shift, and change them only while both clocks are
-stopped. In run 053 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
+stopped. In run 055 the shift simulation through every chain at 50 ns passed (``make scan-shift``).
 
 Scan enable and test mode
 -------------------------
@@ -412,9 +443,9 @@ The chip's tester must keep to this rule:
 =============================================  ==========  ============
 Figure (shift mode)                            Value       Run
 =============================================  ==========  ============
-Worst ``scan_en`` setup slack, ss              +0.399 ns   053
-Worst ``scan_en`` slack to a clock gate, ss    +1.669 ns   053
-Worst hold slack of the mode, every corner     +0.061 ns   053
+Worst ``scan_en`` setup slack, ss              +0.409 ns   055
+Worst ``scan_en`` slack to a clock gate, ss    +1.842 ns   055
+Worst hold slack of the mode, every corner     +0.061 ns   055
 =============================================  ==========  ============
 
 Keep-out
@@ -468,15 +499,15 @@ Block's share of the chip's budget     1% (18 mV)                  This guide
 SRAM view's power, each 256x32         3.08 mW                     Run 038
 SRAM view's power, each 512x32         4.45 to 4.46 mW             Run 038
 SRAM power added per macro             4 mW                        Sign-off limits
-SRAM power, all eight                  62.2 mW                     Run 053
-Static drop, worst rail                0.31% (5.54 mV)             Run 053
-Power on the workload (tt)             103.2 mW                    Run 053
+SRAM power, all eight                  62.2 mW                     Run 055
+Static drop, worst rail                0.31% (5.54 mV)             Run 055
+Power on the workload (tt)             103.2 mW                    Run 055
 =====================================  ==========================  ===============
 
 The drop was taken at tt with the activity of the testbench's workload run, with each rail held at its supply at
 the 136 strap ends and nowhere else. Each SRAM draws its view's power plus the added 4 mW through its own supply
 pins. The eight macros thus carry about twice the 32 mW of 4 mW per macro alone, and the drop errs high. Release
-3.0 gave 0.31% (5.65 mV) in run 050, and release 2.1 0.40% (7.29 mV) in run 042. If your grid feeds only one end of
+3.1 gave 0.31% (5.54 mV) in run 053, release 3.0 0.31% (5.65 mV) in run 050, and release 2.1 0.40% (7.29 mV) in run 042. If your grid feeds only one end of
 the straps, the drop along them grows about fourfold. Take it again with your own feed points under ``[power]`` in the sign-off configuration.
 
 Decap fill
@@ -495,7 +526,7 @@ do not change the static IR drop.
 =====================================  ===================  ===============
 Figure                                 Value                Source
 =====================================  ===================  ===============
-Decap capacitance, whole block         8.655 nF             Run 053
+Decap capacitance, whole block         8.652 nF             Run 055
 =====================================  ===================  ===============
 
 The distribution over the regions is given in "tdc_evb floorplan and clocking", section "Decap fill".
@@ -543,7 +574,7 @@ place from the DEF. The rules of the grid and the moves are given in "tdc_evb fl
 "Spare cells".
 
 ==================================  ===============================
-Figure (release 3.1, run 053)       Value
+Figure (releases 3.1 and 3.2)       Value
 ==================================  ===============================
 Groups                              93 (41 in the north region)
 Cells                               1,477
@@ -558,7 +589,7 @@ A metal-only change can neither add nor resize a clock buffer, so a spare flop c
 group's clkbuf_8 from an existing ``clk_core`` branch. ``make spare-clock`` names such a branch for every group on
 the final layout and writes the table to ``build/checks/spare_clock/spare_clock.txt``. It fails on any group
 without one. On the layout of release 3.1 every one of the 93 groups has a branch once the tree is built, and no
-group had to move after it (run 053).
+group had to move after it (runs 053 and 055).
 
 A branch qualifies for a group when:
 
@@ -602,7 +633,7 @@ Timing of every path through an SRAM       Typical view at every corner, which t
                                            in place of the cells' 5%
 Liberty arcs through an SRAM               The same typical views at every corner
 Power                                      The SRAM views' typical power on the workload (30.1 mW for the eight)
-                                           plus 4 mW per macro (32 mW), 62.2 of 103.2 mW in run 053
+                                           plus 4 mW per macro (32 mW), 62.2 of 103.2 mW in run 055
 Static IR drop                             Taken at that power
 =========================================  =====================================================================
 

@@ -698,7 +698,7 @@ derate at every corner. The IHP macros' DLY pins are tied high and their BIST po
 Size
 ====
 
-At DERAND_DEPTH 16 the sky130 build of release 3.1 synthesizes to 44,825 cells and eight SRAMs, of which 11,503
+At DERAND_DEPTH 16 the sky130 build of releases 3.1 and 3.2 synthesizes to 44,825 cells and eight SRAMs, of which 11,503
 are flip-flops and 432 clock gates. The standard cells take 0.47 mm\ :sup:`2` and the SRAMs 1.90 mm\ :sup:`2`. The
 first estimate of about 36,000 cells left out three parts that the function needs: the engines' head and next copies
 of each channel's two oldest timestamps, the scanners' per-channel results, and the derandomizers, which hold their
