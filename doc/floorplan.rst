@@ -384,16 +384,16 @@ select pin reaches only the D input of its input flop, one nfet of 1 um and one 
 clock pin reaches the first inverter of the macro's clock driver, a pfet of 1.12 um and an nfet of 0.36 um. Both
 macros give the same figures.
 
-==========  ====================  ==========================  ==========================
-Pin group   Pins                  True gate area (um\ :sup:`2`)  LEF copy (um\ :sup:`2`)
-==========  ====================  ==========================  ==========================
-Data        ``din0``              0.600                       0.06
-Address     ``addr0``, ``addr1``  0.600                       0.06
-Write mask  ``wmask0``            0.600                       0.06
-Control     ``csb0``, ``csb1``,   0.600                       0.06
+==========  ====================  ===============================  ==========================
+Pin group   Pins                  True gate area (um\ :sup:`2`)    LEF copy (um\ :sup:`2`)
+==========  ====================  ===============================  ==========================
+Data        ``din0``              0.600                            0.06
+Address     ``addr0``, ``addr1``  0.600                            0.06
+Write mask  ``wmask0``            0.600                            0.06
+Control     ``csb0``, ``csb1``,   0.600                            0.06
             ``web0``
-Clock       ``clk0``, ``clk1``    0.222                       0.06
-==========  ====================  ==========================  ==========================
+Clock       ``clk0``, ``clk1``    0.222                            0.06
+==========  ====================  ===============================  ==========================
 
 A pin whose gates cannot be traced, because its net reaches no gate or reaches a cell that the netlist does not
 define, is listed by name in the setup log. With the installed kit no pin falls into this case. The setup stops
