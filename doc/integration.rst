@@ -683,10 +683,10 @@ the scan ports untimed, because the reference netlist has no scan chains.
 =====================================================================  ==========================  ======
 Result                                                                 Value                       Run
 =====================================================================  ==========================  ======
-IHP netlist on the top-level testbench                                 12 of 12 runs pass          053
-sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   053
+IHP netlist on the top-level testbench                                 12 of 12 runs pass          055
+sky130 routed netlist's stream against the IHP netlist's, workload     2,884 words (44 trailers,   055
                                                                        0 DROPPED), identical
-sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   053
+sky130 routed netlist's stream against the IHP netlist's, overload     7,397 words (73 trailers,   055
                                                                        68 DROPPED), identical
 =====================================================================  ==========================  ======
 
