@@ -395,8 +395,10 @@ Control     ``csb0``, ``csb1``,   0.600                            0.06
 Clock       ``clk0``, ``clk1``    0.222                            0.06
 ==========  ====================  ===============================  ==========================
 
-A pin whose gates cannot be traced, because its net reaches no gate or reaches a cell that the netlist does not
-define, is listed by name in the setup log. With the installed kit no pin falls into this case. The setup stops
+The kit's standard-cell LEF gives every signal input an antenna gate area; only the diode cells' pins, which are
+diffusion, and the decap cells' supply pins have none, so no copy of it is needed. A pin whose gates cannot be
+traced, because its net reaches no gate or reaches a cell that the netlist does not define, is listed by name in
+the setup log. With the installed kit no pin falls into this case. The setup stops
 with an error if the netlist cannot be read, if an input pin of the LEF is not a port of the macro's subcircuit,
 if the kit's LEF already gives a pin an antenna gate area, or if no pin reaches a gate. You can see these
 failures with ``make gate-areas-case``, which runs the script on copies of the kit's netlist with a pin renamed,
