@@ -2,6 +2,112 @@
 tdc_evb release notes
 =========================
 
+Release 3.2
+===========
+
+Release 3.2 protects the nets into the SRAMs against the antenna rule, which release 3.1 broke on three address
+nets in its GDS. Its RTL, netlist, ID (0x7DC0_0004), floorplan, placement and clock tree are release 3.1's; from
+global routing on, which reads the SRAM pins' antenna gate areas, the layout differs: the global routes, the timing
+repair on them, the antenna repair, the detailed routing and the ECO. One ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit ee1af60 built it from the kit set-up to the GDS and gave
+SIGNOFF PASS with every own script passing, the new GDS antenna check among them, and wrote its record (run 055).
+The release bars (``signoff run --release``) have not been run on release 3.2. Release 3.1 builds from commit f388cfe, release 3.0 from commit d6a5376, and releases 2.0 and 2.1 from
+commit 7963d87.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - SRAM views
+     - The run-time LEF copies give every SRAM input pin an antenna gate area of 0.06 um2, in place of the gate
+       area that it reaches in the kit's netlist (0.600 um2 on data, address, mask and select pins, 0.222 um2 on
+       clocks). The router sees a macro only through its LEF, not the macro's own met3 on the pin's net, and with
+       the true areas it left met3 on three address nets that, with the macro's met3, broke the met3 rule of 400 in
+       the GDS. The traced areas are still tabled beside each copy ("tdc_evb floorplan and clocking", section
+       "Routing and finishing").
+   * - Antenna repair
+     - The same flow repairs more: after global routing with its 30% margin it finds 225 nets (178 in release 3.1)
+       and adds 88 diodes, 20 repeaters and 5 load gates (36, 22 and 2); after detailed routing it adds 673 metal
+       jumpers on 558 nets (665 on 544). The final layout has 67 antenna diodes (18).
+   * - GDS antenna check
+     - ``make antenna-gds``, among the own scripts of ``make signoff``, measures the antenna ratios on the final
+       GDS with the SRAMs' own metal and gates, layer by layer, by the technology LEF's rules, and fails on any net
+       over its limit. On release 3.1's GDS it finds the three address nets, at 493.4, 463.9 and 454.7 on met3
+       against 400. ``make antenna-gds-case``, which CI runs, shows it failing on a gate with 100 um of met3 and
+       on a missing GDS.
+   * - Function and views
+     - Unchanged in function. Every view is new, since the wiring changed; the outline, supply straps, keep-out and
+       every pin are release 3.1's.
+
+Masks that change
+-----------------
+
+The masks of met1 to met4 and of the vias between them and to the cells change, and the cell masks change where
+diodes, repeaters and load gates were added and the ECO resized cells. A wafer of release 3.1 cannot take release
+3.2.
+
+Figures
+-------
+
+The release 3.1 column comes from run 053 (commit 1a4bc64) and the release 3.2 column from run 055 (commit ee1af60),
+each one clean ``make signoff``.
+
+============================================  ======================  ======================
+Figure                                        Release 3.1             Release 3.2
+============================================  ======================  ======================
+Worst antenna ratio on the GDS, SRAM nets     493.4 of 400 (met3)     222.2 of 400 (met3)
+Worst antenna ratio on the GDS, other nets    398.4 of 400 (met3)     399.4 of 400 (met3)
+Antenna diodes                                18                      67
+Setup WNS, functional, ss / tt / ff           +1.982 / +3.732 /       +1.964 / +3.713 /
+                                              +4.322 ns               +4.312 ns
+Setup, register port into the read data, ss   +4.184 ns               +4.130 ns
+Hold WNS, ff / ss                             +0.061 / +0.289 ns      +0.061 / +0.303 ns
+Setup WNS, shift, ss                          +0.399 ns               +0.409 ns
+``clk_core`` mean insertion at ss             3.384 ns                3.383 ns
+Clock skew at ss (clock report)               0.331 ns                0.330 ns
+Worst clock pin slew, ss / tt                 0.243 / 0.139 ns        0.242 / 0.139 ns
+Total power, workload                         103.15 mW               103.20 mW
+Internal / switching / leakage power          53.43 / 17.62 /         53.44 / 17.65 /
+                                              0.11 mW                 0.11 mW
+Clock tree power                              17.49 mW                17.49 mW
+Static IR drop, worst rail                    0.31% (5.54 mV)         0.31% (5.54 mV)
+Placed cells                                  52,964                  53,141
+Cell area                                     631,641 um2             632,537 um2
+Decap capacitance                             8.655 nF                8.652 nF
+============================================  ======================  ======================
+
+The worst nets of the GDS antenna check that go into no SRAM are standard-cell nets that the router's own check
+repaired to just under its limit; that check and the GDS check agree on them within a fraction of a percent.
+
+Sign-off
+--------
+
+The verdict lines of run 055 (``runs/release_3_2/run_055/signoff_excerpt_verdict.txt``)::
+
+   PASS antenna-gds (508 s, build/checks/antenna-gds.log)
+   own-checks: 0 of 13 checks failed
+   clock-slew: 0 of 6 corner and mode runs failed
+   SIGNOFF PASS tdc_evb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: sign-off command and own scripts passed
+
+The sign-off command's own antenna check passed with the LEF copies' 0.06 um2. Its mutant check caught 29 of 30
+and 16 of 20, with the survivors of release 3.1 (30, 91, 93, 95 and 97), the same draw on the same RTL.
+
+The release bars have not been run on release 3.2.
+
+Open items
+----------
+
+Those of release 3.1 stand. The GDS antenna check reads the three nets of release 3.1 0.7 to 1.6% lower than the
+report that found them (497, 471 and 462). That report named no standard-cell net of release 3.1, whose worst the
+check read at 398.4, so the difference appears to lie in the SRAMs' part of those nets; this was reasoned from the
+two sets of figures and not measured. The worst net into an SRAM of release 3.2, at 222.2, has room for it.
+
 Release 3.1
 ===========
 
