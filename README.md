@@ -17,7 +17,7 @@ new own script measures the antenna ratios on the final GDS, the SRAMs' own meta
 broke the met3 rule on three address nets in its GDS (493.4, 463.9 and 454.7 against 400, by that script); release
 3.2's worst net into an SRAM reads 222.2. One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
 ee1af60 gave SIGNOFF PASS with every own script passing and wrote the record (run 055). The release bars (`signoff run --release`) have not been run on release 3.2. Every target that
-release 3.1 met still holds, with figures within a few picoseconds and tenths of a milliwatt of release 3.1's.
+release 3.1 met still holds, with timing within 0.06 ns and power within 0.1 mW of release 3.1's.
 Release 3.1 builds from commit f388cfe, release 3.0 from commit d6a5376, and releases 2.0 and 2.1 from commit
 7963d87, with the commands that their READMEs give.
 
