@@ -11,7 +11,8 @@ global routing on, which reads the SRAM pins' antenna gate areas, the layout dif
 repair on them, the antenna repair, the detailed routing and the ECO. One ``make signoff
 SIGNOFF_ARGS=--record`` on a clean checkout of commit ee1af60 built it from the kit set-up to the GDS and gave
 SIGNOFF PASS with every own script passing, the new GDS antenna check among them, and wrote its record (run 055).
-The release bars (``signoff run --release``) have not been run on release 3.2. Release 3.1 builds from commit f388cfe, release 3.0 from commit d6a5376, and releases 2.0 and 2.1 from
+On that build, with the checkout brought to commit e9df56e, whose ``runs/signoff.csv`` holds that record,
+``signoff run --release`` gave SIGNOFF PASS with nothing open (run 056). Release 3.1 builds from commit f388cfe, release 3.0 from commit d6a5376, and releases 2.0 and 2.1 from
 commit 7963d87.
 
 What changed
@@ -98,7 +99,16 @@ The verdict lines of run 055 (``runs/release_3_2/run_055/signoff_excerpt_verdict
 The sign-off command's own antenna check passed with the LEF copies' 0.06 um2. Its mutant check caught 29 of 30
 and 16 of 20, with the survivors of release 3.1 (30, 91, 93, 95 and 97), the same draw on the same RTL.
 
-The release bars have not been run on release 3.2.
+The release bars of run 056 (``runs/056_release_3_2_bars.rst``), with the lock and the record comparison against
+run 055's record::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tdc_evb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` gives ``release`` true and nothing not run. Its mutant check caught 28 of 30 and 16 of 20, with
+survivor 14 among them, which ``make prove-mutants`` proves equivalent.
 
 Open items
 ----------

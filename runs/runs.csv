@@ -55,3 +55,4 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
 053_release_3_1_record,sign-off,0.399,0.000,0.061,route 0,0,631641,make signoff SIGNOFF_ARGS=--record of 1a4bc64 on a clean clone: SIGNOFF PASS 29 passed with the record written; own scripts 12 of 12 and clock slew 6 of 6; 3.384 ns mean insertion 0.331 ns skew 17.49 mW clock power; survivor 12 of the mutant check led to the hold step on every port
 054_release_3_1_bars,sign-off,0.399,0.000,0.061,route 0,0,631641,signoff run --release on the build of run 053 at commit 1f4eff2: SIGNOFF PASS 30 passed with lock goals and record passing and nothing open; release 3.1 is made; survivor 12 caught by the edges run; new survivor 97 listed open
 055_release_3_2_record,sign-off,0.409,0.000,0.061,route 0,0,632537,make signoff SIGNOFF_ARGS=--record of ee1af60 on a clean clone: SIGNOFF PASS 29 passed with the record written; own scripts 13 of 13 with the GDS antenna check (worst SRAM net 222.2 of 400 on met3 against 493.4 in release 3.1) and clock slew 6 of 6; 0.06 um2 SRAM pin gate areas
+056_release_3_2_bars,sign-off,0.409,0.000,0.061,route 0,0,632537,signoff run --release on the build of run 055 at commit e9df56e: SIGNOFF PASS 30 passed with lock goals and record passing and nothing open; release 3.2 is made; survivors 14 30 91 93 95 and 97

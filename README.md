@@ -16,7 +16,7 @@ input pin an antenna gate area of 0.06 um2, so that the router's repair leaves r
 new own script measures the antenna ratios on the final GDS, the SRAMs' own metal and gates included. Release 3.1
 broke the met3 rule on three address nets in its GDS (493.4, 463.9 and 454.7 against 400, by that script); release
 3.2's worst net into an SRAM reads 222.2. One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-ee1af60 gave SIGNOFF PASS with every own script passing and wrote the record (run 055). The release bars (`signoff run --release`) have not been run on release 3.2. Every target that
+ee1af60 gave SIGNOFF PASS with every own script passing and wrote the record (run 055). `signoff run --release` on that build then gave SIGNOFF PASS with nothing open (run 056). Every target that
 release 3.1 met still holds, with timing within 0.06 ns and power within 0.1 mW of release 3.1's.
 Release 3.1 builds from commit f388cfe, release 3.0 from commit d6a5376, and releases 2.0 and 2.1 from commit
 7963d87, with the commands that their READMEs give.
@@ -68,7 +68,7 @@ Each column comes from one `make signoff` on a clean checkout: release 3.0 from 
 | Final netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT, gate clones included, and the sign-off command's equiv check | the same |
 | Mutants that the testbench cannot catch | proved equivalent, or listed with a test | 14 proved by the sign-off command, 91 and 95 by `make prove-mutants`; 30 caught by `make ring-reset`; 12 caught by the edges run since run 053; 93 and 97 listed open | the same RTL and the same draw: 29 of 30 and 16 of 20 caught, 3 and 1 proved by the command, survivors 30, 91, 93, 95 and 97 as in release 3.1 |
 | Sign-off verdict of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record written | SIGNOFF PASS, 29 passed, record written |
-| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 054) | not run on release 3.2 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 054) | SIGNOFF PASS, 30 passed with the lock, goals and record checks, nothing open (run 056) |
 | The project's own scripts (`make own-checks`, `make clock-slew`) | pass | 12 of 12 and 6 of 6 pass | 13 of 13 (with the GDS antenna check) and 6 of 6 pass |
 
 ## Size
