@@ -34,8 +34,8 @@ come from the builds of commit 1a4bc64 (release 3.1, runs 053 and 054) and commi
 
 ## Targets and results
 
-Each column comes from one `make signoff` on a clean checkout: release 3.0 from run 050 (commit c082b60), release
-3.1 from run 053 (commit 1a4bc64).
+Each column comes from one `make signoff` on a clean checkout: release 3.1 from run 053 (commit 1a4bc64), release
+3.2 from run 055 (commit ee1af60).
 
 | Target | Specification | Release 3.1 (run 053) | Release 3.2 (run 055) |
 | --- | --- | --- | --- |
